@@ -1,0 +1,7 @@
+include = "signoff/rls_top.limits.toml"
+design = "designs/rls_top.json"
+
+[files]
+synth = "build/rls_top/synth/rls_top.v"
+def = "build/rls_top/final/rls_top.def"
+gds = "build/rls_top/final/rls_top.gds"
