@@ -1,0 +1,1042 @@
+==========================
+Jatropha-RLS specification
+==========================
+
+Design
+======
+
+Jatropha-RLS adapts the 32 complex weights of a 2x2 line-of-sight MIMO
+equalizer by joint QR-decomposition recursive least squares (QR-RLS). It is
+built on ASAP7 for a core clock of 1.0 GHz as two levels. The tile
+``rls_tile`` is a hard macro that is placed eight times in one row. The top
+``rls_top`` holds the tiles, five SRAMs, the units that feed the chain at its
+west end and the weight unit at its east end.
+
+Data flows west to east. Two receive streams and a stream of reference symbols
+enter at the west edge at up to one symbol per cycle. The top keeps a
+512-symbol history of each antenna, searches for the bulk delay of each of the
+four channel entries with a bank of lag correlators, and forms a regressor of
+16 complex elements with two desired values. The regressor passes through the
+eight tiles, which hold the 16 x 16 upper triangular factor R with its two
+desired-response columns z and update them by complex Givens rotations in
+CORDIC form. To extract the weights, unit vectors are flushed through the
+frozen chain, and the weight unit at the east end turns the results into 32
+weights that leave on a valid/ready link. When the search moves a delay
+window, the factor is drained into a checkpoint SRAM and rebuilt from the
+history, and the rebuild is either kept or replaced by the checkpoint.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Levels (sign-off configurations, design files, build folders)
+     - ``rls_tile``, ``rls_top``
+   * - Tile instances, west to east
+     - ``u_tile_0`` to ``u_tile_7``, with ``cfg_tile_index`` tied to the
+       instance number
+   * - Top units
+     - ``rls_west`` (west zone), ``rls_east`` (east zone and control),
+       ``rls_return_stage`` (one in each tile channel)
+   * - Clocks
+     - ``core_clk`` (port ``clk``, 1.0 ns), ``axi_clk`` (port ``axi_clk``,
+       2.0 ns), ``scan_clk`` (port ``clk``, 10 ns)
+   * - Modes
+     - ``func``, ``shift``
+   * - History SRAMs
+     - four ``fakeregfile_128x64`` (one write port, one read port)
+   * - Checkpoint SRAM
+     - one ``fakeram_256x64`` (single port)
+   * - Sizing parameter
+     - ``MICRO_ROTATIONS`` (M) in the package ``rls_pkg``
+
+M is 16. Every rule below is written for general M, and the design is valid
+for M from 15 to 18 (see `Issue slots and the range of M`_). Figures are
+given at M = 16.
+
+The ports, the chain link timing at the tile pins, the weight link, the
+register map and the AXI4-Lite behaviour are specified in the interface
+specification.
+
+Tile
+====
+
+Storage and ownership
+---------------------
+
+Tile t (``cfg_tile_index`` = t, 0 to 7) holds row A, which is row 2t of R and
+z, and row B, which is row 2t + 1. Columns 0 to 15 are regressor columns,
+columns 16 and 17 are the desired-response columns z (for the desired values
+d0 and d1) and column 18 is the conversion factor g.
+
+.. list-table:: Storage slots of tile t
+   :header-rows: 1
+
+   * - Row
+     - Slot p
+     - Column held
+     - Slots in use
+   * - A (row 2t)
+     - 0 to 17
+     - 2t + p
+     - p <= 17 - 2t
+   * - B (row 2t + 1)
+     - 0 to 16
+     - 2t + 1 + p
+     - p <= 16 - 2t
+
+Slot 0 of each row is the diagonal, which is real, and its imaginary part is
+kept at 0. A tile uses 35 - 4t entries, which is 35 in ``u_tile_0`` and 168
+over the chain. Every tile has all 35 slots in flip-flops, so that one macro
+serves every position and the schedule is the same in every instance. Column 18
+has no stored entry. It reads as 0 and is never written.
+
+Chain link
+----------
+
+Items travel on the chain as one valid bit, an operation code, a tag and one
+36-bit element.
+
+.. list-table:: Chain link fields
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Field
+     - Width
+     - Meaning
+   * - valid
+     - 1
+     - An item is present.
+   * - op
+     - 3
+     - Operation code (table below).
+   * - tag
+     - 9
+     - UPDATE and FLUSH: tag[8:5] is the forgetting code k (4 to 10, or 0 for
+       no forgetting) and tag[4:0] the column c (0 to 18). ENTRY and LOAD:
+       tag[8:5] is the row (0 to 15) and tag[4:0] the column (0 to 17). INIT
+       and DRAIN: 0.
+   * - data
+     - 36
+     - Element, data[35:18] the real part and data[17:0] the imaginary part.
+       INIT: data[35:18] is the initial diagonal delta, and the rest is 0.
+
+.. list-table:: Operation codes
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Code
+     - Name
+     - Effect in a tile
+   * - 0
+     - UPDATE
+     - Element of an update vector. Processed by both rows, with write-back.
+   * - 1
+     - FLUSH
+     - Element of a flush vector. Processed by both rows without forgetting, and
+       no entry is written.
+   * - 2
+     - INIT
+     - Both diagonals are set to delta and the other 33 slots to 0. The token
+       is forwarded.
+   * - 3
+     - DRAIN
+     - Tail marker. The tile forwards everything ahead of it, then emits its
+       used entries as ENTRY items, then forwards the token. Entries are not
+       cleared.
+   * - 4
+     - ENTRY
+     - Drained entry. Forwarded unchanged.
+   * - 5
+     - LOAD
+     - Entry to be restored. Kept and written to its slot by the tile that owns
+       the row (row >> 1 = t), forwarded by every other tile.
+   * - 6, 7
+     - reserved
+     - Forwarded unchanged, like ENTRY.
+
+Items on the link are at least two cycles apart and keep one cycle parity. The
+top sends at one parity only, and every tile preserves it. The elements of one
+vector arrive in column order, every second cycle, so element c enters a tile
+2(c - c\ :sub:`first`) cycles after the vector's first element.
+
+Rotation arithmetic
+-------------------
+
+All words are 18-bit two's complement integers, and ``>>>`` is an arithmetic
+right shift (floor division by a power of two). Every shift truncates, and
+arithmetic wraps at 18 bits.
+
+A row processes every incoming element whose column c is at least its own row
+number. The element of the row's own column is its boundary element. The
+row's forgetting code k\ :sub:`row` for one vector is the k field of its
+boundary element, and it is held with the micro-rotation directions while the
+vector's other elements pass.
+
+**Stored-entry scaling.** The stored entry r (each part separately) is read in
+the issue cycle and scaled while the phase section runs:
+
+.. math::
+
+   s &= r - (r \ggg (k_{row}+1)) - (r \ggg (2k_{row}+3))
+        \quad \text{for UPDATE with } k_{row} \neq 0 \\
+   s &= r \quad \text{for FLUSH, or } k_{row} = 0 \\
+   a &= (s \cdot 107922) \ggg 16
+
+For column 18, a = 0. Each term of s is truncated separately, and a is one
+exact product followed by one truncation.
+
+The factor is scaled by the square root of the forgetting factor
+λ = 1 - 2\ :sup:`-k`, because R and z hold square roots of the weighted sums.
+The two shift terms are the first two terms of the series
+√(1 - x) = 1 - x/2 - x²/8 - ..., so the effective forgetting factor is
+
+.. math::
+
+   \lambda_{eff} = (1 - 2^{-(k+1)} - 2^{-(2k+3)})^2
+                 = 1 - 2^{-k} + 2^{-(3k+3)} + 2^{-(4k+6)}
+
+which differs from 1 - 2\ :sup:`-k` by about 2\ :sup:`-(3k+3)`, or
+2\ :sup:`-15` at k = 4, before truncation.
+
+The constant 107922 is K = ∏ √(1 + 2\ :sup:`-2i`) over i = 0 to M - 1
+(1.6467603), times 2\ :sup:`16` and truncated. It scales the stored entry to
+the gain that the phase section gives the incoming element, so that both
+members of each pair enter the angle section with the same gain. K and 1/K²
+give the same two constants for every M from 15 to 18.
+
+**Phase section**, stages i = 0 to M - 1, on the element (x, y) = (re, im).
+The boundary element sets the fold f = (x < 0), and the input of stage 0 is
+(-x, -y) when f = 1 and (x, y) otherwise. The direction of stage i is
+σ\ :sub:`i` = (y\ :sub:`i` < 0), where y\ :sub:`i` is the boundary element's
+own imaginary part entering stage i. Every other element of the row uses the
+f and σ\ :sub:`i` of its row's boundary element of the same vector.
+
+.. math::
+
+   \sigma_i = 0:\quad x' = x + (y \ggg i),\quad y' = y - (x \ggg i) \\
+   \sigma_i = 1:\quad x' = x - (y \ggg i),\quad y' = y + (x \ggg i)
+
+The section's output is (xp, yp).
+
+**Angle section**, stages i = 0 to M - 1. The boundary element rotates the pair
+(A, B) = (a\ :sub:`re`, xp) with τ\ :sub:`i` = (B\ :sub:`i` < 0). Every
+other element rotates the real pair (a\ :sub:`re`, xp) and the imaginary pair
+(a\ :sub:`im`, yp), both with the boundary's τ\ :sub:`i`.
+
+.. math::
+
+   \tau_i = 0:\quad A' = A + (B \ggg i),\quad B' = B - (A \ggg i) \\
+   \tau_i = 1:\quad A' = A - (B \ggg i),\quad B' = B + (A \ggg i)
+
+**Gain correction**, one stage, on every final A and B value:
+
+.. math::
+
+   corr(v) = (v \cdot 24167 + 32768) \ggg 16
+
+which is a multiplication by 1/K² (0.3687561, rounded half up to
+24167 / 2\ :sup:`16`) with one exact product.
+
+.. list-table:: Results of one row
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Element
+     - New entry (UPDATE only)
+     - Outgoing element
+   * - Boundary
+     - (corr(A\ :sub:`re`), 0)
+     - none, the element is consumed
+   * - Column 0 to 17, not boundary
+     - (corr(A\ :sub:`re`), corr(A\ :sub:`im`))
+     - (corr(B\ :sub:`re`), corr(B\ :sub:`im`))
+   * - Column 18
+     - none
+     - (corr(B\ :sub:`re`), corr(B\ :sub:`im`))
+
+A FLUSH element is rotated the same way, with s = r, and changes no entry. Row
+B takes row A's outgoing elements (columns 2t + 1 to 18), and row B's outgoing
+elements (columns 2t + 2 to 18) leave on ``chain_out`` with the op and tag
+that they arrived with.
+
+The phase pass removes the phase of the boundary element and rotates every
+other element of the row by the same angle, and the angle pass is the real
+Givens rotation between the stored entry and the incoming element. The
+outgoing elements therefore carry a common phase. The next row ignores it,
+since its own phase pass removes the phase of its boundary element whatever it
+contains. The g column carries the same phase, and the weight unit removes it
+through the product with the conjugate of g (see `Weight extraction`_).
+
+Because 107922 is truncated and 24167 is rounded up, one update multiplies a
+stored entry by 1 + 7.5 x 10\ :sup:`-6` and an element by
+1 + 8.2 x 10\ :sup:`-6` on top of the rotation. For a row that forgets, this
+is far below the forgetting of 2\ :sup:`-10` or more per update.
+
+Quadrant fold
+-------------
+
+M micro-rotations reach at most the sum of atan(2\ :sup:`-i`) over
+i = 0 to M - 1, which is 99.88 degrees at M = 16. A boundary element whose
+phase lies beyond ±99.88 degrees, which is 44% of all phases, cannot be
+vectored to the real axis. For example x = -1000 - 100j lies at -174.3
+degrees, so 74.4 degrees stay unrotated and the angle pass receives about
+0.27 \|x\| instead of \|x\|, which makes the row's update wrong.
+
+The fold rotates the boundary element by 0 or 180 degrees into the right
+half-plane before the first micro-rotation, which leaves every phase within
+±90 degrees. The fold is a negation of both parts, merged into the input of
+phase stage 0, and it travels with the directions so that every element of the
+row receives the same total rotation. The angle section needs no fold,
+because its pair (a\ :sub:`re`, xp) has two non-negative parts and therefore
+an angle from 0 to 90 degrees.
+
+Cycle schedule
+--------------
+
+One rotation engine serves both rows. It is a single pipeline of M phase
+stages, M angle stages and one gain-correction register. The ``chain_in``
+register is row A's issue register, and it issues whenever it holds an UPDATE
+or FLUSH element. The correction register is row B's issue register. Stage 1
+takes ``chain_in`` in one cycle parity and the correction register in the
+other, so the loop from row A to row B is 2M + 1 stages and the two rows never
+issue in the same cycle.
+
+The table follows one element that is captured in ``chain_in`` at edge e.
+
+.. list-table:: Stage schedule of one element
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Register
+     - Row A, edge
+     - Row B, edge
+     - Work in the cycle before
+   * - ``chain_in`` (row A issue)
+     - e
+     -
+     - capture from the west pins
+   * - Phase stage j (j = 1 to M)
+     - e + j
+     - e + 2M + 1 + j
+     - micro-rotation j - 1 of the phase pass
+   * - Angle stage M + j (j = 1 to M)
+     - e + M + j
+     - e + 3M + 1 + j
+     - micro-rotation j - 1 of the angle pass
+   * - Correction (row B issue)
+     - e + 2M + 1
+     - e + 4M + 2
+     - multiplication by 1/K², rounding
+   * - ``chain_out``
+     -
+     - e + 4M + 3
+     - capture for the east pins
+   * - Next tile's ``chain_in``
+     -
+     - e + 4M + 4
+     - channel
+
+Each row reads its stored entry through the 35-entry read mux in its issue
+cycle, the cycle in which the element sits in its issue register. The scaling
+by √λ and by K runs beside the phase section and delivers a to angle stage
+M + 1. The new entry is written from the correction register at the next edge
+(e + 2M + 2 for row A, e + 4M + 3 for row B). The element path of each row
+holds only the correction stage beyond the 2M micro-rotations, because the
+latency bound leaves no room for more.
+
+The directions σ\ :sub:`i`, τ\ :sub:`i`, the fold f and k\ :sub:`row` are
+passed from stage to stage with the boundary element. Every other element of
+the vector follows at least one issue slot (two cycles) behind its boundary
+element and picks up the directions in each stage.
+
+Latency, interval and recurrence
+--------------------------------
+
+.. list-table:: Tile timing figures
+   :header-rows: 1
+   :widths: 40 15 12 33
+
+   * - Figure
+     - At M
+     - At 16
+     - Limit
+   * - Latency, first element in to first element out
+     - 4M + 8
+     - 72
+     - 4M + 9 = 73
+   * - Update interval
+     - 2M + 8
+     - 40
+     - one update per 40 cycles, two more per added micro-rotation
+   * - Read-to-write-back recurrence of one slot
+     - 2M + 3
+     - 35
+     - below the interval
+   * - Issue slots per row per update
+     - M + 4
+     - 20
+     - 19 operations in row A of ``u_tile_0``
+
+**Latency.** The first element of a vector is captured in the tile's
+``chain_in`` at edge 0. The tile's first output element is its input's third
+element (column 2t + 2), because rows A and B consume the first two. The third
+element is captured at edge 4, is in ``chain_out`` at 4 + 4M + 3, and is
+captured by the next tile (or the testbench) at edge 4M + 8. Two passes per row
+and one correction stage per row make 4M + 2 stages, and the registered ports
+and the position of the third element add six. The requirement's bound
+4M + 9 leaves one cycle. A separate row B issue stage would make the loop
+2M + 2 stages, which returns row A results on row A's own parity, and waiting
+one cycle for the free parity would give 74. The latency is identical in every
+instance because every tile runs the same slot schedule, whether or not its
+entries are in use.
+
+**Interval.** Vectors (UPDATE or FLUSH) enter ``u_tile_0`` at most once every
+2M + 8 cycles. In that time each row has M + 4 issue slots, one every second
+cycle.
+
+**Recurrence.** A slot is read when its element is captured in the issue
+register (edge e) and written at edge e + 2M + 2, which spans 2M + 3 edges. The
+same slot is read for the next vector at e + 2M + 8 at the earliest, so the
+interval exceeds the recurrence by five cycles and every vector sees the
+entries that the previous vector wrote.
+
+Issue slots and the range of M
+------------------------------
+
+Row A of ``u_tile_0`` processes columns 0 to 18, which is 18 stored entries
+and g, so it needs 19 operations per update. Row B of ``u_tile_0`` needs 18,
+and row A and row B of tile t need 19 - 2t and 18 - 2t. The M + 4 slots
+suffice for M = 15 and more. At M = 14 the interval is 36 cycles and a row has
+18 slots for 19 operations, so M = 14 is excluded and the range that the
+requirements accept (14 to 18) narrows to 15 to 18 with this engine.
+
+Initialize, drain and load
+--------------------------
+
+INIT, DRAIN, ENTRY, LOAD and the reserved codes do not enter the rotation
+engine. They pass from ``chain_in`` to ``chain_out`` in one cycle (captured at
+edge e, in ``chain_out`` at edge e + 1). The top sends them only when no UPDATE
+or FLUSH element is anywhere in the chain.
+
+**INIT.** The tile sets both diagonals to delta and every other slot, used or
+not, to 0, and forwards the token.
+
+**DRAIN.** The tile forwards every item that arrives ahead of the token. When
+the token is captured in ``chain_in`` at edge e, the tile puts its used entries
+on ``chain_out`` at edges e + 1, e + 3, and so on, row A slots 0 upwards and
+then row B slots 0 upwards, as ENTRY items tagged with their row and column.
+The token follows two cycles after the last entry. Because the token marks the
+tail, the entries of the tiles to the west have all passed before a tile
+starts its own, and no two items compete for one ``chain_out`` cycle. The
+entries leave ``u_tile_7`` in row order, each row in column order.
+
+Tile t holds the token for 2(35 - 4t) cycles beyond the one-cycle pass, so the
+token leaves ``u_tile_7`` and is captured at the east end 352 cycles after it
+entered ``u_tile_0`` (the sum of 72 - 8t over the eight tiles), behind all 168
+entries.
+
+**LOAD.** The tile that owns the row (row >> 1 = t) writes the entry into the
+slot of its row and column and does not forward it. Every other tile forwards
+it. LOAD items can come in any order.
+
+Bit formats and headroom
+========================
+
+.. list-table:: Formats
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - Quantity
+     - Format
+     - Range
+   * - Word
+     - 18-bit two's complement integer, LSB = 1
+     - -131072 to 131071
+   * - Element
+     - two words, real part in bits 35:18
+     -
+   * - Regressor element from a symbol
+     - re = ``sym_i >>> 1``, im = ``sym_q >>> 1`` (12-bit input,
+       sign-extended)
+     - -1024 to 1023 per part
+   * - Reference level
+     - level = 2 code + 1 from the 4-bit signed code of each axis
+     - odd, -15 to +15
+   * - Desired value
+     - d = level x REF_SCALE per part
+     - -945 to 945
+   * - g entering ``u_tile_0``
+     - (32768, 0)
+     -
+   * - Flush unit element
+     - (1024, 0)
+     -
+   * - Initial diagonal delta
+     - INIT_DIAG, unsigned
+     - 0 to 131071, default 256
+   * - Energy of one update
+     - \|α\ :sub:`0`\|² + \|α\ :sub:`1`\|², unsigned
+     - 37 bits
+   * - Weight
+     - 18-bit two's complement, 14 fraction bits
+     - saturated
+
+Nothing in the chain saturates. The alignment below keeps a full-scale input
+at k = 10 inside the word, so no element or entry wraps in normal operation.
+
+In steady state a diagonal entry is the square root of the weighted sum of the
+squared magnitudes of its column, so a constant input of magnitude \|x\| gives
+a diagonal of \|x\| / √(1 - λ) = 2\ :sup:`k/2` \|x\|, which is 32 \|x\| at
+k = 10. Inside the angle section a pair reaches K² (2.712) times the
+magnitude of the new entry, before the gain correction brings it back.
+
+.. list-table:: Headroom at k = 10 (word limit 131,071)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Input
+     - Magnitude
+     - In R or z
+     - In the engine
+   * - Symbol at full scale, shifted by one (-1024, -1024)
+     - 1,448
+     - 46,341
+     - 125,668
+   * - Symbol at full scale, not shifted
+     - 2,896
+     - 92,682
+     - 251,337
+   * - Desired value at level 15, REF_SCALE 63
+     - 1,336
+     - 42,766
+     - 115,973
+   * - g
+     - 32,768
+     -
+     - 88,861
+
+Without the shift the engine would need 19 bits, so the regressor takes
+``sym >>> 1``, which leaves a margin of 4% at k = 10. The truncating √λ terms
+forget slightly less than 1 - 2\ :sup:`-k`, so a factor settles a little
+above the figure in the table and takes part of that margin. The 6-bit
+REF_SCALE keeps the desired values below the regressor bound. The initial
+diagonal must satisfy K² delta < 2\ :sup:`17`, so INIT_DIAG must be at most
+48,000 for the same guarantee. The register accepts larger values, and the
+arithmetic then wraps exactly as the model does.
+
+Top
+===
+
+Inputs and history
+------------------
+
+The symbol and reference inputs are captured in registers at the west edge.
+From there a register tree fans them out to the 16 correlators and to the
+history write packing. These registers delay every symbol by the same number of
+cycles and are not visible in any rule below, all of which are stated in
+symbol counts.
+
+Symbol time n counts valid symbols, which are the clock edges at which
+``sym_valid`` is high. Each antenna a keeps the last 512 symbol times, each
+being the 24-bit symbol and the 8-bit reference {``ref``\ *a*\ ``_i``,
+``ref``\ *a*\ ``_q``} of that cycle. The two 128 x 64 SRAMs of an antenna hold
+two symbol times per 64-bit word, so the history of one antenna is 256 words.
+The word layout is not visible at the ports. The read port of each SRAM is
+shared by the dwells, the regressor builder and the replay.
+
+The valid-symbol count is the number of valid symbols since the core reset or
+since the end of the last freeze, and it saturates at 65535. It decides what
+may be read from the history.
+
+.. list-table:: Conditions for reading the history
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Reader
+     - Condition
+     - Reason
+   * - Live update for symbol n
+     - count >= max(D\ :sub:`e`) + 4
+     - its oldest tap is n - D\ :sub:`e` - 3
+   * - Dwell
+     - count >= 512
+     - it reads lags up to 511
+   * - Replay of a window move
+     - every delay <= 445
+     - it reads the frozen history, see `Window move`_
+
+Entries and regressor
+---------------------
+
+The regressor has four channel entries e = 0 to 3. Entry e belongs to output
+c(e) = e >> 1 and antenna a(e) = e & 1, and it reads its antenna at delay
+D\ :sub:`e` (0 to 445, register DELAYe). Its delay is searched against
+reference stream c(e). For symbol time n the vector is:
+
+.. list-table:: Columns of the vector for symbol time n
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Column
+     - Element
+   * - 4e + m (m = 0 to 3)
+     - regressor element of x\ :sub:`a(e)`\ (n - D\ :sub:`e` - m)
+   * - 16
+     - desired value d from ``ref0`` at n
+   * - 17
+     - desired value d from ``ref1`` at n
+   * - 18
+     - g = (32768, 0)
+
+Every element carries the forgetting code of its vector, which is the value of
+LAMBDA_K when the vector's first element enters ``u_tile_0``. Because each
+vector carries its own code, a write of LAMBDA_K never takes effect in the
+middle of an update, and every tile applies the same k to one vector.
+
+**Duplicate taps.** Entries 0 and 2 both read antenna 0, and entries 1 and 3
+both read antenna 1. Tap m of entry e (e = 2 or 3) is a duplicate when the same
+symbol is also in entry e - 2's window, which is when
+D\ :sub:`e-2` <= D\ :sub:`e` + m <= D\ :sub:`e-2` + 3. A duplicate column is
+sent as (0, 0) with k = 0 in updates, replays and flushes alike, and both of
+its weights are output as 0. Without this rule the column would be a copy of
+another column, its diagonal would fade to zero under forgetting, g would
+collapse in a flush and the weights would be noise, while a bit-exact model
+would follow the same arithmetic and agree. With it, the column's row receives
+zero boundary elements and forgets nothing, so its diagonal does not fade.
+Note that nothing then bounds the truncation error that collects in the
+entries of that row, since a row with k = 0 never forgets.
+
+Update slots
+------------
+
+An update slot is every (2M + 8)-th valid symbol since the core reset or since
+the end of a freeze, which is the symbol whose valid-symbol count is a
+multiple of 2M + 8. Slots go on in the same rhythm after the count
+saturates. At a slot, a live update for that symbol time n is sent when all of
+these hold:
+
+* CONTROL.ADAPT is set,
+* the history is not frozen,
+* no weight set is in progress,
+* the valid-symbol count is at least max(D\ :sub:`e`) + 4.
+
+Otherwise the slot is skipped. When CONTROL.ADAPT goes from 0 to 1, the
+sequencer sends INIT with delta = INIT_DIAG before any update.
+
+Correlators and search
+----------------------
+
+The correlator bank has 16 complex lag correlators. The search runs while
+CONTROL.SEARCH is set, the valid-symbol count is at least 512 and the history
+is not frozen. Dwells of DWELL_LEN valid symbols follow back to back from the
+symbol at which the count reaches 512. Dwell i (0 to 127) serves entry
+e = i >> 5 and lag block b = i & 31, which are the lags L = 16b to 16b + 15.
+Over the dwell's symbol times n at which ``ref_pilot`` is 1, each correlator
+accumulates
+
+.. math::
+
+   C_L \leftarrow C_L + x_{a(e)}(n - L) \cdot \overline{p(n)}
+
+where x is the raw 12-bit symbol (not shifted) and p is the sign pattern of
+reference stream c(e), p\ :sub:`re` = 1 when the code ``ref_i`` >= 0 and -1
+otherwise, and likewise for the imaginary part. The metric of lag L is
+\|C\ :sub:`L,re`\| + \|C\ :sub:`L,im`\|. The best lag of an entry is the lag
+with the largest metric over 0 to 511, and a tie goes to the smaller lag.
+
+After dwell 127 a sweep is complete. For each entry, a best lag above 445 sets
+STATUS.LAG_RANGE and that entry's bit in STATUS[11:8] and is not applied.
+Otherwise the entry moves when \|best - D\ :sub:`e`\| exceeds HYSTERESIS.
+BEST_LAG0 to BEST_LAG3 show the last completed sweep. The next sweep starts with
+the next valid symbol. A sweep takes 128 x DWELL_LEN valid symbols (65,536 at
+the default).
+
+Window move
+-----------
+
+A window move starts at the end of a sweep in which at least one entry moves
+while CONTROL.ADAPT is set. It runs in this order:
+
+#. No further live update is sent. The history freezes, and the symbol that
+   completed the sweep, n\ :sub:`f`, is the last one written.
+#. The sequencer waits until no vector is in the chain and then sends DRAIN.
+   The 168 entries return west and are written into the checkpoint SRAM.
+#. INIT is sent with delta = INIT_DIAG.
+#. The 64 regressors of symbol times n\ :sub:`f` - 63 to n\ :sub:`f` are
+   replayed from the frozen history as UPDATE vectors with the new delays and
+   the forgetting code from LAMBDA_K.
+#. S\ :sub:`replay`, the sum of \|α\ :sub:`0`\|² + \|α\ :sub:`1`\|² over the
+   last 32 replayed updates, is compared with S\ :sub:`live`, the same sum over
+   the last 32 live updates before the drain.
+#. When S\ :sub:`replay` < S\ :sub:`live` the rebuild is accepted and the new
+   delays are kept. Otherwise INIT is sent, the 168 checkpoint entries are sent
+   back as LOAD items and the old delays return.
+#. The freeze ends exactly 8192 valid symbols after n\ :sub:`f`, and the
+   valid-symbol count restarts from 0.
+
+Here α\ :sub:`0` and α\ :sub:`1` are the outputs of columns 16 and 17 at the
+east end, before any product with g. Their energy has nearly the same mean for
+a fresh and a converged factor, whereas the a posteriori error of a fresh
+16-unknown fit is biased low (about 0.66 of the noise power over updates 33 to
+64), which would favour accepting a worse window.
+
+A move waits when fewer than 32 live updates have run since the last INIT or
+move, because S\ :sub:`live` needs them. It is then taken at the first later
+sweep end that still asks for it. No sweep runs during a freeze, so a move
+never starts during another move, a replay or a restore.
+
+The replay reads taps down to n\ :sub:`f` - 63 - D\ :sub:`e` - 3, which must
+lie within the last 512 symbols, so every delay is at most
+511 - 3 - 63 = 445 symbols.
+
+.. list-table:: Rebuild time at M = 16, against a freeze of at least 8,192 cycles
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Chain empties after the last live update (column 18 through 8 tiles)
+     - at most 36 + 8 x 68 = 580
+   * - DRAIN token through the chain behind 168 entries
+     - 352
+   * - Return bus and checkpoint write
+     - about 10
+   * - INIT through the chain
+     - 8
+   * - 64 replays at the update interval
+     - 63 x 40 = 2,520
+   * - Last replay through the chain and its energy back west
+     - about 590
+   * - Restore when rejected (INIT and 168 LOAD items)
+     - about 350
+   * - Total
+     - about 4,400
+
+Each element takes 4M + 4 = 68 cycles from one tile's ``chain_in`` to the
+next. At M = 18 the total is about 4,800 cycles, so the rebuild fits in the
+freeze at every M even when symbols arrive in every cycle.
+
+Weight sets
+-----------
+
+A weight set is requested by writing 1 to CONTROL.FLUSH. It starts at the
+first update slot after the request at which the output buffer is empty, and
+then takes that slot and the next 15 slots. Slot j carries the flush vector of
+column j, and live updates resume at the slot after the last. A request made
+during a rebuild waits until the freeze ends.
+
+The flush vector of column j has the unit element (1024, 0) in column j, (0, 0)
+in the other regressor columns and in both desired columns, and g = (32768, 0)
+in column 18. When column j is a duplicate, its element is (0, 0) with k = 0.
+The flush passes the chain without writing any entry, so the set is taken from
+one frozen factor.
+
+Weight extraction
+-----------------
+
+A frozen array scales each flush output α by g, so the weight unit divides by
+g. For flush column j, with the outputs α\ :sub:`0` (column 16),
+α\ :sub:`1` (column 17) and g (column 18):
+
+.. math::
+
+   m &= g_{re}^2 + g_{im}^2 \\
+   q &= 2^{32} - 1 \ \text{if } m = 0,
+        \ \text{else } \min(2^{32} - 1, \lfloor 2^{46} / m \rfloor) \\
+   p_{re} &= \alpha_{re} g_{re} + \alpha_{im} g_{im}, \quad
+   p_{im} = \alpha_{im} g_{re} - \alpha_{re} g_{im} \\
+   w &= sat_{18}(\lfloor -p \cdot q / 2^{27} \rfloor) \ \text{per part}
+
+where sat\ :sub:`18` limits a value to -131072 to 131071. The weight has 14
+fraction bits. The weight of a duplicate column j is 0. The weight index is
+i = 16c + j, with c = 0 for α\ :sub:`0` and c = 1 for α\ :sub:`1`.
+
+Dividing by g is needed because α·conj(g) alone gives -\|g\|² w, and \|g\|
+differs for every column. One tap with r = 2.0, z = 1.0 and a true weight of
+0.5 would read -0.400 instead of -0.5. The reciprocal q is computed once per
+flush by a sequential divider, which has the 2M + 8 cycles of one slot, and
+the conjugate product also removes the common phase that the outputs carry.
+
+The weight unit holds one full set of 32 weights in its output buffer, so a
+set starts only when the buffer is empty. The set leaves on the weight link in
+index order with the four delays that it was taken with (interface
+specification, section Weight link).
+
+Return bus
+----------
+
+The energies of UPDATE vectors and the drained entries travel from
+``rls_east`` back to ``rls_west`` on a pipelined return bus, with one
+``rls_return_stage`` register in each of the seven tile channels. It is routed
+on M6 and M7 above the tiles.
+
+.. list-table:: Return bus
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ret_valid``
+     - 1
+     - an item is present
+   * - ``ret_kind``
+     - 1
+     - 0 for the energy of one UPDATE vector, 1 for a drained entry
+   * - ``ret_tag``
+     - 9
+     - row and column of a drained entry
+   * - ``ret_data``
+     - 37
+     - energy \|α\ :sub:`0`\|² + \|α\ :sub:`1`\|² (unsigned), or an entry in
+       bits 35:0
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Clock
+     - Source
+     - Period
+     - Root-to-flop insertion delay
+   * - ``core_clk``
+     - port ``clk``
+     - 1.0 ns
+     - at most 600 ps, of which at most 200 ps from a tile's clock pin
+   * - ``axi_clk``
+     - port ``axi_clk``
+     - 2.0 ns
+     - at most 715 ps
+   * - ``scan_clk``
+     - port ``clk`` in ``shift`` mode
+     - 10 ns
+     - not budgeted
+
+The chip's clock controller divides ``axi_clk`` by two from the source of
+``clk``, and the rising edges of ``axi_clk`` coincide at the block's pins with
+every other rising edge of ``clk``. The block contains no divider, so both
+sides agree on which core edge is an AXI edge. The AXI4-Lite slave runs on
+``axi_clk`` and the register file on ``core_clk``, and the paths between them
+are timed as synchronous paths. The AXI slave learns of the core reset
+through a synchronizer on ``axi_clk``.
+
+Timing is closed at SS, 0.63 V and 100 C with on-chip variation, and hold also
+at FF, with a clock uncertainty of 30 ps for setup and 8 ps for hold. Skew is
+at most 80 ps within a tile and 100 ps across the block. The tile's 200 ps
+leaves 400 ps for the trunk from the ``clk`` pin to the tiles' clock pins. The
+chain paths cross between neighbouring tiles, so their setup and hold depend
+on the clock latency of both tiles, and the trunk is balanced at the tile
+clock pins.
+
+Resets
+======
+
+``rst_n`` is the core reset and ``axi_rst_n`` the AXI reset. Both are active
+low, assert asynchronously and are released synchronously in their own domain
+by the wrapper ``rls_reset_sync``. Every other flip-flop has a synchronous
+reset from the synchronized resets, since scan flip-flops have no asynchronous
+reset. Both clocks keep running through either reset. The tiles receive the
+synchronized core reset on their ``rst_n`` pin and register it again before
+use.
+
+.. list-table:: Effect of the resets
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The register file, the sequencer, the valid-symbol count, the search,
+       the weight unit and the tiles' control return to their reset values.
+       CONTROL.ADAPT resets to 0, so INIT sets the factor before the first
+       update after the reset. The AXI slave stays up. It answers the requests that it
+       accepted before it saw the reset, with SLVERR where they could not be
+       served, and holds its READYs low until the core is out of reset.
+   * - ``axi_rst_n`` alone
+     - Only the AXI slave is cleared. The register file and the adaptation go
+       on.
+   * - Both
+     - The whole block is reset. The AXI slave accepts requests again once
+       both resets have been released.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+
+Eight ``clk`` cycles are four ``axi_clk`` cycles, so the AXI slave's
+synchronizer sees a core reset of minimum length even though it samples on
+``axi_clk``, and every synchronous reset in the core acts on several edges.
+
+Test
+====
+
+Full scan uses muxed-D scan flip-flops with 8 chains in each tile. Top chain i
+runs from ``scan_in[i]`` through the top's own flip-flops, then through chain i
+of ``u_tile_0`` to ``u_tile_7``, to ``scan_out[i]``. The RTL connects the
+tiles' chains in that order and ties the tiles' ``scan_out`` low, and the
+layout flow inserts the scan flip-flops and stitches the chains.
+
+In ``shift`` mode, ``test_mode`` = 1 selects ``clk`` for the AXI domain and
+bypasses the reset synchronizers, and ``scan_en`` = 1 shifts at 100 MHz.
+
+Clock gates are instances of the wrapper ``rls_clock_gate``, an integrated
+clock gate whose test enable is ``scan_en``. In the tile they gate the write of
+each stored entry and the valid of each pipeline group. In the top they gate
+the history packing, the correlator accumulators and the weight buffer.
+
+Floorplan
+=========
+
+Tile floorplan
+--------------
+
+The tile is near-square, about 73 um on a side. At a mean cell area of about
+0.13 um² its 24,000 cells take about 3,100 um², which is a core of about
+5,340 um² at 58% utilization. Each added micro-rotation adds about 175 to
+220 um² of core, so the side is 75.4 to 76.0 um at M = 18.
+
+The data path is folded into a U so that the start and the end of the pipeline
+meet at the storage. The 35 entries and the read mux sit in the middle of the
+south half. The phase section rises along the west half from ``chain_in``,
+and the angle section comes down the east half to the correction stage,
+``chain_out`` and the write-back.
+
+.. list-table:: Tile pins by edge
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - ``chain_in_valid``, ``chain_in_op[2:0]``, ``chain_in_tag[8:0]``,
+       ``chain_in_data[35:0]``
+     - 49
+   * - East
+     - ``chain_out_*``, at the same offsets and on the same layers as the west
+       pins
+     - 49
+   * - South
+     - ``clk``, ``rst_n``, ``cfg_tile_index[2:0]``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 22
+
+Matched offsets let every chain wire run straight across the channel between
+two tiles. Signals use M1 to M5, and the tile's power grid ends on M5.
+
+Top floorplan
+-------------
+
+The top is a long rectangle one tile row deep. Its height is the tile side
+plus a fixed margin, which is set once trial synthesis fixes M, so that the
+tile fits at every M from 15 to 18.
+
+The west zone holds the input registers, the correlators, the four history
+SRAMs in two columns of two and the checkpoint SRAM, with the regressor builder
+between the SRAMs and ``u_tile_0``. A history SRAM is 8.36 by 33.6 um, so a
+column of two is 67.2 um high, and the checkpoint SRAM is 16.72 by 42.0 um. The
+SRAM pins lie on one edge, and that edge faces the logic that uses them. The
+eight tiles follow in one row with channels of at most 10 um, their chain pins
+facing straight across each channel. The east zone holds ``rls_east`` with the
+weight unit.
+
+The channels and the strips beside the tiles are covered by placement
+blockages, except reserved sites for the clock trunk buffers and the return bus
+registers. Utilization at each level is that level's own standard-cell area
+over its placeable core area, which is the core less macros, halos and
+blockages. Without the blockages, seven channels of 10 um by the core height
+(about 76 um) would add about
+5,300 um² of placeable area, more than the 3,400 to 3,900 um² that the top's
+own 12,000 cells need at 53%, so the top could not reach 53% whatever its
+zones held. With them, the 53% is set by the west and east zones, and the top's
+length follows from those zones. The tiles and channels take about 650 um, and
+the two zones with their SRAMs are estimated at about 100 um, which makes the
+top about 750 um long.
+
+``clk`` enters at the middle of the south edge, and a trunk on M7 runs along
+the row, with its buffers in the channels. Top signals to the tiles' south pins
+and the return bus run on M6 and M7 above the tiles, which leave those layers
+free. M8 and M9 carry power only.
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - symbols and references
+   * - East
+     - weight link
+   * - South
+     - AXI4-Lite, clocks, resets and test
+
+Budgets
+=======
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Item
+     - Tile
+     - Top
+     - Derivation
+   * - Planned cells
+     - 24,000 each
+     - 12,000 own
+     - 8 x 24,000 + 12,000 = 204,000 in all
+   * - Utilization
+     - 58%
+     - 53%
+     - own cell area over placeable core area
+   * - Static IR drop, share of 2% per rail
+     - 0.5%
+     - 1.5%
+     - the drops of the two levels add
+   * - SRAM power assumed for IR drop
+     -
+     - 1.5 mW each
+     - five SRAMs, 7.5 mW
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+     - requirement at each level
+   * - Clock skew
+     - 80 ps
+     - 100 ps across the block
+     - requirement
+   * - Clock insertion delay
+     - 200 ps from the clock pin
+     - 600 ps (``core_clk``), 715 ps (``axi_clk``)
+     - 400 ps left for the trunk to the tile pins
+   * - Signal layers
+     - M1 to M5
+     - M1 to M7
+     - M8 and M9 carry power only
+   * - Latency per tile
+     - 72 cycles
+     -
+     - 4M + 8 against 4M + 9 = 73
+   * - Update interval
+     -
+     - 40 cycles
+     - 2M + 8, M + 4 = 20 slots for 19 operations
+   * - Port timing of the tile's Liberty models
+     - within 10 ps of extracted timing
+     -
+     - requirement, at SS, TT and FF
+   * - Top timing against flat timing
+     -
+     - within 10 ps
+     - requirement
