@@ -1,0 +1,575 @@
+====================================
+Jatropha-RLS interface specification
+====================================
+
+The block ``rls_top`` receives two symbol streams and a reference stream on its
+west edge, delivers sets of 32 complex weights on its east edge and is
+configured through an AXI4-Lite slave on its south edge. Inside it, eight
+instances of the hard macro ``rls_tile`` form the rotation chain. This document
+specifies what is seen at the ports and registers of both. The arithmetic, the
+sequences and the symbol-count rules that decide the values are in the
+specification, and M is ``MICRO_ROTATIONS`` (16).
+
+Ports of rls_top
+================
+
+Every budgeted port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+4 fF. The minimum input and output delay is 0 ns. Budgets apply in ``func``
+unless the ``shift`` mode is named.
+
+.. list-table:: Ports of rls_top
+   :header-rows: 1
+   :widths: 22 7 8 12 9 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     - \-
+     - south
+     - ``core_clk``, 1.0 ns in ``func``; ``scan_clk``, 10 ns in ``shift``
+   * - ``axi_clk``
+     - in
+     - 1
+     - \-
+     - south
+     - 2.0 ns, rising edges aligned with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - low for at least 8 ``clk`` cycles
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - low for at least 4 ``axi_clk`` cycles
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south
+     - 4.0 ns input delay in ``shift``, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - south
+     - 4.0 ns input delay in ``shift``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - south
+     - 4.0 ns output delay in ``shift``
+   * - ``sym_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 450 ps input delay
+   * - ``sym0_i``, ``sym0_q``, ``sym1_i``, ``sym1_q``
+     - in
+     - 12 each
+     - ``core_clk``
+     - west
+     - 450 ps input delay
+   * - ``ref_pilot``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 450 ps input delay
+   * - ``ref0_i``, ``ref0_q``, ``ref1_i``, ``ref1_q``
+     - in
+     - 4 each
+     - ``core_clk``
+     - west
+     - 450 ps input delay
+   * - ``wt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - 400 ps output delay
+   * - ``wt_data``
+     - out
+     - 36
+     - ``core_clk``
+     - east
+     - 400 ps output delay
+   * - ``wt_index``
+     - out
+     - 5
+     - ``core_clk``
+     - east
+     - 400 ps output delay
+   * - ``wt_last``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - 400 ps output delay
+   * - ``wt_delay``
+     - out
+     - 36
+     - ``core_clk``
+     - east
+     - 400 ps output delay
+   * - ``wt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - 400 ps input delay
+   * - ``s_axi_awvalid``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``
+     - in
+     - 1, 12, 3
+     - ``axi_clk``
+     - south
+     - 1.0 ns input delay
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - south
+     - 1.0 ns output delay
+   * - ``s_axi_wvalid``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in
+     - 1, 32, 4
+     - ``axi_clk``
+     - south
+     - 1.0 ns input delay
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - south
+     - 1.0 ns output delay
+   * - ``s_axi_bvalid``, ``s_axi_bresp[1:0]``
+     - out
+     - 1, 2
+     - ``axi_clk``
+     - south
+     - 1.0 ns output delay
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - south
+     - 1.0 ns input delay
+   * - ``s_axi_arvalid``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``
+     - in
+     - 1, 12, 3
+     - ``axi_clk``
+     - south
+     - 1.0 ns input delay
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - south
+     - 1.0 ns output delay
+   * - ``s_axi_rvalid``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out
+     - 1, 32, 2
+     - ``axi_clk``
+     - south
+     - 1.0 ns output delay
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - south
+     - 1.0 ns input delay
+
+``scan_out`` is tied low in the RTL. The layout flow inserts the scan
+flip-flops and connects ``scan_in`` and ``scan_out`` to the stitched chains.
+
+Ports of rls_tile
+=================
+
+Every chain port is registered at the pin. The clock's insertion delay from the
+``clk`` pin to any flip-flop is at most 200 ps, and the edge-to-edge latency is
+the same in every instance.
+
+.. list-table:: Ports of rls_tile
+   :header-rows: 1
+   :widths: 22 7 8 14 9 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - \-
+     - south
+     - ``core_clk`` in ``func``, ``scan_clk`` in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - synchronized core reset from the top, registered again in the tile
+   * - ``cfg_tile_index``
+     - in
+     - 3
+     - static
+     - south
+     - tile number t, tied to the instance number at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - south
+     - chain outputs, tied low in the RTL
+   * - ``chain_in_valid``, ``chain_in_op[2:0]``, ``chain_in_tag[8:0]``,
+       ``chain_in_data[35:0]``
+     - in
+     - 1, 3, 9, 36
+     - ``core_clk``
+     - west
+     - chain link from the west neighbour or the top
+   * - ``chain_out_valid``, ``chain_out_op[2:0]``, ``chain_out_tag[8:0]``,
+       ``chain_out_data[35:0]``
+     - out
+     - 1, 3, 9, 36
+     - ``core_clk``
+     - east
+     - chain link to the east neighbour or the top, at the same offsets and on
+       the same layers as the west pins
+
+Chain link
+==========
+
+The fields, operation codes and the tile's arithmetic are specified in the
+specification, sections Chain link and Rotation arithmetic. At the pins the
+link behaves as follows.
+
+* An item is taken at every rising edge of ``clk`` at which
+  ``chain_in_valid`` is high. The link has no back-pressure.
+* Items are at least two cycles apart and keep one cycle parity. From one
+  tile's ``chain_in`` to the next, a non-engine item advances 2 cycles and an
+  element 4M + 4, so the parity is the same at every tile.
+* The elements of one vector arrive in column order, one every second cycle.
+  Tile t receives columns 2t to 18, and element c arrives 2(c - 2t) cycles
+  after the first. Vectors (UPDATE or FLUSH) follow one another at least
+  2M + 8 cycles apart.
+* An element captured in ``chain_in`` at edge e is in ``chain_out`` at edge
+  e + 4M + 3 and is captured by the next tile at e + 4M + 4. The tile sends
+  columns 2t + 2 to 18 on with the op and tag that they arrived with. When the
+  first element of a vector is captured at edge 0, the first element out is
+  captured by the next tile at edge 4M + 8 (72).
+* INIT, DRAIN, ENTRY, LOAD and the reserved codes pass from ``chain_in`` at
+  edge e to ``chain_out`` at edge e + 1. They are sent only when no UPDATE or
+  FLUSH element is anywhere in the chain.
+* When a DRAIN token is captured at edge e, tile t puts its 35 - 4t used
+  entries on ``chain_out`` as ENTRY items at edges e + 1, e + 3, and so on (row
+  A slots from 0, then row B slots from 0), and then the token at edge
+  e + 2(35 - 4t) + 1. Items that arrive ahead of the token are forwarded as
+  they arrive.
+* A LOAD item is kept by the tile that owns its row (row >> 1 = t) and does not
+  appear on that tile's ``chain_out``.
+
+Symbol and reference inputs
+===========================
+
+A valid symbol is a rising edge of ``clk`` at which ``sym_valid`` is high. At
+that edge every ``sym*`` and ``ref*`` input is taken. Valid symbols can come
+in every cycle or with gaps of any length, and the inputs have no
+back-pressure.
+
+.. list-table:: Symbol and reference inputs
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Format and use
+   * - ``sym0_i``, ``sym0_q``
+     - antenna 0 symbol, 12-bit two's complement per axis
+   * - ``sym1_i``, ``sym1_q``
+     - antenna 1 symbol, 12-bit two's complement per axis
+   * - ``ref0_i``, ``ref0_q``
+     - reference of output 0, 4-bit signed code per axis (level = 2 code + 1),
+       kept with the antenna 0 history and used for d0 and for the search of
+       entries 0 and 1
+   * - ``ref1_i``, ``ref1_q``
+     - reference of output 1, kept with the antenna 1 history and used for d1
+       and for the search of entries 2 and 3
+   * - ``ref_pilot``
+     - 1 when the reference of this symbol is the link's pilot. The
+       correlators accumulate only at these symbol times.
+
+While the core is in reset the inputs are ignored and no symbol is counted.
+During a freeze the valid symbols are counted towards the end of the freeze and
+not written into the history.
+
+Weight link
+===========
+
+The weight link is a valid/ready link on ``core_clk``. A weight is transferred
+at a rising edge of ``clk`` at which ``wt_valid`` and ``wt_ready`` are both
+high.
+
+.. list-table:: Weight link signals
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``wt_valid``
+     - 1
+     - a weight is offered
+   * - ``wt_data``
+     - 36
+     - the weight, real part in bits 35:18 and imaginary part in bits 17:0,
+       18-bit two's complement with 14 fraction bits
+   * - ``wt_index``
+     - 5
+     - weight index i = 16c + j, for output c and regressor column j
+   * - ``wt_last``
+     - 1
+     - high with index 31, the last weight of a set
+   * - ``wt_delay``
+     - 36
+     - {D\ :sub:`3`, D\ :sub:`2`, D\ :sub:`1`, D\ :sub:`0`}, 9 bits each, the
+       delays with which the set was taken
+   * - ``wt_ready``
+     - 1
+     - the receiver takes the offered weight
+
+A set is 32 transfers in index order 0 to 31, with ``wt_last`` high on index 31
+only. Once ``wt_valid`` is high, it stays high and ``wt_data``, ``wt_index``
+and ``wt_last`` stay unchanged until the transfer, except at a core reset.
+``wt_delay`` is stable from the first ``wt_valid`` of a set until ``wt_last``
+has been transferred. The weight values are defined in the specification,
+section Weight extraction, and the weights of a duplicate column are 0.
+
+``wt_ready`` may stay low for any time. The set then waits in the output
+buffer and no weight is lost. The buffer is empty again once ``wt_last`` has
+been transferred, and only then can the next set start. ``wt_valid`` is low
+while the core is in reset, and a set that was in the buffer at a core reset is
+lost.
+
+Register map
+============
+
+The registers are 32 bits wide at word-aligned byte addresses in a 12-bit
+space. Addresses that are not listed read 0 and ignore writes, with an OKAY
+response.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 13 14 11 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - 0x524C5301
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] ADAPT (0), [1] SEARCH (0), [2] FLUSH (0)
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - [0] REBUILDING (0), [1] FLUSHING (0), [2] WT_PENDING (0),
+       [3] LAG_RANGE (0), [4] LAST_ACCEPTED (0), [11:8] LAG_RANGE of entries
+       3 to 0 (0)
+   * - 0x00C
+     - LAMBDA_K
+     - RW
+     - [3:0] k (8)
+   * - 0x010
+     - REF_SCALE
+     - RW
+     - [5:0] (32)
+   * - 0x014
+     - INIT_DIAG
+     - RW
+     - [17:0] (256)
+   * - 0x018
+     - HYSTERESIS
+     - RW
+     - [8:0] (2)
+   * - 0x01C
+     - DWELL_LEN
+     - RW
+     - [9:0] (512)
+   * - 0x020, 0x024, 0x028, 0x02C
+     - DELAY0 to DELAY3
+     - RW
+     - [8:0] (0)
+   * - 0x030, 0x034, 0x038, 0x03C
+     - BEST_LAG0 to BEST_LAG3
+     - RO
+     - [8:0] (0)
+   * - 0x040
+     - MOVES
+     - RO
+     - [15:0] window moves started (0), [31:16] window moves accepted (0)
+   * - 0x044
+     - UPDATES
+     - RO
+     - [31:0] live updates sent (0), wrapping
+
+.. list-table:: Field rules
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Rule
+   * - CONTROL.ADAPT
+     - Enables live updates. A change from 0 to 1 sends INIT with INIT_DIAG
+       before the first update.
+   * - CONTROL.SEARCH
+     - Enables the correlator search.
+   * - CONTROL.FLUSH
+     - A write of 1 requests a weight set, and a write of 0 has no effect. The
+       bit reads 1 from the request until the set starts.
+   * - STATUS.REBUILDING
+     - A window move is in progress.
+   * - STATUS.FLUSHING
+     - A weight set is in progress.
+   * - STATUS.WT_PENDING
+     - The weight output buffer is not empty.
+   * - STATUS.LAG_RANGE, STATUS[11:8]
+     - Set at the end of a sweep in which the best lag of an entry is above
+       445, bit 8 + e for entry e. Sticky. A write of 1 to bit 3 clears bit 3
+       and bits 11:8.
+   * - STATUS.LAST_ACCEPTED
+     - The last completed window move was accepted.
+   * - LAMBDA_K
+     - A write below 4 stores 4, and a write above 10 stores 10.
+   * - DWELL_LEN
+     - A write below 16 stores 16.
+   * - DELAY0 to DELAY3
+     - A write applies only while CONTROL.ADAPT is 0, and a value above 445
+       stores 445. A read returns the entry's delay in use, which a window
+       move can change.
+   * - BEST_LAG0 to BEST_LAG3
+     - Best lag of each entry in the last completed sweep.
+   * - MOVES, UPDATES
+     - Counters from the core reset.
+
+AXI4-Lite behaviour
+===================
+
+A write is one handshake on AW and one on W, in either order or together, and
+is answered by one response on B. A read is one handshake on AR, answered by
+one response on R.
+
+* Every accepted request gets exactly one response.
+* The response is OKAY, or SLVERR for a request that the register file could
+  not serve because the core was in reset.
+* The READY outputs are registered. No READY is high while the core or the AXI
+  side is in reset, which lasts from the assertion of either reset until the
+  slave has seen both releases.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` are never withdrawn before their
+  handshake, except by ``axi_rst_n``.
+
+.. list-table:: AXI4-Lite slave during the resets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Slave behaviour
+   * - ``rst_n`` alone
+     - The slave stays up. It answers the requests that it accepted before it
+       saw the core reset, with SLVERR for those that could not be served, and
+       holds every READY low until the core is out of reset.
+   * - ``axi_rst_n`` alone
+     - The slave is cleared, and every READY and VALID output is low until the
+       release. The register file and the adaptation go on.
+   * - Both
+     - Every READY and VALID output is low. The slave accepts requests again
+       once both releases have been seen.
+
+A request that the master presents in the first cycle after a reset ends waits
+for its READY, which rises once both releases have been seen. It is then
+served normally.
+
+Requests that meet
+==================
+
+.. list-table:: Outcome of requests on one address or resource
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - An AXI write and an AXI read of the same register at once
+     - The order is free. The read returns the value from before or after the
+       write, and each request gets its own response.
+   * - An AXI read of a status, lag or counter register in the cycle in which
+       the core changes it
+     - The order is free. The read returns the old or the new value.
+   * - A write of 1 to STATUS bit 3 in the cycle in which a sweep sets a
+       LAG_RANGE bit
+     - The order is free. The bit ends either set or clear.
+   * - Reads of the history by a dwell and by the regressor builder (or a
+       replay)
+     - The order is free and not visible at the ports. Every value read is
+       defined by symbol counts, so neither reader changes what the other
+       gets.
+   * - A window move during a weight set
+     - At the sweep end the history freezes and no further live update is
+       sent. DRAIN is sent only when no vector is in the chain. The set keeps
+       the delays with which it was taken on ``wt_delay``.
+   * - A window move during a replay, during a restore or during another move
+     - Cannot occur. A move starts only at a sweep end, no sweep runs during a
+       freeze, and the freeze lasts until the rebuild and any restore are
+       complete.
+   * - A weight-set request during a rebuild
+     - The request waits until the freeze ends, and CONTROL.FLUSH reads 1
+       meanwhile. The set starts at the first update slot after that at which
+       the output buffer is empty, and it is taken with the delays in force
+       after the move (the new ones when accepted, the old ones when
+       restored).
+   * - A weight-set request while ``wt_ready`` holds a set in the buffer
+     - The request waits until ``wt_last`` of the held set has been
+       transferred, and CONTROL.FLUSH reads 1 meanwhile. Live updates go on at
+       their slots. A move accepted in that time does not change
+       ``wt_delay`` of the held set.
+   * - A write of DELAYe while CONTROL.ADAPT is 1
+     - The write has no effect and gets OKAY. The delays change only by a
+       window move.
+   * - A write of LAMBDA_K while adapting
+     - A vector takes the value of LAMBDA_K when its first element enters
+       ``u_tile_0``, and every element and tile of that vector uses it.
+       Vectors already in the chain keep their code. A write in a gap of
+       ``sym_valid`` applies to every later vector, replays included.
