@@ -24,7 +24,8 @@ MICRO_ROTATIONS = package_micro_rotations()
 
 
 class OverflowMonitor:
-    """Records every intermediate value that leaves the 18-bit word range."""
+    """Records every intermediate value that leaves the 18-bit word range, with where it arose
+    (row, column and step)."""
 
     def __init__(self):
         self.events = []
@@ -99,6 +100,22 @@ def rotate(x, y, directions, monitor, where="rotate"):
         if not (WORD_MIN <= x <= WORD_MAX and WORD_MIN <= y <= WORD_MAX):
             x, y = monitor.wrap(x, where), monitor.wrap(y, where)
     return x, y
+
+
+def rotate_pairs(first, second, directions, monitor, where="rotate"):
+    """Rotates two real pairs with the same directions (the real and imaginary parts of an entry)."""
+    x, y = first
+    u, v = second
+    for stage, negative in enumerate(directions):
+        if negative:
+            x, y, u, v = x - (y >> stage), y + (x >> stage), u - (v >> stage), v + (u >> stage)
+        else:
+            x, y, u, v = x + (y >> stage), y - (x >> stage), u + (v >> stage), v - (u >> stage)
+        if not (WORD_MIN <= x <= WORD_MAX and WORD_MIN <= y <= WORD_MAX
+                and WORD_MIN <= u <= WORD_MAX and WORD_MIN <= v <= WORD_MAX):
+            x, y = monitor.wrap(x, where), monitor.wrap(y, where)
+            u, v = monitor.wrap(u, where), monitor.wrap(v, where)
+    return (x, y), (u, v)
 
 
 def to_word(value):

@@ -78,10 +78,10 @@ class Row:
             return (0, 0)
         re_part, im_part = self.read(column)
         code = self.code if op == OP_UPDATE else 0
-        where = f"row {self.index} column {column} scale"
+        where = (self.index, column, "scale")
         re_part = arith.scale_stored(re_part, code, self.monitor, where)
         im_part = arith.scale_stored(im_part, code, self.monitor, where)
-        where = f"row {self.index} column {column} gain"
+        where = (self.index, column, "gain")
         return arith.gain_k(re_part, self.monitor, where), arith.gain_k(im_part, self.monitor, where)
 
     def process(self, item):
@@ -90,26 +90,26 @@ class Row:
         if column < self.index:
             raise ValueError(f"row {self.index} got column {column}")
         monitor = self.monitor
-        tag = f"row {self.index} column {column}"
+        where = (self.index, column)
         x, y = item.data
 
         if column == self.index:
             self.flip = x < 0
             self.code = item.code
-            x, y = arith.fold(x, y, self.flip, monitor, tag + " fold")
-            xp, _, self.phase = arith.vector(x, y, self.m, monitor, tag + " phase")
+            x, y = arith.fold(x, y, self.flip, monitor, where + ("fold",))
+            xp, _, self.phase = arith.vector(x, y, self.m, monitor, where + ("phase",))
             stored_re, _ = self.stored_operand(item.op, column)
-            final_a, _, self.angle = arith.vector(stored_re, xp, self.m, monitor, tag + " angle")
+            final_a, _, self.angle = arith.vector(stored_re, xp, self.m, monitor, where + ("angle",))
             if item.op == OP_UPDATE:
-                self.write(column, (arith.correct(final_a, monitor, tag + " correction"), 0))
+                self.write(column, (arith.correct(final_a, monitor, where + ("correction",)), 0))
             return None
 
-        x, y = arith.fold(x, y, self.flip, monitor, tag + " fold")
-        xp, yp = arith.rotate(x, y, self.phase, monitor, tag + " phase")
+        x, y = arith.fold(x, y, self.flip, monitor, where + ("fold",))
+        xp, yp = arith.rotate(x, y, self.phase, monitor, where + ("phase",))
         stored_re, stored_im = self.stored_operand(item.op, column)
-        a_re, b_re = arith.rotate(stored_re, xp, self.angle, monitor, tag + " angle")
-        a_im, b_im = arith.rotate(stored_im, yp, self.angle, monitor, tag + " angle")
-        where = tag + " correction"
+        (a_re, b_re), (a_im, b_im) = arith.rotate_pairs((stored_re, xp), (stored_im, yp), self.angle,
+                                                        monitor, where + ("angle",))
+        where = where + ("correction",)
         if item.op == OP_UPDATE:
             self.write(column, (arith.correct(a_re, monitor, where), arith.correct(a_im, monitor, where)))
         outgoing = (arith.correct(b_re, monitor, where), arith.correct(b_im, monitor, where))

@@ -5,15 +5,10 @@ from fractions import Fraction
 import pytest
 
 from rls_model import arith
+from bounds import stage_gain_sum
 from reference import gain
 
 M = arith.MICRO_ROTATIONS
-
-
-def stage_gain_sum(m):
-    """Sum over the truncating stages (1..m-1) of the gain that follows each stage."""
-    return sum(math.prod(math.sqrt(1 + 4.0 ** -later) for later in range(stage + 1, m))
-               for stage in range(1, m))
 
 
 def test_package_value_is_read(tmp_path):

@@ -1,19 +1,10 @@
-import copy
-import math
-
 import numpy as np
 
-from rls_model import OP_UPDATE, Chain, Tile, element_item, Item, OP_INIT
-from reference import chain_update
-from helpers import factor_array
-from test_arith import stage_gain_sum
-from rls_model.arith import MICRO_ROTATIONS as M
+from rls_model import OP_INIT, OP_UPDATE, Item, Tile, element_item
+from reference import givens_row
+from bounds import row_error
 
-K_M = math.prod(math.sqrt(1 + 4.0 ** -stage) for stage in range(M))
-
-# per-element bound of one row, in LSB (see the model's documentation)
-ROW_ERROR = ((K_M * math.sqrt(2) * stage_gain_sum(M) + 2 * stage_gain_sum(M) + K_M * math.sqrt(2))
-             * 24167 / 65536 + math.sqrt(2) / 2)
+ROW_ERROR = row_error()
 
 LEADING = [
     (1000, 100), (100, 1000), (-100, 1000), (-1000, 100),
@@ -34,8 +25,6 @@ def one_update(leading, delta=3000, k=0):
     r = np.zeros((16, 19), dtype=complex)
     r[0, 0] = r[1, 1] = delta
     x = np.array([complex(*e) for e in elements])
-    rows = np.zeros((2, 19), dtype=complex)
-    from reference import givens_row
     x = givens_row(r, x, 0)
     x = givens_row(r, x, 1)
     model = np.zeros((2, 19), dtype=complex)
