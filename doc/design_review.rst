@@ -1,0 +1,177 @@
+=========================
+Jatropha-RLS design review
+=========================
+
+The plan of Jatropha-RLS was reviewed against the requirements before design
+work began. Each fault was shown with a concrete failing case, worked through
+the plan or through its budgets, and the plan was then fixed. Rows R1 to R12
+and the check of the weight output port come from the first review. Rows S1 to
+S3 come from a second review of the fixed plan, which found them by reading,
+and nothing was run for it. The last column names the bench case or flow check
+that covers each row. Its results are recorded with the runs, not here.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A frozen array scales each flush output α by g, so α·conj(g) gives
+       -\|g\|² w. One tap with r = 2.0, z = 1.0 and a true weight of 0.5 reads
+       -0.400, and \|g\| differs for every index.
+     - serious
+     - The weight unit divides by g, using α·conj(g) and one reciprocal of
+       \|g\|² per flush from a sequential divider.
+     - Top bench weight-set case, bit-exact against the model. Model unit test
+       against back-substitution of R w = z.
+   * - R2
+     - With a separate row B issue stage the loop is 2M + 2 stages, so a row A
+       result returns on row A's parity. Element 2 issued at edge 3 would
+       issue for row B at edge 37, a row A slot, and waiting one cycle gives a
+       latency of 74 against 73.
+     - serious
+     - The correction register is row B's issue register and reads row B's
+       entry. The loop is 2M + 1 stages and the latency 4M + 8 = 72.
+     - Tile bench latency figure (at most 73) and the assertion that rows A
+       and B never issue in one cycle.
+   * - R3
+     - If each tile added its entries right after the drain token passed,
+       the entries of ``u_tile_1`` and those that it forwards from
+       ``u_tile_0`` would need the same ``chain_out`` cycles, and the
+       checkpoint would be corrupt.
+     - moderate
+     - The token is a tail marker. A tile forwards everything until the token
+       arrives, emits its own entries and then the token, and all 168 entries
+       reach the checkpoint.
+     - Tile bench drain, init and load round trip. Top bench move rejected.
+   * - R4
+     - The a posteriori error of a fresh 16-unknown fit averages
+       σ²(1 - 16/n), about 0.66σ² over updates 33 to 64, against about 0.98σ²
+       in steady state at k = 10. A window up to 1.7 dB worse is accepted.
+     - moderate
+     - The rebuild is judged by sums of \|α\|², the desired-column outputs
+       before any product with g, whose mean is nearly the same for a fresh
+       and a converged factor.
+     - Top bench move accepted and move rejected.
+   * - R5
+     - 16 micro-rotations reach about ±99.9 degrees, so about 44% of leading
+       elements cannot be vectored. x = -1000 - 100j (-174.3 degrees) leaves
+       74 degrees unrotated, and the angle pass gets 0.27 \|x\|.
+     - moderate
+     - A fold by 0 or 180 degrees into the right half-plane, merged into the
+       first phase stage and passed on with the directions. The model applies
+       the same fold.
+     - Tile bench quadrant cases, with leading elements in every quadrant and
+       near ±180 degrees.
+   * - R6
+     - Scaling R by 1 - 2\ :sup:`-k` gives an effective forgetting factor of
+       about 1 - 2\ :sup:`-(k-1)` and a growth of 2\ :sup:`(k-1)/2`, while the
+       headroom assumes 2\ :sup:`k/2`.
+     - minor
+     - R is scaled by √λ through the fixed sequence
+       1 - 2\ :sup:`-(k+1)` - 2\ :sup:`-(2k+3)`, which the model repeats.
+     - Model unit test of the effective forgetting factor for k = 4 to 10.
+       Tile bench full scale at k = 10.
+   * - R7
+     - After reset the SRAMs hold X. After a window move about 3,900 symbol
+       times are never written, so a dwell near lag 445 and about 11 live
+       updates pair live references with symbols from before the freeze. When
+       ``sym_valid`` stops, updates every 40 cycles repeat one regressor 250
+       times in 10 us, and R collapses to rank one at k = 4.
+     - serious
+     - A valid-symbol count runs from reset and from the end of each freeze. A
+       live update needs a newer symbol than the last one and a count of at
+       least the largest delay + 4, and a dwell needs a count of 512.
+     - Top bench traffic from reset and with gaps, including the resume after
+       a move. Four-state simulation after reset.
+   * - R8
+     - With a stopped AXI clock or scan flip-flops with synchronous reset,
+       ``awready`` and ``wready`` stay 1 while ``rst_n`` is low, so the master
+       completes a write that the slave never sees.
+     - serious
+     - Both clocks run through either reset, and no READY or VALID output is
+       high while either side is in reset. S1 makes these outputs registered.
+     - Top bench reset cases.
+   * - R9
+     - An internal divider released by an asynchronously timed reset starts on
+       an odd core edge about half the time. The master and the block then
+       disagree on the AXI edge, and the 1.0 ns budgets leave 0 ns inside,
+       while the block's own timing analysis passes.
+     - serious
+     - ``axi_clk`` is a port, divided from the source of ``clk`` by the
+       chip's clock controller and edge-aligned at the pins. The block has no
+       divider.
+     - Sign-off timing of both modes. Bench runs with both clocks from one
+       source.
+   * - R10
+     - About 15 updates are in the chain at once, so a write of k changes it
+       partway through an update, and the result depends on the write's
+       cycle. A model that applies one k per update cannot match.
+     - moderate
+     - Each vector carries its forgetting code, stamped as it enters
+       ``u_tile_0``. The tiles have no configuration pin for k.
+     - Tile bench k change per vector. Top bench LAMBDA_K during traffic.
+   * - R11
+     - Seven channels of 10 by 76 um give about 5,300 um² of placeable area,
+       more than the top's own cells need at 53% (about 3,400 to 3,900 um²),
+       so the top reads at most 48% whatever its zones hold.
+     - moderate
+     - The channels and the strips beside the tiles carry placement
+       blockages, except reserved sites for the trunk buffers and return bus
+       registers, and utilization is counted over the unblocked area.
+     - Floorplan check in CI.
+   * - R12
+     - Each added micro-rotation adds about 175 to 220 um² of tile area, so at
+       M = 18 the tile side is 75.4 to 76.0 um against a top height of 76 um.
+     - minor
+     - The top height is the tile side plus a fixed margin, set once trial
+       synthesis fixes M.
+     - Floorplan check in CI.
+   * - W
+     - The weight output port was estimated at -150 ps of slack with a clock
+       latency of 600 ps at the east end.
+     - none
+     - Port budgets count from the mean clock arrival at the port registers,
+       so that latency is not in the path. Checked and not changed.
+     - Sign-off timing of ``wt_*``.
+   * - S1
+     - A core reset alone with AXI traffic running. Asynchronous gating of
+       READY and VALID withdraws BVALID while BREADY is low, and a READY that
+       drops just before an ``axi_clk`` edge can be seen as 1 by the master
+       and as 0 by the slave, so the master waits for a response for ever.
+     - serious
+     - READY and VALID are registered, and the slave learns of the core reset
+       through a synchronizer. Every accepted request gets one response
+       (SLVERR if it could not be served), and no VALID is withdrawn.
+     - Top bench reset cases.
+   * - S2
+     - Overlapping delay windows (both entries of one antenna at delay 20, or
+       at 20 and 22) make taps of one window copies of the other. The
+       dependent diagonals fade to zero, g collapses in a flush and the
+       weights become noise. The model repeats the arithmetic, so bit-exact
+       tests pass.
+     - serious
+     - A duplicate tap is sent as zero with forgetting code 0, so its row
+       forgets nothing and its diagonal does not fade, and both of its weights
+       are output as zero.
+     - Tile bench k = 0 case. Top bench duplicate delays, equal and
+       overlapping.
+   * - S3
+     - Weight sets do not say which delays they belong to. A set waiting under
+       back-pressure can be applied with the delays of a later accepted move.
+     - moderate
+     - ``wt_delay`` carries the set's four delays, stable from its first
+       ``wt_valid`` until ``wt_last`` has been transferred.
+     - Top bench back-pressure and move cases.
+
+The first review found these parts of the plan sound: 19 operations in 20
+issue slots (which excludes M = 14), the read-to-write-back recurrence of
+2M + 3, 35 entries per tile and 168 in the checkpoint, the replay bound of 445
+symbols, the history word packing and the load on the read ports, the phase
+and angle passes of the complex rotation with the common phase removed through
+g, the pin counts on every edge, the split of the IR drop between the levels
+and the scan chain lengths.
