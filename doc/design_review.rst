@@ -1,6 +1,6 @@
-=========================
+==========================
 Jatropha-RLS design review
-=========================
+==========================
 
 The plan of Jatropha-RLS was reviewed against the requirements before design
 work began. Each fault was shown with a concrete failing case, worked through
