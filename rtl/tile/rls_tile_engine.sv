@@ -1,0 +1,210 @@
+module rls_tile_engine
+  import rls_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
+  input  logic [3:0]              row_base,
+  input  logic                    issue_a,
+  input  logic                    issue_a_flush,
+  input  logic [TAG_BITS-1:0]     issue_a_tag,
+  input  logic [ELEMENT_BITS-1:0] issue_a_element,
+  input  logic [4:0]              issue_a_offset,
+  input  logic [ELEMENT_BITS-1:0] stored_entry,
+  output logic                    issue_b,
+  output logic                    result_valid,
+  output logic                    result_row,
+  output logic                    result_boundary,
+  output logic                    result_flush,
+  output logic [TAG_BITS-1:0]     result_tag,
+  output logic [4:0]              result_offset,
+  output logic [ELEMENT_BITS-1:0] result_entry,
+  output logic [ELEMENT_BITS-1:0] result_element
+);
+
+  localparam int M = MICRO_ROTATIONS;
+  localparam int LAST = 2 * M;
+  localparam int CONTROL_BITS = TAG_BITS + 3;
+
+  logic issue_valid;
+  logic issue_row;
+  logic issue_boundary;
+  logic issue_flush;
+  logic [TAG_BITS-1:0] issue_tag;
+  logic [ELEMENT_BITS-1:0] issue_element;
+  logic [3:0] code_a;
+  logic [3:0] code_b;
+  logic [3:0] issue_code;
+  logic issue_forget;
+
+  logic [LAST:1] stage_valid;
+  logic [LAST+1:1] stage_enable;
+  logic [LAST+1:1] stage_clock;
+  logic [WORD_BITS-1:0] phase_x [1:M];
+  logic [WORD_BITS-1:0] phase_y [1:M];
+  logic [WORD_BITS-1:0] angle_a_re [M+1:LAST];
+  logic [WORD_BITS-1:0] angle_b_re [M+1:LAST];
+  logic [WORD_BITS-1:0] angle_a_im [M+1:LAST];
+  logic [WORD_BITS-1:0] angle_b_im [M+1:LAST];
+  logic [ELEMENT_BITS-1:0] scaled_entry;
+
+  // row A issues from chain_in, row B from the correction register
+  assign issue_b = result_valid & ~result_row & ~result_boundary;
+  assign issue_valid = issue_a | issue_b;
+  assign issue_row = issue_b;
+  assign issue_boundary = issue_b ? (result_offset == 5'd1) : (issue_a_offset == 5'd0);
+  assign issue_flush = issue_b ? result_flush : issue_a_flush;
+  assign issue_tag = issue_b ? result_tag : issue_a_tag;
+  assign issue_element = issue_b ? result_element : issue_a_element;
+
+  // forgetting code of the row, latched from its boundary element
+  assign issue_code = issue_boundary ? issue_tag[TAG_BITS-1:5] : (issue_row ? code_b : code_a);
+  assign issue_forget = ~issue_flush & (issue_code != 4'd0);
+
+  always_ff @(posedge stage_clock[1]) begin
+    if (issue_boundary && !issue_row) begin
+      code_a <= issue_tag[TAG_BITS-1:5];
+    end
+    if (issue_boundary && issue_row) begin
+      code_b <= issue_tag[TAG_BITS-1:5];
+    end
+  end
+
+  // stage valids and clock gates
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST-1:1], issue_valid};
+    end
+  end
+
+  assign stage_enable = {stage_valid, issue_valid};
+
+  for (genvar stage = 1; stage <= LAST + 1; stage++) begin : g_gate
+    rls_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stage_enable[stage]),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clock[stage])
+    );
+  end
+
+  // stage control
+  for (genvar stage = 1; stage <= LAST; stage++) begin : g_control
+    logic [CONTROL_BITS-1:0] control;
+
+    if (stage == 1) begin : g_first
+      always_ff @(posedge stage_clock[stage]) begin
+        control <= {issue_row, issue_boundary, issue_flush, issue_tag};
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock[stage]) begin
+        control <= g_control[stage-1].control;
+      end
+    end
+  end
+
+  // phase section
+  rls_tile_fold_stage u_phase_0 (
+    .clk     (stage_clock[1]),
+    .row     (issue_row),
+    .boundary(issue_boundary),
+    .x       (issue_element[ELEMENT_BITS-1:WORD_BITS]),
+    .y       (issue_element[WORD_BITS-1:0]),
+    .x_out   (phase_x[1]),
+    .y_out   (phase_y[1])
+  );
+
+  for (genvar stage = 2; stage <= M; stage++) begin : g_phase
+    rls_tile_phase_stage #(
+      .SHIFT(stage - 1)
+    ) u_stage (
+      .clk     (stage_clock[stage]),
+      .row     (g_control[stage-1].control[CONTROL_BITS-1]),
+      .boundary(g_control[stage-1].control[CONTROL_BITS-2]),
+      .x       (phase_x[stage-1]),
+      .y       (phase_y[stage-1]),
+      .x_out   (phase_x[stage]),
+      .y_out   (phase_y[stage])
+    );
+  end
+
+  // stored entry, scaled while the phase section runs
+  rls_tile_entry_scale u_scale (
+    .stage_clock(stage_clock[M:1]),
+    .entry      (stored_entry),
+    .forget     (issue_forget),
+    .code       (issue_code),
+    .scaled     (scaled_entry)
+  );
+
+  // angle section
+  rls_tile_angle_stage #(
+    .SHIFT(0)
+  ) u_angle_0 (
+    .clk     (stage_clock[M+1]),
+    .row     (g_control[M].control[CONTROL_BITS-1]),
+    .boundary(g_control[M].control[CONTROL_BITS-2]),
+    .a_re    (scaled_entry[ELEMENT_BITS-1:WORD_BITS]),
+    .b_re    (phase_x[M]),
+    .a_im    (scaled_entry[WORD_BITS-1:0]),
+    .b_im    (phase_y[M]),
+    .a_re_out(angle_a_re[M+1]),
+    .b_re_out(angle_b_re[M+1]),
+    .a_im_out(angle_a_im[M+1]),
+    .b_im_out(angle_b_im[M+1])
+  );
+
+  for (genvar stage = M + 2; stage <= LAST; stage++) begin : g_angle
+    rls_tile_angle_stage #(
+      .SHIFT(stage - M - 1)
+    ) u_stage (
+      .clk     (stage_clock[stage]),
+      .row     (g_control[stage-1].control[CONTROL_BITS-1]),
+      .boundary(g_control[stage-1].control[CONTROL_BITS-2]),
+      .a_re    (angle_a_re[stage-1]),
+      .b_re    (angle_b_re[stage-1]),
+      .a_im    (angle_a_im[stage-1]),
+      .b_im    (angle_b_im[stage-1]),
+      .a_re_out(angle_a_re[stage]),
+      .b_re_out(angle_b_re[stage]),
+      .a_im_out(angle_a_im[stage]),
+      .b_im_out(angle_b_im[stage])
+    );
+  end
+
+  // gain correction into the row B issue register
+  logic [WORD_BITS-1:0] corrected_a_re;
+  logic [WORD_BITS-1:0] corrected_a_im;
+  logic [WORD_BITS-1:0] corrected_b_re;
+  logic [WORD_BITS-1:0] corrected_b_im;
+  logic [4:0] last_offset;
+
+  rls_tile_gain_correction u_correct_a_re (.value(angle_a_re[LAST]), .corrected(corrected_a_re));
+  rls_tile_gain_correction u_correct_a_im (.value(angle_a_im[LAST]), .corrected(corrected_a_im));
+  rls_tile_gain_correction u_correct_b_re (.value(angle_b_re[LAST]), .corrected(corrected_b_re));
+  rls_tile_gain_correction u_correct_b_im (.value(angle_b_im[LAST]), .corrected(corrected_b_im));
+
+  rls_tile_column_offset u_offset (
+    .column  (g_control[LAST].control[4:0]),
+    .row_base(row_base),
+    .offset  (last_offset)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage_valid[LAST];
+    end
+  end
+
+  always_ff @(posedge stage_clock[LAST+1]) begin
+    {result_row, result_boundary, result_flush, result_tag} <= g_control[LAST].control;
+    result_offset <= last_offset;
+    result_entry <= {corrected_a_re, corrected_a_im};
+    result_element <= {corrected_b_re, corrected_b_im};
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+module rls_tile_entry_scale
+  import rls_pkg::*;
+(
+  input  logic [MICRO_ROTATIONS:1] stage_clock,
+  input  logic [ELEMENT_BITS-1:0]  entry,
+  input  logic                     forget,
+  input  logic [3:0]               code,
+  output logic [ELEMENT_BITS-1:0]  scaled
+);
+
+  localparam int M = MICRO_ROTATIONS;
+
+  logic [ELEMENT_BITS-1:0] read_entry;
+  logic read_forget;
+  logic [3:0] read_code;
+  logic [4:0] first_shift;
+  logic [5:0] second_shift;
+  logic [ELEMENT_BITS-1:0] forgotten;
+  logic [ELEMENT_BITS-1:0] forgotten_entry;
+  logic [ELEMENT_BITS-1:0] product;
+
+  // stage 1: the entry as read
+  always_ff @(posedge stage_clock[1]) begin
+    read_entry <= entry;
+    read_forget <= forget;
+    read_code <= code;
+  end
+
+  // stage 2: sqrt(lambda) as 1 - 2^-(k+1) - 2^-(2k+3), each term truncated
+  assign first_shift = {1'b0, read_code} + 5'd1;
+  assign second_shift = {1'b0, read_code, 1'b0} + 6'd3;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [WORD_BITS-1:0] word;
+    logic [WORD_BITS-1:0] first_term;
+    logic [WORD_BITS-1:0] second_term;
+
+    assign word = read_entry[part*WORD_BITS +: WORD_BITS];
+    assign first_term = WORD_BITS'($signed(word) >>> first_shift);
+    assign second_term = WORD_BITS'($signed(word) >>> second_shift);
+    assign forgotten[part*WORD_BITS +: WORD_BITS] = read_forget ? word - first_term - second_term : word;
+
+    rls_tile_gain_product u_gain (
+      .value  (forgotten_entry[part*WORD_BITS +: WORD_BITS]),
+      .product(product[part*WORD_BITS +: WORD_BITS])
+    );
+  end
+
+  always_ff @(posedge stage_clock[2]) begin
+    forgotten_entry <= forgotten;
+  end
+
+  // stage 3 holds the product by K, and the stages up to M align it with the phase section
+  for (genvar stage = 3; stage <= M; stage++) begin : g_delay
+    logic [ELEMENT_BITS-1:0] value;
+
+    if (stage == 3) begin : g_product
+      always_ff @(posedge stage_clock[stage]) begin
+        value <= product;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock[stage]) begin
+        value <= g_delay[stage-1].value;
+      end
+    end
+  end
+
+  assign scaled = g_delay[M].value;
+
+endmodule
