@@ -346,10 +346,11 @@ M + 1. The new entry is written from the correction register at the next edge
 holds only the correction stage beyond the 2M micro-rotations, because the
 latency bound leaves no room for more.
 
-The directions σ\ :sub:`i`, τ\ :sub:`i`, the fold f and k\ :sub:`row` are
-passed from stage to stage with the boundary element. Every other element of
-the vector follows at least one issue slot (two cycles) behind its boundary
-element and picks up the directions in each stage.
+The boundary element leaves its direction in every stage that it passes
+(σ\ :sub:`i` in phase stage i + 1, τ\ :sub:`i` in angle stage M + i + 1),
+together with the fold f and k\ :sub:`row`, separately for row A and row B.
+Every later element of the same row and vector uses them there, so an element
+follows its boundary element by at least one issue slot (two cycles).
 
 Latency, interval and recurrence
 --------------------------------
@@ -396,8 +397,9 @@ entries are in use.
 2M + 8 cycles. In that time each row has M + 4 issue slots, one every second
 cycle.
 
-**Recurrence.** A slot is read when its element is captured in the issue
-register (edge e) and written at edge e + 2M + 2, which spans 2M + 3 edges. The
+**Recurrence.** A slot is read in the cycle after its element is captured in
+the issue register at edge e, and it is written at edge e + 2M + 2, which spans
+2M + 3 edges. The
 same slot is read for the next vector at e + 2M + 8 at the earliest, so the
 interval exceeds the recurrence by five cycles and every vector sees the
 entries that the previous vector wrote.
@@ -406,8 +408,8 @@ Issue slots and the range of M
 ------------------------------
 
 Row A of ``u_tile_0`` processes columns 0 to 18, which is 18 stored entries
-and g, so it needs 19 operations per update. Row B of ``u_tile_0`` needs 18,
-and row A and row B of tile t need 19 - 2t and 18 - 2t. The M + 4 slots
+and g, so it needs 19 operations per update. In general, row A and row B of
+tile t need 19 - 2t and 18 - 2t operations. The M + 4 slots
 suffice for M = 15 and more. At M = 14 the interval is 36 cycles and a row has
 18 slots for 19 operations, so M = 14 is excluded and the range that the
 requirements accept (14 to 18) narrows to 15 to 18 with this engine.
@@ -484,7 +486,7 @@ Bit formats and headroom
      - saturated
 
 Nothing in the chain saturates. The alignment below keeps a full-scale input
-at k = 10 inside the word, so no element or entry wraps in normal operation.
+at k = 10 inside the word.
 
 In steady state a diagonal entry is the square root of the weighted sum of the
 squared magnitudes of its column, so a constant input of magnitude \|x\| gives
