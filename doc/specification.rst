@@ -51,7 +51,7 @@ history, and the rebuild is either kept or replaced by the checkpoint.
    * - Sizing parameter
      - ``MICRO_ROTATIONS`` (M) in the package ``rls_pkg``
 
-M is 16. Every rule below is written for general M, and the design is valid
+M is 16. The rules below are written for general M, and the design is valid
 for M from 15 to 18 (see `Issue slots and the range of M`_). Figures are
 given at M = 16.
 
@@ -88,9 +88,9 @@ d0 and d1) and column 18 is the conversion factor g.
 
 Slot 0 of each row is the diagonal, which is real, and its imaginary part is
 kept at 0. A tile uses 35 - 4t entries, which is 35 in ``u_tile_0`` and 168
-over the chain. Every tile has all 35 slots in flip-flops, so that one macro
-serves every position and the schedule is the same in every instance. Column 18
-has no stored entry. It reads as 0 and is never written.
+over the chain. All 35 slots are present in each tile, so that one macro serves
+all eight positions with the same schedule. Column 18 has no stored entry. It
+reads as 0 and is never written.
 
 Chain link
 ----------
@@ -151,13 +151,13 @@ Items travel on the chain as one valid bit, an operation code, a tag and one
    * - 5
      - LOAD
      - Entry to be restored. Kept and written to its slot by the tile that owns
-       the row (row >> 1 = t), forwarded by every other tile.
+       the row (row >> 1 = t), forwarded by the others.
    * - 6, 7
      - reserved
      - Forwarded unchanged, like ENTRY.
 
 Items on the link are at least two cycles apart and keep one cycle parity. The
-top sends at one parity only, and every tile preserves it. The elements of one
+top sends at one parity only, and each tile preserves it. The elements of one
 vector arrive in column order, every second cycle, so element c enters a tile
 2(c - c\ :sub:`first`) cycles after the vector's first element.
 
@@ -165,11 +165,11 @@ Rotation arithmetic
 -------------------
 
 All words are 18-bit two's complement integers, and ``>>>`` is an arithmetic
-right shift (floor division by a power of two). Every shift truncates, and
+right shift (floor division by a power of two). All shifts truncate, and
 arithmetic wraps at 18 bits.
 
-A row processes every incoming element whose column c is at least its own row
-number. The element of the row's own column is its boundary element. The
+A row processes each incoming element whose column c is at least its row
+number. The element in the row's diagonal column is its boundary element. The
 row's forgetting code k\ :sub:`row` for one vector is the k field of its
 boundary element, and it is held with the micro-rotation directions while the
 vector's other elements pass.
@@ -204,14 +204,14 @@ The constant 107922 is K = ∏ √(1 + 2\ :sup:`-2i`) over i = 0 to M - 1
 (1.6467603), times 2\ :sup:`16` and truncated. It scales the stored entry to
 the gain that the phase section gives the incoming element, so that both
 members of each pair enter the angle section with the same gain. K and 1/K²
-give the same two constants for every M from 15 to 18.
+give the same two constants for all M from 15 to 18.
 
-**Phase section**, stages i = 0 to M - 1, on the element (x, y) = (re, im).
-The boundary element sets the fold f = (x < 0), and the input of stage 0 is
-(-x, -y) when f = 1 and (x, y) otherwise. The direction of stage i is
-σ\ :sub:`i` = (y\ :sub:`i` < 0), where y\ :sub:`i` is the boundary element's
-own imaginary part entering stage i. Every other element of the row uses the
-f and σ\ :sub:`i` of its row's boundary element of the same vector.
+**Phase section**, stages i = 0 to M - 1, on the element (x, y) = (re, im). The
+boundary element sets the fold f = (x < 0), and the input of stage 0 is (-x,
+-y) when f = 1 and (x, y) otherwise. The direction of stage i is σ\ :sub:`i` =
+(y\ :sub:`i` < 0), where y\ :sub:`i` is the imaginary part of the boundary
+element entering stage i. The other elements of the row use the f and σ\
+:sub:`i` of the row's boundary element of the same vector.
 
 .. math::
 
@@ -221,16 +221,16 @@ f and σ\ :sub:`i` of its row's boundary element of the same vector.
 The section's output is (xp, yp).
 
 **Angle section**, stages i = 0 to M - 1. The boundary element rotates the pair
-(A, B) = (a\ :sub:`re`, xp) with τ\ :sub:`i` = (B\ :sub:`i` < 0). Every
-other element rotates the real pair (a\ :sub:`re`, xp) and the imaginary pair
-(a\ :sub:`im`, yp), both with the boundary's τ\ :sub:`i`.
+(A, B) = (a\ :sub:`re`, xp) with τ\ :sub:`i` = (B\ :sub:`i` < 0). The other
+elements rotate the real pair (a\ :sub:`re`, xp) and the imaginary pair (a\
+:sub:`im`, yp), both with the boundary's τ\ :sub:`i`.
 
 .. math::
 
    \tau_i = 0:\quad A' = A + (B \ggg i),\quad B' = B - (A \ggg i) \\
    \tau_i = 1:\quad A' = A - (B \ggg i),\quad B' = B + (A \ggg i)
 
-**Gain correction**, one stage, on every final A and B value:
+**Gain correction**, one stage, on each final A and B value:
 
 .. math::
 
@@ -261,13 +261,13 @@ B takes row A's outgoing elements (columns 2t + 1 to 18), and row B's outgoing
 elements (columns 2t + 2 to 18) leave on ``chain_out`` with the op and tag
 that they arrived with.
 
-The phase pass removes the phase of the boundary element and rotates every
-other element of the row by the same angle, and the angle pass is the real
-Givens rotation between the stored entry and the incoming element. The
-outgoing elements therefore carry a common phase. The next row ignores it,
-since its own phase pass removes the phase of its boundary element whatever it
-contains. The g column carries the same phase, and the weight unit removes it
-through the product with the conjugate of g (see `Weight extraction`_).
+The phase pass removes the phase of the boundary element and rotates the other
+elements of the row by the same angle, and the angle pass is the real Givens
+rotation between the stored entry and the incoming element. The outgoing
+elements therefore carry a common phase. The next row ignores it, since its
+phase pass removes the phase of its boundary element whatever it contains. The
+g column carries the same phase, and the weight unit removes it through the
+product with the conjugate of g (see `Weight extraction`_).
 
 Because 107922 is truncated and 24167 is rounded up, one update multiplies a
 stored entry by 1 + 7.5 x 10\ :sup:`-6` and an element by
@@ -285,12 +285,12 @@ degrees, so 74.4 degrees stay unrotated and the angle pass receives about
 0.27 \|x\| instead of \|x\|, which makes the row's update wrong.
 
 The fold rotates the boundary element by 0 or 180 degrees into the right
-half-plane before the first micro-rotation, which leaves every phase within
-±90 degrees. The fold is a negation of both parts, merged into the input of
-phase stage 0, and it travels with the directions so that every element of the
-row receives the same total rotation. The angle section needs no fold,
-because its pair (a\ :sub:`re`, xp) has two non-negative parts and therefore
-an angle from 0 to 90 degrees.
+half-plane before the first micro-rotation, which leaves all phases within ±90
+degrees. The fold is a negation of both parts, merged into the input of phase
+stage 0, and it travels with the directions so that all elements of the row
+receive the same total rotation. The angle section needs no fold, because its
+pair (a\ :sub:`re`, xp) has two non-negative parts and therefore an angle from
+0 to 90 degrees.
 
 Cycle schedule
 --------------
@@ -346,10 +346,10 @@ M + 1. The new entry is written from the correction register at the next edge
 holds only the correction stage beyond the 2M micro-rotations, because the
 latency bound leaves no room for more.
 
-The boundary element leaves its direction in every stage that it passes
+The boundary element leaves its direction in each stage that it passes
 (σ\ :sub:`i` in phase stage i + 1, τ\ :sub:`i` in angle stage M + i + 1),
 together with the fold f and k\ :sub:`row`, separately for row A and row B.
-Every later element of the same row and vector uses them there, so an element
+Each later element of the same row and vector uses them there, so an element
 follows its boundary element by at least one issue slot (two cycles).
 
 Latency, interval and recurrence
@@ -386,12 +386,12 @@ element (column 2t + 2), because rows A and B consume the first two. The third
 element is captured at edge 4, is in ``chain_out`` at 4 + 4M + 3, and is
 captured by the next tile (or the testbench) at edge 4M + 8. Two passes per row
 and one correction stage per row make 4M + 2 stages, and the registered ports
-and the position of the third element add six. The requirement's bound
-4M + 9 leaves one cycle. A separate row B issue stage would make the loop
-2M + 2 stages, which returns row A results on row A's own parity, and waiting
-one cycle for the free parity would give 74. The latency is identical in every
-instance because every tile runs the same slot schedule, whether or not its
-entries are in use.
+and the position of the third element add six. The requirement's bound 4M + 9
+leaves one cycle. A separate row B issue stage would make the loop 2M + 2
+stages, which returns row A results on row A's parity, and waiting one cycle
+for the free parity would give 74. The latency is identical in all instances
+because all tiles run the same slot schedule, whether or not its entries are in
+use.
 
 **Interval.** Vectors (UPDATE or FLUSH) enter ``u_tile_0`` at most once every
 2M + 8 cycles. In that time each row has M + 4 issue slots, one every second
@@ -399,10 +399,9 @@ cycle.
 
 **Recurrence.** A slot is read in the cycle after its element is captured in
 the issue register at edge e, and it is written at edge e + 2M + 2, which spans
-2M + 3 edges. The
-same slot is read for the next vector at e + 2M + 8 at the earliest, so the
-interval exceeds the recurrence by five cycles and every vector sees the
-entries that the previous vector wrote.
+2M + 3 edges. The same slot is read for the next vector at e + 2M + 8 at the
+earliest, so the interval exceeds the recurrence by five cycles and each vector
+sees the entries that the previous vector wrote.
 
 Issue slots and the range of M
 ------------------------------
@@ -422,10 +421,10 @@ engine. They pass from ``chain_in`` to ``chain_out`` in one cycle (captured at
 edge e, in ``chain_out`` at edge e + 1). The top sends them only when no UPDATE
 or FLUSH element is anywhere in the chain.
 
-**INIT.** The tile sets both diagonals to delta and every other slot, used or
+**INIT.** The tile sets both diagonals to delta and all other slots, used or
 not, to 0, and forwards the token.
 
-**DRAIN.** The tile forwards every item that arrives ahead of the token. When
+**DRAIN.** The tile forwards all items that arrive ahead of the token. When
 the token is captured in ``chain_in`` at edge e, the tile puts its used entries
 on ``chain_out`` at edges e + 1, e + 3, and so on, row A slots 0 upwards and
 then row B slots 0 upwards, as ENTRY items tagged with their row and column.
@@ -440,8 +439,8 @@ entered ``u_tile_0`` (the sum of 72 - 8t over the eight tiles), behind all 168
 entries.
 
 **LOAD.** The tile that owns the row (row >> 1 = t) writes the entry into the
-slot of its row and column and does not forward it. Every other tile forwards
-it. LOAD items can come in any order.
+slot of its row and column and does not forward it. The other tiles forward it.
+LOAD items can come in any order.
 
 Bit formats and headroom
 ========================
@@ -519,14 +518,14 @@ magnitude of the new entry, before the gain correction brings it back.
      -
      - 88,861
 
-Without the shift the engine would need 19 bits, so the regressor takes
-``sym >>> 1``, which leaves a margin of 4% at k = 10. The truncating √λ terms
-forget slightly less than 1 - 2\ :sup:`-k`, so a factor settles a little
-above the figure in the table and takes part of that margin. The 6-bit
-REF_SCALE keeps the desired values below the regressor bound. The initial
-diagonal must satisfy K² delta < 2\ :sup:`17`, so INIT_DIAG must be at most
-48,000 for the same guarantee. The register accepts larger values, and the
-arithmetic then wraps exactly as the model does.
+Without the shift the engine would need 19 bits, so the regressor takes ``sym
+>>> 1``, which leaves a margin of 4% at k = 10. The truncating √λ terms forget
+slightly less than 1 - 2\ :sup:`-k`, so a factor settles a little above the
+figure in the table and takes part of that margin. The 6-bit REF_SCALE keeps
+the desired values below the regressor bound. The initial diagonal must satisfy
+K² delta < 2\ :sup:`17`, so INIT_DIAG must be at most 48,000 for the same
+guarantee. The register accepts larger values, and the arithmetic then wraps as
+in the model.
 
 Top
 ===
@@ -536,7 +535,7 @@ Inputs and history
 
 The symbol and reference inputs are captured in registers at the west edge.
 From there a register tree fans them out to the 16 correlators and to the
-history write packing. These registers delay every symbol by the same number of
+history write packing. These registers delay all symbols by the same number of
 cycles and are not visible in any rule below, all of which are stated in
 symbol counts.
 
@@ -592,10 +591,10 @@ reference stream c(e). For symbol time n the vector is:
    * - 18
      - g = (32768, 0)
 
-Every element carries the forgetting code of its vector, which is the value of
+All elements carry the forgetting code of their vector, which is the value of
 LAMBDA_K when the vector's first element enters ``u_tile_0``. Because each
-vector carries its own code, a write of LAMBDA_K never takes effect in the
-middle of an update, and every tile applies the same k to one vector.
+vector carries its code, a write of LAMBDA_K cannot take effect in the middle
+of an update, and all tiles apply the same k to one vector.
 
 **Duplicate taps.** Entries 0 and 2 both read antenna 0, and entries 1 and 3
 both read antenna 1. Tap m of entry e (e = 2 or 3) is a duplicate when the same
@@ -651,9 +650,9 @@ with the largest metric over 0 to 511, and a tie goes to the smaller lag.
 After dwell 127 a sweep is complete. For each entry, a best lag above 445 sets
 STATUS.LAG_RANGE and that entry's bit in STATUS[11:8] and is not applied.
 Otherwise the entry moves when \|best - D\ :sub:`e`\| exceeds HYSTERESIS.
-BEST_LAG0 to BEST_LAG3 show the last completed sweep. The next sweep starts with
-the next valid symbol. A sweep takes 128 x DWELL_LEN valid symbols (65,536 at
-the default).
+BEST_LAG0 to BEST_LAG3 show the last completed sweep. The next sweep starts
+with the next valid symbol. A sweep takes 128 x DWELL_LEN valid symbols (65,536
+at the default).
 
 Window move
 -----------
@@ -690,7 +689,7 @@ sweep end that still asks for it. No sweep runs during a freeze, so a move
 never starts during another move, a replay or a restore.
 
 The replay reads taps down to n\ :sub:`f` - 63 - D\ :sub:`e` - 3, which must
-lie within the last 512 symbols, so every delay is at most
+lie within the last 512 symbols, so each delay is at most
 511 - 3 - 63 = 445 symbols.
 
 .. list-table:: Rebuild time at M = 16, against a freeze of at least 8,192 cycles
@@ -718,7 +717,7 @@ lie within the last 512 symbols, so every delay is at most
 
 Each element takes 4M + 4 = 68 cycles from one tile's ``chain_in`` to the
 next. At M = 18 the total is about 4,800 cycles, so the rebuild fits in the
-freeze at every M even when symbols arrive in every cycle.
+freeze at all M from 15 to 18, even when a symbol arrives in each cycle.
 
 Weight sets
 -----------
@@ -756,10 +755,10 @@ fraction bits. The weight of a duplicate column j is 0. The weight index is
 i = 16c + j, with c = 0 for α\ :sub:`0` and c = 1 for α\ :sub:`1`.
 
 Dividing by g is needed because α·conj(g) alone gives -\|g\|² w, and \|g\|
-differs for every column. One tap with r = 2.0, z = 1.0 and a true weight of
-0.5 would read -0.400 instead of -0.5. The reciprocal q is computed once per
-flush by a sequential divider, which has the 2M + 8 cycles of one slot, and
-the conjugate product also removes the common phase that the outputs carry.
+differs from column to column. One tap with r = 2.0, z = 1.0 and a true weight
+of 0.5 would read -0.400 instead of -0.5. The reciprocal q is computed once per
+flush by a sequential divider, which has the 2M + 8 cycles of one slot, and the
+conjugate product also removes the common phase that the outputs carry.
 
 The weight unit holds one full set of 32 weights in its output buffer, so a
 set starts only when the buffer is empty. The set leaves on the weight link in
@@ -840,7 +839,7 @@ Resets
 
 ``rst_n`` is the core reset and ``axi_rst_n`` the AXI reset. Both are active
 low, assert asynchronously and are released synchronously in their own domain
-by the wrapper ``rls_reset_sync``. Every other flip-flop has a synchronous
+by the wrapper ``rls_reset_sync``. All other flip-flops have a synchronous
 reset from the synchronized resets, since scan flip-flops have no asynchronous
 reset. Both clocks keep running through either reset. The tiles receive the
 synchronized core reset on their ``rst_n`` pin and register it again before
@@ -856,9 +855,10 @@ use.
      - The register file, the sequencer, the valid-symbol count, the search,
        the weight unit and the tiles' control return to their reset values.
        CONTROL.ADAPT resets to 0, so INIT sets the factor before the first
-       update after the reset. The AXI slave stays up. It answers the requests that it
-       accepted before it saw the reset, with SLVERR where they could not be
-       served, and holds its READYs low until the core is out of reset.
+       update after the reset. The AXI slave stays up. It answers the
+       requests that it accepted before it saw the reset, with SLVERR where
+       they could not be served, and holds its READYs low until the core is
+       out of reset.
    * - ``axi_rst_n`` alone
      - Only the AXI slave is cleared. The register file and the adaptation go
        on.
@@ -878,7 +878,7 @@ use.
 
 Eight ``clk`` cycles are four ``axi_clk`` cycles, so the AXI slave's
 synchronizer sees a core reset of minimum length even though it samples on
-``axi_clk``, and every synchronous reset in the core acts on several edges.
+``axi_clk``, and each synchronous reset in the core acts on several edges.
 
 Test
 ====
@@ -934,7 +934,7 @@ and the angle section comes down the east half to the correction stage,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 22
 
-Matched offsets let every chain wire run straight across the channel between
+Matched offsets let the chain wires run straight across the channel between
 two tiles. Signals use M1 to M5, and the tile's power grid ends on M5.
 
 Top floorplan
@@ -942,7 +942,7 @@ Top floorplan
 
 The top is a long rectangle one tile row deep. Its height is the tile side
 plus a fixed margin, which is set once trial synthesis fixes M, so that the
-tile fits at every M from 15 to 18.
+tile fits at any M from 15 to 18.
 
 The west zone holds the input registers, the correlators, the four history
 SRAMs in two columns of two and the checkpoint SRAM, with the regressor builder
