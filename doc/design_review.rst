@@ -22,7 +22,7 @@ that covers each row. Its results are recorded with the runs, not here.
    * - R1
      - A frozen array scales each flush output α by g, so α·conj(g) gives
        -\|g\|² w. One tap with r = 2.0, z = 1.0 and a true weight of 0.5 reads
-       -0.400, and \|g\| differs for every index.
+       -0.400, and \|g\| differs from index to index.
      - serious
      - The weight unit divides by g, using α·conj(g) and one reciprocal of
        \|g\|² per flush from a sequential divider.
@@ -65,8 +65,8 @@ that covers each row. Its results are recorded with the runs, not here.
      - A fold by 0 or 180 degrees into the right half-plane, merged into the
        first phase stage and passed on with the directions. The model applies
        the same fold.
-     - Tile bench quadrant cases, with leading elements in every quadrant and
-       near ±180 degrees.
+     - Tile bench quadrant cases, with leading elements in all four quadrants
+       and near ±180 degrees.
    * - R6
      - Scaling R by 1 - 2\ :sup:`-k` gives an effective forgetting factor of
        about 1 - 2\ :sup:`-(k-1)` and a growth of 2\ :sup:`(k-1)/2`, while the
@@ -173,5 +173,5 @@ issue slots (which excludes M = 14), the read-to-write-back recurrence of
 2M + 3, 35 entries per tile and 168 in the checkpoint, the replay bound of 445
 symbols, the history word packing and the load on the read ports, the phase
 and angle passes of the complex rotation with the common phase removed through
-g, the pin counts on every edge, the split of the IR drop between the levels
+g, the pin counts on all edges, the split of the IR drop between the levels
 and the scan chain lengths.

@@ -13,8 +13,8 @@ Status
 ======
 
 The layout is at placement. No routed view, Liberty model or sign-off result
-exists yet, so none of the views below can be handed over, and every timing,
-power and IR-drop figure in these notes is a target and not a measurement.
+exists yet, so none of the views below can be handed over, and all timing,
+power and IR-drop figures in these notes are targets and not measurements.
 
 Hand-off views
 ==============
@@ -127,9 +127,9 @@ Clocks
 The block contains no clock divider and times the paths between the two clocks
 as synchronous paths with the edges aligned at its pins, so the chip must
 deliver them aligned. Both clocks must keep running while either reset is
-asserted. Inside the block the insertion delay from the pin to a flip-flop is at
-most 600 ps for ``clk`` and 715 ps for ``axi_clk``, and the block is closed with
-a clock uncertainty of 30 ps for setup and 8 ps for hold.
+asserted. Inside the block the insertion delay from the pin to a flip-flop is
+at most 600 ps for ``clk`` and 715 ps for ``axi_clk``, and the block is closed
+with a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
 Resets
 ======
@@ -158,8 +158,8 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. The standard cells are
 characterized at 0.7 V nominal. Timing is closed at SS (0.63 V, 100 C), and
-hold also at FF (0.77 V, 0 C). M8 and M9 carry power only. The tile's grid ends on M5
-and is fed from the top's grid.
+hold also at FF (0.77 V, 0 C). M8 and M9 carry power only. The tile's grid ends
+on M5 and is fed from the top's grid.
 
 Static IR drop is at most 2% of the supply per rail inside the block, shared as
 0.5% in the tile and 1.5% in the top, because the drops of the two levels add.
@@ -186,8 +186,8 @@ own flip-flops and then through chain i of ``u_tile_0`` to ``u_tile_7``.
        synchronizers are bypassed so that the reset pins act directly. 0 in
        functional operation.
    * - ``scan_en``
-     - 1 shifts the chains, 0 captures. It is also the test enable of every
-       clock gate, so gated flip-flops shift.
+     - 1 shifts the chains, 0 captures. It is also the test enable of all clock
+       gates, so gated flip-flops shift.
    * - ``clk``
      - shift clock, 100 MHz (10 ns)
 

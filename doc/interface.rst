@@ -13,7 +13,7 @@ specification, and M is ``MICRO_ROTATIONS`` (16).
 Ports of rls_top
 ================
 
-Every budgeted port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+Each budgeted port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
 4 fF. The minimum input and output delay is 0 ns. Budgets apply in ``func``
 unless the ``shift`` mode is named.
 
@@ -204,7 +204,7 @@ Ports of rls_tile
 
 Every chain port is registered at the pin. The clock's insertion delay from the
 ``clk`` pin to any flip-flop is at most 200 ps, and the edge-to-edge latency is
-the same in every instance.
+the same in all instances.
 
 .. list-table:: Ports of rls_tile
    :header-rows: 1
@@ -279,7 +279,7 @@ link behaves as follows.
   ``chain_in_valid`` is high. The link has no back-pressure.
 * Items are at least two cycles apart and keep one cycle parity. From one
   tile's ``chain_in`` to the next, a non-engine item advances 2 cycles and an
-  element 4M + 4, so the parity is the same at every tile.
+  element 4M + 4, so the parity is the same at all tiles.
 * The elements of one vector arrive in column order, one every second cycle.
   Tile t receives columns 2t to 18, and element c arrives 2(c - 2t) cycles
   after the first. Vectors (UPDATE or FLUSH) follow one another at least
@@ -304,8 +304,8 @@ Symbol and reference inputs
 ===========================
 
 A valid symbol is a rising edge of ``clk`` at which ``sym_valid`` is high. At
-that edge every ``sym*`` and ``ref*`` input is taken. Valid symbols can come
-in every cycle or with gaps of any length, and the inputs have no
+that edge all ``sym*`` and ``ref*`` inputs are taken. Valid symbols can come in
+consecutive cycles or with gaps of any length, and the inputs have no
 back-pressure.
 
 .. list-table:: Symbol and reference inputs
@@ -511,12 +511,12 @@ one response on R.
    * - ``rst_n`` alone
      - The slave stays up. It answers the requests that it accepted before it
        saw the core reset, with SLVERR for those that could not be served, and
-       holds every READY low until the core is out of reset.
+       holds all READYs low until the core is out of reset.
    * - ``axi_rst_n`` alone
-     - The slave is cleared, and every READY and VALID output is low until the
+     - The slave is cleared, and all READY and VALID outputs are low until the
        release. The register file and the adaptation go on.
    * - Both
-     - Every READY and VALID output is low. The slave accepts requests again
+     - All READY and VALID outputs are low. The slave accepts requests again
        once both releases have been seen.
 
 A request that the master presents in the first cycle after a reset ends waits
@@ -534,7 +534,7 @@ Requests that meet
      - Outcome
    * - An AXI write and an AXI read of the same register at once
      - The order is free. The read returns the value from before or after the
-       write, and each request gets its own response.
+       write, and each request gets one response.
    * - An AXI read of a status, lag or counter register in the cycle in which
        the core changes it
      - The order is free. The read returns the old or the new value.
@@ -543,9 +543,8 @@ Requests that meet
      - The order is free. The bit ends either set or clear.
    * - Reads of the history by a dwell and by the regressor builder (or a
        replay)
-     - The order is free and not visible at the ports. Every value read is
-       defined by symbol counts, so neither reader changes what the other
-       gets.
+     - The order is free and not visible at the ports. Each value read is
+       defined by symbol counts, so neither reader changes what the other gets.
    * - A window move during a weight set
      - At the sweep end the history freezes and no further live update is
        sent. DRAIN is sent only when no vector is in the chain. The set keeps
@@ -570,6 +569,6 @@ Requests that meet
        window move.
    * - A write of LAMBDA_K while adapting
      - A vector takes the value of LAMBDA_K when its first element enters
-       ``u_tile_0``, and every element and tile of that vector uses it.
+       ``u_tile_0``, and all elements and tiles of that vector use it.
        Vectors already in the chain keep their code. A write in a gap of
-       ``sym_valid`` applies to every later vector, replays included.
+       ``sym_valid`` applies to all later vectors, replays included.
