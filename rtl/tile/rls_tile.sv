@@ -77,6 +77,7 @@ module rls_tile
   logic result_row;
   logic result_boundary;
   logic result_flush;
+  logic result_hold;
   logic [TAG_BITS-1:0] result_tag;
   logic [4:0] result_offset;
   logic [ELEMENT_BITS-1:0] result_entry;
@@ -99,6 +100,7 @@ module rls_tile
     .result_row     (result_row),
     .result_boundary(result_boundary),
     .result_flush   (result_flush),
+    .result_hold    (result_hold),
     .result_tag     (result_tag),
     .result_offset  (result_offset),
     .result_entry   (result_entry),
@@ -140,7 +142,7 @@ module rls_tile
     .read_row    (read_row),
     .read_offset (read_offset),
     .read_entry  (read_entry),
-    .write_valid (result_valid & ~result_flush),
+    .write_valid (result_valid & ~result_hold),
     .write_row   (result_row),
     .write_offset(result_offset),
     .write_entry (result_entry),

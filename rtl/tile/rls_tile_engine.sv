@@ -16,6 +16,7 @@ module rls_tile_engine
   output logic                    result_row,
   output logic                    result_boundary,
   output logic                    result_flush,
+  output logic                    result_hold,
   output logic [TAG_BITS-1:0]     result_tag,
   output logic [4:0]              result_offset,
   output logic [ELEMENT_BITS-1:0] result_entry,
@@ -24,7 +25,7 @@ module rls_tile_engine
 
   localparam int M = MICRO_ROTATIONS;
   localparam int LAST = 2 * M;
-  localparam int CONTROL_BITS = TAG_BITS + 3;
+  localparam int CONTROL_BITS = TAG_BITS + 4;
 
   logic issue_valid;
   logic issue_row;
@@ -96,7 +97,7 @@ module rls_tile_engine
 
     if (stage == 1) begin : g_first
       always_ff @(posedge stage_clock[stage]) begin
-        control <= {issue_row, issue_boundary, issue_flush, issue_tag};
+        control <= {issue_row, issue_boundary, ~issue_forget, issue_flush, issue_tag};
       end
     end else begin : g_next
       always_ff @(posedge stage_clock[stage]) begin
@@ -201,7 +202,7 @@ module rls_tile_engine
   end
 
   always_ff @(posedge stage_clock[LAST+1]) begin
-    {result_row, result_boundary, result_flush, result_tag} <= g_control[LAST].control;
+    {result_row, result_boundary, result_hold, result_flush, result_tag} <= g_control[LAST].control;
     result_offset <= last_offset;
     result_entry <= {corrected_a_re, corrected_a_im};
     result_element <= {corrected_b_re, corrected_b_im};
