@@ -1,0 +1,41 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_LIBS)
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# design
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+foreach module $::env(SYNTH_BLACKBOXES) {
+  read_rtl -blackbox $module
+}
+
+# rules for the equivalence check and sign-off's register matching
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Modules are kept only to name the cells: logic is optimised across their borders, and the flat netlist
+# names each gate by its module's path, which the floorplan's placement guides query.
+set_keep_hierarchy -all -across
+
+# threshold mix
+# the leakiest twin of each cell counts as this much larger, which holds the SLVT share down
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+write_netlist -flat -paths $out/$top.v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
