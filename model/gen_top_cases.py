@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+# generator of tests/cases/top: run it from the repository root or from model/, and commit its output with it
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS,  # noqa: E402
+                           ADDR_ID, ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS,
+                           ADDR_UPDATES, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, STATUS_LAG_RANGE,
+                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, ModelError, Symbol, Top)
+
+OUTPUT = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases" / "top"
+
+MAGIC = 0x524C5354
+
+# bench commands, one 96-bit word each: op[95:88] x[87:64] y[63:32] z[31:0]
+OP_END = 0x00
+OP_SYMBOLS = 0x01
+OP_GAPPY = 0x02
+OP_RANDOM = 0x03
+OP_IDLE = 0x04
+OP_WRITE = 0x05
+OP_READ = 0x06
+OP_WAIT_SETS = 0x08
+OP_READY = 0x09
+OP_ASYNC = 0x0B
+OP_SYNC = 0x0C
+OP_MEASURE_BEGIN = 0x0D
+OP_MEASURE_END = 0x0E
+OP_WAIT_SYMBOL = 0x0F
+OP_AXI_RESET = 0x11
+OP_RESET_MATRIX = 0x12
+OP_RESET_IN_WRITE = 0x13
+OP_LATENCY = 0x14
+OP_STALL_CHECK = 0x15
+OP_RANDOM_ASYNC = 0x16
+
+READY_ALWAYS = 0
+READY_TOGGLE = 1
+READY_LOW = 2
+
+RESET_CORE = 1
+RESET_AXI = 2
+
+ALL_REGISTERS = [ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_LAMBDA_K, ADDR_REF_SCALE, ADDR_INIT_DIAG,
+                 ADDR_HYSTERESIS, ADDR_DWELL_LEN, *ADDR_DELAY, *ADDR_BEST_LAG, ADDR_MOVES, ADDR_UPDATES]
+
+# status bits that depend on the cycle of the read are left out of reads taken mid-traffic
+TIMED_STATUS = STATUS_REBUILDING | STATUS_FLUSHING | STATUS_WT_PENDING
+
+PILOT_CODES = (-2, 1)
+DATA_CODES = (-2, -1, 0, 1)
+
+
+def level(code):
+    return 2 * code + 1
+
+
+class Path:
+    def __init__(self, antenna, stream, lag, gain, start=0, stop=None):
+        self.antenna = antenna
+        self.stream = stream
+        self.lag = lag
+        self.gain = gain
+        self.start = start
+        self.stop = stop
+
+    def active(self, time):
+        return self.start <= time and (self.stop is None or time < self.stop)
+
+
+class Channel:
+    """2x2 channel with delayed paths, Gaussian noise and QPSK pilots among 16-QAM data.
+
+    The reference of symbol time n is the slicer's decision for the symbol that arrived lag symbols
+    earlier, so a path of lag L puts reference n into received symbol n - L."""
+
+    def __init__(self, seed, paths, noise=20.0, pilot_period=4, pilots_per_period=3):
+        self.rng = random.Random(seed)
+        self.paths = paths
+        self.noise = noise
+        self.pilot_period = pilot_period
+        self.pilots_per_period = pilots_per_period
+        self.references = []
+        self.pilots = []
+        self.time = 0
+
+    def reference(self, time):
+        while len(self.references) <= time:
+            index = len(self.references)
+            pilot = index % self.pilot_period < self.pilots_per_period
+            codes = PILOT_CODES if pilot else DATA_CODES
+            self.pilots.append(1 if pilot else 0)
+            self.references.append(tuple((self.rng.choice(codes), self.rng.choice(codes)) for _ in range(2)))
+        return self.references[time]
+
+    def next(self):
+        time = self.time
+        self.time += 1
+        received = []
+        for antenna in range(2):
+            value = complex(self.rng.gauss(0.0, self.noise), self.rng.gauss(0.0, self.noise))
+            for path in self.paths:
+                if path.antenna == antenna and path.active(time):
+                    code_i, code_q = self.reference(time + path.lag)[path.stream]
+                    value += path.gain * complex(level(code_i), level(code_q))
+            received.append((max(-2048, min(2047, int(round(value.real)))),
+                             max(-2048, min(2047, int(round(value.imag))))))
+        reference = self.reference(time)
+        return Symbol(received, reference, self.pilots[time])
+
+
+def symbol_word(symbol, mark):
+    word = 1 if mark else 0
+    word = (word << 1) | symbol.pilot
+    for code_i, code_q in symbol.reference:
+        word = (word << 4) | (code_i & 0xF)
+        word = (word << 4) | (code_q & 0xF)
+    for re_part, im_part in symbol.received:
+        word = (word << 12) | (re_part & 0xFFF)
+        word = (word << 12) | (im_part & 0xFFF)
+    return word
+
+
+def pack_delays(delays):
+    word = 0
+    for entry in reversed(range(4)):
+        word = (word << 9) | delays[entry]
+    return word
+
+
+class Case:
+    """One bench run: its command list, its symbol stream and the weight sets that it must see."""
+
+    def __init__(self, name, channel):
+        self.name = name
+        self.channel = channel
+        self.model = Top()
+        self.commands = []
+        self.symbol_words = []
+        self.sets_taken = 0
+        self.burst = None
+        self.notes = []
+
+    # commands
+    def command(self, op, x=0, y=0, z=0):
+        self.commands.append((op, x & 0xFFFFFF, y & 0xFFFFFFFF, z & 0xFFFFFFFF))
+
+    def feed(self, count):
+        """Feeds count stream symbols to the model; marks the symbols that start a weight set."""
+        events = self.model.events
+        for _ in range(count):
+            symbol = self.channel.next()
+            before = len(events)
+            self.model.symbol(symbol)
+            mark = any(event[0] == "set_start" for event in events[before:])
+            self.symbol_words.append(symbol_word(symbol, mark))
+
+    def symbols(self, count, gap_percent=0):
+        if self.burst is not None:
+            raise ModelError("stream symbols while a burst runs")
+        self.command(OP_GAPPY if gap_percent else OP_SYMBOLS, gap_percent, count)
+        self.feed(count)
+
+    def random_symbols(self, count):
+        """Symbols whose content the model never sees: only during a freeze."""
+        for _ in range(count):
+            if not self.model.frozen:
+                raise ModelError("random symbols outside a freeze")
+            self.model.symbol(Symbol([(0, 0), (0, 0)], [(0, 0), (0, 0)], 0))
+        self.command(OP_RANDOM, 0, count)
+
+    def symbols_until(self, event_name, limit, gap_percent=0):
+        """Stream symbols up to and including the one that causes the event."""
+        events = self.model.events
+        sent = 0
+        while sent < limit:
+            before = len(events)
+            self.feed(1)
+            sent += 1
+            if any(event[0] == event_name for event in events[before:]):
+                break
+        else:
+            raise ModelError(f"{self.name}: no {event_name} within {limit} symbols")
+        self.command(OP_GAPPY if gap_percent else OP_SYMBOLS, gap_percent, sent)
+        return sent
+
+    def async_symbols(self, count):
+        self.command(OP_ASYNC, 0, count)
+        self.burst = {"left": count, "sent": len(self.symbol_words)}
+
+    def at_symbol(self, offset):
+        """Lets the bench wait until the burst has sent offset of its symbols."""
+        done = len(self.symbol_words) - self.burst["sent"]
+        if offset < done or offset > done + self.burst["left"]:
+            raise ModelError("burst offset out of order")
+        self.feed(offset - done)
+        self.burst["left"] -= offset - done
+        self.command(OP_WAIT_SYMBOL, 0, len(self.symbol_words))
+
+    def sync(self):
+        self.feed(self.burst["left"])
+        self.burst = None
+        self.command(OP_SYNC)
+
+    def idle(self, cycles):
+        self.command(OP_IDLE, 0, cycles)
+
+    def write(self, address, data):
+        self.command(OP_WRITE, address, data)
+        self.model.write(address, data)
+
+    def read(self, address, mask=0xFFFFFFFF):
+        self.command(OP_READ, address, self.model.read(address) & mask, mask)
+
+    def read_all(self, mask_status=False):
+        for address in ALL_REGISTERS:
+            mask = 0xFFFFFFFF & ~TIMED_STATUS if (mask_status and address == ADDR_STATUS) else 0xFFFFFFFF
+            self.read(address, mask)
+
+    def control(self, adapt=None, search=None, flush=False):
+        adapt = self.model.adapt if adapt is None else adapt
+        search = self.model.search if search is None else search
+        value = (CONTROL_ADAPT if adapt else 0) | (CONTROL_SEARCH if search else 0) | (CONTROL_FLUSH if flush else 0)
+        self.write(ADDR_CONTROL, value)
+
+    def request_weights(self):
+        self.idle(16)
+        self.control(flush=True)
+        self.read(ADDR_CONTROL)
+        self.idle(16)
+
+    def wait_sets(self):
+        """Idles until the bench holds every weight set started so far, then empties the model's buffer."""
+        started = len(self.model.weight_sets)
+        if self.model.flush_column is not None:
+            raise ModelError(f"{self.name}: a weight set is still being flushed")
+        self.command(OP_WAIT_SETS, 0, started)
+        if started > self.sets_taken:
+            self.model.take_weights()
+        self.sets_taken = started
+
+    def weight_set(self, gap_percent=0):
+        """Requests a weight set, streams symbols until its 16 flushes are sent and waits for it."""
+        self.request_weights()
+        self.symbols_until("set_done", 20 * self.model.interval * 2, gap_percent)
+        self.wait_sets()
+        self.read(ADDR_STATUS)
+
+    def ready(self, mode, percent=50):
+        self.command(OP_READY, mode, percent)
+
+    # files
+    def write_files(self, directory):
+        weight_count = 32 * len(self.model.weight_sets)
+        lines = [f"{MAGIC:08X}{len(self.commands):04X}{weight_count:04X}{len(self.symbol_words):08X}"]
+        for op, x, y, z in self.commands + [(OP_END, 0, 0, 0)]:
+            lines.append(f"{op:02X}{x:06X}{y:08X}{z:08X}")
+        (directory / f"{self.name}_commands.hex").write_text("\n".join(lines) + "\n")
+        (directory / f"{self.name}_symbols.hex").write_text(
+            "".join(f"{word:017X}\n" for word in self.symbol_words) or "0\n")
+        weight_lines = []
+        for weight_set in self.model.weight_sets:
+            delays = pack_delays(weight_set["delays"])
+            for index, (re_part, im_part) in enumerate(weight_set["weights"]):
+                last = 1 if index == 31 else 0
+                data = ((re_part & 0x3FFFF) << 18) | (im_part & 0x3FFFF)
+                weight_lines.append(f"{delays:09X}{last:01X}{index:02X}{data:09X}")
+        (directory / f"{self.name}_weights.hex").write_text("\n".join(weight_lines) + "\n" if weight_lines else "0\n")
+
+
+def configure(case, delays, lambda_k=8, dwell=64, hysteresis=2):
+    case.idle(8)
+    case.write(ADDR_LAMBDA_K, lambda_k)
+    case.write(ADDR_DWELL_LEN, dwell)
+    case.write(ADDR_HYSTERESIS, hysteresis)
+    for entry, delay in enumerate(delays):
+        case.write(ADDR_DELAY[entry], delay)
+
+
+def standard_paths(lags, gains=(180.0, 140.0, 120.0, 170.0)):
+    """Entry e sees stream e >> 1 on antenna e & 1 at lags[e], with a weaker second path one symbol later."""
+    paths = []
+    phases = (0.3, 1.9, -2.2, 0.9)
+    for entry, lag in enumerate(lags):
+        antenna, stream = entry & 1, entry >> 1
+        gain = gains[entry] * complex(math.cos(phases[entry]), math.sin(phases[entry]))
+        paths.append(Path(antenna, stream, lag, gain))
+        paths.append(Path(antenna, stream, lag + 1, 0.35 * gain * 1j))
+    return paths
+
+
+def events(case, name):
+    return [event for event in case.model.events if event[0] == name]
+
+
+def check(condition, message):
+    if not condition:
+        raise ModelError(message)
+
+
+# cases
+def case_workload():
+    # entry 3's strongest path lies beyond the replay bound, so the sweep flags it and keeps delay 41
+    lags = (30, 12, 20, 41)
+    case = Case("workload", Channel(11, standard_paths((30, 12, 20, 470))))
+    configure(case, lags)
+    case.control(adapt=True, search=True)
+    case.read_all()
+    case.async_symbols(10000)
+    case.at_symbol(1000)
+    case.command(OP_MEASURE_BEGIN)
+    case.at_symbol(9000)
+    case.command(OP_MEASURE_END)
+    case.sync()
+    case.idle(32)
+    case.read_all()
+    case.write(ADDR_STATUS, STATUS_LAG_RANGE)
+    case.read(ADDR_STATUS)
+    case.weight_set()
+    case.read_all()
+    sweeps = events(case, "sweep_end")
+    check(len(sweeps) == 1 and sweeps[0][2] == (30, 12, 20, 470) and not sweeps[0][3], f"workload sweep {sweeps}")
+    check(case.model.delays == list(lags), "workload: no delay may change")
+    case.notes.append(f"updates {case.model.updates}, sweep {sweeps[0][2]}")
+    return case
+
+
+def case_weights():
+    lags = (30, 12, 20, 41)
+    case = Case("weights", Channel(12, standard_paths(lags)))
+    configure(case, lags, lambda_k=7)
+    case.control(adapt=True)
+    case.symbols(2400)
+    case.command(OP_LATENCY, 1)
+    case.weight_set()
+    case.ready(READY_TOGGLE, 50)
+    case.symbols(400)
+    case.weight_set()
+    case.ready(READY_TOGGLE, 85)
+    case.symbols(400)
+    case.weight_set()
+
+    # a request while the buffer is full waits for the buffer to empty
+    case.ready(READY_LOW)
+    case.symbols(200)
+    case.request_weights()
+    case.symbols_until("set_done", 2000)
+    case.command(OP_STALL_CHECK, 0, 200)
+    case.read(ADDR_STATUS, ~STATUS_FLUSHING)
+    case.request_weights()
+    case.symbols(800)
+    case.idle(16)
+    case.read(ADDR_CONTROL)
+    case.read(ADDR_STATUS, ~STATUS_FLUSHING)
+    case.ready(READY_TOGGLE, 30)
+    case.wait_sets()
+    case.read(ADDR_STATUS)
+    case.symbols_until("set_done", 2000)
+    case.wait_sets()
+    case.ready(READY_ALWAYS)
+    case.read(ADDR_STATUS)
+
+    # new delays while adaptation is off
+    case.control(adapt=False)
+    for entry, delay in enumerate((33, 9, 25, 44)):
+        case.write(ADDR_DELAY[entry], delay)
+    case.control(adapt=True)
+    case.symbols(1200)
+    case.weight_set()
+    case.read_all()
+    check(len(case.model.weight_sets) == 6, "weights: six sets")
+    return case
+
+
+def case_duplicates():
+    # both streams reach antenna 0 at one lag, and on antenna 1 stream 1 is two symbols ahead of stream 0
+    lags = (24, 40, 24, 38)
+    case = Case("duplicates", Channel(13, standard_paths(lags)))
+    configure(case, lags, lambda_k=6)
+    case.control(adapt=True)
+    case.symbols(2000)
+    case.weight_set()
+    case.control(adapt=False)
+    case.write(ADDR_DELAY[2], 26)
+    case.write(ADDR_DELAY[3], 40)
+    case.control(adapt=True)
+    case.symbols(1600)
+    case.weight_set()
+    case.read_all()
+    for weight_set in case.model.weight_sets:
+        flags = weight_set["duplicates"]
+        check(any(flags), "duplicates: no duplicate tap")
+        for index, (re_part, im_part) in enumerate(weight_set["weights"]):
+            column = index % 16
+            if flags[column]:
+                check(re_part == 0 and im_part == 0, "duplicates: weight of a duplicate tap")
+            else:
+                check(abs(re_part) < 131071 and abs(im_part) < 131071, "duplicates: saturated weight")
+    case.notes.append(f"duplicate columns {[j for j, f in enumerate(case.model.weight_sets[0]['duplicates']) if f]} "
+                      f"and {[j for j, f in enumerate(case.model.weight_sets[1]['duplicates']) if f]}")
+    return case
+
+
+def case_lambda():
+    lags = (30, 12, 20, 41)
+    case = Case("lambda", Channel(14, standard_paths(lags)))
+    configure(case, lags, lambda_k=10)
+    case.control(adapt=True)
+    case.symbols(1500)
+
+    # write in a symbol gap while about 14 updates are still in the chain
+    case.idle(100)
+    case.write(ADDR_LAMBDA_K, 4)
+    case.read(ADDR_LAMBDA_K)
+    case.idle(100)
+    case.symbols(600)
+
+    # writes half-way between two update slots of continuous traffic
+    case.async_symbols(1600)
+    slot = case.model.interval
+    done = len(case.symbol_words) - case.burst["sent"]
+    phase = case.model.phase
+    first = (slot - phase) % slot + slot // 2 - 2
+    case.at_symbol(done + first)
+    case.write(ADDR_LAMBDA_K, 9)
+    case.at_symbol(done + first + 7 * slot)
+    case.write(ADDR_LAMBDA_K, 2)
+    case.at_symbol(done + first + 20 * slot)
+    case.write(ADDR_LAMBDA_K, 15)
+    case.sync()
+    case.idle(32)
+    case.read(ADDR_LAMBDA_K)
+    case.weight_set()
+    case.read_all()
+    codes = []
+    for event in events(case, "update"):
+        if not codes or codes[-1] != event[2]:
+            codes.append(event[2])
+    check(codes == [10, 4, 9, 4, 10], f"lambda codes {codes}")
+    return case
+
+
+def case_gaps():
+    lags = (100, 12, 20, 41)
+    case = Case("gaps", Channel(15, standard_paths(lags)))
+
+    # register reset values, masks and clamps
+    case.read_all()
+    case.read(0x048)
+    case.read(0xFFC)
+    case.write(ADDR_ID, 0)
+    case.write(ADDR_BEST_LAG[1], 0x1FF)
+    case.write(ADDR_UPDATES, 7)
+    case.write(0x800, 0xFFFFFFFF)
+    case.write(ADDR_LAMBDA_K, 2)
+    case.read(ADDR_LAMBDA_K)
+    case.write(ADDR_LAMBDA_K, 13)
+    case.read(ADDR_LAMBDA_K)
+    case.write(ADDR_DWELL_LEN, 5)
+    case.read(ADDR_DWELL_LEN)
+    case.write(ADDR_DELAY[3], 500)
+    case.read(ADDR_DELAY[3])
+    case.write(ADDR_REF_SCALE, 0xFFFFFFC5)
+    case.read(ADDR_REF_SCALE)
+    case.write(ADDR_INIT_DIAG, 0xFFFC0123)
+    case.read(ADDR_INIT_DIAG)
+    case.write(ADDR_HYSTERESIS, 0xFFFFFE07)
+    case.read(ADDR_HYSTERESIS)
+    case.read_all()
+
+    configure(case, lags, lambda_k=8)
+    case.write(ADDR_REF_SCALE, 40)
+    case.write(ADDR_INIT_DIAG, 1000)
+    case.control(adapt=True)
+    case.write(ADDR_DELAY[0], 7)
+    case.read(ADDR_DELAY[0])
+
+    # first update needs a count of 104: slots 40 and 80 are skipped, 120 is sent
+    case.symbols(90, gap_percent=30)
+    case.read(ADDR_UPDATES)
+    case.symbols(29, gap_percent=30)
+    case.read(ADDR_UPDATES)
+    case.symbols(1)
+    case.idle(16)
+    case.read(ADDR_UPDATES)
+    check(case.model.updates == 1, "gaps: first update at count 120")
+    case.symbols(2000, gap_percent=40)
+    case.weight_set(gap_percent=25)
+
+    # a long pause sends no update
+    case.read(ADDR_UPDATES)
+    case.idle(10000)
+    case.read(ADDR_UPDATES)
+    case.symbols(1, gap_percent=0)
+    case.symbols(800, gap_percent=60)
+    case.weight_set()
+    case.read_all()
+    return case
+
+
+def case_moves():
+    lags = (30, 12, 20, 41)
+    paths = standard_paths(lags)
+    case = Case("moves", Channel(16, paths))
+    dwell = 64
+    configure(case, (70, 90, 20, 41), lambda_k=6, dwell=dwell, hysteresis=2)
+    case.control(adapt=True, search=True)
+
+    # first sweep: entries 0 and 1 are far off and move to lags 30 and 12, which is accepted
+    case.symbols(3000)
+    case.weight_set()
+    case.symbols_until("move", 20000)
+    check(events(case, "move")[-1][5], "moves: the first move must be accepted")
+    case.idle(40)
+    for address in ADDR_BEST_LAG:
+        case.read(address)
+    case.read(ADDR_STATUS, ~TIMED_STATUS)
+    case.random_symbols(8000)
+    case.idle(40)
+    case.read(ADDR_MOVES)
+    case.read(ADDR_DELAY[0])
+    case.read(ADDR_DELAY[1])
+    case.random_symbols(192)
+    check(not case.model.frozen, "moves: the freeze must have ended")
+
+    # resume: the first update after the freeze needs a count of 45, so slot 40 is skipped
+    case.symbols(41)
+    case.idle(16)
+    case.read(ADDR_UPDATES)
+    case.symbols(40)
+    case.idle(16)
+    case.read(ADDR_UPDATES)
+    case.read_all()
+
+    # second sweep: ghost paths during the dwells of entries 0 and 1 pull their best lags away,
+    # and the rebuild with those lags is rejected
+    sweep_start = case.channel.time + (512 - case.model.count) - 1
+    for entry, ghost_lag in ((0, 64), (1, 90)):
+        main = paths[2 * entry]
+        start = sweep_start + 32 * dwell * entry
+        paths.append(Path(main.antenna, main.stream, ghost_lag, 1.8 * main.gain, start, start + 32 * dwell))
+    case.symbols(1500)
+    case.weight_set()
+    case.symbols_until("move", 20000)
+    move = events(case, "move")[-1]
+    check(not move[5] and move[2][:2] == (64, 90), f"moves: the second move must be rejected, {move}")
+    case.random_symbols(8192)
+    case.symbols(200)
+    case.idle(16)
+    case.read_all()
+    case.symbols(1500)
+    case.weight_set()
+    case.read_all()
+    for event in events(case, "move"):
+        case.notes.append(f"move at {event[1]} to {event[2]}: live {event[3]}, replay {event[4]}, "
+                          f"{'accepted' if event[5] else 'rejected'}")
+    return case
+
+
+def case_reset_axi():
+    lags = (30, 12, 20, 41)
+    case = Case("reset_axi", Channel(17, standard_paths(lags)))
+    case.write(ADDR_HYSTERESIS, 9)
+    case.command(OP_RESET_MATRIX)
+    case.model.core_reset()
+    case.read_all()
+    configure(case, lags)
+    case.control(adapt=True)
+    case.symbols(1200)
+    case.weight_set()
+    return case
+
+
+def case_reset_traffic():
+    lags = (30, 12, 20, 41)
+    case = Case("reset_traffic", Channel(18, standard_paths(lags)))
+    configure(case, lags, lambda_k=7)
+    case.control(adapt=True, search=True)
+    case.symbols(1500)
+
+    # AXI reset alone in mid-traffic and in the middle of a write: adaptation goes on
+    case.async_symbols(1200)
+    case.at_symbol(300)
+    case.command(OP_RESET_IN_WRITE, (RESET_AXI << 20) | ADDR_HYSTERESIS, case.model.read(ADDR_HYSTERESIS), 3)
+    case.at_symbol(700)
+    case.command(OP_AXI_RESET, 0, 4)
+    case.read(ADDR_HYSTERESIS)
+    case.sync()
+    case.idle(32)
+    case.read_all()
+    case.weight_set()
+
+    # core reset alone in mid-traffic and in the middle of a write
+    case.command(OP_RANDOM_ASYNC, 0, 6)
+    case.command(OP_RESET_IN_WRITE, (RESET_CORE << 20) | ADDR_REF_SCALE, 32, 2)
+    case.model.core_reset()
+    case.read_all()
+    configure(case, lags, lambda_k=9)
+    case.control(adapt=True)
+    case.symbols(1300)
+    case.weight_set()
+
+    # both resets together
+    case.command(OP_RANDOM_ASYNC, 0, 6)
+    case.command(OP_RESET_IN_WRITE, ((RESET_CORE | RESET_AXI) << 20) | ADDR_INIT_DIAG, 256, 5)
+    case.model.core_reset()
+    case.read_all()
+    configure(case, lags, lambda_k=8)
+    case.control(adapt=True)
+    case.symbols(1300)
+    case.weight_set()
+    case.read_all()
+    return case
+
+
+CASES = [case_workload, case_weights, case_duplicates, case_lambda, case_gaps, case_moves, case_reset_axi,
+         case_reset_traffic]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(OUTPUT))
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    directory = pathlib.Path(args.out)
+    directory.mkdir(parents=True, exist_ok=True)
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if args.cases and name not in args.cases:
+            continue
+        case = build()
+        case.write_files(directory)
+        print(f"{case.name}: {len(case.commands)} commands, {len(case.symbol_words)} symbols, "
+              f"{len(case.model.weight_sets)} weight sets, {case.model.updates} updates since the last reset")
+        for note in case.notes:
+            print(f"  {note}")
+
+
+if __name__ == "__main__":
+    main()
