@@ -1,0 +1,41 @@
+TOP := rls_tile
+RTL_FALLBACK := rtl/rls_pkg.sv rtl/rls_clock_gate.sv $(wildcard rtl/tile/*.sv)
+SYNTH_SDC := constraints/rls_tile_func.sdc
+export FLOW_SDC := constraints/rls_tile_func.sdc
+MODE_SDCS := constraints/rls_tile_func.sdc constraints/rls_tile_shift.sdc
+export FLOW_CLOCK := core_clk
+export FLOW_FREE_INPUTS := scan_en
+
+# synthesis and macros
+MACROS :=
+export MACRO_LEFS :=
+export MACRO_SLOW_LIBS :=
+export MACRO_FAST_LIBS :=
+LEAK_PRICE := 0.04
+
+# floorplan
+export CORE_UTILIZATION := 0.58
+export CORE_MARGIN := 1.08
+export MIN_ROUTING_LAYER := M2
+export MIN_CLOCK_LAYER := M4
+export MAX_ROUTING_LAYER := M5
+export SIDE_PIN_LAYER := M4
+export SOUTH_PIN_LAYER := M5
+export CHAIN_PIN_CENTRE := 0.3
+export CHAIN_PIN_PITCH := 0.384
+export TAP_DISTANCE := 25
+
+# power grid straps on M5
+export STRAP_WIDTH := 0.12
+export STRAP_SPACING := 0.072
+export STRAP_PITCH := 2.976
+export STRAP_OFFSET := 1.488
+
+# scan
+export SCAN_ENABLE := scan_en
+export SCAN_INPUTS := scan_in
+export SCAN_OUTPUTS := scan_out
+export SCAN_EXCLUDE :=
+
+# placement
+export PLACE_DENSITY := 0.65

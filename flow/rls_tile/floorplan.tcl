@@ -1,0 +1,132 @@
+source flow/common/open.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# core size
+# The plan counts utilization as cell area over the core. The cells are counted as they will be placed,
+# with each plain flop at the size of its scan twin.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  foreach {plain scan} $::env(SCAN_TWINS) {
+    if {[string match ${plain}_* [$master getName]]} {
+      set twin [[ord::get_db] findMaster [string map [list $plain $scan] [$master getName]]]
+      set area [expr {[$twin getWidth] * [$twin getHeight]}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set dbu [$tech getDbUnitsPerMicron]
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set side [expr {sqrt($cell_area / $::env(CORE_UTILIZATION))}]
+set rows [expr {int(ceil($side / $row_height))}]
+set sites [expr {int(ceil($rows * $row_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "core %.3f x %.3f um for %.1f um2 of cells at %.0f%%" $core_width $core_height $cell_area [expr {100 * $::env(CORE_UTILIZATION)}]]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(TRACKS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# chain pins
+# chain_in and chain_out use the same layer and the same offset from the south edge, bit for bit, so
+# that neighbouring tiles face each other straight across the channel. They sit in the south part of
+# the side edges, where the U-shaped data path starts and ends.
+proc track_position {layer_name direction value} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$direction eq "y"} {
+    set origin [lindex [$grid getGridPatternY 0] 0]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+  } else {
+    set origin [lindex [$grid getGridPatternX 0] 0]
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+  }
+  set step [expr {round(($value * $dbu - $origin) / double($pitch))}]
+  return [expr {($origin + $step * $pitch) / double($dbu)}]
+}
+
+set chain_fields {valid op tag data}
+set chain_bits {}
+foreach field $chain_fields {
+  set ports [get_ports chain_in_$field*]
+  foreach port [lsort -dictionary [lmap port $ports {get_name $port}]] {
+    lappend chain_bits [string range $port [string length chain_in_] end]
+  }
+}
+set pitch $::env(CHAIN_PIN_PITCH)
+set first [expr {$margin + $::env(CHAIN_PIN_CENTRE) * $core_height - $pitch * ([llength $chain_bits] - 1) / 2.0}]
+set index 0
+foreach bit $chain_bits {
+  set y [track_position $::env(SIDE_PIN_LAYER) y [expr {$first + $index * $pitch}]]
+  place_pin -pin_name chain_in_$bit -layer $::env(SIDE_PIN_LAYER) -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name chain_out_$bit -layer $::env(SIDE_PIN_LAYER) -location [list $die_width $y] -force_to_die_boundary
+  incr index
+}
+
+# south pins
+# Clock, reset, index and scan enable sit at the middle of the south edge. Each chain's scan_in and
+# scan_out pair sits below the eighth of the tile that the chain covers. The pins go midway between
+# two supply straps, which share their layer.
+proc strap_gap {x} {
+  set pitch $::env(STRAP_PITCH)
+  set pair [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
+  set start [expr {$::env(CORE_MARGIN) + $::env(STRAP_OFFSET) + $pair}]
+  set gap [expr {$pitch - $pair}]
+  set k [expr {floor(($x - $start) / $pitch)}]
+  set low [expr {$start + $k * $pitch + 0.2}]
+  set high [expr {$start + $k * $pitch + $gap - 0.2}]
+  return [list $low $high]
+}
+
+set south {}
+set centre [expr {$die_width / 2}]
+lassign [strap_gap $centre] low high
+set names [concat clk rst_n scan_en [lsort -dictionary [lmap port [get_ports cfg_tile_index*] {get_name $port}]]]
+set spacing [expr {($high - $low) / ([llength $names] - 1)}]
+set index 0
+foreach name $names {
+  lappend south $name [expr {$low + $index * $spacing}]
+  incr index
+}
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [strap_gap [expr {$margin + ($chain + 0.5) * $core_width / $chains}]] low high
+  lappend south scan_in\[$chain\] [expr {$low + 0.4 * ($high - $low)}]
+  lappend south scan_out\[$chain\] [expr {$low + 0.6 * ($high - $low)}]
+}
+foreach {name x} $south {
+  set x [track_position $::env(SOUTH_PIN_LAYER) x $x]
+  place_pin -pin_name $name -layer $::env(SOUTH_PIN_LAYER) -location [list $x 0] -force_to_die_boundary
+}
+
+# scan flops
+source flow/common/scan_swap.tcl
+
+# data path guides
+source flow/rls_tile/guides.tcl
+
+# taps and power grid
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
+source flow/rls_tile/pdn.tcl
+pdngen
+
+source flow/common/report.tcl
+write_db $results/$::env(FLOW_TOP).odb
