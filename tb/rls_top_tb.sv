@@ -1,0 +1,1087 @@
+`timescale 1ns / 1ps
+
+module rls_top_tb;
+
+  import rls_pkg::*;
+
+  localparam int SYMBOL_CAPACITY = 65536;
+  localparam int COMMAND_CAPACITY = 4096;
+  localparam int WEIGHT_CAPACITY = 2048;
+  localparam logic [31:0] MAGIC = 32'h524C5354;
+  localparam logic [31:0] ID_VALUE = 32'h524C5301;
+  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int AXI_TIMEOUT = 4000;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_REF_SCALE = 12'h010;
+  localparam logic [11:0] ADDR_HYSTERESIS = 12'h018;
+  localparam logic [11:0] ADDR_UPDATES = 12'h044;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SYMBOLS = 8'h01;
+  localparam logic [7:0] OP_GAPPY = 8'h02;
+  localparam logic [7:0] OP_RANDOM = 8'h03;
+  localparam logic [7:0] OP_IDLE = 8'h04;
+  localparam logic [7:0] OP_WRITE = 8'h05;
+  localparam logic [7:0] OP_READ = 8'h06;
+  localparam logic [7:0] OP_WAIT_SETS = 8'h08;
+  localparam logic [7:0] OP_READY = 8'h09;
+  localparam logic [7:0] OP_ASYNC = 8'h0B;
+  localparam logic [7:0] OP_SYNC = 8'h0C;
+  localparam logic [7:0] OP_MEASURE_BEGIN = 8'h0D;
+  localparam logic [7:0] OP_MEASURE_END = 8'h0E;
+  localparam logic [7:0] OP_WAIT_SYMBOL = 8'h0F;
+  localparam logic [7:0] OP_AXI_RESET = 8'h11;
+  localparam logic [7:0] OP_RESET_MATRIX = 8'h12;
+  localparam logic [7:0] OP_RESET_IN_WRITE = 8'h13;
+  localparam logic [7:0] OP_LATENCY = 8'h14;
+  localparam logic [7:0] OP_STALL_CHECK = 8'h15;
+  localparam logic [7:0] OP_RANDOM_ASYNC = 8'h16;
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_AXI = 2;
+
+  // clocks
+  logic clk;
+  logic axi_clk;
+  real period_ns;
+
+  // dut ports
+  logic rst_n;
+  logic axi_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic sym_valid;
+  logic [11:0] sym0_i;
+  logic [11:0] sym0_q;
+  logic [11:0] sym1_i;
+  logic [11:0] sym1_q;
+  logic ref_pilot;
+  logic [3:0] ref0_i;
+  logic [3:0] ref0_q;
+  logic [3:0] ref1_i;
+  logic [3:0] ref1_q;
+  logic wt_valid;
+  logic [35:0] wt_data;
+  logic [4:0] wt_index;
+  logic wt_last;
+  logic [35:0] wt_delay;
+  logic wt_ready;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  rls_top dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .sym_valid(sym_valid),
+    .sym0_i(sym0_i),
+    .sym0_q(sym0_q),
+    .sym1_i(sym1_i),
+    .sym1_q(sym1_q),
+    .ref_pilot(ref_pilot),
+    .ref0_i(ref0_i),
+    .ref0_q(ref0_q),
+    .ref1_i(ref1_i),
+    .ref1_q(ref1_q),
+    .wt_valid(wt_valid),
+    .wt_data(wt_data),
+    .wt_index(wt_index),
+    .wt_last(wt_last),
+    .wt_delay(wt_delay),
+    .wt_ready(wt_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // bench state
+  string test_name;
+  int unsigned random_state;
+  int errors;
+  longint cycle;
+  bit checking;
+
+  logic [95:0] command_memory [COMMAND_CAPACITY];
+  logic [67:0] symbol_memory [SYMBOL_CAPACITY];
+  logic [83:0] weight_memory [WEIGHT_CAPACITY];
+  int command_count;
+  int symbol_count;
+  int weight_count;
+  int symbol_pointer;
+  bit burst_active;
+
+  int weight_pointer;
+  int sets_received;
+  int ready_mode;
+  int ready_low_percent;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // clk and axi_clk from one process, so that every second rising edge of clk is a rising edge of axi_clk
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    #(WATCHDOG_CYCLES * period_ns);
+    $display("ERROR: watchdog after %0d cycles in test %s", WATCHDOG_CYCLES, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // bench inputs change on falling edges of clk, half a cycle ahead of the edge that takes them
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  // AXI inputs change on the falling edge of clk ahead of each rising edge of axi_clk
+  task automatic axi_tick();
+    @(negedge clk);
+    while (axi_clk !== 1'b0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // symbol driver
+  task automatic drive_idle_symbol();
+    int unsigned noise;
+    noise = next_random();
+    sym_valid = 1'b0;
+    sym0_i = noise[11:0];
+    sym0_q = noise[23:12];
+    sym1_i = noise[31:20];
+    sym1_q = noise[19:8];
+    ref_pilot = noise[3];
+    ref0_i = noise[7:4];
+    ref0_q = noise[11:8];
+    ref1_i = noise[15:12];
+    ref1_q = noise[19:16];
+  endtask
+
+  task automatic drive_symbol(input logic [67:0] word);
+    sym_valid = 1'b1;
+    ref_pilot = word[64];
+    ref0_i = word[63:60];
+    ref0_q = word[59:56];
+    ref1_i = word[55:52];
+    ref1_q = word[51:48];
+    sym0_i = word[47:36];
+    sym0_q = word[35:24];
+    sym1_i = word[23:12];
+    sym1_q = word[11:0];
+  endtask
+
+  longint mark_edge;
+  bit mark_pending;
+
+  task automatic send_symbols(input int count, input int gap_percent, input bit random_content);
+    logic [67:0] word;
+    for (int n = 0; n < count; n++) begin
+      while (gap_percent > 0 && chance(gap_percent)) begin
+        tick();
+        drive_idle_symbol();
+      end
+      if (random_content) begin
+        word = {4'b0, 32'(next_random()), 32'(next_random())};
+        word[65] = 1'b0;
+      end else begin
+        if (symbol_pointer >= symbol_count) begin
+          fail("symbol file exhausted");
+          return;
+        end
+        word = symbol_memory[symbol_pointer];
+        symbol_pointer++;
+      end
+      tick();
+      drive_symbol(word);
+      if (word[65]) begin
+        mark_edge = cycle + 1;
+        mark_pending = 1'b1;
+      end
+    end
+    tick();
+    drive_idle_symbol();
+  endtask
+
+  // symbol bursts that run beside the command list
+  bit burst_request;
+  int burst_count;
+  bit burst_random;
+
+  initial begin
+    burst_request = 1'b0;
+    forever begin
+      wait (burst_request);
+      burst_request = 1'b0;
+      send_symbols(burst_count, 0, burst_random);
+      burst_active = 1'b0;
+    end
+  end
+
+  task automatic idle_cycles(input longint count);
+    for (longint n = 0; n < count; n++) begin
+      tick();
+      drive_idle_symbol();
+    end
+  endtask
+
+  // weight receiver
+  bit offer_held;
+  logic [35:0] held_data;
+  logic [4:0] held_index;
+  logic held_last;
+  bit in_set;
+  logic [35:0] set_delay;
+  longint latency_first;
+  int latency_count;
+  bit latency_enabled;
+  logic [83:0] expected_weight;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      0: wt_ready = 1'b1;
+      1: wt_ready = !chance(ready_low_percent);
+      default: wt_ready = 1'b0;
+    endcase
+    if (checking && rst_n) begin
+      if ($isunknown(wt_valid)) begin
+        fail("wt_valid is unknown");
+      end else if (wt_valid) begin
+        if ($isunknown({wt_data, wt_index, wt_last, wt_delay})) begin
+          fail("weight link carries unknown bits");
+        end
+        if (offer_held && (wt_data !== held_data || wt_index !== held_index || wt_last !== held_last)) begin
+          fail($sformatf("offered weight changed before its transfer (index %0d to %0d)", held_index, wt_index));
+        end
+        if (!in_set) begin
+          in_set = 1'b1;
+          set_delay = wt_delay;
+          // the ports show only the sum of the eight tile latencies and the top's own stages, so equal figures
+          // for every set show a fixed schedule but not that each tile has the same latency
+          if (mark_pending) begin
+            mark_pending = 1'b0;
+            if (latency_enabled) begin
+              $display("weight set %0d: first wt_valid %0d cycles after its first flush slot, %0d beyond %0d x %0d",
+                       sets_received, cycle - mark_edge, cycle - mark_edge - TILES * TILE_LATENCY, TILES,
+                       TILE_LATENCY);
+              if (cycle - mark_edge < TILES * TILE_LATENCY) begin
+                fail("weight set arrived sooner than the chain latency allows");
+              end
+              if (latency_count == 0) begin
+                latency_first = cycle - mark_edge;
+              end else if (cycle - mark_edge != latency_first) begin
+                fail($sformatf("weight-set latency %0d differs from %0d", cycle - mark_edge, latency_first));
+              end
+              latency_count++;
+            end
+          end
+        end else if (wt_delay !== set_delay) begin
+          fail("wt_delay changed inside a set");
+        end
+        if (wt_ready) begin
+          offer_held = 1'b0;
+          if (weight_pointer >= weight_count) begin
+            fail($sformatf("unexpected weight, index %0d", wt_index));
+          end else begin
+            expected_weight = weight_memory[weight_pointer];
+            if ({wt_delay, 3'b0, wt_last, 3'b0, wt_index, wt_data} !== expected_weight) begin
+              fail($sformatf("weight %0d of set %0d: got delay %h last %0d index %0d data %h, expected %h",
+                             weight_pointer % 32, weight_pointer / 32, wt_delay, wt_last, wt_index, wt_data,
+                             expected_weight));
+            end
+            weight_pointer++;
+          end
+          if (wt_last) begin
+            in_set = 1'b0;
+            sets_received++;
+          end
+        end else begin
+          offer_held = 1'b1;
+          held_data = wt_data;
+          held_index = wt_index;
+          held_last = wt_last;
+        end
+      end else if (offer_held) begin
+        fail("wt_valid withdrawn before its transfer");
+        offer_held = 1'b0;
+      end
+    end else begin
+      offer_held = 1'b0;
+    end
+  end
+
+  // an offer held across a core reset is lost with the buffer
+  always @(negedge rst_n) begin
+    offer_held = 1'b0;
+    in_set = 1'b0;
+  end
+
+  // AXI4-Lite monitor, which samples just after the master drives, so a handshake seen here happens at the next
+  // rising edge of axi_clk
+  int aw_handshakes;
+  int w_handshakes;
+  int b_handshakes;
+  int ar_handshakes;
+  int r_handshakes;
+  bit b_waiting;
+  bit r_waiting;
+  logic [1:0] b_held_resp;
+  logic [1:0] r_held_resp;
+  logic [31:0] r_held_data;
+  bit write_core_reset;
+  bit read_core_reset;
+
+  always @(negedge clk) begin
+    if (axi_clk === 1'b0) begin
+      #(period_ns * 0.1);
+      if (!axi_rst_n) begin
+        aw_handshakes = 0;
+        w_handshakes = 0;
+        b_handshakes = 0;
+        ar_handshakes = 0;
+        r_handshakes = 0;
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+      end else if (checking) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+          fail("AXI handshake output is unknown");
+        end
+        if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp)) begin
+          fail("BVALID or BRESP changed before the B handshake");
+        end
+        if (r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_held_resp || s_axi_rdata !== r_held_data)) begin
+          fail("RVALID, RRESP or RDATA changed before the R handshake");
+        end
+        b_waiting = 1'b0;
+        if (s_axi_bvalid && (b_handshakes >= aw_handshakes || b_handshakes >= w_handshakes)) begin
+          fail("BVALID without an outstanding write");
+        end
+        if (s_axi_rvalid && r_handshakes >= ar_handshakes) begin
+          fail("RVALID without an outstanding read");
+        end
+        if (s_axi_bvalid) begin
+          if (s_axi_bready) begin
+            if (s_axi_bresp == RESP_SLVERR && !write_core_reset) begin
+              fail("SLVERR on a write that no core reset met");
+            end else if (s_axi_bresp != RESP_OKAY && s_axi_bresp != RESP_SLVERR) begin
+              fail($sformatf("BRESP %b", s_axi_bresp));
+            end
+            b_handshakes++;
+          end else begin
+            b_waiting = 1'b1;
+            b_held_resp = s_axi_bresp;
+          end
+        end
+        r_waiting = 1'b0;
+        if (s_axi_rvalid) begin
+          if (s_axi_rready) begin
+            if (s_axi_rresp == RESP_SLVERR && !read_core_reset) begin
+              fail("SLVERR on a read that no core reset met");
+            end else if (s_axi_rresp != RESP_OKAY && s_axi_rresp != RESP_SLVERR) begin
+              fail($sformatf("RRESP %b", s_axi_rresp));
+            end
+            r_handshakes++;
+          end else begin
+            r_waiting = 1'b1;
+            r_held_resp = s_axi_rresp;
+            r_held_data = s_axi_rdata;
+          end
+        end
+        if (s_axi_awvalid && s_axi_awready) begin
+          if (aw_handshakes == b_handshakes && w_handshakes == b_handshakes) begin
+            write_core_reset = !rst_n;
+          end
+          aw_handshakes++;
+        end
+        if (s_axi_wvalid && s_axi_wready) begin
+          if (w_handshakes == b_handshakes && aw_handshakes == b_handshakes) begin
+            write_core_reset = !rst_n;
+          end else begin
+            write_core_reset = write_core_reset || !rst_n;
+          end
+          w_handshakes++;
+        end
+        if (s_axi_arvalid && s_axi_arready) begin
+          read_core_reset = !rst_n;
+          ar_handshakes++;
+        end
+      end
+    end
+  end
+
+  // a core reset that meets an outstanding request permits its SLVERR
+  always @(posedge clk or negedge clk) begin
+    if (!rst_n) begin
+      if (aw_handshakes != b_handshakes || w_handshakes != b_handshakes) begin
+        write_core_reset = 1'b1;
+      end
+      if (ar_handshakes != r_handshakes) begin
+        read_core_reset = 1'b1;
+      end
+    end
+  end
+
+  // no READY while either side is in reset
+  bit reset_check;
+
+  always @(posedge clk or negedge clk) begin
+    if (reset_check && (!rst_n || !axi_rst_n) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
+                                                  s_axi_arready !== 1'b0)) begin
+      fail($sformatf("READY high in reset (rst_n %b axi_rst_n %b awready %b wready %b arready %b)", rst_n,
+                     axi_rst_n, s_axi_awready, s_axi_wready, s_axi_arready));
+    end
+    if (reset_check && !axi_rst_n && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      fail("VALID high in the AXI reset");
+    end
+  end
+
+  // AXI4-Lite master
+  always @(negedge axi_rst_n) begin
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                           output bit completed, output longint accepted);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    bit ready_next;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    address_now = 1'b0;
+    data_now = 1'b0;
+    response_now = 1'b0;
+    completed = 1'b0;
+    response = 2'bxx;
+    accepted = -1;
+    waited = 0;
+    axi_tick();
+    while (!axi_rst_n) begin
+      axi_tick();
+    end
+    forever begin
+      if (!axi_rst_n) begin
+        return;
+      end
+      address_done = address_done || address_now;
+      data_done = data_done || data_now;
+      if (address_done && data_done && accepted < 0) begin
+        accepted = cycle;
+      end
+      if (response_now) begin
+        completed = 1'b1;
+        s_axi_bready <= 1'b0;
+        return;
+      end
+      ready_next = address_done && data_done && !chance(25);
+      s_axi_awvalid <= !address_done;
+      s_axi_awaddr <= address;
+      s_axi_awprot <= 3'b000;
+      s_axi_wvalid <= !data_done;
+      s_axi_wdata <= data;
+      s_axi_wstrb <= 4'hF;
+      s_axi_bready <= ready_next;
+      address_now = !address_done && s_axi_awready === 1'b1;
+      data_now = !data_done && s_axi_wready === 1'b1;
+      response_now = ready_next && s_axi_bvalid === 1'b1;
+      if (response_now) begin
+        response = s_axi_bresp;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write of %h got no response", address));
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_bready <= 1'b0;
+        return;
+      end
+      axi_tick();
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed, output longint accepted);
+    bit address_done;
+    bit address_now;
+    bit response_now;
+    bit ready_next;
+    int waited;
+    address_done = 1'b0;
+    address_now = 1'b0;
+    response_now = 1'b0;
+    completed = 1'b0;
+    response = 2'bxx;
+    data = 'x;
+    accepted = -1;
+    waited = 0;
+    axi_tick();
+    while (!axi_rst_n) begin
+      axi_tick();
+    end
+    forever begin
+      if (!axi_rst_n) begin
+        return;
+      end
+      if (address_now && !address_done) begin
+        address_done = 1'b1;
+        accepted = cycle;
+      end
+      if (response_now) begin
+        completed = 1'b1;
+        s_axi_rready <= 1'b0;
+        return;
+      end
+      ready_next = address_done && !chance(25);
+      s_axi_arvalid <= !address_done;
+      s_axi_araddr <= address;
+      s_axi_arprot <= 3'b000;
+      s_axi_rready <= ready_next;
+      address_now = !address_done && s_axi_arready === 1'b1;
+      response_now = ready_next && s_axi_rvalid === 1'b1;
+      if (response_now) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h got no response", address));
+        s_axi_arvalid <= 1'b0;
+        s_axi_rready <= 1'b0;
+        return;
+      end
+      axi_tick();
+    end
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    longint accepted;
+    axi_write(address, data, response, completed, accepted);
+    if (!completed || response !== RESP_OKAY) begin
+      fail($sformatf("write of %h to %h: response %b", data, address, response));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    longint accepted;
+    axi_read(address, data, response, completed, accepted);
+    if (!completed || response !== RESP_OKAY) begin
+      fail($sformatf("read of %h: response %b", address, response));
+    end
+  endtask
+
+  task automatic register_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic check_balanced(input string where);
+    if (aw_handshakes != w_handshakes || b_handshakes != aw_handshakes || r_handshakes != ar_handshakes) begin
+      fail($sformatf("%s: AW %0d W %0d B %0d AR %0d R %0d handshakes", where, aw_handshakes, w_handshakes,
+                     b_handshakes, ar_handshakes, r_handshakes));
+    end
+  endtask
+
+  // resets, asserted and released between clock edges as an asynchronous source would
+  task automatic assert_resets(input int which);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if ((which & RESET_CORE) != 0) begin
+      rst_n = 1'b0;
+    end
+    if ((which & RESET_AXI) != 0) begin
+      axi_rst_n = 1'b0;
+    end
+  endtask
+
+  task automatic release_resets(input int which, output realtime released);
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    if ((which & RESET_CORE) != 0) begin
+      rst_n = 1'b1;
+    end
+    if ((which & RESET_AXI) != 0) begin
+      axi_rst_n = 1'b1;
+    end
+    released = $realtime;
+  endtask
+
+  // a reset of minimum length in the middle of a transfer, then a request in the first cycle after it
+  task automatic reset_in_transfer(input int which, input bit write_first, input int offset,
+                                   input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value,
+                                   input bit check_value);
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] readback;
+    bit first_done;
+    bit second_done;
+    longint first_accepted;
+    longint second_accepted;
+    longint reset_edge;
+    realtime released;
+    first_done = 1'b0;
+    second_done = 1'b0;
+    fork
+      begin
+        if (write_first) begin
+          axi_write(address, data, first_response, first_done, first_accepted);
+        end else begin
+          axi_read(ADDR_ID, first_data, first_response, first_done, first_accepted);
+        end
+      end
+      begin
+        axi_tick();
+        @(posedge axi_clk);
+        repeat (offset) @(posedge clk);
+        assert_resets(which);
+        reset_edge = cycle;
+        release_resets(which, released);
+        if (write_first) begin
+          axi_read(ADDR_ID, second_data, second_response, second_done, second_accepted);
+          if (!second_done || second_response !== RESP_OKAY || second_data !== ID_VALUE) begin
+            fail($sformatf("first-cycle read after reset %0d: done %0d response %b data %h", which, second_done,
+                           second_response, second_data));
+          end
+        end else begin
+          axi_write(address, data, second_response, second_done, second_accepted);
+          if (!second_done || second_response !== RESP_OKAY) begin
+            fail($sformatf("first-cycle write after reset %0d: done %0d response %b", which, second_done,
+                           second_response));
+          end
+        end
+      end
+    join
+    if ((which & RESET_AXI) != 0) begin
+      if (first_done && first_accepted < reset_edge && first_response !== RESP_OKAY &&
+          first_response !== RESP_SLVERR) begin
+        fail("response of the interrupted request");
+      end
+    end else if (!first_done) begin
+      fail($sformatf("request in transfer at offset %0d lost its response in a core reset", offset));
+    end
+    if (first_done && !write_first && first_response === RESP_OKAY && first_data !== ID_VALUE) begin
+      fail($sformatf("read of ID across a reset returned %h", first_data));
+    end
+    repeat (4) axi_tick();
+    check_balanced($sformatf("reset %0d offset %0d", which, offset));
+    if (!check_value) begin
+      return;
+    end
+    register_read(address, readback);
+    if (!write_first) begin
+      if (readback !== data) begin
+        fail($sformatf("write in the first cycle after reset %0d reads back %h", which, readback));
+      end
+    end else if (((which & RESET_CORE) != 0) && first_accepted >= 0 && first_accepted < reset_edge) begin
+      if (readback !== old_value) begin
+        fail($sformatf("write accepted before core reset reads back %h, expected the reset value %h", readback,
+                       old_value));
+      end
+    end else if (first_done && first_response === RESP_OKAY && first_accepted > reset_edge) begin
+      if (readback !== data) begin
+        fail($sformatf("write accepted after reset %0d reads back %h", which, readback));
+      end
+    end else if (readback !== old_value && readback !== data) begin
+      fail($sformatf("register after an interrupted write reads %h", readback));
+    end
+  endtask
+
+  task automatic reset_matrix();
+    logic [31:0] value;
+    logic [31:0] hysteresis;
+    int which;
+    hysteresis = 32'd9;
+    value = 32'd32;
+    for (int group = 0; group < 3; group++) begin
+      which = (group == 0) ? RESET_AXI : (group == 1) ? RESET_CORE : (RESET_CORE | RESET_AXI);
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          logic [31:0] data;
+          logic [31:0] old_value;
+          data = 32'((next_random() % 60) + 1);
+          if (data == value) begin
+            data = data + 1;
+          end
+          old_value = ((which & RESET_CORE) != 0) ? 32'd32 : value;
+          reset_in_transfer(which, kind == 0, offset, ADDR_REF_SCALE, data, old_value, 1'b1);
+          register_write(ADDR_REF_SCALE, data);
+          value = data;
+          if ((which & RESET_CORE) != 0) begin
+            hysteresis = 32'd2;
+          end
+          register_check(ADDR_HYSTERESIS, hysteresis, 32'hFFFFFFFF);
+          register_check(ADDR_REF_SCALE, value, 32'hFFFFFFFF);
+        end
+      end
+      $display("resets %s in every cycle of a transfer: %0d errors so far",
+               (which == RESET_AXI) ? "axi_rst_n" : (which == RESET_CORE) ? "rst_n" : "both", errors);
+    end
+    if (burst_active) begin
+      fail("reset matrix with symbols running");
+    end
+
+    // leave every register at its reset value
+    begin
+      realtime released;
+      assert_resets(RESET_CORE | RESET_AXI);
+      release_resets(RESET_CORE | RESET_AXI, released);
+      repeat (8) axi_tick();
+    end
+  endtask
+
+  // commands
+  task automatic wait_sets(input int count);
+    longint waited;
+    waited = 0;
+    while (sets_received < count) begin
+      idle_cycles(1);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("waited for weight set %0d, %0d received", count, sets_received));
+        return;
+      end
+    end
+  endtask
+
+  longint measure_cycle;
+  logic [31:0] measure_updates;
+
+  task automatic measure(input bit finish);
+    logic [1:0] response;
+    logic [31:0] data;
+    bit completed;
+    longint accepted;
+    longint cycles;
+    longint updates;
+    axi_read(ADDR_UPDATES, data, response, completed, accepted);
+    if (!completed || response !== RESP_OKAY) begin
+      fail("UPDATES read for the measurement failed");
+      return;
+    end
+    if (!finish) begin
+      measure_cycle = accepted;
+      measure_updates = data;
+      return;
+    end
+    cycles = accepted - measure_cycle;
+    updates = longint'(32'(data - measure_updates));
+    if (updates <= 0) begin
+      fail("no live update in the measured window");
+      return;
+    end
+    $display("measured %0d live updates in %0d cycles", updates, cycles);
+    $display("FIGURE update_cycles %0d", (cycles + updates / 2) / updates);
+  endtask
+
+  task automatic stall_check(input int hold);
+    int waited;
+    waited = 0;
+    while (!(wt_valid === 1'b1)) begin
+      idle_cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        fail("no weight offered for the stall check");
+        return;
+      end
+    end
+    for (int n = 0; n < hold; n++) begin
+      idle_cycles(1);
+      if (wt_valid !== 1'b1) begin
+        fail("weight offer dropped while wt_ready is low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_commands();
+    logic [95:0] command;
+    logic [7:0] op;
+    logic [23:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    for (int index = 1; index <= command_count + 1; index++) begin
+      command = command_memory[index];
+      op = command[95:88];
+      x = command[87:64];
+      y = command[63:32];
+      z = command[31:0];
+      case (op)
+        OP_END: return;
+        OP_SYMBOLS: send_symbols(int'(y), 0, 1'b0);
+        OP_GAPPY: send_symbols(int'(y), int'(x), 1'b0);
+        OP_RANDOM: send_symbols(int'(y), 0, 1'b1);
+        OP_IDLE: idle_cycles(longint'(y));
+        OP_WRITE: register_write(x[11:0], y);
+        OP_READ: register_check(x[11:0], y, z);
+        OP_WAIT_SETS: wait_sets(int'(y));
+        OP_READY: begin
+          ready_mode = int'(x);
+          ready_low_percent = 100 - int'(y);
+        end
+        OP_ASYNC, OP_RANDOM_ASYNC: begin
+          burst_count = int'(y);
+          burst_random = (op == OP_RANDOM_ASYNC);
+          burst_active = 1'b1;
+          burst_request = 1'b1;
+        end
+        OP_SYNC: begin
+          while (burst_active) begin
+            tick();
+          end
+        end
+        OP_WAIT_SYMBOL: begin
+          while (symbol_pointer < int'(y)) begin
+            tick();
+          end
+        end
+        OP_MEASURE_BEGIN: measure(1'b0);
+        OP_MEASURE_END: measure(1'b1);
+        OP_AXI_RESET: begin
+          realtime released;
+          assert_resets(RESET_AXI);
+          release_resets(RESET_AXI, released);
+          register_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF);
+        end
+        OP_RESET_IN_WRITE: begin
+          int which;
+          which = int'(x[23:20]);
+          reset_in_transfer(which, 1'b1, int'(z), x[11:0], y, y, 1'b0);
+          if ((which & RESET_CORE) != 0) begin
+            while (burst_active) begin
+              tick();
+            end
+            idle_cycles(32);
+          end
+        end
+        OP_RESET_MATRIX: reset_matrix();
+        OP_LATENCY: latency_enabled = x[0];
+        OP_STALL_CHECK: stall_check(int'(y));
+        default: fail($sformatf("unknown command %h at %0d", op, index));
+      endcase
+    end
+    fail("command list has no end");
+  endtask
+
+  // main sequence
+  initial begin
+    logic [95:0] header;
+    string path;
+    errors = 0;
+    cycle = 0;
+    checking = 1'b0;
+    reset_check = 1'b0;
+    burst_active = 1'b0;
+    mark_pending = 1'b0;
+    latency_enabled = 1'b0;
+    latency_count = 0;
+    weight_pointer = 0;
+    sets_received = 0;
+    ready_mode = 0;
+    ready_low_percent = 0;
+    symbol_pointer = 0;
+    offer_held = 1'b0;
+    in_set = 1'b0;
+    held_data = '0;
+    held_index = '0;
+    held_last = 1'b0;
+    set_delay = '0;
+    latency_first = 0;
+    measure_cycle = 0;
+    measure_updates = 0;
+    aw_handshakes = 0;
+    w_handshakes = 0;
+    b_handshakes = 0;
+    ar_handshakes = 0;
+    r_handshakes = 0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    b_held_resp = '0;
+    r_held_resp = '0;
+    r_held_data = '0;
+    write_core_reset = 1'b0;
+    read_core_reset = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    random_state = 32'h1234_5678;
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+      end
+    end
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+
+    for (int n = 0; n < COMMAND_CAPACITY; n++) begin
+      command_memory[n] = '0;
+    end
+    path = {"tests/cases/top/", test_name, "_commands.hex"};
+    $readmemh(path, command_memory);
+    header = command_memory[0];
+    command_count = int'(header[63:48]);
+    weight_count = int'(header[47:32]);
+    symbol_count = int'(header[31:0]);
+    if (header[95:64] !== MAGIC || command_count + 2 > COMMAND_CAPACITY || symbol_count > SYMBOL_CAPACITY ||
+        weight_count > WEIGHT_CAPACITY) begin
+      $display("ERROR: %s is missing or malformed", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    path = {"tests/cases/top/", test_name, "_symbols.hex"};
+    $readmemh(path, symbol_memory);
+    path = {"tests/cases/top/", test_name, "_weights.hex"};
+    $readmemh(path, weight_memory);
+    for (int n = 0; n < weight_count; n++) begin
+      if (weight_memory[n][43:36] !== 8'(n % 32)) begin
+        $display("ERROR: %s line %0d is not weight %0d", path, n + 1, n % 32);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    $display("test %s: %0d commands, %0d symbols, %0d expected weight sets, clk %0.3f ns", test_name,
+             command_count, symbol_count, weight_count / 32, period_ns);
+
+    // random inputs ahead of the first reset, then both resets at their minimum lengths
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    wt_ready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = 12'h0;
+    s_axi_awprot = 3'b000;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = 12'h0;
+    s_axi_arprot = 3'b000;
+    drive_idle_symbol();
+    repeat (2) @(posedge clk);
+    reset_check = 1'b1;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    checking = 1'b1;
+    idle_cycles(28);
+
+    run_commands();
+
+    while (burst_active) begin
+      tick();
+    end
+    idle_cycles(64);
+    check_balanced("end of test");
+    if (weight_pointer != weight_count) begin
+      fail($sformatf("%0d of %0d expected weights received", weight_pointer, weight_count));
+    end
+    if (symbol_pointer != symbol_count) begin
+      fail($sformatf("%0d of %0d symbols sent", symbol_pointer, symbol_count));
+    end
+    $display("test %s: %0d weight sets, %0d symbols, %0d cycles, %0d errors", test_name, sets_received,
+             symbol_pointer, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
