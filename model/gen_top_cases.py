@@ -519,9 +519,11 @@ def case_moves():
     case.idle(40)
     for address in ADDR_BEST_LAG:
         case.read(address)
-    case.read(ADDR_STATUS, ~TIMED_STATUS)
+
+    # the rebuild takes about 4,400 cycles, so its outcome is read late in the freeze
     case.random_symbols(8000)
     case.idle(40)
+    case.read(ADDR_STATUS, ~TIMED_STATUS)
     case.read(ADDR_MOVES)
     case.read(ADDR_DELAY[0])
     case.read(ADDR_DELAY[1])
