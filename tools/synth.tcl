@@ -29,6 +29,9 @@ set_keep_hierarchy -all -across
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {[file exists tools/hooks/${top}_synth.sdc]} {
+  read_sdc tools/hooks/${top}_synth.sdc
+}
 
 synthesize -stages $out/stages
 write_hints $out/hints
