@@ -41,7 +41,7 @@ define checksums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SETTINGS) $(MACRO_SLOW_LIBS) FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(wildcard tools/hooks/$(TOP)_synth.sdc) $(SETTINGS) $(MACRO_SLOW_LIBS) FORCE
 	$(checksums)
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	@rm -f $@

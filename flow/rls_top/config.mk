@@ -1,0 +1,15 @@
+TOP := rls_top
+RTL_FALLBACK := rtl/rls_pkg.sv $(wildcard rtl/rls_*.sv rtl/mem/*.sv rtl/top/*.sv rtl/tile/*.sv)
+SYNTH_SDC := constraints/rls_top_func.sdc
+export FLOW_SDC := constraints/rls_top_func.sdc
+MODE_SDCS := constraints/rls_top_func.sdc constraints/rls_top_shift.sdc
+export FLOW_CLOCK := core_clk
+export FLOW_FREE_INPUTS := scan_en
+
+# synthesis and macros
+# The tile is a black box until its own views are built; the SRAMs come with the kit's views.
+MACROS := rls_tile fakeregfile_128x64 fakeram_256x64
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+export MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+LEAK_PRICE := 0.04
