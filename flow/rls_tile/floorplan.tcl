@@ -81,42 +81,6 @@ foreach bit $chain_bits {
   incr index
 }
 
-# south pins
-# Clock, reset, index and scan enable sit at the middle of the south edge. Each chain's scan_in and
-# scan_out pair sits below the eighth of the tile that the chain covers. The pins go midway between
-# two supply straps, which share their layer.
-proc strap_gap {x} {
-  set pitch $::env(STRAP_PITCH)
-  set pair [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
-  set start [expr {$::env(CORE_MARGIN) + $::env(STRAP_OFFSET) + $pair}]
-  set gap [expr {$pitch - $pair}]
-  set k [expr {floor(($x - $start) / $pitch)}]
-  set low [expr {$start + $k * $pitch + 0.2}]
-  set high [expr {$start + $k * $pitch + $gap - 0.2}]
-  return [list $low $high]
-}
-
-set south {}
-set centre [expr {$die_width / 2}]
-lassign [strap_gap $centre] low high
-set names [concat clk rst_n scan_en [lsort -dictionary [lmap port [get_ports cfg_tile_index*] {get_name $port}]]]
-set spacing [expr {($high - $low) / ([llength $names] - 1)}]
-set index 0
-foreach name $names {
-  lappend south $name [expr {$low + $index * $spacing}]
-  incr index
-}
-set chains [llength [get_ports scan_in*]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [strap_gap [expr {$margin + ($chain + 0.5) * $core_width / $chains}]] low high
-  lappend south scan_in\[$chain\] [expr {$low + 0.4 * ($high - $low)}]
-  lappend south scan_out\[$chain\] [expr {$low + 0.6 * ($high - $low)}]
-}
-foreach {name x} $south {
-  set x [track_position $::env(SOUTH_PIN_LAYER) x $x]
-  place_pin -pin_name $name -layer $::env(SOUTH_PIN_LAYER) -location [list $x 0] -force_to_die_boundary
-}
-
 # scan flops
 source flow/common/scan_swap.tcl
 
@@ -127,6 +91,61 @@ source flow/rls_tile/guides.tcl
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 source flow/rls_tile/pdn.tcl
 pdngen
+
+# south pins
+# Clock, reset, index and scan enable sit at the middle of the south edge, and each chain's scan_in and
+# scan_out pair below the eighth of the tile that the chain covers. The pins share their layer with the
+# supply straps, so each group goes into the gap between two straps nearest its place.
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $::env(SOUTH_PIN_LAYER)} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 [lsort -unique $straps]]
+set gaps {}
+set edge 0.0
+foreach strap $straps {
+  lappend gaps [list $edge [lindex $strap 0]]
+  set edge [lindex $strap 1]
+}
+lappend gaps [list $edge $die_width]
+
+proc place_in_gap {names x} {
+  global gaps
+  set clearance 0.2
+  set best ""
+  foreach gap $gaps {
+    lassign $gap low high
+    if {$high - $low < 2 * $clearance + 0.1 * [llength $names]} continue
+    set distance [expr {abs(($low + $high) / 2 - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {$low + $clearance}] [expr {$high - $clearance}]]
+    }
+  }
+  lassign $best distance low high
+  set step [expr {($high - $low) / max(1, [llength $names] - 1)}]
+  set index 0
+  foreach name $names {
+    set pin_x [track_position $::env(SOUTH_PIN_LAYER) x [expr {$low + $index * $step}]]
+    place_pin -pin_name $name -layer $::env(SOUTH_PIN_LAYER) -location [list $pin_x 0] -force_to_die_boundary
+    incr index
+  }
+}
+
+set names [concat clk rst_n scan_en [lsort -dictionary [lmap port [get_ports cfg_tile_index*] {get_name $port}]]]
+place_in_gap $names [expr {$die_width / 2}]
+set chains [llength [get_ports $::env(SCAN_INPUTS)*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set names [list $::env(SCAN_INPUTS)\[$chain\] $::env(SCAN_OUTPUTS)\[$chain\]]
+  place_in_gap $names [expr {$margin + ($chain + 0.5) * $core_width / $chains}]
+}
+
 
 source flow/common/report.tcl
 write_db $results/$::env(FLOW_TOP).odb
