@@ -1012,16 +1012,26 @@ module rls_top_tb;
     command_count = int'(header[63:48]);
     weight_count = int'(header[47:32]);
     symbol_count = int'(header[31:0]);
-    if (header[95:64] !== MAGIC || command_count + 2 > COMMAND_CAPACITY || symbol_count > SYMBOL_CAPACITY ||
-        weight_count > WEIGHT_CAPACITY) begin
+    if (header[95:64] !== MAGIC || command_count + 2 > COMMAND_CAPACITY || symbol_count >= SYMBOL_CAPACITY ||
+        weight_count >= WEIGHT_CAPACITY) begin
       $display("ERROR: %s is missing or malformed", path);
       $display("BENCH FAIL");
       $finish;
     end
     path = {"tests/cases/top/", test_name, "_symbols.hex"};
     $readmemh(path, symbol_memory);
+    if (symbol_memory[symbol_count] !== '1) begin
+      $display("ERROR: %s does not end after %0d symbols", path, symbol_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
     path = {"tests/cases/top/", test_name, "_weights.hex"};
     $readmemh(path, weight_memory);
+    if (weight_memory[weight_count] !== '1) begin
+      $display("ERROR: %s does not end after %0d weights", path, weight_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
     for (int n = 0; n < weight_count; n++) begin
       if (weight_memory[n][43:36] !== 8'(n % 32)) begin
         $display("ERROR: %s line %0d is not weight %0d", path, n + 1, n % 32);
