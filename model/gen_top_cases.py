@@ -261,8 +261,9 @@ class Case:
         for op, x, y, z in self.commands + [(OP_END, 0, 0, 0)]:
             lines.append(f"{op:02X}{x:06X}{y:08X}{z:08X}")
         (directory / f"{self.name}_commands.hex").write_text("\n".join(lines) + "\n")
+        # each data file ends in a line of ones, so that the bench can tell a short or missing file
         (directory / f"{self.name}_symbols.hex").write_text(
-            "".join(f"{word:017X}\n" for word in self.symbol_words) or "0\n")
+            "".join(f"{word:017X}\n" for word in self.symbol_words) + "F" * 17 + "\n")
         weight_lines = []
         for weight_set in self.model.weight_sets:
             delays = pack_delays(weight_set["delays"])
@@ -270,7 +271,7 @@ class Case:
                 last = 1 if index == 31 else 0
                 data = ((re_part & 0x3FFFF) << 18) | (im_part & 0x3FFFF)
                 weight_lines.append(f"{delays:09X}{last:01X}{index:02X}{data:09X}")
-        (directory / f"{self.name}_weights.hex").write_text("\n".join(weight_lines) + "\n" if weight_lines else "0\n")
+        (directory / f"{self.name}_weights.hex").write_text("".join(line + "\n" for line in weight_lines) + "F" * 21 + "\n")
 
 
 def configure(case, delays, lambda_k=8, dwell=64, hysteresis=2):
