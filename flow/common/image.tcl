@@ -3,4 +3,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(FLOW_INPUT)
-save_image -width 1600 $::env(FLOW_IMAGE)
+
+# the supply grid is left out so that the cells and the placement fences show
+save_image -width 1600 -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $::env(FLOW_IMAGE)
