@@ -18,7 +18,6 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rls_model import (OP_DRAIN, OP_ENTRY, OP_FLUSH, OP_INIT, OP_LOAD, OP_UPDATE, Item, Tile,  # noqa: E402
                        element_item, entry_item, pack_element)
 from rls_model.arith import MICRO_ROTATIONS, OverflowMonitor  # noqa: E402
-from rls_model.tile import ENGINE_OPS  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 OUTPUT = ROOT / "tests" / "cases" / "tile"

@@ -68,14 +68,6 @@ def fold(x, y, flip, monitor, where="fold"):
     return monitor.wrap(-x, where), monitor.wrap(-y, where)
 
 
-def micro_rotation(x, y, stage, negative, monitor, where="stage"):
-    if negative:
-        return (monitor.wrap(x - shift(y, stage), where),
-                monitor.wrap(y + shift(x, stage), where))
-    return (monitor.wrap(x + shift(y, stage), where),
-            monitor.wrap(y - shift(x, stage), where))
-
-
 def vector(x, y, m, monitor, where="vector"):
     """Vectoring pass: returns the final pair and the direction of every stage."""
     directions = []

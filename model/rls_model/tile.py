@@ -173,12 +173,6 @@ class Tile:
 
         return [item]
 
-    def latency(self, item):
-        """Cycles from capture in chain_in to presence in chain_out."""
-        if item.op in ENGINE_OPS:
-            return 4 * self.m + 3
-        return 1
-
     def run(self, timed_items):
         """Timed behaviour: (edge, item) captured in chain_in -> (edge, item) in chain_out."""
         out = []

@@ -1,7 +1,5 @@
 import math
 
-import numpy as np
-
 from rls_model.arith import GAIN_CORRECTION, GAIN_K, MICRO_ROTATIONS as M
 from reference import flush_trace, gain
 

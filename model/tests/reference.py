@@ -1,4 +1,3 @@
-import cmath
 import math
 
 import numpy as np
@@ -39,14 +38,6 @@ def givens_row(r, x, row, forgetting=1.0, write=True):
     return outgoing
 
 
-def chain_update(r, x, k=0, write=True):
-    """Floating-point update of all 16 rows; returns the outgoing vector."""
-    factor = scale_factor(k)
-    for row in range(16):
-        x = givens_row(r, x, row, factor, write)
-    return x
-
-
 def back_substitute(r, z):
     return np.linalg.solve(np.triu(r), z)
 
@@ -62,6 +53,3 @@ def flush_trace(r, column, unit=1024, g=32768):
         x = givens_row(r, x, row, 1.0, write=False)
     return incoming, x
 
-
-def angle(value):
-    return cmath.phase(value)

@@ -2,8 +2,6 @@ import copy
 import math
 import random
 
-import numpy as np
-
 from rls_model import OP_INIT, OP_UPDATE, Chain, Item, Tile, element_item, weight, weights
 from bounds import decay_error, row_error, weight_bound
 from helpers import G_START, factor_array, random_element, trained_chain, unit_vector
