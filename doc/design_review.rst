@@ -155,9 +155,11 @@ that covers each row. Its results are recorded with the runs, not here.
        weights become noise. The model repeats the arithmetic, so bit-exact
        tests pass.
      - serious
-     - A duplicate tap is sent as zero with forgetting code 0, so its row
-       forgets nothing and its diagonal does not fade, and both of its weights
-       are output as zero.
+     - A duplicate tap is sent as zero with forgetting code 0, which freezes
+       its row (no write-back), so its diagonal keeps its initial value, and
+       both of its weights are output as zero. Merely not forgetting was
+       rejected, because the engine's gain error then drifts the row's
+       entries to overflow in about 60,000 updates.
      - Tile bench k = 0 case. Top bench duplicate delays, equal and
        overlapping.
    * - S3

@@ -114,7 +114,7 @@ Items travel on the chain as one valid bit, an operation code, a tag and one
    * - tag
      - 9
      - UPDATE and FLUSH: tag[8:5] is the forgetting code k (4 to 10, or 0 for
-       no forgetting) and tag[4:0] the column c (0 to 18). ENTRY and LOAD:
+       a frozen row) and tag[4:0] the column c (0 to 18). ENTRY and LOAD:
        tag[8:5] is the row (0 to 15) and tag[4:0] the column (0 to 17). INIT
        and DRAIN: 0.
    * - data
@@ -604,10 +604,14 @@ sent as (0, 0) with k = 0 in updates, replays and flushes alike, and both of
 its weights are output as 0. Without this rule the column would be a copy of
 another column, its diagonal would fade to zero under forgetting, g would
 collapse in a flush and the weights would be noise, while a bit-exact model
-would follow the same arithmetic and agree. With it, the column's row receives
-zero boundary elements and forgets nothing, so its diagonal does not fade.
-Note that nothing then bounds the truncation error that collects in the
-entries of that row, since a row with k = 0 never forgets.
+would follow the same arithmetic and agree. With it, the column's row is
+frozen: a row whose boundary element carries k = 0 writes none of its entries
+back for that vector, so its diagonal stays at the initial value and its other
+entries stay 0. The row still rotates the elements that pass it, by an angle
+that the CORDIC leaves within about 2^-(M-1) of zero. A row that only skipped
+forgetting would not do, because the engine's gain error of about 7.5e-6 per
+update (the truncated K and the rounded 1/K^2) would then collect in its
+entries until they overflowed.
 
 Update slots
 ------------

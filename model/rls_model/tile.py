@@ -70,7 +70,8 @@ class Row:
         return self.slots[column - self.index]
 
     def write(self, column, value):
-        if column != COLUMN_G:
+        # a row whose boundary came with code 0 (a duplicate column) is frozen for that vector
+        if column != COLUMN_G and self.code != 0:
             self.slots[column - self.index] = value
 
     def stored_operand(self, op, column):

@@ -3,7 +3,7 @@ import math
 import random
 
 from rls_model import OP_INIT, OP_UPDATE, Chain, Item, Tile, element_item, weight, weights
-from bounds import decay_error, row_error, weight_bound
+from bounds import decay_error, weight_bound
 from helpers import G_START, factor_array, random_element, trained_chain, unit_vector
 from reference import back_substitute, scale_factor
 
@@ -128,7 +128,7 @@ def test_drain_init_load_round_trip():
     assert chain.state() == reference.state()
 
 
-def test_duplicate_column_forgets_nothing():
+def test_duplicate_column_freezes_its_row():
     k = 6
     delta = 40000
     updates = 2 ** (k + 1)
@@ -143,9 +143,9 @@ def test_duplicate_column_forgets_nothing():
         chain.update(elements, ks=codes)
     state = chain.state()
     assert not chain.monitor
-    assert abs(state[(5, 5)][0] - delta) <= updates * decay_error(delta)
+    assert state[(5, 5)] == (delta, 0)
     for column in range(6, 18):
-        assert max(abs(v) for v in state[(5, column)]) <= updates * row_error()
+        assert state[(5, column)] == (0, 0)
     for row in range(5):
         assert state[(row, 5)] == (0, 0)
     assert state[(4, 4)][0] < delta / 2

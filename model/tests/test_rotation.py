@@ -14,7 +14,7 @@ LEADING = [
 ]
 
 
-def one_update(leading, delta=3000, k=0):
+def one_update(leading, delta=3000, k=10):
     """Rows 0 and 1 after one update from INIT; model and float."""
     tile = Tile(0)
     tile.step(Item(OP_INIT, 0, (delta, 0)))
@@ -23,7 +23,8 @@ def one_update(leading, delta=3000, k=0):
     for column, element in enumerate(elements):
         outgoing += tile.step(element_item(OP_UPDATE, k, column, element))
     r = np.zeros((16, 19), dtype=complex)
-    r[0, 0] = r[1, 1] = delta
+    # code 0 would freeze the rows, so the float reference forgets the initial diagonal as the rows do
+    r[0, 0] = r[1, 1] = delta * np.sqrt(1 - 2.0 ** -k)
     x = np.array([complex(*e) for e in elements])
     x = givens_row(r, x, 0)
     x = givens_row(r, x, 1)
