@@ -1,0 +1,66 @@
+# floorplan
+# The own cell area grows from the netlist to the placed design by port buffers, ties and repair, by
+# as much as the last placement measured.
+set utilization 0.53
+set placement_growth 0.04
+set core_margin 2.16
+set south_strip 4.32
+set north_strip 2.16
+set channel_width 6.912
+set grid_x 0.432
+set grid_y 2.16
+
+# tiles
+set tile_master rls_tile
+set tile_halo 0.54
+
+# zones
+set east_pattern {u_east[./]*}
+set west_logic_share 0.55
+set zone_minimum 8.64
+
+# srams
+# Every SRAM's pin edge faces east, towards the regressor builder and u_tile_0, and a pin channel of
+# free rows in front of it takes the hold buffers of its inputs.
+set history_master fakeregfile_128x64
+set checkpoint_master fakeram_256x64
+set sram_pin_face east
+set sram_halo 1.08
+set sram_pin_channel 6.48
+
+# reserved sites in the channels
+set trunk_window_height 4.32
+set return_window_height 8.64
+set return_pattern {u_return_stage_([0-9]+)[./]}
+
+# pins
+set west_pins {sym* ref*}
+set east_pins {wt_*}
+set south_pins {s_axi_* axi_clk rst_n axi_rst_n scan_en test_mode scan_in*}
+set south_east_pins {scan_out*}
+set clock_pin clk
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# scan
+set scan_chains 8
+set synchronizer_first_stage {*sync*stage_1*}
+set scan_bin_width 10.0
+
+# power grid
+set rail_width 0.018
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+  M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
+  M7 {width 0.544 spacing 0.544 pitch 21.6 offset 4.32}
+  M8 {width 1.6 spacing 1.6 pitch 21.6 offset 5.4}
+  M9 {width 1.6 spacing 1.6 pitch 43.2 offset 10.8}
+}
+
+# placement
+set place_density 0.62
+set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
