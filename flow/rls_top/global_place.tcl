@@ -1,0 +1,70 @@
+source flow/common/open.tcl
+source flow/rls_top/settings.tcl
+
+# first placement, for the scan chains' order
+global_placement -density $place_density -skip_io
+
+# scan chains
+# The top's own flops are ordered in columns 10 um wide, up one column and down the next from west
+# to east, and the order is cut into equal runs, one a chain. Chain i then runs from scan_in[i]
+# through its run into scan_in[i] of u_tile_0.
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set column [expr {int(floor([ord::dbu_to_microns $x] / $scan_bin_width))}]
+  if {$column % 2} {
+    set y [expr {-$y}]
+  }
+  lappend flops [list $column $y $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+
+set first_tile [$block findInst u_tile_0]
+
+set count [llength $flops]
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set end [expr {($chain + 1) * $count / $scan_chains}]
+  set run [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+
+  # A synchronizer's first stage never ends a run, because the chain would then end on it.
+  set index [expr {[llength $run] - 1}]
+  while {$index >= 0 && [string match $synchronizer_first_stage [[lindex $run $index] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan chain $chain holds only synchronizer stages"
+  }
+  set closing [lindex $run $index]
+  set run [concat [lreplace $run $index $index] [list $closing]]
+
+  set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  $tile_input disconnect
+  set link 0
+  foreach inst $run {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_chain_${chain}_$link]
+      $output connect $net
+    }
+    incr link
+  }
+  $tile_input connect $net
+  puts "scan chain $chain: [llength $run] flops"
+}
+
+# timing-driven placement of the stitched netlist
+global_placement -density $place_density -timing_driven -routability_driven
+
+source flow/common/report.tcl
+write_db $results/$::env(FLOW_TOP).odb
