@@ -68,6 +68,8 @@ module rls_weight_buffer (
   end
 
   // two shift chains, column 0 (index 0..15) ahead of column 1 (index 16..31)
+  // The kit's flops have only an inverted output, so even positions hold the complement and each
+  // position loads the inverted output of the next one without an inverter.
   logic gated_clk_0;
   logic gated_clk_1;
   logic [35:0] chain_0 [DEPTH];
@@ -89,19 +91,19 @@ module rls_weight_buffer (
 
   always_ff @(posedge gated_clk_0) begin
     for (int k = 0; k < DEPTH - 1; k++) begin
-      chain_0[k] <= chain_0[k + 1];
+      chain_0[k] <= ~chain_0[k + 1];
     end
-    chain_0[DEPTH - 1] <= transfer ? chain_1[0] : write_data;
+    chain_0[DEPTH - 1] <= transfer ? ~chain_1[0] : write_data;
   end
 
   // column 1 takes in write data during reads too, since that slot is refilled before it is read
   always_ff @(posedge gated_clk_1) begin
     for (int k = 0; k < DEPTH - 1; k++) begin
-      chain_1[k] <= chain_1[k + 1];
+      chain_1[k] <= ~chain_1[k + 1];
     end
     chain_1[DEPTH - 1] <= write_data;
   end
 
-  assign wt_data = chain_0[0];
+  assign wt_data = ~chain_0[0];
 
 endmodule
