@@ -47,75 +47,37 @@ module rls_east
     in_data <= chain_data;
   end
 
-  logic [4:0] in_column;
-  logic in_alpha;
+  logic in_vector;
   logic in_entry;
-  logic in_flush;
 
-  assign in_column = in_tag[4:0];
-  assign in_alpha = in_valid && in_op == OP_UPDATE && (in_column == 5'd16 || in_column == 5'd17);
+  assign in_vector = in_valid && (in_op == OP_UPDATE || in_op == OP_FLUSH);
   assign in_entry = in_valid && in_op == OP_ENTRY;
-  assign in_flush = in_valid && in_op == OP_FLUSH;
 
-  // energy of one update, |alpha_0|^2 + |alpha_1|^2
-  logic signed [17:0] in_re;
-  logic signed [17:0] in_im;
-  logic square_valid;
-  logic square_second;
-  logic [TAG_BITS-1:0] square_tag;
-  logic [34:0] square_re;
-  logic [34:0] square_im;
-
-  assign in_re = in_data[35:18];
-  assign in_im = in_data[17:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= in_alpha;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_alpha) begin
-      square_second <= in_column == 5'd17;
-      square_tag <= in_tag;
-      square_re <= 35'(in_re * in_re);
-      square_im <= 35'(in_im * in_im);
-    end
-  end
-
-  logic element_valid;
-  logic element_second;
-  logic [TAG_BITS-1:0] element_tag;
-  logic [35:0] element_energy;
-  logic [35:0] first_energy;
+  // update energies and flush products
   logic energy_valid;
+  logic [TAG_BITS-1:0] energy_tag;
+  logic [36:0] energy;
+  logic m_valid;
+  logic [35:0] m;
+  logic [36:0] scaled_product [4];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      element_valid <= 1'b0;
-    end else begin
-      element_valid <= square_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (square_valid) begin
-      element_second <= square_second;
-      element_tag <= square_tag;
-      element_energy <= 36'(square_re) + 36'(square_im);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (element_valid && !element_second) begin
-      first_energy <= element_energy;
-    end
-  end
-
-  assign energy_valid = element_valid && element_second;
+  rls_east_products u_products (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .element_valid   (in_vector),
+    .element_flush   (in_op == OP_FLUSH),
+    .element_tag     (in_tag),
+    .element_data    (in_data),
+    .energy_valid    (energy_valid),
+    .energy_tag      (energy_tag),
+    .energy          (energy),
+    .m_valid         (m_valid),
+    .m               (m),
+    .scaled_product_0(scaled_product[0]),
+    .scaled_product_1(scaled_product[1]),
+    .scaled_product_2(scaled_product[2]),
+    .scaled_product_3(scaled_product[3])
+  );
 
   // entries and energies never meet, because a drain starts only on an empty chain
   always_ff @(posedge clk) begin
@@ -129,8 +91,8 @@ module rls_east
   always_ff @(posedge clk) begin
     if (energy_valid) begin
       ret_kind <= RETURN_ENERGY;
-      ret_tag <= element_tag;
-      ret_data <= 37'(first_energy) + 37'(element_energy);
+      ret_tag <= energy_tag;
+      ret_data <= energy;
     end else if (in_entry) begin
       ret_kind <= RETURN_ENTRY;
       ret_tag <= in_tag;
@@ -138,24 +100,27 @@ module rls_east
     end
   end
 
-  // flush outputs to the weight unit
+  // weights
   rls_weight_unit u_weight_unit (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .flush_valid    (in_flush),
-    .flush_column   (in_column),
-    .flush_data     (in_data),
-    .ws_start       (ws_start),
-    .ws_duplicates  (ws_duplicates),
-    .ws_delays      (ws_delays),
-    .wt_ready       (wt_ready),
-    .wt_valid       (wt_valid),
-    .wt_data        (wt_data),
-    .wt_index       (wt_index),
-    .wt_last        (wt_last),
-    .wt_delay       (wt_delay),
-    .wt_buffer_empty(wt_buffer_empty)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .m_valid         (m_valid),
+    .m               (m),
+    .scaled_product_0(scaled_product[0]),
+    .scaled_product_1(scaled_product[1]),
+    .scaled_product_2(scaled_product[2]),
+    .scaled_product_3(scaled_product[3]),
+    .ws_start        (ws_start),
+    .ws_duplicates   (ws_duplicates),
+    .ws_delays       (ws_delays),
+    .wt_ready        (wt_ready),
+    .wt_valid        (wt_valid),
+    .wt_data         (wt_data),
+    .wt_index        (wt_index),
+    .wt_last         (wt_last),
+    .wt_delay        (wt_delay),
+    .wt_buffer_empty (wt_buffer_empty)
   );
 
 endmodule

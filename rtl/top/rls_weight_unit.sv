@@ -2,9 +2,12 @@ module rls_weight_unit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        flush_valid,
-  input  logic [4:0]  flush_column,
-  input  logic [35:0] flush_data,
+  input  logic        m_valid,
+  input  logic [35:0] m,
+  input  logic [36:0] scaled_product_0,
+  input  logic [36:0] scaled_product_1,
+  input  logic [36:0] scaled_product_2,
+  input  logic [36:0] scaled_product_3,
   input  logic        ws_start,
   input  logic [15:0] ws_duplicates,
   input  logic [35:0] ws_delays,
@@ -17,172 +20,6 @@ module rls_weight_unit (
   output logic        wt_buffer_empty
 );
 
-  // flush outputs of one column
-  logic signed [17:0] alpha_0_re;
-  logic signed [17:0] alpha_0_im;
-  logic signed [17:0] alpha_1_re;
-  logic signed [17:0] alpha_1_im;
-  logic signed [17:0] g_re;
-  logic signed [17:0] g_im;
-  logic g_arrived;
-
-  always_ff @(posedge clk) begin
-    if (flush_valid && flush_column == 5'd16) begin
-      alpha_0_re <= flush_data[35:18];
-      alpha_0_im <= flush_data[17:0];
-    end
-    if (flush_valid && flush_column == 5'd17) begin
-      alpha_1_re <= flush_data[35:18];
-      alpha_1_im <= flush_data[17:0];
-    end
-    if (flush_valid && flush_column == 5'd18) begin
-      g_re <= flush_data[35:18];
-      g_im <= flush_data[17:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      g_arrived <= 1'b0;
-    end else begin
-      g_arrived <= flush_valid && flush_column == 5'd18;
-    end
-  end
-
-  // products in the order m, -p_re and -p_im of alpha_0, then of alpha_1
-  logic mac_busy;
-  logic [3:0] mac_step;
-  logic signed [17:0] operand_x;
-  logic signed [17:0] operand_y;
-  logic operand_valid;
-  logic [3:0] operand_step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mac_busy <= 1'b0;
-      mac_step <= '0;
-      operand_valid <= 1'b0;
-      operand_step <= '0;
-    end else begin
-      operand_valid <= mac_busy;
-      operand_step <= mac_step;
-      if (g_arrived) begin
-        mac_busy <= 1'b1;
-        mac_step <= '0;
-      end else if (mac_busy) begin
-        mac_step <= mac_step + 4'd1;
-        mac_busy <= mac_step != 4'd9;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    case (mac_step)
-      4'd0: begin
-        operand_x <= g_re;
-        operand_y <= g_re;
-      end
-      4'd1: begin
-        operand_x <= g_im;
-        operand_y <= g_im;
-      end
-      4'd2: begin
-        operand_x <= alpha_0_re;
-        operand_y <= g_re;
-      end
-      4'd3: begin
-        operand_x <= alpha_0_im;
-        operand_y <= g_im;
-      end
-      4'd4: begin
-        operand_x <= alpha_0_im;
-        operand_y <= g_re;
-      end
-      4'd5: begin
-        operand_x <= alpha_0_re;
-        operand_y <= g_im;
-      end
-      4'd6: begin
-        operand_x <= alpha_1_re;
-        operand_y <= g_re;
-      end
-      4'd7: begin
-        operand_x <= alpha_1_im;
-        operand_y <= g_im;
-      end
-      4'd8: begin
-        operand_x <= alpha_1_im;
-        operand_y <= g_re;
-      end
-      default: begin
-        operand_x <= alpha_1_re;
-        operand_y <= g_im;
-      end
-    endcase
-  end
-
-  logic signed [35:0] product;
-  logic product_valid;
-  logic [3:0] product_step;
-
-  always_ff @(posedge clk) begin
-    product <= operand_x * operand_y;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_step <= '0;
-    end else begin
-      product_valid <= operand_valid;
-      product_step <= operand_step;
-    end
-  end
-
-  // the first term of a pair is negated except for m, and the second is subtracted only for -p_re
-  logic signed [36:0] first_term;
-  logic signed [36:0] pair_sum;
-  logic subtract_second;
-
-  assign subtract_second = product_step == 4'd3 || product_step == 4'd7;
-  assign pair_sum = subtract_second ? first_term - 37'(product) : first_term + 37'(product);
-
-  always_ff @(posedge clk) begin
-    if (product_valid && !product_step[0]) begin
-      first_term <= product_step == 4'd0 ? 37'(product) : -37'(product);
-    end
-  end
-
-  logic [35:0] m;
-  logic [36:0] scaled_product [4];
-  logic divider_start;
-
-  always_ff @(posedge clk) begin
-    if (product_valid && product_step == 4'd1) begin
-      m <= pair_sum[35:0];
-    end
-    if (product_valid && product_step == 4'd3) begin
-      scaled_product[0] <= pair_sum;
-    end
-    if (product_valid && product_step == 4'd5) begin
-      scaled_product[1] <= pair_sum;
-    end
-    if (product_valid && product_step == 4'd7) begin
-      scaled_product[2] <= pair_sum;
-    end
-    if (product_valid && product_step == 4'd9) begin
-      scaled_product[3] <= pair_sum;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      divider_start <= 1'b0;
-    end else begin
-      divider_start <= product_valid && product_step == 4'd1;
-    end
-  end
-
   // reciprocal of m
   logic divider_done;
   logic [31:0] reciprocal;
@@ -190,7 +27,7 @@ module rls_weight_unit (
   rls_divider u_divider (
     .clk     (clk),
     .rst_n   (rst_n),
-    .start   (divider_start),
+    .start   (m_valid),
     .divisor (m),
     .done    (divider_done),
     .quotient(reciprocal)
@@ -206,10 +43,10 @@ module rls_weight_unit (
     .rst_n        (rst_n),
     .start        (divider_done),
     .reciprocal   (reciprocal),
-    .product_0    (scaled_product[0]),
-    .product_1    (scaled_product[1]),
-    .product_2    (scaled_product[2]),
-    .product_3    (scaled_product[3]),
+    .product_0    (scaled_product_0),
+    .product_1    (scaled_product_1),
+    .product_2    (scaled_product_2),
+    .product_3    (scaled_product_3),
     .weight_valid (weight_valid),
     .weight_column(weight_column),
     .weight       (weight)
