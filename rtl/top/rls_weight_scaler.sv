@@ -16,19 +16,40 @@ module rls_weight_scaler (
   localparam logic signed [42:0] WEIGHT_MIN = -43'sd131072;
 
   // serial multiply, four bits of the reciprocal a cycle, least significant first
+  // Each digit is taken as two radix-4 digits that select 0, 1, 2 or 3 times the operand, with
+  // 3 times the operand prepared a product ahead, so a cycle adds three terms.
   logic busy;
   logic [2:0] digit_count;
   logic [1:0] operand_count;
   logic [31:0] digits;
   logic signed [36:0] operand [4];
+  logic signed [38:0] operand_triple;
   logic signed [37:0] partial;
   logic low_bit;
 
-  logic signed [41:0] step_product;
+  logic signed [38:0] next_triple;
+  logic signed [38:0] low_term;
+  logic signed [38:0] high_term;
   logic signed [41:0] step_sum;
 
-  assign step_product = operand[0] * $signed({1'b0, digits[3:0]});
-  assign step_sum = 42'(partial) + step_product;
+  assign next_triple = start ? 39'($signed(product_0)) * 39'sd3 : 39'(operand[1]) * 39'sd3;
+
+  always_comb begin
+    case (digits[1:0])
+      2'd0: low_term = '0;
+      2'd1: low_term = 39'(operand[0]);
+      2'd2: low_term = 39'(operand[0]) <<< 1;
+      default: low_term = operand_triple;
+    endcase
+    case (digits[3:2])
+      2'd0: high_term = '0;
+      2'd1: high_term = 39'(operand[0]);
+      2'd2: high_term = 39'(operand[0]) <<< 1;
+      default: high_term = operand_triple;
+    endcase
+  end
+
+  assign step_sum = 42'(partial) + 42'(low_term) + (42'(high_term) <<< 2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,6 +73,9 @@ module rls_weight_scaler (
 
   // dropping the shifted-out bits gives the floor of -p q / 2^27
   always_ff @(posedge clk) begin
+    if (start || (busy && digit_count == 3'd7)) begin
+      operand_triple <= next_triple;
+    end
     if (start) begin
       digits <= reciprocal;
       operand[0] <= product_0;
