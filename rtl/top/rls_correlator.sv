@@ -3,38 +3,41 @@ module rls_correlator (
   input  logic        scan_en,
   input  logic        accumulate,
   input  logic        clear,
-  input  logic        pilot,
-  input  logic        sign_real,
-  input  logic        sign_imag,
+  input  logic [1:0]  sum_select,
+  input  logic [1:0]  difference_select,
+  input  logic        negate_sum,
+  input  logic        negate_difference,
   input  logic [23:0] symbol,
   input  logic        capture,
-  input  logic [22:0] threshold,
-  output logic [22:0] metric,
+  input  logic [20:0] threshold,
+  output logic [20:0] metric,
   output logic        exceeds
 );
 
-  // a dwell of 1023 terms of at most 4096 each stays below 2^22
-  localparam int SUM_BITS = 23;
+  // The correlator keeps half the sum and half the difference of the real
+  // and imaginary parts of sum(x * conj(p)). Each term is then a signed
+  // symbol part, and |re| + |im| = 2 * max(|sum|, |difference|). A dwell of
+  // 1023 terms of at most 2048 each stays below 2^21.
+  localparam int SUM_BITS = 22;
 
-  // product with the conjugate sign pattern
-  logic signed [13:0] symbol_real;
-  logic signed [13:0] symbol_imag;
-  logic signed [13:0] term_real;
-  logic signed [13:0] term_imag;
+  // terms, where a select of 0 (no pilot) gives a zero term
+  // bit 1 of a select takes the real part and bit 0 the imaginary part
+  logic signed [11:0] operand_sum;
+  logic signed [11:0] operand_difference;
+  logic signed [SUM_BITS-1:0] term_sum;
+  logic signed [SUM_BITS-1:0] term_difference;
 
-  assign symbol_real = 14'(signed'(symbol[23:12]));
-  assign symbol_imag = 14'(signed'(symbol[11:0]));
-  assign term_real = (sign_real ? -symbol_real : symbol_real) + (sign_imag ? -symbol_imag : symbol_imag);
-  assign term_imag = (sign_real ? -symbol_imag : symbol_imag) + (sign_imag ? symbol_real : -symbol_real);
+  assign operand_sum = ({12{sum_select[1]}} & symbol[23:12]) | ({12{sum_select[0]}} & symbol[11:0]);
+  assign operand_difference = ({12{difference_select[1]}} & symbol[23:12]) | ({12{difference_select[0]}} & symbol[11:0]);
+  assign term_sum = negate_sum ? -SUM_BITS'(operand_sum) : SUM_BITS'(operand_sum);
+  assign term_difference = negate_difference ? -SUM_BITS'(operand_difference) : SUM_BITS'(operand_difference);
 
-  // accumulator
+  // accumulators
   logic                       accumulate_clk;
-  logic signed [SUM_BITS-1:0] sum_real;
-  logic signed [SUM_BITS-1:0] sum_imag;
-  logic signed [SUM_BITS-1:0] base_real;
-  logic signed [SUM_BITS-1:0] base_imag;
-  logic signed [SUM_BITS-1:0] addend_real;
-  logic signed [SUM_BITS-1:0] addend_imag;
+  logic signed [SUM_BITS-1:0] sum;
+  logic signed [SUM_BITS-1:0] difference;
+  logic signed [SUM_BITS-1:0] base_sum;
+  logic signed [SUM_BITS-1:0] base_difference;
 
   rls_clock_gate u_accumulate_gate (
     .clk        (clk),
@@ -43,25 +46,23 @@ module rls_correlator (
     .gated_clk  (accumulate_clk)
   );
 
-  assign base_real = clear ? '0 : sum_real;
-  assign base_imag = clear ? '0 : sum_imag;
-  assign addend_real = pilot ? SUM_BITS'(term_real) : '0;
-  assign addend_imag = pilot ? SUM_BITS'(term_imag) : '0;
+  assign base_sum = clear ? '0 : sum;
+  assign base_difference = clear ? '0 : difference;
 
   always_ff @(posedge accumulate_clk) begin
-    sum_real <= base_real + addend_real;
-    sum_imag <= base_imag + addend_imag;
+    sum <= base_sum + term_sum;
+    difference <= base_difference + term_difference;
   end
 
   // metric at the end of the dwell
   logic                capture_clk;
-  logic [SUM_BITS-1:0] magnitude_real;
-  logic [SUM_BITS-1:0] magnitude_imag;
-  logic [SUM_BITS-1:0] magnitude;
+  logic [SUM_BITS-1:0] magnitude_sum;
+  logic [SUM_BITS-1:0] magnitude_difference;
+  logic [20:0]         magnitude;
 
-  assign magnitude_real = sum_real[SUM_BITS-1] ? SUM_BITS'(-sum_real) : SUM_BITS'(sum_real);
-  assign magnitude_imag = sum_imag[SUM_BITS-1] ? SUM_BITS'(-sum_imag) : SUM_BITS'(sum_imag);
-  assign magnitude = magnitude_real + magnitude_imag;
+  assign magnitude_sum = sum[SUM_BITS-1] ? SUM_BITS'(-sum) : SUM_BITS'(sum);
+  assign magnitude_difference = difference[SUM_BITS-1] ? SUM_BITS'(-difference) : SUM_BITS'(difference);
+  assign magnitude = magnitude_sum > magnitude_difference ? magnitude_sum[20:0] : magnitude_difference[20:0];
 
   rls_clock_gate u_capture_gate (
     .clk        (clk),

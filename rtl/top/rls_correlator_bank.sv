@@ -16,8 +16,8 @@ module rls_correlator_bank (
   input  logic              accumulate,
   input  logic              clear,
   input  logic              capture,
-  input  logic [22:0]       threshold,
-  output logic [15:0][22:0] metric,
+  input  logic [20:0]       threshold,
+  output logic [15:0][20:0] metric,
   output logic [15:0]       exceeds
 );
 
@@ -67,33 +67,45 @@ module rls_correlator_bank (
   end
 
   // reference signs, one copy per four correlators
-  logic [GROUPS-1:0] sign_real;
-  logic [GROUPS-1:0] sign_imag;
-  logic [GROUPS-1:0] pilot;
+  // with p = (pr, pi), the sum takes pr * xi, or pr * xr when pr != pi, and
+  // the difference takes pr * xr, or pi * xi when pr != pi
+  logic                    sign_real;
+  logic                    sign_imag;
+  logic                    swap;
+  logic [GROUPS-1:0][1:0]  sum_select;
+  logic [GROUPS-1:0][1:0]  difference_select;
+  logic [GROUPS-1:0]       negate_sum;
+  logic [GROUPS-1:0]       negate_difference;
+
+  assign sign_real = reference_stream ? live_signs[3] : live_signs[1];
+  assign sign_imag = reference_stream ? live_signs[2] : live_signs[0];
+  assign swap = sign_real ^ sign_imag;
 
   always_ff @(posedge line_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      sign_real[g] <= reference_stream ? live_signs[3] : live_signs[1];
-      sign_imag[g] <= reference_stream ? live_signs[2] : live_signs[0];
-      pilot[g] <= live_pilot;
+      sum_select[g] <= {live_pilot && swap, live_pilot && !swap};
+      difference_select[g] <= {live_pilot && !swap, live_pilot && swap};
+      negate_sum[g] <= live_pilot && sign_real;
+      negate_difference[g] <= live_pilot && sign_imag;
     end
   end
 
   // correlator j serves lag 16b + j
   for (genvar j = 0; j < LAGS; j++) begin : g_lag
     rls_correlator u_correlator (
-      .clk       (clk),
-      .scan_en   (scan_en),
-      .accumulate(accumulate),
-      .clear     (clear),
-      .pilot     (pilot[j / 4]),
-      .sign_real (sign_real[j / 4]),
-      .sign_imag (sign_imag[j / 4]),
-      .symbol    (tap[j]),
-      .capture   (capture),
-      .threshold (threshold),
-      .metric    (metric[j]),
-      .exceeds   (exceeds[j])
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .accumulate       (accumulate),
+      .clear            (clear),
+      .sum_select       (sum_select[j / 4]),
+      .difference_select(difference_select[j / 4]),
+      .negate_sum       (negate_sum[j / 4]),
+      .negate_difference(negate_difference[j / 4]),
+      .symbol           (tap[j]),
+      .capture          (capture),
+      .threshold        (threshold),
+      .metric           (metric[j]),
+      .exceeds          (exceeds[j])
     );
   end
 

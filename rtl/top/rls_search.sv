@@ -24,11 +24,12 @@ module rls_search (
   output logic              accumulate,
   output logic              clear,
   output logic              capture,
-  output logic [22:0]       threshold,
-  input  logic [15:0][22:0] metric,
+  output logic [20:0]       threshold,
+  input  logic [15:0][20:0] metric,
   input  logic [15:0]       exceeds,
   output logic              sweep_end_commit,
   output logic [3:0]        move_mask,
+  output logic [35:0]       move_lags,
   output logic [35:0]       best_lags,
   output logic [3:0]        lag_range
 );
@@ -180,22 +181,22 @@ module rls_search (
   logic        readout_busy;
   logic [2:0]  readout_step;
   logic [6:0]  readout_dwell;
-  logic [22:0] best_metric;
+  logic [20:0] best_metric;
   logic [8:0]  best_lag;
-  logic [22:0] base_metric;
+  logic [20:0] base_metric;
   logic [8:0]  base_lag;
-  logic [22:0] metric_low;
-  logic [22:0] metric_high;
-  logic [22:0] middle_metric;
+  logic [20:0] metric_low;
+  logic [20:0] metric_high;
+  logic [20:0] middle_metric;
   logic [8:0]  middle_lag;
-  logic [22:0] next_metric;
+  logic [20:0] next_metric;
   logic [8:0]  next_lag;
   logic [8:0]  pending_lag [3];
   logic        readout_last;
 
   assign metric_low = metric[{readout_step, 1'b0}];
   assign metric_high = metric[{readout_step, 1'b1}];
-  assign base_metric = (readout_step == 3'd0 && readout_dwell[4:0] == 5'd0) ? 23'd0 : best_metric;
+  assign base_metric = (readout_step == 3'd0 && readout_dwell[4:0] == 5'd0) ? 21'd0 : best_metric;
   assign base_lag = (readout_step == 3'd0 && readout_dwell[4:0] == 5'd0) ? 9'd0 : best_lag;
   assign middle_metric = metric_low > base_metric ? metric_low : base_metric;
   assign middle_lag = metric_low > base_metric ? {readout_dwell[4:0], readout_step, 1'b0} : base_lag;
@@ -265,6 +266,7 @@ module rls_search (
   end
 
   assign move_mask = {entry_moves[3] && !(|exceeds), entry_moves[2:0]};
+  assign move_lags = {best_lag, pending_lag[2], pending_lag[1], pending_lag[0]};
   assign threshold = best_metric;
 
 endmodule
