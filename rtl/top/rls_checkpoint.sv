@@ -24,7 +24,7 @@ module rls_checkpoint (
   localparam logic [7:0] ENTRIES = 8'd168;
   localparam logic [2:0] WINDOW_BASE = 3'b111;
   localparam logic [6:0] WINDOW = 7'd32;
-  localparam int SUM_BITS = 42;
+  localparam int BALANCE_BITS = 43;
 
   logic energy_live;
   logic energy_replay;
@@ -175,39 +175,26 @@ module rls_checkpoint (
   assign load_tag = captured[44:36];
   assign load_data = captured[35:0];
 
-  // energy sums
-  logic                live_clk;
-  logic                replay_clk;
-  logic [SUM_BITS-1:0] live_sum;
-  logic [SUM_BITS-1:0] replay_sum;
+  // energy balance
+  // the live window is subtracted first and the last 32 replay energies are
+  // added to it, so the rebuild is better when the balance ends negative
+  logic                  balance_clk;
+  logic [BALANCE_BITS-1:0] balance;
 
-  rls_clock_gate u_live_gate (
+  rls_clock_gate u_balance_gate (
     .clk        (clk),
-    .enable     (sum_start || captured_sum),
+    .enable     (sum_start || captured_sum || (energy_replay && replay_count >= WINDOW)),
     .test_enable(scan_en),
-    .gated_clk  (live_clk)
+    .gated_clk  (balance_clk)
   );
 
-  rls_clock_gate u_replay_gate (
-    .clk        (clk),
-    .enable     (replay_start || (energy_replay && replay_count >= WINDOW)),
-    .test_enable(scan_en),
-    .gated_clk  (replay_clk)
-  );
-
-  always_ff @(posedge live_clk) begin
+  always_ff @(posedge balance_clk) begin
     if (sum_start) begin
-      live_sum <= '0;
+      balance <= '0;
+    end else if (captured_sum) begin
+      balance <= balance - BALANCE_BITS'(captured[36:0]);
     end else begin
-      live_sum <= live_sum + SUM_BITS'(captured[36:0]);
-    end
-  end
-
-  always_ff @(posedge replay_clk) begin
-    if (replay_start) begin
-      replay_sum <= '0;
-    end else begin
-      replay_sum <= replay_sum + SUM_BITS'(ret_data);
+      balance <= balance + BALANCE_BITS'(ret_data);
     end
   end
 
@@ -221,6 +208,6 @@ module rls_checkpoint (
     end
   end
 
-  assign rebuild_better = replay_sum < live_sum;
+  assign rebuild_better = balance[BALANCE_BITS-1];
 
 endmodule
