@@ -128,10 +128,17 @@ module rls_regressor
   assign element_tag = {element_duplicate ? 4'd0 : element_k, element_column};
 
   // level 2 * code + 1 times the scale
+  // the scale is registered here so that the product starts at a local flop
+  logic [5:0] ref_scale;
+
+  always_ff @(posedge clk) begin
+    ref_scale <= cfg_ref_scale;
+  end
+
   assign level_real = {read_data[7:4], 1'b1};
   assign level_imag = {read_data[3:0], 1'b1};
-  assign desired_real = level_real * signed'({1'b0, cfg_ref_scale});
-  assign desired_imag = level_imag * signed'({1'b0, cfg_ref_scale});
+  assign desired_real = level_real * signed'({1'b0, ref_scale});
+  assign desired_imag = level_imag * signed'({1'b0, ref_scale});
 
   always_comb begin
     element_real = '0;

@@ -20,7 +20,7 @@ module rls_sequencer
   output logic [8:0]              maximum_delay,
   input  logic                    sweep_end,
   input  logic [3:0]              move_mask,
-  input  logic [35:0]             best_lags,
+  input  logic [35:0]             move_lags,
   input  logic                    regressor_ready,
   input  logic                    regressor_idle,
   input  logic [7:0]              duplicates,
@@ -137,14 +137,16 @@ module rls_sequencer
     end
   end
 
+  // an accepted rebuild sets the moving entries, and a write while the
+  // rebuild runs keeps the other entries
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       delays <= '0;
-    end else if (accept) begin
-      delays <= candidate;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (cfg_delay_write[e]) begin
+        if (accept && move_entries[e]) begin
+          delays[9 * e +: 9] <= candidate[9 * e +: 9];
+        end else if (cfg_delay_write[e]) begin
           delays[9 * e +: 9] <= cfg_delay_data;
         end
       end
@@ -368,14 +370,12 @@ module rls_sequencer
     end
   end
 
-  // new delays of the moving entries
+  // delays of the replay, taken with the decision
   always_ff @(posedge clk) begin
     if (freeze_start) begin
       move_entries <= move_mask;
-    end
-    if (state == STATE_REBUILD && !phase) begin
       for (int e = 0; e < 4; e++) begin
-        candidate[9 * e +: 9] <= move_entries[e] ? best_lags[9 * e +: 9] : delay[e];
+        candidate[9 * e +: 9] <= move_mask[e] ? move_lags[9 * e +: 9] : delay[e];
       end
     end
   end

@@ -139,11 +139,12 @@ module rls_west
   logic              accumulate;
   logic              clear;
   logic              capture;
-  logic [22:0]       threshold;
-  logic [15:0][22:0] metric;
+  logic [20:0]       threshold;
+  logic [15:0][20:0] metric;
   logic [15:0]       exceeds;
   logic              sweep_end_commit;
   logic [3:0]        move_mask;
+  logic [35:0]       move_lags;
 
   rls_search u_search (
     .clk             (clk),
@@ -176,6 +177,7 @@ module rls_west
     .exceeds         (exceeds),
     .sweep_end_commit(sweep_end_commit),
     .move_mask       (move_mask),
+    .move_lags       (move_lags),
     .best_lags       (st_best_lag),
     .lag_range       (st_lag_range)
   );
@@ -300,7 +302,7 @@ module rls_west
     .maximum_delay    (maximum_delay),
     .sweep_end        (sweep_end_commit),
     .move_mask        (move_mask),
-    .best_lags        (st_best_lag),
+    .move_lags        (move_lags),
     .regressor_ready  (regressor_ready),
     .regressor_idle   (regressor_idle),
     .duplicates       (duplicates),
