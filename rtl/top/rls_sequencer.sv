@@ -128,6 +128,7 @@ module rls_sequencer
   // delays
   logic [8:0]  delay [4];
   logic [35:0] candidate;
+  logic [3:0]  move_entries;
   logic        replaying;
   logic        accept;
 
@@ -234,7 +235,6 @@ module rls_sequencer
   logic       send_init;
   logic       send_drain;
   logic       settled;
-  logic [3:0] move_entries;
 
   assign send_adapt_init = state == STATE_RUN && init_pending && chain_empty && regressor_idle
                         && !pending_valid && !set_active && !phase;
