@@ -31,6 +31,7 @@
     "rtl/top/rls_weight_buffer.sv",
     "rtl/top/rls_weight_scaler.sv",
     "rtl/top/rls_weight_unit.sv",
+    "rtl/top/rls_east_products.sv",
     "rtl/top/rls_east.sv",
     "rtl/top/rls_history.sv",
     "rtl/top/rls_input_stage.sv",
