@@ -111,7 +111,8 @@ module rls_tile
   no_double_issue : assert property (@(posedge clk) disable iff (!reset_n) !(in_engine && issue_b));
 
   // drain sequence
-  logic draining;
+  logic drain_reading;
+  logic drain_first;
   logic emit_entry;
   logic emit_token;
   logic drain_row;
@@ -122,7 +123,8 @@ module rls_tile
     .reset_n    (reset_n),
     .start      (in_drain),
     .last_offset(5'(COLUMN_G - 1) - {1'b0, row_base}),
-    .draining   (draining),
+    .reading    (drain_reading),
+    .first      (drain_first),
     .emit_entry (emit_entry),
     .emit_token (emit_token),
     .row        (drain_row),
@@ -133,8 +135,10 @@ module rls_tile
   logic read_row;
   logic [4:0] read_offset;
 
-  assign read_row = draining ? drain_row : issue_b;
-  assign read_offset = draining ? drain_offset : (issue_b ? result_offset : in_offset);
+  logic [WORD_BITS-1:0] diagonal_a;
+
+  assign read_row = drain_reading ? drain_row : issue_b;
+  assign read_offset = drain_reading ? drain_offset : (issue_b ? result_offset : in_offset);
 
   rls_tile_storage u_storage (
     .clk         (clk),
@@ -142,6 +146,7 @@ module rls_tile
     .read_row    (read_row),
     .read_offset (read_offset),
     .read_entry  (read_entry),
+    .diagonal_a  (diagonal_a),
     .write_valid (result_valid & ~result_hold),
     .write_row   (result_row),
     .write_offset(result_offset),
@@ -152,6 +157,21 @@ module rls_tile
     .init_valid  (in_init),
     .chain_data  (in_data)
   );
+
+  // drained entries after row A's diagonal
+  logic drain_clock;
+  logic [ELEMENT_BITS-1:0] drain_entry;
+
+  rls_clock_gate u_drain_gate (
+    .clk        (clk),
+    .enable     (drain_reading),
+    .test_enable(scan_en),
+    .gated_clk  (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drain_entry <= read_entry;
+  end
 
   // chain_out
   logic out_engine;
@@ -172,7 +192,7 @@ module rls_tile
     end else if (emit_entry) begin
       out_op = OP_ENTRY;
       out_tag = {tile_index, drain_row, {1'b0, row_base} + drain_offset};
-      out_data = read_entry;
+      out_data = drain_first ? {diagonal_a, WORD_BITS'(0)} : drain_entry;
     end else if (emit_token) begin
       out_op = OP_DRAIN;
       out_tag = '0;

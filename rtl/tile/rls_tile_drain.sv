@@ -3,7 +3,8 @@ module rls_tile_drain (
   input  logic       reset_n,
   input  logic       start,
   input  logic [4:0] last_offset,
-  output logic       draining,
+  output logic       reading,
+  output logic       first,
   output logic       emit_entry,
   output logic       emit_token,
   output logic       row,
@@ -13,11 +14,11 @@ module rls_tile_drain (
   logic busy;
   logic gap;
   logic token;
-  logic first;
 
   // the first entry leaves in the cycle after the token is captured, the rest every second cycle
+  // every later entry is read in the gap before it leaves, so that no read mux path ends at chain_out
   assign first = start & ~busy;
-  assign draining = first | busy;
+  assign reading = busy & gap & ~token;
   assign emit_entry = first | (busy & ~gap & ~token);
   assign emit_token = busy & ~gap & token;
 

@@ -6,6 +6,7 @@ module rls_tile_storage
   input  logic                    read_row,
   input  logic [4:0]              read_offset,
   output logic [ELEMENT_BITS-1:0] read_entry,
+  output logic [WORD_BITS-1:0]    diagonal_a,
   input  logic                    write_valid,
   input  logic                    write_row,
   input  logic [4:0]              write_offset,
@@ -104,6 +105,8 @@ module rls_tile_storage
       assign masked_b[slot] = {ELEMENT_BITS{select_b[slot]}} & value;
     end
   end
+
+  assign diagonal_a = g_row_a[0].g_diagonal.value;
 
   // read mux
   assign select_a = {ROW_A_SLOTS{~read_row}} & read_hot;
