@@ -92,14 +92,24 @@ module rls_tile_engine
   end
 
   // stage control
+  // entering_row and entering_boundary describe the element that a stage register takes at its next edge
+  logic [LAST:1] entering_row;
+  logic [LAST:1] entering_boundary;
+
   for (genvar stage = 1; stage <= LAST; stage++) begin : g_control
     logic [CONTROL_BITS-1:0] control;
 
     if (stage == 1) begin : g_first
+      assign entering_row[stage] = issue_row;
+      assign entering_boundary[stage] = issue_boundary;
+
       always_ff @(posedge stage_clock[stage]) begin
         control <= {issue_row, issue_boundary, ~issue_forget, issue_flush, issue_tag};
       end
     end else begin : g_next
+      assign entering_row[stage] = g_control[stage-1].control[CONTROL_BITS-1];
+      assign entering_boundary[stage] = g_control[stage-1].control[CONTROL_BITS-2];
+
       always_ff @(posedge stage_clock[stage]) begin
         control <= g_control[stage-1].control;
       end
@@ -121,13 +131,16 @@ module rls_tile_engine
     rls_tile_phase_stage #(
       .SHIFT(stage - 1)
     ) u_stage (
-      .clk     (stage_clock[stage]),
-      .row     (g_control[stage-1].control[CONTROL_BITS-1]),
-      .boundary(g_control[stage-1].control[CONTROL_BITS-2]),
-      .x       (phase_x[stage-1]),
-      .y       (phase_y[stage-1]),
-      .x_out   (phase_x[stage]),
-      .y_out   (phase_y[stage])
+      .clk              (stage_clock[stage]),
+      .input_clk        (stage_clock[stage-1]),
+      .entering_row     (entering_row[stage-1]),
+      .entering_boundary(entering_boundary[stage-1]),
+      .row              (g_control[stage-1].control[CONTROL_BITS-1]),
+      .boundary         (g_control[stage-1].control[CONTROL_BITS-2]),
+      .x                (phase_x[stage-1]),
+      .y                (phase_y[stage-1]),
+      .x_out            (phase_x[stage]),
+      .y_out            (phase_y[stage])
     );
   end
 
@@ -144,34 +157,40 @@ module rls_tile_engine
   rls_tile_angle_stage #(
     .SHIFT(0)
   ) u_angle_0 (
-    .clk     (stage_clock[M+1]),
-    .row     (g_control[M].control[CONTROL_BITS-1]),
-    .boundary(g_control[M].control[CONTROL_BITS-2]),
-    .a_re    (scaled_entry[ELEMENT_BITS-1:WORD_BITS]),
-    .b_re    (phase_x[M]),
-    .a_im    (scaled_entry[WORD_BITS-1:0]),
-    .b_im    (phase_y[M]),
-    .a_re_out(angle_a_re[M+1]),
-    .b_re_out(angle_b_re[M+1]),
-    .a_im_out(angle_a_im[M+1]),
-    .b_im_out(angle_b_im[M+1])
+    .clk              (stage_clock[M+1]),
+    .input_clk        (stage_clock[M]),
+    .entering_row     (entering_row[M]),
+    .entering_boundary(entering_boundary[M]),
+    .row              (g_control[M].control[CONTROL_BITS-1]),
+    .boundary         (g_control[M].control[CONTROL_BITS-2]),
+    .a_re             (scaled_entry[ELEMENT_BITS-1:WORD_BITS]),
+    .b_re             (phase_x[M]),
+    .a_im             (scaled_entry[WORD_BITS-1:0]),
+    .b_im             (phase_y[M]),
+    .a_re_out         (angle_a_re[M+1]),
+    .b_re_out         (angle_b_re[M+1]),
+    .a_im_out         (angle_a_im[M+1]),
+    .b_im_out         (angle_b_im[M+1])
   );
 
   for (genvar stage = M + 2; stage <= LAST; stage++) begin : g_angle
     rls_tile_angle_stage #(
       .SHIFT(stage - M - 1)
     ) u_stage (
-      .clk     (stage_clock[stage]),
-      .row     (g_control[stage-1].control[CONTROL_BITS-1]),
-      .boundary(g_control[stage-1].control[CONTROL_BITS-2]),
-      .a_re    (angle_a_re[stage-1]),
-      .b_re    (angle_b_re[stage-1]),
-      .a_im    (angle_a_im[stage-1]),
-      .b_im    (angle_b_im[stage-1]),
-      .a_re_out(angle_a_re[stage]),
-      .b_re_out(angle_b_re[stage]),
-      .a_im_out(angle_a_im[stage]),
-      .b_im_out(angle_b_im[stage])
+      .clk              (stage_clock[stage]),
+      .input_clk        (stage_clock[stage-1]),
+      .entering_row     (entering_row[stage-1]),
+      .entering_boundary(entering_boundary[stage-1]),
+      .row              (g_control[stage-1].control[CONTROL_BITS-1]),
+      .boundary         (g_control[stage-1].control[CONTROL_BITS-2]),
+      .a_re             (angle_a_re[stage-1]),
+      .b_re             (angle_b_re[stage-1]),
+      .a_im             (angle_a_im[stage-1]),
+      .b_im             (angle_b_im[stage-1]),
+      .a_re_out         (angle_a_re[stage]),
+      .b_re_out         (angle_b_re[stage]),
+      .a_im_out         (angle_a_im[stage]),
+      .b_im_out         (angle_b_im[stage])
     );
   end
 

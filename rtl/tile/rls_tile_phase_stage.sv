@@ -4,6 +4,9 @@ module rls_tile_phase_stage
   parameter int SHIFT = 1
 ) (
   input  logic                 clk,
+  input  logic                 input_clk,
+  input  logic                 entering_row,
+  input  logic                 entering_boundary,
   input  logic                 row,
   input  logic                 boundary,
   input  logic [WORD_BITS-1:0] x,
@@ -15,21 +18,34 @@ module rls_tile_phase_stage
   logic own_negative;
   logic negative_a;
   logic negative_b;
-  logic negative;
+  logic [1:0] stored_negative;
+  logic [1:0] own_direction;
+  logic [1:0] negative;
   logic [WORD_BITS-1:0] x_next;
   logic [WORD_BITS-1:0] y_next;
 
+  // the direction is selected as the element enters the input register, one copy per adder
+  // negative_a and negative_b can't change in between, because the element one cycle ahead is of the other row
+  always_ff @(posedge input_clk) begin
+    stored_negative <= {2{entering_row ? negative_b : negative_a}};
+    own_direction <= {2{entering_boundary}};
+  end
+
   assign own_negative = y[WORD_BITS-1];
-  assign negative = boundary ? own_negative : (row ? negative_b : negative_a);
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_direction
+    assign negative[copy] = own_direction[copy] ? own_negative : stored_negative[copy];
+  end
 
   rls_tile_rotator #(
     .SHIFT(SHIFT)
   ) u_rotator (
-    .negative(negative),
-    .a       (x),
-    .b       (y),
-    .a_next  (x_next),
-    .b_next  (y_next)
+    .a_negative(negative[0]),
+    .b_negative(negative[1]),
+    .a         (x),
+    .b         (y),
+    .a_next    (x_next),
+    .b_next    (y_next)
   );
 
   always_ff @(posedge clk) begin
