@@ -9,6 +9,9 @@ module rls_tile_entry_scale
 );
 
   localparam int M = MICRO_ROTATIONS;
+  localparam int PRODUCT_BITS = 34;
+  localparam int KEPT_LSB = 7;
+  localparam int ROW_BITS = PRODUCT_BITS - KEPT_LSB;
 
   logic [ELEMENT_BITS-1:0] read_entry;
   logic read_forget;
@@ -40,21 +43,38 @@ module rls_tile_entry_scale
     assign second_term = WORD_BITS'($signed(word) >>> second_shift);
     assign forgotten[part*WORD_BITS +: WORD_BITS] = read_forget ? word - first_term - second_term : word;
 
-    rls_tile_gain_product u_gain (
-      .value  (forgotten_entry[part*WORD_BITS +: WORD_BITS]),
-      .product(product[part*WORD_BITS +: WORD_BITS])
+    logic [ROW_BITS-1:0] sum;
+    logic [ROW_BITS-1:0] carry;
+    logic [ROW_BITS-1:0] sum_row;
+    logic [ROW_BITS-1:0] carry_row;
+
+    rls_tile_gain_product #(
+      .WIDTH   (PRODUCT_BITS),
+      .KEPT_LSB(KEPT_LSB)
+    ) u_gain (
+      .value(forgotten_entry[part*WORD_BITS +: WORD_BITS]),
+      .sum  (sum),
+      .carry(carry)
     );
+
+    always_ff @(posedge stage_clock[3]) begin
+      sum_row <= sum;
+      carry_row <= carry;
+    end
+
+    assign product[part*WORD_BITS +: WORD_BITS] = WORD_BITS'((sum_row + carry_row) >> (SCALE_SHIFT - KEPT_LSB));
   end
 
   always_ff @(posedge stage_clock[2]) begin
     forgotten_entry <= forgotten;
   end
 
-  // stage 3 holds the product by K, and the stages up to M align it with the phase section
-  for (genvar stage = 3; stage <= M; stage++) begin : g_delay
+  // stage 3 holds the product by K in carry-save form, stage 4 the product, and the stages up to M
+  // align it with the phase section
+  for (genvar stage = 4; stage <= M; stage++) begin : g_delay
     logic [ELEMENT_BITS-1:0] value;
 
-    if (stage == 3) begin : g_product
+    if (stage == 4) begin : g_product
       always_ff @(posedge stage_clock[stage]) begin
         value <= product;
       end

@@ -1,11 +1,13 @@
 module rls_tile_gain_product
   import rls_pkg::*;
-(
-  input  logic [WORD_BITS-1:0] value,
-  output logic [WORD_BITS-1:0] product
+#(
+  parameter int WIDTH = 34,
+  parameter int KEPT_LSB = 7
+) (
+  input  logic [WORD_BITS-1:0]     value,
+  output logic [WIDTH-1:KEPT_LSB] sum,
+  output logic [WIDTH-1:KEPT_LSB] carry
 );
-
-  localparam int WIDTH = 34;
 
   // canonical signed digits of 107922: 2^17 - 2^15 + 2^13 + 2^11 - 2^9 - 2^7 + 2^4 + 2^1
   // every term takes the word biased by 2^17, and one constant collects the bias and the
@@ -24,8 +26,10 @@ module rls_tile_gain_product
   logic [WIDTH-1:0] carry_2 [2];
   logic [WIDTH-1:0] sum_3;
   logic [WIDTH-1:0] carry_3;
+  // verilator lint_off UNUSEDSIGNAL
   logic [WIDTH-1:0] sum_4;
   logic [WIDTH-1:0] carry_4;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign biased = {~value[WORD_BITS-1], value[WORD_BITS-2:0]};
   assign inverted = ~biased;
@@ -50,7 +54,9 @@ module rls_tile_gain_product
   rls_tile_carry_save #(.WIDTH(WIDTH)) u_level_3 (.a(sum_2[0]), .b(carry_2[0]), .c(sum_2[1]), .sum(sum_3), .carry(carry_3));
   rls_tile_carry_save #(.WIDTH(WIDTH)) u_level_4 (.a(sum_3), .b(carry_3), .c(carry_2[1]), .sum(sum_4), .carry(carry_4));
 
-  // carry-propagate adder, then the shift by 16
-  assign product = WORD_BITS'((sum_4 + carry_4) >> SCALE_SHIFT);
+  // The carry-propagate adder follows in the next stage. The carry row is 0 below bit 7, so the sum
+  // bits there never carry into the kept bits and are left out.
+  assign sum = sum_4[WIDTH-1:KEPT_LSB];
+  assign carry = carry_4[WIDTH-1:KEPT_LSB];
 
 endmodule
