@@ -14,10 +14,6 @@ module rls_tile_entry_scale
   localparam int ROW_BITS = PRODUCT_BITS - KEPT_LSB;
 
   logic [ELEMENT_BITS-1:0] read_entry;
-  logic read_forget;
-  logic [3:0] read_code;
-  logic [4:0] first_shift;
-  logic [5:0] second_shift;
   logic [ELEMENT_BITS-1:0] forgotten;
   logic [ELEMENT_BITS-1:0] forgotten_entry;
   logic [ELEMENT_BITS-1:0] product;
@@ -25,23 +21,34 @@ module rls_tile_entry_scale
   // stage 1: the entry as read
   always_ff @(posedge stage_clock[1]) begin
     read_entry <= entry;
-    read_forget <= forget;
-    read_code <= code;
   end
 
   // stage 2: sqrt(lambda) as 1 - 2^-(k+1) - 2^-(2k+3), each term truncated
-  assign first_shift = {1'b0, read_code} + 5'd1;
-  assign second_shift = {1'b0, read_code, 1'b0} + 6'd3;
-
+  // the code is decoded in stage 1, one copy for each part, so that no code bit fans out to both shifters
   for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [15:1] code_hot;
     logic [WORD_BITS-1:0] word;
     logic [WORD_BITS-1:0] first_term;
     logic [WORD_BITS-1:0] second_term;
 
+    always_ff @(posedge stage_clock[1]) begin
+      for (int k = 1; k <= 15; k++) begin
+        code_hot[k] <= forget && code == 4'(k);
+      end
+    end
+
     assign word = read_entry[part*WORD_BITS +: WORD_BITS];
-    assign first_term = WORD_BITS'($signed(word) >>> first_shift);
-    assign second_term = WORD_BITS'($signed(word) >>> second_shift);
-    assign forgotten[part*WORD_BITS +: WORD_BITS] = read_forget ? word - first_term - second_term : word;
+
+    always_comb begin
+      first_term = '0;
+      second_term = '0;
+      for (int k = 1; k <= 15; k++) begin
+        first_term = first_term | ({WORD_BITS{code_hot[k]}} & WORD_BITS'($signed(word) >>> (k + 1)));
+        second_term = second_term | ({WORD_BITS{code_hot[k]}} & WORD_BITS'($signed(word) >>> (2 * k + 3)));
+      end
+    end
+
+    assign forgotten[part*WORD_BITS +: WORD_BITS] = word - first_term - second_term;
 
     logic [ROW_BITS-1:0] sum;
     logic [ROW_BITS-1:0] carry;
