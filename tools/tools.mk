@@ -46,3 +46,54 @@ define run_checks
 	  else echo "PASS matched"; fi; \
 	  exit $$status
 endef
+
+# equivalence of a placed database with the RTL
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the real
+# folder with every input in in/. The scan outputs leave both sides, since the RTL ties them low and the
+# layout drives them from the chains.
+EQUIV_BUDGET_S := 900
+comma := ,
+space := $(subst x, ,x)
+yaml_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
+
+define run_equiv
+	@echo equivalence of $(TOP)
+	@rm -rf $(3)
+	@mkdir -p $(3)/in
+	@FLOW_INPUT='$(1)' EQUIV_NETLIST='$(3)/$(TOP).v' EQUIV_CANDIDATE='$(3)/in/$(TOP).v' EQUIV_REMOVED_PORTS='$(SCAN_OUTPUTS)' \
+	  $(PNR_TOOL) -exit tools/equiv_netlist.tcl > $(3)/netlist.log 2>&1 || (tail -20 $(3)/netlist.log; exit 1)
+	@$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_SLOW_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL_FILES) \
+	  > $(3)/ref.log 2>&1 || (tail -20 $(3)/ref.log; exit 1)
+	@cp -r $(2) $(3)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/$(TOP).v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: $(call yaml_list,$(SLOW_LIBS) $(MACRO_SLOW_LIBS))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: $(call yaml_list,$(CLOCK_PORTS))"; \
+	   $(if $(word 2,$(CLOCK_PORTS)),echo "control_rule: off";) \
+	   echo "constants: {$(SCAN_ENABLE): 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(3)/job.yaml
+	@cd "$$(realpath $(3))" && { $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status; }
+endef
+
+# the floorplan check of a placed DEF; a run without its closing count fails
+define run_floorplan_check
+	@echo floorplan check of $(TOP)
+	@mkdir -p $(2)
+	@FLOW_INPUT='$(1)' $(PNR_TOOL) -exit flow/check_floorplan.tcl > $(2)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/check.log; \
+	  grep -E '^floorplan: ' $(2)/check.log || tail -5 $(2)/check.log; \
+	  grep -qE '^floorplan: [0-9]+ passed, 0 failed$$' $(2)/check.log || status=1; \
+	  exit $$status
+endef
