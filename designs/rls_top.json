@@ -87,6 +87,7 @@
       "+test=gaps",
       "+test=moves",
       "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_axi +seed=6 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_traffic +seed=2 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=weights +seed=5 +verilator+rand+reset+2 +verilator+seed+11"
     ]

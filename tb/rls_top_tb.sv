@@ -440,6 +440,9 @@ module rls_top_tb;
             end else if (s_axi_bresp != RESP_OKAY && s_axi_bresp != RESP_SLVERR) begin
               fail($sformatf("BRESP %b", s_axi_bresp));
             end
+            if (s_axi_bresp == RESP_SLVERR) begin
+              error_responses++;
+            end
             b_handshakes++;
           end else begin
             b_waiting = 1'b1;
@@ -453,6 +456,12 @@ module rls_top_tb;
               fail("SLVERR on a read that no core reset met");
             end else if (s_axi_rresp != RESP_OKAY && s_axi_rresp != RESP_SLVERR) begin
               fail($sformatf("RRESP %b", s_axi_rresp));
+            end
+            if (s_axi_rresp == RESP_SLVERR) begin
+              error_responses++;
+              if (s_axi_rdata !== 32'h0) begin
+                fail($sformatf("RDATA %h with SLVERR", s_axi_rdata));
+              end
             end
             r_handshakes++;
           end else begin
@@ -473,10 +482,16 @@ module rls_top_tb;
           end else begin
             write_core_reset = write_core_reset || !rst_n;
           end
+          if (!rst_n) begin
+            core_reset_requests++;
+          end
           w_handshakes++;
         end
         if (s_axi_arvalid && s_axi_arready) begin
           read_core_reset = !rst_n;
+          if (!rst_n) begin
+            core_reset_requests++;
+          end
           ar_handshakes++;
         end
       end
@@ -495,17 +510,48 @@ module rls_top_tb;
     end
   end
 
-  // no READY while either side is in reset
-  bit reset_check;
+  // reset lengths in clk cycles, and the axi_clk edges at which a READY may still be high after rst_n falls,
+  // since the slave learns of a core reset through a synchronizer
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES = 8;
+  localparam int CORE_RESET_READY_EDGES = 3;
 
+  bit reset_check;
+  int core_reset_edges;
+  int core_reset_requests;
+  int error_responses;
+
+  function automatic logic [4:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+  endfunction
+
+  // every READY and VALID low throughout an AXI reset
   always @(posedge clk or negedge clk) begin
-    if (reset_check && (!rst_n || !axi_rst_n) && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 ||
-                                                  s_axi_arready !== 1'b0)) begin
-      fail($sformatf("READY high in reset (rst_n %b axi_rst_n %b awready %b wready %b arready %b)", rst_n,
-                     axi_rst_n, s_axi_awready, s_axi_wready, s_axi_arready));
+    if (reset_check && !axi_rst_n && axi_outputs() !== 5'b0) begin
+      fail($sformatf("AXI output high in the AXI reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
-    if (reset_check && !axi_rst_n && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
-      fail("VALID high in the AXI reset");
+  end
+
+  // READYs closed from the edge after the last permitted one until rst_n rises
+  always @(negedge rst_n) begin
+    core_reset_edges = 0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (!rst_n) begin
+      core_reset_edges++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (axi_clk === 1'b0) begin
+      #(period_ns * 0.1);
+      if (reset_check && axi_rst_n && !rst_n && core_reset_edges >= CORE_RESET_READY_EDGES &&
+          {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        fail($sformatf("READY high at axi_clk edge %0d of a core reset (awready %b wready %b arready %b)",
+                       core_reset_edges + 1, s_axi_awready, s_axi_wready, s_axi_arready));
+      end
     end
   end
 
@@ -546,9 +592,6 @@ module rls_top_tb;
       end
       address_done = address_done || address_now;
       data_done = data_done || data_now;
-      if (address_done && data_done && accepted < 0) begin
-        accepted = cycle;
-      end
       if (response_now) begin
         completed = 1'b1;
         s_axi_bready <= 1'b0;
@@ -564,6 +607,11 @@ module rls_top_tb;
       s_axi_bready <= ready_next;
       address_now = !address_done && s_axi_awready === 1'b1;
       data_now = !data_done && s_axi_wready === 1'b1;
+
+      // READY and VALID seen here hold until the next axi_clk edge, so the handshake is certain
+      if ((address_done || address_now) && (data_done || data_now) && accepted < 0) begin
+        accepted = cycle;
+      end
       response_now = ready_next && s_axi_bvalid === 1'b1;
       if (response_now) begin
         response = s_axi_bresp;
@@ -603,9 +651,8 @@ module rls_top_tb;
       if (!axi_rst_n) begin
         return;
       end
-      if (address_now && !address_done) begin
+      if (address_now) begin
         address_done = 1'b1;
-        accepted = cycle;
       end
       if (response_now) begin
         completed = 1'b1;
@@ -618,6 +665,9 @@ module rls_top_tb;
       s_axi_arprot <= 3'b000;
       s_axi_rready <= ready_next;
       address_now = !address_done && s_axi_arready === 1'b1;
+      if (address_now) begin
+        accepted = cycle;
+      end
       response_now = ready_next && s_axi_rvalid === 1'b1;
       if (response_now) begin
         data = s_axi_rdata;
@@ -671,32 +721,49 @@ module rls_top_tb;
 
   // resets, asserted and released between clock edges as an asynchronous source would
   task automatic assert_resets(input int which);
+    logic [4:0] previous_outputs;
     @(posedge clk);
     #(period_ns * 0.3);
+    previous_outputs = axi_outputs();
     if ((which & RESET_CORE) != 0) begin
       rst_n = 1'b0;
     end
     if ((which & RESET_AXI) != 0) begin
       axi_rst_n = 1'b0;
     end
+
+    // no axi_clk edge falls in this window, so any change of an AXI output in it is asynchronous
+    #(period_ns * 0.05);
+    if ((which & RESET_AXI) != 0) begin
+      if (axi_outputs() !== 5'b0) begin
+        fail($sformatf("AXI outputs %b not low at once when axi_rst_n falls", axi_outputs()));
+      end
+    end else if (axi_rst_n && axi_outputs() !== previous_outputs) begin
+      fail($sformatf("AXI outputs changed from %b to %b when rst_n fell, with no axi_clk edge", previous_outputs,
+                     axi_outputs()));
+    end
   endtask
 
+  // each reset is released after its own minimum length
   task automatic release_resets(input int which, output realtime released);
-    repeat (8) @(posedge clk);
+    repeat (AXI_RESET_CYCLES) @(posedge clk);
     #(period_ns * 0.3);
-    if ((which & RESET_CORE) != 0) begin
-      rst_n = 1'b1;
-    end
     if ((which & RESET_AXI) != 0) begin
       axi_rst_n = 1'b1;
+    end
+    if ((which & RESET_CORE) != 0) begin
+      repeat (CORE_RESET_CYCLES - AXI_RESET_CYCLES) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
     end
     released = $realtime;
   endtask
 
-  // a reset of minimum length in the middle of a transfer, then a request in the first cycle after it
+  // a reset of minimum length offset clk cycles after a request is presented (or ahead of it, when offset is
+  // negative), then a request in the first cycle after it
   task automatic reset_in_transfer(input int which, input bit write_first, input int offset,
                                    input logic [11:0] address, input logic [31:0] data, input logic [31:0] old_value,
-                                   input bit check_value);
+                                   input logic [31:0] reset_value, input bit check_value);
     logic [1:0] first_response;
     logic [1:0] second_response;
     logic [31:0] first_data;
@@ -704,27 +771,37 @@ module rls_top_tb;
     logic [31:0] readback;
     bit first_done;
     bit second_done;
+    bit core;
     longint first_accepted;
     longint second_accepted;
-    longint reset_edge;
+    longint released_cycle;
     realtime released;
     first_done = 1'b0;
     second_done = 1'b0;
+    first_accepted = -1;
+    core = (which & RESET_CORE) != 0;
     fork
       begin
+        if (offset < 0) begin
+          axi_tick();
+          @(posedge axi_clk);
+          repeat (-offset) @(posedge clk);
+        end
         if (write_first) begin
           axi_write(address, data, first_response, first_done, first_accepted);
         end else begin
-          axi_read(ADDR_ID, first_data, first_response, first_done, first_accepted);
+          axi_read(address, first_data, first_response, first_done, first_accepted);
         end
       end
       begin
         axi_tick();
         @(posedge axi_clk);
-        repeat (offset) @(posedge clk);
+        if (offset > 0) begin
+          repeat (offset) @(posedge clk);
+        end
         assert_resets(which);
-        reset_edge = cycle;
         release_resets(which, released);
+        released_cycle = cycle;
         if (write_first) begin
           axi_read(ADDR_ID, second_data, second_response, second_done, second_accepted);
           if (!second_done || second_response !== RESP_OKAY || second_data !== ID_VALUE) begin
@@ -740,38 +817,56 @@ module rls_top_tb;
         end
       end
     join
-    if ((which & RESET_AXI) != 0) begin
-      if (first_done && first_accepted < reset_edge && first_response !== RESP_OKAY &&
-          first_response !== RESP_SLVERR) begin
-        fail("response of the interrupted request");
-      end
-    end else if (!first_done) begin
+
+    // the interrupted request
+    if (core && (which & RESET_AXI) == 0 && !first_done) begin
       fail($sformatf("request in transfer at offset %0d lost its response in a core reset", offset));
     end
-    if (first_done && !write_first && first_response === RESP_OKAY && first_data !== ID_VALUE) begin
-      fail($sformatf("read of ID across a reset returned %h", first_data));
+    if (first_done && first_accepted >= released_cycle && first_response !== RESP_OKAY) begin
+      fail($sformatf("request accepted after reset %0d answered %b", which, first_response));
+    end
+    if (first_done && !write_first && first_response === RESP_OKAY) begin
+      if (first_accepted < released_cycle && first_data !== old_value) begin
+        fail($sformatf("read across reset %0d returned %h, expected the value %h from before it", which,
+                       first_data, old_value));
+      end
+
+      // the write in the first cycle after the reset may meet this read
+      if (first_accepted >= released_cycle && first_data !== old_value && first_data !== data) begin
+        fail($sformatf("read after reset %0d returned %h", which, first_data));
+      end
     end
     repeat (4) axi_tick();
     check_balanced($sformatf("reset %0d offset %0d", which, offset));
     if (!check_value) begin
       return;
     end
+
+    // the register after the reset
     register_read(address, readback);
     if (!write_first) begin
       if (readback !== data) begin
         fail($sformatf("write in the first cycle after reset %0d reads back %h", which, readback));
       end
-    end else if (((which & RESET_CORE) != 0) && first_accepted >= 0 && first_accepted < reset_edge) begin
-      if (readback !== old_value) begin
-        fail($sformatf("write accepted before core reset reads back %h, expected the reset value %h", readback,
-                       old_value));
-      end
-    end else if (first_done && first_response === RESP_OKAY && first_accepted > reset_edge) begin
+    end else if (first_done && first_accepted >= released_cycle) begin
       if (readback !== data) begin
         fail($sformatf("write accepted after reset %0d reads back %h", which, readback));
       end
-    end else if (readback !== old_value && readback !== data) begin
-      fail($sformatf("register after an interrupted write reads %h", readback));
+    end else if (core) begin
+      if (readback !== reset_value) begin
+        fail($sformatf("write accepted before the end of core reset reads back %h, expected the reset value %h",
+                       readback, reset_value));
+      end
+    end else if (first_done) begin
+      if (readback !== data) begin
+        fail($sformatf("write answered across an AXI reset reads back %h", readback));
+      end
+    end else if (first_accepted >= 0) begin
+      if (readback !== old_value && readback !== data) begin
+        fail($sformatf("register after a write lost in an AXI reset reads %h", readback));
+      end
+    end else if (readback !== old_value) begin
+      fail($sformatf("register after a write refused in an AXI reset reads %h", readback));
     end
   endtask
 
@@ -784,15 +879,13 @@ module rls_top_tb;
     for (int group = 0; group < 3; group++) begin
       which = (group == 0) ? RESET_AXI : (group == 1) ? RESET_CORE : (RESET_CORE | RESET_AXI);
       for (int kind = 0; kind < 2; kind++) begin
-        for (int offset = 0; offset < 12; offset++) begin
+        for (int offset = -6; offset < 12; offset++) begin
           logic [31:0] data;
-          logic [31:0] old_value;
           data = 32'((next_random() % 60) + 1);
-          if (data == value) begin
-            data = data + 1;
+          while (data == value || data == 32'd32) begin
+            data = data % 60 + 1;
           end
-          old_value = ((which & RESET_CORE) != 0) ? 32'd32 : value;
-          reset_in_transfer(which, kind == 0, offset, ADDR_REF_SCALE, data, old_value, 1'b1);
+          reset_in_transfer(which, kind == 0, offset, ADDR_REF_SCALE, data, value, 32'd32, 1'b1);
           register_write(ADDR_REF_SCALE, data);
           value = data;
           if ((which & RESET_CORE) != 0) begin
@@ -802,8 +895,9 @@ module rls_top_tb;
           register_check(ADDR_REF_SCALE, value, 32'hFFFFFFFF);
         end
       end
-      $display("resets %s in every cycle of a transfer: %0d errors so far",
-               (which == RESET_AXI) ? "axi_rst_n" : (which == RESET_CORE) ? "rst_n" : "both", errors);
+      $display("resets %s in every cycle of a transfer: %0d requests taken after rst_n fell, %0d SLVERR, %0d errors",
+               (which == RESET_AXI) ? "axi_rst_n" : (which == RESET_CORE) ? "rst_n" : "both",
+               core_reset_requests, error_responses, errors);
     end
     if (burst_active) begin
       fail("reset matrix with symbols running");
@@ -934,7 +1028,7 @@ module rls_top_tb;
         OP_RESET_IN_WRITE: begin
           int which;
           which = int'(x[23:20]);
-          reset_in_transfer(which, 1'b1, int'(z), x[11:0], y, y, 1'b0);
+          reset_in_transfer(which, 1'b1, int'(z), x[11:0], y, y, y, 1'b0);
           if ((which & RESET_CORE) != 0) begin
             while (burst_active) begin
               tick();
@@ -959,6 +1053,9 @@ module rls_top_tb;
     cycle = 0;
     checking = 1'b0;
     reset_check = 1'b0;
+    core_reset_edges = 0;
+    core_reset_requests = 0;
+    error_responses = 0;
     burst_active = 1'b0;
     mark_pending = 1'b0;
     latency_enabled = 1'b0;
@@ -1063,10 +1160,12 @@ module rls_top_tb;
     drive_idle_symbol();
     repeat (2) @(posedge clk);
     reset_check = 1'b1;
-    repeat (6) @(posedge clk);
+    repeat (AXI_RESET_CYCLES - 2) @(posedge clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+    repeat (CORE_RESET_CYCLES - AXI_RESET_CYCLES) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    axi_rst_n = 1'b1;
     repeat (4) @(posedge clk);
     checking = 1'b1;
     idle_cycles(28);
@@ -1086,6 +1185,7 @@ module rls_top_tb;
     end
     $display("test %s: %0d weight sets, %0d symbols, %0d cycles, %0d errors", test_name, sets_received,
              symbol_pointer, cycle, errors);
+    $display("requests taken after rst_n fell: %0d, SLVERR responses: %0d", core_reset_requests, error_responses);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
