@@ -44,7 +44,7 @@ unless the ``shift`` mode is named.
      - 1
      - async
      - south
-     - low for at least 8 ``clk`` cycles
+     - low for at least 16 ``clk`` cycles
    * - ``axi_rst_n``
      - in
      - 1
@@ -375,11 +375,17 @@ and ``wt_last`` stay unchanged until the transfer, except at a core reset.
 has been transferred. The weight values are defined in the specification,
 section Weight extraction, and the weights of a duplicate column are 0.
 
+A set is offered only when all 16 flush results are in the output buffer.
+The first ``wt_valid`` of a set rises about 73 cycles after the g element of
+flush column 15 leaves ``u_tile_7``. The divider takes 32 cycles for every
+flush, whatever the value of g, so the time from the first flush slot of a set
+to its first ``wt_valid`` is the same for every set.
+
 ``wt_ready`` may stay low for any time. The set then waits in the output
-buffer and no weight is lost. The buffer is empty again once ``wt_last`` has
-been transferred, and only then can the next set start. ``wt_valid`` is low
-while the core is in reset, and a set that was in the buffer at a core reset is
-lost.
+buffer and no weight is lost. The buffer counts as not empty from the start of
+a set, its first flush slot, until ``wt_last`` has been transferred, and only
+then can the next set start. ``wt_valid`` is low while the core is in reset,
+and a set that was in the buffer at a core reset is lost.
 
 Register map
 ============
@@ -460,13 +466,15 @@ response.
      - Enables the correlator search.
    * - CONTROL.FLUSH
      - A write of 1 requests a weight set, and a write of 0 has no effect. The
-       bit reads 1 from the request until the set starts.
+       bit reads 1 from the request until the set starts. A write of 1 is
+       ignored while a request is pending and while CONTROL.ADAPT is 0.
    * - STATUS.REBUILDING
-     - A window move is in progress.
+     - 1 from the sweep end that starts a window move until the freeze ends.
    * - STATUS.FLUSHING
      - A weight set is in progress.
    * - STATUS.WT_PENDING
-     - The weight output buffer is not empty.
+     - The weight output buffer is not empty, which is from the start of a set
+       until its ``wt_last`` has been transferred.
    * - STATUS.LAG_RANGE, STATUS[11:8]
      - Set at the end of a sweep in which the best lag of an entry is above
        445, bit 8 + e for entry e. Sticky. A write of 1 to bit 3 clears bit 3
@@ -484,23 +492,38 @@ response.
    * - BEST_LAG0 to BEST_LAG3
      - Best lag of each entry in the last completed sweep.
    * - MOVES, UPDATES
-     - Counters from the core reset.
+     - Counters from the core reset. Each half of MOVES wraps at 16 bits.
 
 AXI4-Lite behaviour
 ===================
 
-A write is one handshake on AW and one on W, in either order or together, and
-is answered by one response on B. A read is one handshake on AR, answered by
-one response on R.
+The slave serves one request at a time. A write is taken only when AW and W
+are both valid. The slave then raises ``s_axi_awready`` and ``s_axi_wready``
+together for one cycle, so both handshakes happen at the same ``axi_clk``
+edge, and an AW or W that arrives alone waits for the other. A read is one
+handshake on AR. When a read and a write are both pending, the slave takes
+them in turn, so neither can be held off by a stream of the other. The
+response on B or R follows about three ``axi_clk`` cycles after the handshake,
+and the next request is taken only after the response's handshake.
 
-* Every accepted request gets exactly one response.
-* The response is OKAY, or SLVERR for a request that the register file could
-  not serve because the core was in reset.
-* The READY outputs are registered. No READY is high while the core or the AXI
-  side is in reset, which lasts from the assertion of either reset until the
-  slave has seen both releases.
-* ``s_axi_bvalid`` and ``s_axi_rvalid`` are never withdrawn before their
-  handshake, except by ``axi_rst_n``.
+* Every request that is taken gets exactly one response, except one that is
+  outstanding when ``axi_rst_n`` is asserted, which gets none.
+* The response is OKAY, or SLVERR with RDATA 0 for a request that the slave
+  still had unanswered when it saw a core reset.
+* WSTRB is honoured per byte. The written bytes are merged into the register's
+  value first, and the clamps of the field rules apply to the merged value.
+* Address bits 1:0 and AWPROT and ARPROT are ignored. Bits outside the listed
+  fields read 0.
+* The READY outputs are registered. ``s_axi_bvalid`` and ``s_axi_rvalid``,
+  once high, stay high with an unchanged response and read data until their
+  handshake, except at an AXI reset.
+
+Reset behaviour
+===============
+
+Both clocks keep running through either reset. The minimum lengths are given
+with the ports, and the mechanism is described in the specification, section
+Resets.
 
 .. list-table:: AXI4-Lite slave during the resets
    :header-rows: 1
@@ -508,20 +531,32 @@ one response on R.
 
    * - Reset
      - Slave behaviour
-   * - ``rst_n`` alone
-     - The slave stays up. It answers the requests that it accepted before it
-       saw the core reset, with SLVERR for those that could not be served, and
-       holds all READYs low until the core is out of reset.
    * - ``axi_rst_n`` alone
-     - The slave is cleared, and all READY and VALID outputs are low until the
-       release. The register file and the adaptation go on.
+     - All five READY and VALID outputs go low as soon as ``axi_rst_n`` is
+       asserted, without waiting for an ``axi_clk`` edge, and stay low until
+       the slave has left reset. A request outstanding at the assertion gets
+       no response. A write that had already reached the register file takes
+       effect. The register file and the adaptation go on.
+   * - ``rst_n`` alone
+     - No output changes at the assertion. A READY can still be high at up to
+       the first three rising edges of ``axi_clk`` at or after the fall of
+       ``rst_n``. From the fourth edge on, every READY is low until
+       ``rst_n`` has been released and the register file is out of reset. A
+       request taken before that gets one response: OKAY if the register file
+       served it before the slave saw the reset, SLVERR with RDATA 0
+       otherwise. A write answered OKAY has been carried out and is then
+       cleared by the reset, and a read answered OKAY returns the value from
+       before the reset. A VALID that is already high stays high until its
+       handshake.
    * - Both
-     - All READY and VALID outputs are low. The slave accepts requests again
-       once both releases have been seen.
+     - All READY and VALID outputs go low at the assertion of ``axi_rst_n``,
+       as for the AXI reset alone. After both releases the READYs reopen once
+       the register file is out of reset.
 
 A request that the master presents in the first cycle after a reset ends waits
-for its READY, which rises once both releases have been seen. It is then
-served normally.
+for its READY, which rises once the slave is out of reset and, after a core
+reset, once the slave has seen the register file out of reset. The request is
+then served normally.
 
 Requests that meet
 ==================
@@ -532,23 +567,49 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - An AXI write and an AXI read of the same register at once
-     - The order is free. The read returns the value from before or after the
-       write, and each request gets one response.
+   * - An AXI write and an AXI read of the same register, both pending
+     - The slave takes one and then the other. The order is free, so the read
+       returns the value from before or after the write, and each request gets
+       one response.
    * - An AXI read of a status, lag or counter register in the cycle in which
        the core changes it
      - The order is free. The read returns the old or the new value.
    * - A write of 1 to STATUS bit 3 in the cycle in which a sweep sets a
-       LAG_RANGE bit
-     - The order is free. The bit ends either set or clear.
+       LAG_RANGE flag
+     - The new flag is kept, so bit 3 and the entry's bit of 11:8 end set.
+       Flags that were set before are cleared.
+   * - A write with some WSTRB bits low to a field that is clamped
+     - The clamp applies to the merged value. For example, a write of 0 to
+       byte 1 of DWELL_LEN while it holds 512 stores 16.
+   * - A write of 1 to CONTROL.FLUSH while a request is pending, or while
+       CONTROL.ADAPT is 0
+     - The FLUSH bit of the write is ignored, the other CONTROL fields are
+       written, and the write gets OKAY.
+   * - A write of 0 to CONTROL.ADAPT
+     - Live updates stop at once. A window move in progress still completes,
+       accepted or restored.
+   * - A write of DELAYe while CONTROL.ADAPT is 1
+     - The write has no effect and gets OKAY. The delays change only by a
+       window move.
+   * - A write of LAMBDA_K while adapting
+     - A vector takes the value of LAMBDA_K when its first element enters
+       ``u_tile_0``, and all elements and tiles of that vector use it.
+       Vectors already in the chain keep their code. A write in a gap of
+       ``sym_valid`` applies to all later vectors, replays included.
+   * - An AXI request and a core reset
+     - As given in `Reset behaviour`_.
    * - Reads of the history by a dwell and by the regressor builder (or a
        replay)
      - The order is free and not visible at the ports. Each value read is
        defined by symbol counts, so neither reader changes what the other gets.
-   * - A window move during a weight set
-     - At the sweep end the history freezes and no further live update is
-       sent. DRAIN is sent only when no vector is in the chain. The set keeps
-       the delays with which it was taken on ``wt_delay``.
+   * - An update slot on the symbol that ends a sweep with a window move
+     - The live update of that slot is sent first, then the move starts.
+   * - A sweep that ends with a window move during a weight set
+     - The history freezes at the sweep end and no further live update is
+       sent. The set's remaining flush vectors are sent at intervals of
+       2M + 8 cycles, no longer tied to symbols, and the move's DRAIN follows
+       them once no vector is in the chain. The set keeps the delays with
+       which it was taken on ``wt_delay``.
    * - A window move during a replay, during a restore or during another move
      - Cannot occur. A move starts only at a sweep end, no sweep runs during a
        freeze, and the freeze lasts until the rebuild and any restore are
@@ -564,11 +625,3 @@ Requests that meet
        transferred, and CONTROL.FLUSH reads 1 meanwhile. Live updates go on at
        their slots. A move accepted in that time does not change
        ``wt_delay`` of the held set.
-   * - A write of DELAYe while CONTROL.ADAPT is 1
-     - The write has no effect and gets OKAY. The delays change only by a
-       window move.
-   * - A write of LAMBDA_K while adapting
-     - A vector takes the value of LAMBDA_K when its first element enters
-       ``u_tile_0``, and all elements and tiles of that vector use it.
-       Vectors already in the chain keep their code. A write in a gap of
-       ``sym_valid`` applies to all later vectors, replays included.

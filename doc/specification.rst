@@ -825,10 +825,18 @@ Clocks
 The chip's clock controller divides ``axi_clk`` by two from the source of
 ``clk``, and the rising edges of ``axi_clk`` coincide at the block's pins with
 every other rising edge of ``clk``. The block contains no divider, so both
-sides agree on which core edge is an AXI edge. The AXI4-Lite slave runs on
-``axi_clk`` and the register file on ``core_clk``, and the paths between them
-are timed as synchronous paths. The AXI slave learns of the core reset
-through a synchronizer on ``axi_clk``.
+sides agree on which core edge is an AXI edge.
+
+The AXI4-Lite slave runs on ``axi_clk`` and the register file on
+``core_clk``. A request crosses between them by a four-phase level handshake.
+The slave raises its request level with the address, data and strobes, which
+stay unchanged until the register file raises its acknowledge level with the
+response and read data, and the two levels then fall in the same order. Every
+path of the handshake and of its data is timed as a single-cycle synchronous
+path, so no data passes through a synchronizer. The one signal that is
+synchronized is the core's alive flag, which tells the slave that the register
+file is out of reset. It changes with ``rst_n``, whose assertion is
+asynchronous, and reaches ``axi_clk`` through a two-flop ``rls_sync_bit``.
 
 Timing is closed at SS, 0.63 V and 100 C with on-chip variation, and hold also
 at FF, with a clock uncertainty of 30 ps for setup and 8 ps for hold. Skew is
@@ -849,6 +857,29 @@ reset. Both clocks keep running through either reset. The tiles receive the
 synchronized core reset on their ``rst_n`` pin and register it again before
 use.
 
+An AXI reset acts on the slave at once. Each AXI output (``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``)
+is an ``axi_clk`` flip-flop ANDed with the AXI side's reset release, which
+``axi_rst_n`` clears asynchronously through non-scan flip-flops inside
+``rls_reset_sync``. All five outputs therefore fall together when
+``axi_rst_n`` is asserted, as AXI requires, because the master shares that
+reset. A request outstanding at that moment gets no response. A write that
+has already reached the register file takes effect, because the register file
+is not reset.
+
+A core reset must not make a READY fall asynchronously, because the master is
+not in reset, and no request may be taken while the register file is in reset.
+The register file's reset is therefore delayed behind the slave. The slave
+learns of the core reset when the core's alive flag falls, through its
+synchronizer, so a READY can still be high at up to three ``axi_clk`` edges at
+or after the fall of ``rst_n``. At the edge on which the slave sees the reset
+it closes its READYs, and every request that is still unanswered then gets
+SLVERR with RDATA 0. A request answered before that edge was served with OKAY.
+The register file's reset asserts at least one ``axi_clk`` cycle after the
+READYs have closed. A VALID that is already high stays high until its
+handshake. After both resets have ended, the READYs reopen only once the slave
+has seen through the same synchronizer that the register file is out of reset.
+
 .. list-table:: Effect of the resets
    :header-rows: 1
    :widths: 25 75
@@ -859,30 +890,26 @@ use.
      - The register file, the sequencer, the valid-symbol count, the search,
        the weight unit and the tiles' control return to their reset values.
        CONTROL.ADAPT resets to 0, so INIT sets the factor before the first
-       update after the reset. The AXI slave stays up. It answers the
-       requests that it accepted before it saw the reset, with SLVERR where
-       they could not be served, and holds its READYs low until the core is
-       out of reset.
+       update after the reset. The AXI slave stays up, closes its READYs
+       and answers every request that it has taken, with SLVERR for those
+       that the reset left unanswered.
    * - ``axi_rst_n`` alone
-     - Only the AXI slave is cleared. The register file and the adaptation go
-       on.
+     - Only the AXI slave is cleared, and its READY and VALID outputs are low
+       from the assertion until the slave has left reset. The register file
+       and the adaptation go on.
    * - Both
-     - The whole block is reset. The AXI slave accepts requests again once
-       both resets have been released.
+     - The whole block is reset. The AXI outputs are low from the assertion,
+       and the READYs reopen once both resets have ended and the register file
+       is out of reset.
 
-.. list-table:: Minimum reset lengths
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-   * - ``rst_n``
-     - 8 ``clk`` cycles
-   * - ``axi_rst_n``
-     - 4 ``axi_clk`` cycles
-
-Eight ``clk`` cycles are four ``axi_clk`` cycles, so the AXI slave's
-synchronizer sees a core reset of minimum length even though it samples on
-``axi_clk``, and each synchronous reset in the core acts on several edges.
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``axi_rst_n`` for
+at least 4 ``axi_clk`` cycles. Sixteen ``clk`` cycles are eight ``axi_clk``
+cycles. They cover the three edges that the slave needs to see the core reset
+and the delay of the register file's reset behind the close of the READYs, so
+that the register file is in reset before ``rst_n`` can be released, and each
+synchronous reset in the core acts on several edges. Four ``axi_clk`` cycles
+cover the release synchronizer of ``axi_rst_n`` and give every flip-flop of
+the slave a reset edge.
 
 Test
 ====
