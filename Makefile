@@ -9,12 +9,14 @@ include tools/tools.mk
 BUILD := build/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(RTL_FALLBACK))
+CLOCK_PORTS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
 GLOBAL_PLACE := $(BUILD)/global_place/$(TOP).odb
 PLACE := $(BUILD)/place/$(TOP).odb
 PLACED_DEF := $(BUILD)/place/$(TOP).def
+EQUIV := $(BUILD)/equiv
 
 # a level's own stage script wins over the common one
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
@@ -26,7 +28,8 @@ export FLOW_TOP := $(TOP)
 export FLOW_THREADS := $(THREADS)
 export FLOW_LEVEL := $(LEVEL)
 
-.PHONY: synth floorplan global_place place check early ci-flow FORCE
+.PHONY: synth floorplan global_place place check equiv early floorplan-check ci FORCE
+.PHONY: $(addprefix ci-,model tile-bench top-bench flow equiv tile-early tile-floorplan top-early top-early-placed top-floorplan)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -72,11 +75,78 @@ check: $(CHECKS)
 $(BUILD)/check/%/checks.txt: $(GLOBAL_PLACE) FORCE
 	$(call run_checks,$(GLOBAL_PLACE),constraints/$*.sdc,$(BUILD)/check/$*)
 
-# sign-off's early judgement of the constraints and taps on the placed DEF
-early: $(PLACED_DEF)
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
+# the globally placed netlist, after scan swap and stitch, against the RTL
+equiv: $(GLOBAL_PLACE) $(NETLIST)
+	$(call run_equiv,$(GLOBAL_PLACE),$(BUILD)/synth/stages,$(EQUIV))
+
+# sign-off's early judgement of the constraints and taps, on the placed DEF unless another input is named
+EARLY_INPUT ?= $(PLACED_DEF)
+EARLY_OUT ?= $(BUILD)/early
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
+
+# the placed DEF against the floorplan and scan targets
+floorplan-check: $(PLACED_DEF)
+	$(call run_floorplan_check,$(PLACED_DEF),$(BUILD)/floorplan_check)
+
+# continuous integration
+# Every step runs, whatever the ones before it gave, with its output in build/ci/STEP.log.
+# The top is judged on its synthesized netlist until its floorplan can read the tile's abstract; with
+# CI_TOP_STAGE = place, its placed DEF is judged and floorplan-checked instead.
+CI_OUT := build/ci
+CI_TOP_STAGE := synth
+CI_STEPS := model tile-bench top-bench flow equiv tile-early tile-floorplan
+ifeq ($(CI_TOP_STAGE),place)
+CI_STEPS += top-early-placed top-floorplan
+else
+CI_STEPS += top-early
+endif
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), log in $(CI_OUT)/$$step.log"; \
+	    tail -n 15 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-tile-bench:
+	signoff run signoff/rls_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_bench
+
+ci-top-bench:
+	signoff run signoff/rls_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/top_bench
 
 ci-flow:
 	$(MAKE) --no-print-directory LEVEL=rls_tile check
+
+ci-equiv:
+	$(MAKE) --no-print-directory LEVEL=rls_tile equiv
+
+ci-tile-early:
+	$(MAKE) --no-print-directory LEVEL=rls_tile early EARLY_OUT=$(CI_OUT)/tile_early
+
+ci-tile-floorplan:
+	$(MAKE) --no-print-directory LEVEL=rls_tile floorplan-check
+
+ci-top-early:
+	$(MAKE) --no-print-directory LEVEL=rls_top early EARLY_INPUT=build/rls_top/synth/rls_top.v EARLY_OUT=$(CI_OUT)/top_early
+
+ci-top-early-placed:
+	$(MAKE) --no-print-directory LEVEL=rls_top early EARLY_OUT=$(CI_OUT)/top_early
+
+ci-top-floorplan:
+	$(MAKE) --no-print-directory LEVEL=rls_top floorplan-check
 
 FORCE:
