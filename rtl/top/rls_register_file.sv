@@ -81,8 +81,9 @@ module rls_register_file (
     held_strobe <= request_strobe;
   end
 
-  // The AXI side withdraws a request that meets a core reset at least one cycle before this
-  // domain leaves a reset of minimum length, so no request is served after its SLVERR.
+  // The AXI side puts this domain into reset and withdraws an unanswered request, with its SLVERR,
+  // one axi_clk cycle later. The reset lasts longer than that, so no request is served after its
+  // SLVERR.
   logic serve;
   logic write_enable;
 

@@ -78,6 +78,7 @@ module rls_top
   );
 
   // AXI4-Lite slave and register file
+  logic register_file_rst_n;
   logic core_alive;
   logic request;
   logic request_write;
@@ -88,33 +89,35 @@ module rls_top
   logic [31:0] acknowledge_data;
 
   rls_axi_slave u_axi_slave (
-    .clk              (axi_clock),
-    .rst_n            (axi_reset_n),
-    .s_axi_awvalid    (s_axi_awvalid),
-    .s_axi_awready    (s_axi_awready),
-    .s_axi_awaddr     (s_axi_awaddr),
-    .s_axi_wvalid     (s_axi_wvalid),
-    .s_axi_wready     (s_axi_wready),
-    .s_axi_wdata      (s_axi_wdata),
-    .s_axi_wstrb      (s_axi_wstrb),
-    .s_axi_bvalid     (s_axi_bvalid),
-    .s_axi_bready     (s_axi_bready),
-    .s_axi_bresp      (s_axi_bresp),
-    .s_axi_arvalid    (s_axi_arvalid),
-    .s_axi_arready    (s_axi_arready),
-    .s_axi_araddr     (s_axi_araddr),
-    .s_axi_rvalid     (s_axi_rvalid),
-    .s_axi_rready     (s_axi_rready),
-    .s_axi_rdata      (s_axi_rdata),
-    .s_axi_rresp      (s_axi_rresp),
-    .core_alive       (core_alive),
-    .request          (request),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_data     (request_data),
-    .request_strobe   (request_strobe),
-    .acknowledge      (acknowledge),
-    .acknowledge_data (acknowledge_data)
+    .clk                (axi_clock),
+    .rst_n              (axi_reset_n),
+    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awready      (s_axi_awready),
+    .s_axi_awaddr       (s_axi_awaddr),
+    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wready       (s_axi_wready),
+    .s_axi_wdata        (s_axi_wdata),
+    .s_axi_wstrb        (s_axi_wstrb),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
+    .s_axi_bresp        (s_axi_bresp),
+    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arready      (s_axi_arready),
+    .s_axi_araddr       (s_axi_araddr),
+    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rready       (s_axi_rready),
+    .s_axi_rdata        (s_axi_rdata),
+    .s_axi_rresp        (s_axi_rresp),
+    .core_rst_n         (core_rst_n),
+    .core_alive         (core_alive),
+    .register_file_rst_n(register_file_rst_n),
+    .request            (request),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_data       (request_data),
+    .request_strobe     (request_strobe),
+    .acknowledge        (acknowledge),
+    .acknowledge_data   (acknowledge_data)
   );
 
   logic cfg_adapt;
@@ -141,7 +144,7 @@ module rls_top
 
   rls_register_file u_register_file (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (register_file_rst_n),
     .core_alive       (core_alive),
     .request          (request),
     .request_write    (request_write),
