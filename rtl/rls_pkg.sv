@@ -27,9 +27,7 @@ package rls_pkg;
   localparam logic [OP_BITS-1:0] OP_ENTRY = 3'd4;
   localparam logic [OP_BITS-1:0] OP_LOAD = 3'd5;
 
-  // arithmetic constants: K = 107922 / 2^16, 1/K^2 = 24167 / 2^16
-  localparam int GAIN_K = 107922;
-  localparam int GAIN_CORRECTION = 24167;
+  // K = 107922 / 2^16 and 1/K^2 = 24167 / 2^16, wired as signed digits in the tile
   localparam int SCALE_SHIFT = 16;
 
   // values entering the chain
