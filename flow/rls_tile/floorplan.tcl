@@ -3,8 +3,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # core size
-# The plan counts utilization as cell area over the core. The cells are counted as they will be placed,
-# with each plain flop at the size of its scan twin.
+# The plan counts utilization as own cell area over the placeable core. The netlist's cells are counted
+# with each plain flop at the size of its scan twin, and then grown by what port buffers and repair add
+# in placement, which measured 2.3% at commit 5b2f30c (2819.5 um2 here, 2883.4 um2 placed).
+set placement_growth 0.023
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,15 +29,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set side [expr {sqrt($cell_area / $::env(CORE_UTILIZATION))}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($rows * $row_height / $site_width))}]
+set side [expr {sqrt($cell_area * (1 + $placement_growth) / $::env(CORE_UTILIZATION))}]
+set rows [expr {int(round($side / $row_height))}]
+set sites [expr {int(round($rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um for %.1f um2 of cells at %.0f%%" $core_width $core_height $cell_area [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts [format "core %.3f x %.3f um for %.1f um2 of cells, %.1f um2 once placed, at %.0f%%" $core_width $core_height \
+  $cell_area [expr {$cell_area * (1 + $placement_growth)}] [expr {100 * $::env(CORE_UTILIZATION)}]]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
