@@ -481,15 +481,17 @@ def case_gaps():
     case.write(ADDR_DELAY[0], 7)
     case.read(ADDR_DELAY[0])
 
-    # first update needs a count of 104: slots 40 and 80 are skipped, 120 is sent
-    case.symbols(90, gap_percent=30)
+    # first update needs a count of 104, so it goes out at the first slot at or above it
+    slot = case.model.interval
+    first = -(-104 // slot) * slot
+    case.symbols(first - 30, gap_percent=30)
     case.read(ADDR_UPDATES)
     case.symbols(29, gap_percent=30)
     case.read(ADDR_UPDATES)
     case.symbols(1)
     case.idle(16)
     case.read(ADDR_UPDATES)
-    check(case.model.updates == 1, "gaps: first update at count 120")
+    check(case.model.updates == 1, f"gaps: first update at count {first}")
     case.symbols(2000, gap_percent=40)
     case.weight_set(gap_percent=25)
 
@@ -531,11 +533,12 @@ def case_moves():
     case.random_symbols(192)
     check(not case.model.frozen, "moves: the freeze must have ended")
 
-    # resume: the first update after the freeze needs a count of 45, so slot 40 is skipped
-    case.symbols(41)
+    # resume: the first update after the freeze needs a count of 45, so the first slot below it is skipped
+    slot = case.model.interval
+    case.symbols(slot + 1)
     case.idle(16)
     case.read(ADDR_UPDATES)
-    case.symbols(40)
+    case.symbols(slot)
     case.idle(16)
     case.read(ADDR_UPDATES)
     case.read_all()

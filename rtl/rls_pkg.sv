@@ -1,7 +1,7 @@
 package rls_pkg;
 
   // sizing
-  localparam int MICRO_ROTATIONS = 16;
+  localparam int MICRO_ROTATIONS = 18;
   localparam int UPDATE_INTERVAL = 2 * MICRO_ROTATIONS + 8;
   localparam int TILE_LATENCY = 4 * MICRO_ROTATIONS + 8;
 

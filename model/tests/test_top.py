@@ -8,6 +8,8 @@ from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_L
                            CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, FREEZE, STATUS_LAG_RANGE,
                            STATUS_LAST_ACCEPTED, STATUS_WT_PENDING, ModelError, Symbol, Top, duplicate_columns)
 
+SLOT = Top().interval
+
 
 def level(code):
     return 2 * code + 1
@@ -115,23 +117,23 @@ def test_core_reset_restores_registers():
 def test_update_slots_and_first_use():
     top = adapting((50, 0, 0, 0))
     stream = Stream(2)
-    run(top, stream, 79)
+    run(top, stream, 2 * SLOT - 1)
     assert top.updates == 0
     run(top, stream, 1)
     assert top.updates == 1
-    run(top, stream, 39)
+    run(top, stream, SLOT - 1)
     assert top.updates == 1
     run(top, stream, 1)
     assert top.updates == 2
-    assert [event[1] for event in top.events if event[0] == "update"] == [79, 119]
+    assert [event[1] for event in top.events if event[0] == "update"] == [2 * SLOT - 1, 3 * SLOT - 1]
 
 
 def test_first_update_needs_largest_delay_plus_four():
-    top = adapting((36, 0, 0, 0))
-    run(top, Stream(3), 40)
+    top = adapting((SLOT - 4, 0, 0, 0))
+    run(top, Stream(3), SLOT)
     assert top.updates == 1
-    top = adapting((37, 0, 0, 0))
-    run(top, Stream(3), 40)
+    top = adapting((SLOT - 3, 0, 0, 0))
+    run(top, Stream(3), SLOT)
     assert top.updates == 0
 
 
@@ -185,12 +187,12 @@ def test_unwritten_history_is_refused():
 def test_updates_and_weights_match_a_plain_chain():
     top = adapting((4, 2, 9, 1), lambda_k=7)
     stream = Stream(8, lags=(3, 1, 9, 2))
-    symbols = [stream.next() for _ in range(1400)]
+    symbols = [stream.next() for _ in range(35 * SLOT)]
     chain = Chain()
     chain.init(256)
     for time, symbol in enumerate(symbols):
         top.symbol(symbol)
-        if (time + 1) % 40 == 0 and time == 759:
+        if time == 19 * SLOT - 1:
             top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
     assert len(top.weight_sets) == 1
     duplicates = duplicate_columns([4, 2, 9, 1])
@@ -198,9 +200,9 @@ def test_updates_and_weights_match_a_plain_chain():
     outputs = []
     for time, symbol in enumerate(symbols):
         history[time] = symbol
-        if (time + 1) % 40:
+        if (time + 1) % SLOT:
             continue
-        slot = (time + 1) // 40
+        slot = (time + 1) // SLOT
         if 20 <= slot < 36:
             column = slot - 20
             elements = [(0, 0)] * 19
@@ -233,18 +235,18 @@ def test_updates_and_weights_match_a_plain_chain():
 def test_weight_set_takes_sixteen_slots_and_waits_for_the_buffer():
     top = adapting((4, 2, 9, 1))
     stream = Stream(9)
-    run(top, stream, 400)
+    run(top, stream, 10 * SLOT)
     top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
     assert top.read(ADDR_CONTROL) & CONTROL_FLUSH
     updates = top.updates
-    run(top, stream, 16 * 40)
+    run(top, stream, 16 * SLOT)
     assert top.updates == updates and len(top.weight_sets) == 1
     assert top.read(ADDR_STATUS) & STATUS_WT_PENDING
     top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
-    run(top, stream, 200)
+    run(top, stream, 5 * SLOT)
     assert top.updates == updates + 5 and top.read(ADDR_CONTROL) & CONTROL_FLUSH
     top.take_weights()
-    run(top, stream, 17 * 40)
+    run(top, stream, 17 * SLOT)
     assert top.updates == updates + 6 and len(top.weight_sets) == 2
     assert top.weight_sets[1]["delays"] == (4, 2, 9, 1)
     assert all(top.weight_sets[1]["weights"][j] == (0, 0) for j in range(32)
@@ -254,9 +256,9 @@ def test_weight_set_takes_sixteen_slots_and_waits_for_the_buffer():
 def test_duplicate_weights_are_zero_and_the_rest_finite():
     top = adapting((6, 6, 6, 8))
     stream = Stream(10, lags=(6, 6, 6, 8))
-    run(top, stream, 1200)
+    run(top, stream, 30 * SLOT)
     top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
-    run(top, stream, 17 * 40)
+    run(top, stream, 17 * SLOT)
     flags = top.weight_sets[0]["duplicates"]
     assert [j for j, flag in enumerate(flags) if flag] == [8, 9, 10, 11, 12, 13]
     for index, value in enumerate(top.weight_sets[0]["weights"]):
@@ -311,9 +313,9 @@ def test_move_to_the_right_lag_is_accepted_and_freezes():
     updates = top.updates
     run(top, stream, FREEZE)
     assert not top.frozen and top.count == 0 and top.updates == updates
-    run(top, stream, 39)
+    run(top, stream, SLOT - 1)
     with pytest.raises(ModelError):
-        top.vector(top.symbols - 1, [36, 0, 0, 0])
+        top.vector(top.symbols - 1, [SLOT - 4, 0, 0, 0])
     run(top, stream, 1)
     assert top.updates == updates + 1
 
@@ -343,9 +345,9 @@ def test_replay_uses_the_last_64_symbols_with_new_delays():
 
 def test_move_waits_for_32_live_updates():
     top, stream = searching((60, 5, 20, 9), (30, 5, 20, 9))
-    run(top, stream, 511 + SWEEP - 31 * 40)
+    run(top, stream, 511 + SWEEP - 31 * SLOT)
     top.write(ADDR_CONTROL, CONTROL_SEARCH)
     top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_SEARCH)
-    run(top, stream, 31 * 40)
+    run(top, stream, 31 * SLOT)
     assert [event[0] for event in top.events if event[0] in ("move", "move_waits")] == ["move_waits"]
     assert top.read(ADDR_MOVES) == 0 and not top.frozen
