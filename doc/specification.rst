@@ -51,9 +51,12 @@ history, and the rebuild is either kept or replaced by the checkpoint.
    * - Sizing parameter
      - ``MICRO_ROTATIONS`` (M) in the package ``rls_pkg``
 
-M is 16. The rules below are written for general M, and the design is valid
+M is 18. The rules below are written for general M, and the design is valid
 for M from 15 to 18 (see `Issue slots and the range of M`_). Figures are
-given at M = 16.
+given at M = 18. The count was chosen from trial synthesis of the tile at
+M = 16, 17 and 18, which gave 14,578, 15,004 and 15,693 cells, 35% to 39%
+under the requirements' estimate of 24,000. M = 18 comes nearest to that
+estimate (run record, Choice of the micro-rotation count).
 
 The ports, the chain link timing at the tile pins, the weight link, the
 register map and the AXI4-Lite behaviour are specified in the interface
@@ -201,10 +204,14 @@ which differs from 1 - 2\ :sup:`-k` by about 2\ :sup:`-(3k+3)`, or
 2\ :sup:`-15` at k = 4, before truncation.
 
 The constant 107922 is K = ∏ √(1 + 2\ :sup:`-2i`) over i = 0 to M - 1
-(1.6467603), times 2\ :sup:`16` and truncated. It scales the stored entry to
-the gain that the phase section gives the incoming element, so that both
-members of each pair enter the angle section with the same gain. K and 1/K²
-give the same two constants for all M from 15 to 18.
+(1.6467603 at 18 stages), times 2\ :sup:`16` and truncated from 107922.080.
+It scales the stored entry to the gain that the phase section gives the
+incoming element, so that both members of each pair enter the angle section
+with the same gain. K changes by about 10\ :sup:`-9` between 15 and 18
+stages, which moves K · 2\ :sup:`16` and 2\ :sup:`16`/K² by less than
+10\ :sup:`-4` of an LSB. The two constants are therefore the truncated and
+the rounded values at every M from 15 to 18, within 0.08 and 0.20 of an LSB
+of the exact values at 18 stages.
 
 **Phase section**, stages i = 0 to M - 1, on the element (x, y) = (re, im). The
 boundary element sets the fold f = (x < 0), and the input of stage 0 is (-x,
@@ -236,8 +243,9 @@ elements rotate the real pair (a\ :sub:`re`, xp) and the imaginary pair (a\
 
    corr(v) = (v \cdot 24167 + 32768) \ggg 16
 
-which is a multiplication by 1/K² (0.3687561, rounded half up to
-24167 / 2\ :sup:`16`) with one exact product.
+which is a multiplication by 1/K² (0.3687561, 24166.80 / 2\ :sup:`16`
+at 18 stages, rounded half up to 24167 / 2\ :sup:`16`) with one exact
+product.
 
 .. list-table:: Results of one row
    :header-rows: 1
@@ -278,7 +286,7 @@ Quadrant fold
 -------------
 
 M micro-rotations reach at most the sum of atan(2\ :sup:`-i`) over
-i = 0 to M - 1, which is 99.88 degrees at M = 16. A boundary element whose
+i = 0 to M - 1, which is 99.88 degrees at M = 18. A boundary element whose
 phase lies beyond ±99.88 degrees, which is 44% of all phases, cannot be
 vectored to the real axis. For example x = -1000 - 100j lies at -174.3
 degrees, so 74.4 degrees stay unrotated and the angle pass receives about
@@ -361,23 +369,24 @@ Latency, interval and recurrence
 
    * - Figure
      - At M
-     - At 16
+     - At 18
      - Limit
    * - Latency, first element in to first element out
      - 4M + 8
-     - 72
-     - 4M + 9 = 73
+     - 80
+     - 4M + 9 = 81
    * - Update interval
      - 2M + 8
-     - 40
-     - one update per 40 cycles, two more per added micro-rotation
+     - 44
+     - one update per 40 cycles at M = 16, two more per added
+       micro-rotation
    * - Read-to-write-back recurrence of one slot
      - 2M + 3
-     - 35
+     - 39
      - below the interval
    * - Issue slots per row per update
      - M + 4
-     - 20
+     - 22
      - 19 operations in row A of ``u_tile_0``
 
 **Latency.** The first element of a vector is captured in the tile's
@@ -389,26 +398,26 @@ and one correction stage per row make 4M + 2 stages, and the registered ports
 and the position of the third element add six. The requirement's bound 4M + 9
 leaves one cycle. A separate row B issue stage would make the loop 2M + 2
 stages, which returns row A results on row A's parity, and waiting one cycle
-for the free parity would give 74. The latency is identical in all instances
-because all tiles run the same slot schedule, whether or not its entries are in
-use.
+for the free parity would give 4M + 10 = 82. The latency is identical in all
+instances because all tiles run the same slot schedule, whether or not its
+entries are in use.
 
 **Interval.** Vectors (UPDATE or FLUSH) enter ``u_tile_0`` at most once every
-2M + 8 cycles. In that time each row has M + 4 issue slots, one every second
-cycle.
+2M + 8 cycles (44). In that time each row has M + 4 issue slots (22), one
+every second cycle.
 
 **Recurrence.** A slot is read in the cycle after its element is captured in
 the issue register at edge e, and it is written at edge e + 2M + 2, which spans
-2M + 3 edges. The same slot is read for the next vector at e + 2M + 8 at the
-earliest, so the interval exceeds the recurrence by five cycles and each vector
-sees the entries that the previous vector wrote.
+2M + 3 edges (39). The same slot is read for the next vector at e + 2M + 8 at
+the earliest, so the interval exceeds the recurrence by five cycles and each
+vector sees the entries that the previous vector wrote.
 
 Issue slots and the range of M
 ------------------------------
 
 Row A of ``u_tile_0`` processes columns 0 to 18, which is 18 stored entries
 and g, so it needs 19 operations per update. In general, row A and row B of
-tile t need 19 - 2t and 18 - 2t operations. The M + 4 slots
+tile t need 19 - 2t and 18 - 2t operations. The M + 4 slots (22 at M = 18)
 suffice for M = 15 and more. At M = 14 the interval is 36 cycles and a row has
 18 slots for 19 operations, so M = 14 is excluded and the range that the
 requirements accept (14 to 18) narrows to 15 to 18 with this engine.
@@ -433,10 +442,12 @@ tail, the entries of the tiles to the west have all passed before a tile
 starts its own, and no two items compete for one ``chain_out`` cycle. The
 entries leave ``u_tile_7`` in row order, each row in column order.
 
-Tile t holds the token for 2(35 - 4t) cycles beyond the one-cycle pass, so the
-token leaves ``u_tile_7`` and is captured at the east end 352 cycles after it
-entered ``u_tile_0`` (the sum of 72 - 8t over the eight tiles), behind all 168
-entries.
+A non-engine item takes 2 cycles from one tile's ``chain_in`` to the next, and
+tile t holds the token for 2(35 - 4t) cycles more. The token therefore leaves
+``u_tile_7`` and is captured at the east end 352 cycles after it entered
+``u_tile_0`` (the sum of 2 + 2(35 - 4t) over the eight tiles), behind all 168
+entries. This time does not depend on M, because neither the token nor the
+entries pass the rotation engine.
 
 **LOAD.** The tile that owns the row (row >> 1 = t) writes the entry into the
 slot of its row and column and does not forward it. The other tiles forward it.
@@ -542,10 +553,37 @@ symbol counts.
 Symbol time n counts valid symbols, which are the clock edges at which
 ``sym_valid`` is high. Each antenna a keeps the last 512 symbol times, each
 being the 24-bit symbol and the 8-bit reference {``ref``\ *a*\ ``_i``,
-``ref``\ *a*\ ``_q``} of that cycle. The two 128 x 64 SRAMs of an antenna hold
-two symbol times per 64-bit word, so the history of one antenna is 256 words.
-The word layout is not visible at the ports. The read port of each SRAM is
-shared by the dwells, the regressor builder and the replay.
+``ref``\ *a*\ ``_q``} of that cycle. ``ref_pilot`` is not stored. The
+correlators take it, with the signs of the references, as each symbol arrives,
+and no other unit uses it.
+
+The two 128 x 64 SRAMs of an antenna hold two symbol times per 64-bit word, so
+the history of one antenna is 256 words. Symbol position p (the symbol time
+modulo 512) is in the antenna's first SRAM when p[4] is 0 and in its second
+when p[4] is 1, at word address {p[8:5], p[3:1]}. The word layout is not
+visible at the ports.
+
+.. list-table:: History word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 63:52
+     - symbol i of the odd position
+   * - 51:40
+     - symbol q of the odd position
+   * - 39:36
+     - reference i of the odd position
+   * - 35:32
+     - reference q of the odd position
+   * - 31:0
+     - the even position, in the same order
+
+A symbol is written as one half of its word under a bit mask, and the other
+half keeps its value. The read port of each SRAM is shared by the dwells, the
+regressor builder and the replay. A read in the cycle of a write to the other
+half of the same word is an open point (see `Open points`_).
 
 The valid-symbol count is the number of valid symbols since the core reset or
 since the end of the last freeze, and it saturates at 65535. It decides what
@@ -592,9 +630,14 @@ reference stream c(e). For symbol time n the vector is:
      - g = (32768, 0)
 
 All elements carry the forgetting code of their vector, which is the value of
-LAMBDA_K when the vector's first element enters ``u_tile_0``. Because each
-vector carries its code, a write of LAMBDA_K cannot take effect in the middle
-of an update, and all tiles apply the same k to one vector.
+LAMBDA_K in the cycle before the vector's first element is registered onto the
+chain towards ``u_tile_0``. For a live update that cycle comes about 9 cycles
+after the edge that takes the slot's symbol at the pins, or one cycle later
+when the builder waits for the chain parity. A write of LAMBDA_K that lands in
+the register up to about 8 cycles after symbol n therefore still applies to the
+update of symbol n. Because each vector carries its code, a write cannot take
+effect in the middle of an update, and all tiles apply the same k to one
+vector.
 
 **Duplicate taps.** Entries 0 and 2 both read antenna 0, and entries 1 and 3
 both read antenna 1. Tap m of entry e (e = 2 or 3) is a duplicate when the same
@@ -617,26 +660,35 @@ Update slots
 ------------
 
 An update slot is every (2M + 8)-th valid symbol since the core reset or since
-the end of a freeze, which is the symbol whose valid-symbol count is a
-multiple of 2M + 8. Slots go on in the same rhythm after the count
-saturates. At a slot, a live update for that symbol time n is sent when all of
-these hold:
+the end of a freeze, which is the symbol whose valid-symbol count is a multiple
+of 2M + 8. Slots go on in the same rhythm after the count saturates and while
+CONTROL.ADAPT is 0. At a slot, a live update for that symbol time n is sent
+when all of these hold:
 
 * CONTROL.ADAPT is set,
 * the history is not frozen,
 * no weight set is in progress,
+* no INIT is waiting to go out,
 * the valid-symbol count is at least max(D\ :sub:`e`) + 4.
 
-Otherwise the slot is skipped. When CONTROL.ADAPT goes from 0 to 1, the
-sequencer sends INIT with delta = INIT_DIAG before any update.
+Otherwise the slot is skipped.
+
+When CONTROL.ADAPT goes from 0 to 1, the sequencer sends INIT with
+delta = INIT_DIAG before any update. The INIT waits for an empty chain, which
+is TILES x (4M + 8) = 640 cycles after the last element left for
+``u_tile_0``, for the end of any weight set in progress and for the end of
+any window move. Every slot before the INIT goes out is skipped, and no weight
+set starts before it.
 
 Correlators and search
 ----------------------
 
-The correlator bank has 16 complex lag correlators. The search runs while
-CONTROL.SEARCH is set, the valid-symbol count is at least 512 and the history
-is not frozen. Dwells of DWELL_LEN valid symbols follow back to back from the
-symbol at which the count reaches 512. Dwell i (0 to 127) serves entry
+The correlator bank has 16 complex lag correlators. A sweep starts on the
+first valid symbol at which CONTROL.SEARCH is set, the history is not frozen
+and the valid-symbol count, with that symbol, is at least 512. The sweep
+latches DWELL_LEN at that symbol and keeps it to its end, so a write of
+DWELL_LEN applies from the next sweep. Dwells of DWELL_LEN valid symbols follow
+back to back from the first symbol of the sweep. Dwell i (0 to 127) serves entry
 e = i >> 5 and lag block b = i & 31, which are the lags L = 16b to 16b + 15.
 Over the dwell's symbol times n at which ``ref_pilot`` is 1, each correlator
 accumulates
@@ -658,28 +710,45 @@ BEST_LAG0 to BEST_LAG3 show the last completed sweep. The next sweep starts
 with the next valid symbol. A sweep takes 128 x DWELL_LEN valid symbols (65,536
 at the default).
 
+Clearing CONTROL.SEARCH abandons the sweep in progress at the next valid
+symbol. An abandoned sweep changes neither the best lags nor the flags. Once
+SEARCH is set again, a new sweep starts at dwell 0 on the first valid symbol
+at which the start conditions above hold.
+
 Window move
 -----------
 
-A window move starts at the end of a sweep in which at least one entry moves
-while CONTROL.ADAPT is set. It runs in this order:
+A window move starts at the end of a sweep in which at least one entry moves,
+when CONTROL.ADAPT is set, at least 32 live updates have run since the last
+INIT or move, and no weight set is in progress. A sweep that ends during a
+weight set, including the slot at which a set begins, takes no move, and
+neither does one that ends with fewer than 32 live updates, because
+S\ :sub:`live` needs them. The move is then taken at the next sweep end that
+still asks for it. When the sweep ends on an update slot, the live update of
+that slot is sent first. The move runs in this order:
 
-#. No further live update is sent. The history freezes, and the symbol that
-   completed the sweep, n\ :sub:`f`, is the last one written.
-#. The sequencer waits until no vector is in the chain and then sends DRAIN.
+#. No further live update is sent. The history freezes. The symbol that
+   completed the sweep, n\ :sub:`f`, is the last one written, and the symbols
+   n\ :sub:`f` + 1 to n\ :sub:`f` + 8192 are counted but not written.
+#. The sequencer waits until the chain is empty, as for the INIT of an ADAPT
+   rise, and until the energies of all live updates have returned. It reads
+   the last 32 live energies from the checkpoint SRAM and then sends DRAIN.
    The 168 entries return west and are written into the checkpoint SRAM.
 #. INIT is sent with delta = INIT_DIAG.
 #. The 64 regressors of symbol times n\ :sub:`f` - 63 to n\ :sub:`f` are
-   replayed from the frozen history as UPDATE vectors with the new delays and
-   the forgetting code from LAMBDA_K.
+   replayed from the frozen history as UPDATE vectors, with the forgetting
+   code from LAMBDA_K and the delays captured at the move decision, which are
+   the best lag of each moving entry and the delay in use of every other entry.
 #. S\ :sub:`replay`, the sum of \|α\ :sub:`0`\|² + \|α\ :sub:`1`\|² over the
    last 32 replayed updates, is compared with S\ :sub:`live`, the same sum over
    the last 32 live updates before the drain.
-#. When S\ :sub:`replay` < S\ :sub:`live` the rebuild is accepted and the new
-   delays are kept. Otherwise INIT is sent, the 168 checkpoint entries are sent
-   back as LOAD items and the old delays return.
-#. The freeze ends exactly 8192 valid symbols after n\ :sub:`f`, and the
-   valid-symbol count restarts from 0.
+#. When S\ :sub:`replay` < S\ :sub:`live` the rebuild is accepted and each
+   moving entry takes its new delay. Otherwise INIT is sent, the 168
+   checkpoint entries are sent back as LOAD items and the delays stay as they
+   are.
+#. The freeze ends with symbol n\ :sub:`f` + 8192. The first symbol written
+   after it is n\ :sub:`f` + 8193, and the valid-symbol count restarts at 1
+   with it.
 
 Here α\ :sub:`0` and α\ :sub:`1` are the outputs of columns 16 and 17 at the
 east end, before any product with g. Their energy has nearly the same mean for
@@ -687,41 +756,66 @@ a fresh and a converged factor, whereas the a posteriori error of a fresh
 16-unknown fit is biased low (about 0.66 of the noise power over updates 33 to
 64), which would favour accepting a worse window.
 
-A move waits when fewer than 32 live updates have run since the last INIT or
-move, because S\ :sub:`live` needs them. It is then taken at the first later
-sweep end that still asks for it. No sweep runs during a freeze, so a move
-never starts during another move, a replay or a restore.
+STATUS.REBUILDING is 1 from the move decision until the freeze ends. No sweep
+runs during a freeze, so a move never starts during another move, a replay or
+a restore. Clearing CONTROL.ADAPT stops live updates but lets a move in
+progress complete, and DELAYe can then be written during the rebuild. Such a
+write takes effect at once but does not change the replay. An accepted rebuild
+sets only the moving entries, so the write survives for every other entry.
 
 The replay reads taps down to n\ :sub:`f` - 63 - D\ :sub:`e` - 3, which must
 lie within the last 512 symbols, so each delay is at most
 511 - 3 - 63 = 445 symbols.
 
-.. list-table:: Rebuild time at M = 16, against a freeze of at least 8,192 cycles
+.. list-table:: Checkpoint SRAM
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Words
+     - Content
+   * - 0 to 167
+     - drained entries in drain order, each as {tag, entry} in bits 44:0
+       (tag in bits 44:36)
+   * - 224 to 255
+     - ring of the last 32 live energies, 37 bits each, written as each live
+       update's energy returns
+   * - 168 to 223
+     - unused
+
+The comparison is one signed balance. It starts from -S\ :sub:`live`, read
+from the ring before the drain, and adds each of the last 32 replay energies
+as it returns. The rebuild is accepted when the balance ends negative.
+
+.. list-table:: Rebuild time at M = 18, against a freeze of at least 8,192 cycles
    :header-rows: 1
    :widths: 60 40
 
    * - Step
      - Cycles
-   * - Chain empties after the last live update (column 18 through 8 tiles)
-     - at most 36 + 8 x 68 = 580
+   * - Chain empties after the last live update (column 18 enters 36 cycles
+       after column 0, and the sequencer waits 8 x 80 cycles)
+     - at most 36 + 640 = 676
+   * - Live energies read from the checkpoint SRAM
+     - about 36
    * - DRAIN token through the chain behind 168 entries
      - 352
    * - Return bus and checkpoint write
      - about 10
-   * - INIT through the chain
-     - 8
+   * - INIT ahead of the first replay
+     - 2
    * - 64 replays at the update interval
-     - 63 x 40 = 2,520
-   * - Last replay through the chain and its energy back west
-     - about 590
+     - 63 x 44 = 2,772
+   * - Last replay through the chain and the wait for an empty chain
+     - 676
    * - Restore when rejected (INIT and 168 LOAD items)
      - about 350
    * - Total
-     - about 4,400
+     - about 4,900
 
-Each element takes 4M + 4 = 68 cycles from one tile's ``chain_in`` to the
-next. At M = 18 the total is about 4,800 cycles, so the rebuild fits in the
-freeze at all M from 15 to 18, even when a symbol arrives in each cycle.
+Each element takes 4M + 4 = 76 cycles from one tile's ``chain_in`` to the
+next, and each non-engine item 2 cycles. The total stays well inside the
+freeze, which lasts 8,192 valid symbols and so at least 8,192 cycles, even when
+a symbol arrives in each cycle.
 
 Weight sets
 -----------
@@ -730,13 +824,40 @@ A weight set is requested by writing 1 to CONTROL.FLUSH. It starts at the
 first update slot after the request at which the output buffer is empty, and
 then takes that slot and the next 15 slots. Slot j carries the flush vector of
 column j, and live updates resume at the slot after the last. A request made
-during a rebuild waits until the freeze ends.
+during a rebuild waits until the freeze ends. A request while CONTROL.ADAPT is
+0 is ignored (interface specification, section Open points).
 
 The flush vector of column j has the unit element (1024, 0) in column j, (0, 0)
 in the other regressor columns and in both desired columns, and g = (32768, 0)
 in column 18. When column j is a duplicate, its element is (0, 0) with k = 0.
 The flush passes the chain without writing any entry, so the set is taken from
 one frozen factor.
+
+At the first slot of a set, ``rls_west`` gives the weight unit the set's
+duplicate columns and delays. The weight unit takes them when its buffer is
+empty, writes the weights of all 16 columns into the buffer and offers the set
+on the weight link only once all 16 are in it.
+
+.. list-table:: Weight-set signals from rls_west to rls_east
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ws_start``
+     - 1
+     - one-cycle pulse at the first flush slot of a set
+   * - ``ws_duplicates``
+     - 16
+     - bit j is 1 when column j is a duplicate. Bits 7:0 are always 0,
+       because only entries 2 and 3 can hold duplicates. Valid with
+       ``ws_start`` and held until the next set starts.
+   * - ``ws_delays``
+     - 36
+     - {D\ :sub:`3`, D\ :sub:`2`, D\ :sub:`1`, D\ :sub:`0`} in force at the
+       first flush slot, held like ``ws_duplicates``, and put out on
+       ``wt_delay``
 
 Weight extraction
 -----------------
@@ -833,10 +954,15 @@ The slave raises its request level with the address, data and strobes, which
 stay unchanged until the register file raises its acknowledge level with the
 response and read data, and the two levels then fall in the same order. Every
 path of the handshake and of its data is timed as a single-cycle synchronous
-path, so no data passes through a synchronizer. The one signal that is
-synchronized is the core's alive flag, which tells the slave that the register
-file is out of reset. It changes with ``rst_n``, whose assertion is
-asynchronous, and reaches ``axi_clk`` through a two-flop ``rls_sync_bit``.
+path, so no data passes through a synchronizer.
+
+Three reset bits cross besides the handshake. The synchronized core reset
+(``core_rst_n``) and the register file's alive flag reach ``axi_clk`` through
+two-flop ``rls_sync_bit`` synchronizers, because both change with ``rst_n``,
+whose assertion is asynchronous. These synchronizers have no reset, so they go
+on sampling through an AXI reset. The register file's reset
+(``register_file_rst_n``) goes from ``axi_clk`` to ``clk`` as a timed
+single-cycle path, like the request.
 
 Timing is closed at SS, 0.63 V and 100 C with on-chip variation, and hold also
 at FF, with a clock uncertainty of 30 ps for setup and 8 ps for hold. Skew is
@@ -869,16 +995,56 @@ is not reset.
 
 A core reset must not make a READY fall asynchronously, because the master is
 not in reset, and no request may be taken while the register file is in reset.
-The register file's reset is therefore delayed behind the slave. The slave
-learns of the core reset when the core's alive flag falls, through its
-synchronizer, so a READY can still be high at up to three ``axi_clk`` edges at
-or after the fall of ``rst_n``. At the edge on which the slave sees the reset
-it closes its READYs, and every request that is still unanswered then gets
-SLVERR with RDATA 0. A request answered before that edge was served with OKAY.
-The register file's reset asserts at least one ``axi_clk`` cycle after the
-READYs have closed. A VALID that is already high stays high until its
-handshake. After both resets have ended, the READYs reopen only once the slave
-has seen through the same synchronizer that the register file is out of reset.
+The register file therefore has a reset of its own, ``register_file_rst_n``,
+which the slave asserts only after its READYs have closed. ``rst_n`` reaches
+the slave through the synchronizer of ``core_rst_n``, and
+``register_file_rst_n`` follows through two further ``axi_clk`` flip-flops,
+which ``axi_rst_n`` does not reset.
+
+In the table below, edges are counted from the fall of ``rst_n``, edge 1 of
+each clock being its first rising edge after the fall. A figure in parentheses
+applies when the first flip-flop of the slave's synchronizer misses edge 1.
+
+.. list-table:: Core reset at the AXI side
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Event
+   * - ``clk`` edge 1
+     - The core outside the register file takes reset, and the tiles take it
+       one edge later because they register it again.
+   * - ``axi_clk`` edge 2 (3)
+     - The slave's synchronizer passes the core reset. A READY can still rise
+       at this edge, and none rises after it.
+   * - ``axi_clk`` edge 3 (4)
+     - Last edge at which the master can sample a READY high. Every READY is
+       low after it.
+   * - ``axi_clk`` edge 4 (5)
+     - ``register_file_rst_n`` falls.
+   * - ``axi_clk`` edge 5 (6)
+     - A request that is still unanswered gets its response, SLVERR with
+       RDATA 0.
+   * - ``clk`` edge 8 or 9 (10 or 11)
+     - The register file's flip-flops take reset.
+
+A request answered before ``axi_clk`` edge 5 (6) gets OKAY. A write answered
+OKAY has been carried out and is then cleared by the reset. A read answered
+OKAY returns the register file's own fields (CONTROL.ADAPT and SEARCH,
+LAMBDA_K, REF_SCALE, INIT_DIAG, HYSTERESIS, DWELL_LEN, the LAG_RANGE flags,
+MOVES and UPDATES) as they were before the reset. The fields held in the rest
+of the core (CONTROL.FLUSH, the other STATUS bits, DELAY0 to DELAY3 and
+BEST_LAG0 to BEST_LAG3) can already show their reset values, because the rest
+of the core takes reset at ``clk`` edge 1. A VALID that is already high stays
+high until its handshake.
+
+After ``rst_n`` rises, ``core_rst_n`` rises at the second ``clk`` edge, the
+slave's synchronizer passes it, ``register_file_rst_n`` rises two ``axi_clk``
+edges later, the register file raises its alive flag, and the flag reaches the
+slave through its own synchronizer. The master can sample a READY high again
+from ``axi_clk`` edge 9 (10) after the rise of ``rst_n``, and from edge 4 (5)
+after the rise of ``axi_rst_n``. After both resets, the later of the two
+applies.
 
 .. list-table:: Effect of the resets
    :header-rows: 1
@@ -890,9 +1056,10 @@ has seen through the same synchronizer that the register file is out of reset.
      - The register file, the sequencer, the valid-symbol count, the search,
        the weight unit and the tiles' control return to their reset values.
        CONTROL.ADAPT resets to 0, so INIT sets the factor before the first
-       update after the reset. The AXI slave stays up, closes its READYs
-       and answers every request that it has taken, with SLVERR for those
-       that the reset left unanswered.
+       update after the reset. The AXI slave stays up, closes its READYs by
+       ``axi_clk`` edge 3 (4) and answers every request that it has taken,
+       with SLVERR for those still unanswered when the register file's reset
+       asserts.
    * - ``axi_rst_n`` alone
      - Only the AXI slave is cleared, and its READY and VALID outputs are low
        from the assertion until the slave has left reset. The register file
@@ -902,14 +1069,15 @@ has seen through the same synchronizer that the register file is out of reset.
        and the READYs reopen once both resets have ended and the register file
        is out of reset.
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``axi_rst_n`` for
-at least 4 ``axi_clk`` cycles. Sixteen ``clk`` cycles are eight ``axi_clk``
-cycles. They cover the three edges that the slave needs to see the core reset
-and the delay of the register file's reset behind the close of the READYs, so
-that the register file is in reset before ``rst_n`` can be released, and each
-synchronous reset in the core acts on several edges. Four ``axi_clk`` cycles
-cover the release synchronizer of ``axi_rst_n`` and give every flip-flop of
-the slave a reset edge.
+``rst_n`` must stay low for at least 16 ``clk`` cycles. The register file
+takes reset at ``clk`` edge 8 or 9 after the fall of ``rst_n`` (10 or 11),
+and the rest of the core must still be in reset then, so that the core never
+runs on register values from before the reset. Seven cycles are enough for
+that in simulation, nine when the synchronizer's first flip-flop misses its
+edge, and 16 leave a margin. ``axi_rst_n`` must stay low for at least 4
+``axi_clk`` cycles. One cycle is enough for the slave, whose outputs fall at
+once and whose synchronizer is cleared asynchronously, and 4 are required
+because the master shares the reset.
 
 Test
 ====
@@ -934,10 +1102,14 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is near-square, about 73 um on a side. At a mean cell area of about
-0.13 um² its 24,000 cells take about 3,100 um², which is a core of about
-5,340 um² at 58% utilization. Each added micro-rotation adds about 175 to
-220 um² of core, so the side is 75.4 to 76.0 um at M = 18.
+The tile is near-square. The plan's estimate of 24,000 cells at M = 16 takes
+about 3,100 um² at a mean cell area of about 0.13 um², which is a core of
+about 5,340 um² (73 um on a side) at 58% utilization. Each added
+micro-rotation adds about 175 to 220 um² of core, so the estimate at M = 18 is
+a side of 75.4 to 76.0 um. Trial synthesis at M = 18 gave 15,693 cells and
+2,589 um² of cell area, about 35% under the estimate. The floorplan sizes the
+core from the synthesized netlist at 58% utilization, so the tile comes out
+smaller than the estimate.
 
 The data path is folded into a U so that the start and the end of the pipeline
 meet at the storage. The 35 entries and the read mux sit in the middle of the
@@ -971,9 +1143,8 @@ two tiles. Signals use M1 to M5, and the tile's power grid ends on M5.
 Top floorplan
 -------------
 
-The top is a long rectangle one tile row deep. Its height is the tile side
-plus a fixed margin, which is set once trial synthesis fixes M, so that the
-tile fits at any M from 15 to 18.
+The top is a long rectangle one tile row deep. Its height is the side of the
+tile at M = 18 plus a fixed margin.
 
 The west zone holds the input registers, the correlators, the four history
 SRAMs in two columns of two and the checkpoint SRAM, with the regressor builder
@@ -993,9 +1164,9 @@ blockages. Without the blockages, seven channels of 10 um by the core height
 5,300 um² of placeable area, more than the 3,400 to 3,900 um² that the top's
 own 12,000 cells need at 53%, so the top could not reach 53% whatever its
 zones held. With them, the 53% is set by the west and east zones, and the top's
-length follows from those zones. The tiles and channels take about 650 um, and
-the two zones with their SRAMs are estimated at about 100 um, which makes the
-top about 750 um long.
+length follows from those zones. At the estimated tile side for M = 18 the
+tiles and channels take about 680 um, and the two zones with their SRAMs are
+estimated at about 100 um, which makes the top about 780 um long.
 
 ``clk`` enters at the middle of the south edge, and a trunk on M7 runs along
 the row, with its buffers in the channels. Top signals to the tiles' south pins
@@ -1028,7 +1199,8 @@ Budgets
    * - Planned cells
      - 24,000 each
      - 12,000 own
-     - 8 x 24,000 + 12,000 = 204,000 in all
+     - 8 x 24,000 + 12,000 = 204,000 in all, estimated at M = 16. Trial
+       synthesis gave 15,693 cells for the tile at M = 18.
    * - Utilization
      - 58%
      - 53%
@@ -1058,13 +1230,17 @@ Budgets
      - M1 to M7
      - M8 and M9 carry power only
    * - Latency per tile
-     - 72 cycles
+     - 80 cycles
      -
-     - 4M + 8 against 4M + 9 = 73
+     - 4M + 8 against 4M + 9 = 81 at M = 18. The requirements' 73 cycles is
+       the bound at M = 16, and it moves by four cycles per added
+       micro-rotation (requirements, Size).
    * - Update interval
      -
-     - 40 cycles
-     - 2M + 8, M + 4 = 20 slots for 19 operations
+     - 44 cycles
+     - 2M + 8, with M + 4 = 22 slots for 19 operations. The requirements' 40
+       cycles is the interval at M = 16, and it moves by two cycles per added
+       micro-rotation (requirements, Function and Size).
    * - Port timing of the tile's Liberty models
      - within 10 ps of extracted timing
      -
@@ -1073,3 +1249,24 @@ Budgets
      -
      - within 10 ps
      - requirement
+
+Open points
+===========
+
+These points are not settled in the design as built.
+
+* **History read during a write.** When a delay is 0, the regressor builder
+  can read a history word in the same cycle in which the other half of that
+  word is written under its bit mask. The SRAM models return the word from
+  before the write, which holds the half that is read. The behaviour of the
+  kit's ``fakeregfile_128x64`` in that case is not known. If it can return
+  a corrupted word, the builder must not read a word in the cycle of a write
+  to it.
+* **Replay spacing.** The regressor builder sends the 64 replays of a window
+  move back to back, one every 40 cycles (two cycles for each of its 20
+  columns), whatever M is. At M = 18 that is closer than the interval of
+  2M + 8 = 44 cycles for which the tile is specified. The read-to-write-back
+  recurrence of 39 cycles is still shorter than 40, but the tile testbench
+  spaces vectors by 2M + 8 cycles or more, so the closer spacing is exercised
+  only by the replays in the top testbench. Either the builder waits 2M + 8
+  cycles between replays or the tile is specified and tested for 40.
