@@ -8,7 +8,7 @@ configured through an AXI4-Lite slave on its south edge. Inside it, eight
 instances of the hard macro ``rls_tile`` form the rotation chain. This document
 specifies what is seen at the ports and registers of both. The arithmetic, the
 sequences and the symbol-count rules that decide the values are in the
-specification, and M is ``MICRO_ROTATIONS`` (16).
+specification, and M is ``MICRO_ROTATIONS`` (18).
 
 Ports of rls_top
 ================
@@ -279,7 +279,7 @@ link behaves as follows.
   ``chain_in_valid`` is high. The link has no back-pressure.
 * Items are at least two cycles apart and keep one cycle parity. From one
   tile's ``chain_in`` to the next, a non-engine item advances 2 cycles and an
-  element 4M + 4, so the parity is the same at all tiles.
+  element 4M + 4 (76), so the parity is the same at all tiles.
 * The elements of one vector arrive in column order, one every second cycle.
   Tile t receives columns 2t to 18, and element c arrives 2(c - 2t) cycles
   after the first. Vectors (UPDATE or FLUSH) follow one another at least
@@ -288,7 +288,7 @@ link behaves as follows.
   e + 4M + 3 and is captured by the next tile at e + 4M + 4. The tile sends
   columns 2t + 2 to 18 on with the op and tag that they arrived with. When the
   first element of a vector is captured at edge 0, the first element out is
-  captured by the next tile at edge 4M + 8 (72).
+  captured by the next tile at edge 4M + 8 (80).
 * INIT, DRAIN, ENTRY, LOAD and the reserved codes pass from ``chain_in`` at
   edge e to ``chain_out`` at edge e + 1. They are sent only when no UPDATE or
   FLUSH element is anywhere in the chain.
@@ -327,11 +327,14 @@ back-pressure.
        and for the search of entries 2 and 3
    * - ``ref_pilot``
      - 1 when the reference of this symbol is the link's pilot. The
-       correlators accumulate only at these symbol times.
+       correlators accumulate only at these symbol times. It is used as the
+       symbol arrives and is not kept in the history.
 
 While the core is in reset the inputs are ignored and no symbol is counted.
-During a freeze the valid symbols are counted towards the end of the freeze and
-not written into the history.
+When a sweep that ends at symbol n\ :sub:`f` starts a window move, the symbols
+n\ :sub:`f` + 1 to n\ :sub:`f` + 8192 are counted towards the end of the
+freeze and not written into the history. Symbol n\ :sub:`f` + 8193 is the
+first one written after the freeze, and the valid-symbol count is 1 with it.
 
 Weight link
 ===========
@@ -378,8 +381,9 @@ section Weight extraction, and the weights of a duplicate column are 0.
 A set is offered only when all 16 flush results are in the output buffer.
 The first ``wt_valid`` of a set rises about 73 cycles after the g element of
 flush column 15 leaves ``u_tile_7``. The divider takes 32 cycles for every
-flush, whatever the value of g, so the time from the first flush slot of a set
-to its first ``wt_valid`` is the same for every set.
+flush, whatever the value of g, so when symbols arrive in every cycle the time
+from the first flush slot of a set to its first ``wt_valid`` is the same for
+every set.
 
 ``wt_ready`` may stay low for any time. The set then waits in the output
 buffer and no weight is lost. The buffer counts as not empty from the start of
@@ -461,9 +465,16 @@ response.
      - Rule
    * - CONTROL.ADAPT
      - Enables live updates. A change from 0 to 1 sends INIT with INIT_DIAG
-       before the first update.
+       before the first update. The INIT waits for an empty chain, which is
+       TILES x (4M + 8) = 640 cycles after the last element sent, and for the
+       end of any weight set or window move in progress. Update slots before
+       it are skipped.
    * - CONTROL.SEARCH
-     - Enables the correlator search.
+     - Enables the correlator search. A sweep starts on the first valid symbol
+       with SEARCH set and a valid-symbol count of at least 512. Clearing
+       SEARCH abandons the sweep in progress, which leaves BEST_LAG0 to
+       BEST_LAG3 and the flags unchanged, and the next sweep starts again at
+       its first dwell.
    * - CONTROL.FLUSH
      - A write of 1 requests a weight set, and a write of 0 has no effect. The
        bit reads 1 from the request until the set starts. A write of 1 is
@@ -484,11 +495,12 @@ response.
    * - LAMBDA_K
      - A write below 4 stores 4, and a write above 10 stores 10.
    * - DWELL_LEN
-     - A write below 16 stores 16.
+     - A write below 16 stores 16. A sweep latches the value at its first
+       symbol, so a write applies from the next sweep.
    * - DELAY0 to DELAY3
      - A write applies only while CONTROL.ADAPT is 0, and a value above 445
-       stores 445. A read returns the entry's delay in use, which a window
-       move can change.
+       stores 445. A read returns the entry's delay in use, which an accepted
+       window move changes for its moving entries only.
    * - BEST_LAG0 to BEST_LAG3
      - Best lag of each entry in the last completed sweep.
    * - MOVES, UPDATES
@@ -508,8 +520,8 @@ and the next request is taken only after the response's handshake.
 
 * Every request that is taken gets exactly one response, except one that is
   outstanding when ``axi_rst_n`` is asserted, which gets none.
-* The response is OKAY, or SLVERR with RDATA 0 for a request that the slave
-  still had unanswered when it saw a core reset.
+* The response is OKAY, or SLVERR with RDATA 0 for a request that is still
+  unanswered when the register file's reset asserts after a core reset.
 * WSTRB is honoured per byte. The written bytes are merged into the register's
   value first, and the clamps of the field rules apply to the merged value.
 * Address bits 1:0 and AWPROT and ARPROT are ignored. Bits outside the listed
@@ -536,22 +548,27 @@ Resets.
        asserted, without waiting for an ``axi_clk`` edge, and stay low until
        the slave has left reset. A request outstanding at the assertion gets
        no response. A write that had already reached the register file takes
-       effect. The register file and the adaptation go on.
+       effect. The register file and the adaptation go on. The READYs can be
+       sampled high again from ``axi_clk`` edge 4 (5) after the rise of
+       ``axi_rst_n``.
    * - ``rst_n`` alone
-     - No output changes at the assertion. A READY can still be high at up to
-       the first three rising edges of ``axi_clk`` at or after the fall of
-       ``rst_n``. From the fourth edge on, every READY is low until
-       ``rst_n`` has been released and the register file is out of reset. A
-       request taken before that gets one response: OKAY if the register file
-       served it before the slave saw the reset, SLVERR with RDATA 0
-       otherwise. A write answered OKAY has been carried out and is then
-       cleared by the reset, and a read answered OKAY returns the value from
-       before the reset. A VALID that is already high stays high until its
-       handshake.
+     - No output changes at the assertion. Counting ``axi_clk`` edges from
+       the fall of ``rst_n``, a READY can still be sampled high up to edge 3
+       (edge 4 when the first flip-flop of the slave's synchronizer misses
+       edge 1), and every READY is low after it. A request taken before then
+       gets one response. It is OKAY when the register file answered before
+       its reset asserted at edge 4 (5), and otherwise SLVERR with RDATA 0 at
+       edge 5 (6). A write answered OKAY has been carried out and is then
+       cleared by the reset. A read answered OKAY returns the register file's
+       own fields as before the reset, while the fields held in the rest of
+       the core can already read their reset values (specification, section
+       Resets). A VALID that is already high stays high until its handshake.
+       The READYs can be sampled high again from edge 9 (10) after the rise
+       of ``rst_n``.
    * - Both
      - All READY and VALID outputs go low at the assertion of ``axi_rst_n``,
-       as for the AXI reset alone. After both releases the READYs reopen once
-       the register file is out of reset.
+       as for the AXI reset alone. After both releases the READYs reopen at
+       the later of the two edges given above.
 
 A request that the master presents in the first cycle after a reset ends waits
 for its READY, which rises once the slave is out of reset and, after a core
@@ -584,18 +601,36 @@ Requests that meet
    * - A write of 1 to CONTROL.FLUSH while a request is pending, or while
        CONTROL.ADAPT is 0
      - The FLUSH bit of the write is ignored, the other CONTROL fields are
-       written, and the write gets OKAY.
+       written, and the write gets OKAY. The second case is an open point
+       (see `Open points`_).
+   * - A write of 1 to CONTROL.FLUSH that reaches the sequencer in the cycle
+       in which the pending request's set starts
+     - The set starts, and the write is kept as a new request, so a second
+       set follows once the buffer is empty.
+   * - One write that sets CONTROL.ADAPT from 0 to 1 and writes 1 to
+       CONTROL.FLUSH
+     - ADAPT takes effect first, and then the request is taken. The set
+       starts at the first update slot after the INIT at which the output
+       buffer is empty.
    * - A write of 0 to CONTROL.ADAPT
      - Live updates stop at once. A window move in progress still completes,
        accepted or restored.
    * - A write of DELAYe while CONTROL.ADAPT is 1
      - The write has no effect and gets OKAY. The delays change only by a
        window move.
+   * - A write of DELAYe during a window move, after CONTROL.ADAPT has been
+       cleared
+     - The write takes effect at once. The replay keeps the delays captured
+       at the move decision. An accepted rebuild then sets only the moving
+       entries, so the write survives for every other entry, and a rejected
+       one keeps it for all.
    * - A write of LAMBDA_K while adapting
-     - A vector takes the value of LAMBDA_K when its first element enters
-       ``u_tile_0``, and all elements and tiles of that vector use it.
-       Vectors already in the chain keep their code. A write in a gap of
-       ``sym_valid`` applies to all later vectors, replays included.
+     - A vector takes the value of LAMBDA_K in the cycle before its first
+       element is registered onto the chain, and all elements and tiles of
+       that vector use it. A write that lands up to about 8 cycles after a
+       slot's symbol still applies to that slot's update (specification,
+       section Entries and regressor). Vectors already in the chain keep
+       their code, and later vectors, replays included, take the new value.
    * - An AXI request and a core reset
      - As given in `Reset behaviour`_.
    * - Reads of the history by a dwell and by the regressor builder (or a
@@ -604,12 +639,13 @@ Requests that meet
        defined by symbol counts, so neither reader changes what the other gets.
    * - An update slot on the symbol that ends a sweep with a window move
      - The live update of that slot is sent first, then the move starts.
-   * - A sweep that ends with a window move during a weight set
-     - The history freezes at the sweep end and no further live update is
-       sent. The set's remaining flush vectors are sent at intervals of
-       2M + 8 cycles, no longer tied to symbols, and the move's DRAIN follows
-       them once no vector is in the chain. The set keeps the delays with
-       which it was taken on ``wt_delay``.
+   * - A sweep that asks for a window move and ends during a weight set,
+       including the slot at which a set begins
+     - No move is taken, and the set goes on. The move is taken at the next
+       sweep end that still asks for it.
+   * - A change of CONTROL.ADAPT from 0 to 1 during a weight set
+     - The set completes first, and the INIT goes out once the chain is
+       empty. Update slots before it are skipped.
    * - A window move during a replay, during a restore or during another move
      - Cannot occur. A move starts only at a sweep end, no sweep runs during a
        freeze, and the freeze lasts until the rebuild and any restore are
@@ -625,3 +661,21 @@ Requests that meet
        transferred, and CONTROL.FLUSH reads 1 meanwhile. Live updates go on at
        their slots. A move accepted in that time does not change
        ``wt_delay`` of the held set.
+
+Open points
+===========
+
+* A write of 1 to CONTROL.FLUSH while CONTROL.ADAPT is 0 is not yet ignored
+  by the RTL. The sequencer takes it as a request, and the set starts at the
+  next update slot at which the output buffer is empty. Before the first INIT
+  after a core reset the tiles' entries hold no defined value, so the weights
+  of such a set are undefined.
+* The top testbench does not yet cover these cases, so the outcomes given
+  above for them are not verified:
+
+  - writes with some WSTRB bits low,
+  - a W transfer presented before its AW transfer,
+  - a LAG_RANGE flag raised by a sweep in the cycle in which a write clears
+    the flags,
+  - a write of 1 to CONTROL.FLUSH while CONTROL.ADAPT is 0,
+  - one write that sets CONTROL.ADAPT and writes 1 to CONTROL.FLUSH.
