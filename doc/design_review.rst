@@ -7,8 +7,10 @@ work began. Each fault was shown with a concrete failing case, worked through
 the plan or through its budgets, and the plan was then fixed. Rows R1 to R12
 and the check of the weight output port come from the first review. Rows S1 to
 S3 come from a second review of the fixed plan, which found them by reading,
-and nothing was run for it. The last column names the bench case or flow check
-that covers each row. Its results are recorded with the runs, not here.
+and nothing was run for it. Figures that depend on the micro-rotation count
+are given at M = 18, the count now in use. The last column names the bench
+case or flow check that covers each row. Its results are recorded with the
+runs, not here.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -31,13 +33,13 @@ that covers each row. Its results are recorded with the runs, not here.
    * - R2
      - With a separate row B issue stage the loop is 2M + 2 stages, so a row A
        result returns on row A's parity. Element 2 issued at edge 3 would
-       issue for row B at edge 37, a row A slot, and waiting one cycle gives a
-       latency of 74 against 73.
+       issue for row B at edge 41, a row A slot, and waiting one cycle gives a
+       latency of 82 against 81.
      - serious
      - The correction register is row B's issue register and reads row B's
-       entry. The loop is 2M + 1 stages and the latency 4M + 8 = 72.
-     - Tile bench latency figure (at most 73) and the assertion that rows A
-       and B never issue in one cycle.
+       entry. The loop is 2M + 1 stages and the latency 4M + 8 = 80.
+     - Tile bench latency figure (at most 4M + 9) and the assertion that rows
+       A and B never issue in one cycle.
    * - R3
      - If each tile added its entries right after the drain token passed,
        the entries of ``u_tile_1`` and those that it forwards from
@@ -58,7 +60,7 @@ that covers each row. Its results are recorded with the runs, not here.
        and a converged factor.
      - Top bench move accepted and move rejected.
    * - R5
-     - 16 micro-rotations reach about ±99.9 degrees, so about 44% of leading
+     - 18 micro-rotations reach about ±99.9 degrees, so about 44% of leading
        elements cannot be vectored. x = -1000 - 100j (-174.3 degrees) leaves
        74 degrees unrotated, and the angle pass gets 0.27 \|x\|.
      - moderate
@@ -80,8 +82,8 @@ that covers each row. Its results are recorded with the runs, not here.
      - After reset the SRAMs hold X. After a window move about 3,900 symbol
        times are never written, so a dwell near lag 445 and about 11 live
        updates pair live references with symbols from before the freeze. When
-       ``sym_valid`` stops, updates every 40 cycles repeat one regressor 250
-       times in 10 us, and R collapses to rank one at k = 4.
+       ``sym_valid`` stops, updates every 44 cycles repeat one regressor about
+       230 times in 10 us, and R collapses to rank one at k = 4.
      - serious
      - A valid-symbol count runs from reset and from the end of each freeze. A
        live update needs a newer symbol than the last one and a count of at
@@ -93,9 +95,12 @@ that covers each row. Its results are recorded with the runs, not here.
        ``awready`` and ``wready`` stay 1 while ``rst_n`` is low, so the master
        completes a write that the slave never sees.
      - serious
-     - Both clocks run through either reset, and no READY or VALID output is
-       high while either side is in reset. S1 makes these outputs registered.
-     - Top bench reset cases.
+     - Both clocks run through either reset. An AXI reset drops all five
+       READY and VALID outputs at once, each being a flip-flop ANDed with the
+       asynchronously asserted AXI reset release. A core reset closes the
+       READYs through a synchronizer before the register file enters reset
+       (S1), so no request is taken while the register file is in reset.
+     - Top bench runs ``reset_axi`` and ``reset_traffic``.
    * - R9
      - An internal divider released by an asynchronously timed reset starts on
        an odd core edge about half the time. The master and the block then
@@ -129,7 +134,7 @@ that covers each row. Its results are recorded with the runs, not here.
        M = 18 the tile side is 75.4 to 76.0 um against a top height of 76 um.
      - minor
      - The top height is the tile side plus a fixed margin, set once trial
-       synthesis fixes M.
+       synthesis fixes M, which it has at 18.
      - Floorplan check in CI.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
@@ -144,10 +149,14 @@ that covers each row. Its results are recorded with the runs, not here.
        drops just before an ``axi_clk`` edge can be seen as 1 by the master
        and as 0 by the slave, so the master waits for a response for ever.
      - serious
-     - READY and VALID are registered, and the slave learns of the core reset
-       through a synchronizer. Every accepted request gets one response
-       (SLVERR if it could not be served), and no VALID is withdrawn.
-     - Top bench reset cases.
+     - READY and VALID are registered, and ``rst_n`` reaches the slave through
+       its own synchronizer, so a core reset changes no output
+       asynchronously. The READYs close by ``axi_clk`` edge 3 after the fall
+       of ``rst_n`` (edge 4 when the synchronizer misses an edge), the
+       register file's reset follows at edge 4 (5), and a request still
+       unanswered then gets SLVERR with RDATA 0 at the next edge. No VALID is
+       withdrawn.
+     - Top bench runs ``reset_axi`` and ``reset_traffic``.
    * - S2
      - Overlapping delay windows (both entries of one antenna at delay 20, or
        at 20 and 22) make taps of one window copies of the other. The
@@ -170,7 +179,7 @@ that covers each row. Its results are recorded with the runs, not here.
        ``wt_valid`` until ``wt_last`` has been transferred.
      - Top bench back-pressure and move cases.
 
-The first review found these parts of the plan sound: 19 operations in 20
+The first review found these parts of the plan sound: 19 operations in M + 4
 issue slots (which excludes M = 14), the read-to-write-back recurrence of
 2M + 3, 35 entries per tile and 168 in the checkpoint, the replay bound of 445
 symbols, the history word packing and the load on the read ports, the phase
