@@ -145,13 +145,24 @@ specification, section Resets.
    * - Pin
      - Minimum low time
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 16 ``clk`` cycles
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
 
-The AXI4-Lite slave accepts no request while either reset is in effect. A
-master that is not reset together with ``axi_rst_n`` must not expect a response
-to a request that was outstanding when ``axi_rst_n`` was asserted.
+The AXI master is expected to share ``axi_rst_n``. While ``axi_rst_n`` is
+asserted, all five READY and VALID outputs of the slave are low from the
+assertion on, and a request that was outstanding at the assertion gets no
+response. The READYs can be sampled high again from the fourth ``axi_clk``
+edge after the release (the fifth when the reset synchronizer misses an edge).
+
+A core reset alone leaves the AXI slave running. A READY can still be sampled
+high up to the third ``axi_clk`` edge after ``rst_n`` falls (the fourth when
+the synchronizer misses an edge), and every request taken by then gets one
+response. The response is SLVERR with RDATA 0 when the core reset left the
+request unanswered, so the master must accept SLVERR from the block. No
+request is taken while the register file is in reset, and the READYs can be
+sampled high again from the ninth ``axi_clk`` edge after ``rst_n`` rises (the
+tenth when the synchronizer misses an edge).
 
 Power
 =====
