@@ -29,7 +29,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_LEVEL := $(LEVEL)
 
 .PHONY: synth floorplan global_place place check equiv early floorplan-check ci FORCE
-.PHONY: $(addprefix ci-,model tile-bench top-bench flow equiv tile-early tile-floorplan top-early top-early-placed top-floorplan)
+.PHONY: $(addprefix ci-,model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-early-placed top-floorplan)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -95,7 +95,7 @@ floorplan-check: $(PLACED_DEF)
 # CI_TOP_STAGE = place, its placed DEF is judged and floorplan-checked instead.
 CI_OUT := build/ci
 CI_TOP_STAGE := synth
-CI_STEPS := model tile-bench top-bench flow equiv tile-early tile-floorplan
+CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan
 ifeq ($(CI_TOP_STAGE),place)
 CI_STEPS += top-early-placed top-floorplan
 else
@@ -127,6 +127,9 @@ ci-tile-bench:
 
 ci-top-bench:
 	signoff run signoff/rls_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/top_bench
+
+ci-top-mutants:
+	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
 
 ci-flow:
 	$(MAKE) --no-print-directory LEVEL=rls_tile check
