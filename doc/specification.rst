@@ -739,6 +739,8 @@ that slot is sent first. The move runs in this order:
    replayed from the frozen history as UPDATE vectors, with the forgetting
    code from LAMBDA_K and the delays captured at the move decision, which are
    the best lag of each moving entry and the delay in use of every other entry.
+   The sequencer starts no vector sooner than 2M + 8 cycles after the one
+   before, so the replays keep the update interval like every other vector.
 #. S\ :sub:`replay`, the sum of \|α\ :sub:`0`\|² + \|α\ :sub:`1`\|² over the
    last 32 replayed updates, is compared with S\ :sub:`live`, the same sum over
    the last 32 live updates before the drain.
@@ -1262,11 +1264,4 @@ These points are not settled in the design as built.
   kit's ``fakeregfile_128x64`` in that case is not known. If it can return
   a corrupted word, the builder must not read a word in the cycle of a write
   to it.
-* **Replay spacing.** The regressor builder sends the 64 replays of a window
-  move back to back, one every 40 cycles (two cycles for each of its 20
-  columns), whatever M is. At M = 18 that is closer than the interval of
-  2M + 8 = 44 cycles for which the tile is specified. The read-to-write-back
-  recurrence of 39 cycles is still shorter than 40, but the tile testbench
-  spaces vectors by 2M + 8 cycles or more, so the closer spacing is exercised
-  only by the replays in the top testbench. Either the builder waits 2M + 8
-  cycles between replays or the tile is specified and tested for 40.
+

@@ -191,6 +191,24 @@ module rls_sequencer
   assign freeze_start = sweep_end && state == STATE_RUN && cfg_adapt && live_count == LIVE_WINDOW
                      && !set_active && !set_begin && |move_mask;
 
+  // vector spacing
+  // replays are queued back to back, so the gap that the tiles need is kept here
+  localparam int SPACING_BITS = 6;
+  logic [SPACING_BITS-1:0] since_start;
+  logic       spaced;
+
+  assign spaced = since_start == SPACING_BITS'(UPDATE_INTERVAL);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      since_start <= SPACING_BITS'(UPDATE_INTERVAL);
+    end else if (vector_start) begin
+      since_start <= SPACING_BITS'(1);
+    end else if (!spaced) begin
+      since_start <= since_start + SPACING_BITS'(1);
+    end
+  end
+
   // pending vector
   logic       pending_valid;
   logic       pending_flush;
@@ -200,7 +218,7 @@ module rls_sequencer
   logic       replay_next;
 
   assign replay_next = state == STATE_REPLAY && !pending_valid && replay_index != REPLAYS;
-  assign vector_start = pending_valid && regressor_ready && !phase;
+  assign vector_start = pending_valid && regressor_ready && !phase && spaced;
   assign vector_flush = pending_flush;
   assign vector_position = pending_position;
   assign vector_column = pending_column;
