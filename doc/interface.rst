@@ -665,11 +665,6 @@ Requests that meet
 Open points
 ===========
 
-* A write of 1 to CONTROL.FLUSH while CONTROL.ADAPT is 0 is not yet ignored
-  by the RTL. The sequencer takes it as a request, and the set starts at the
-  next update slot at which the output buffer is empty. Before the first INIT
-  after a core reset the tiles' entries hold no defined value, so the weights
-  of such a set are undefined.
 * The top testbench does not yet cover these cases, so the outcomes given
   above for them are not verified:
 
@@ -677,5 +672,6 @@ Open points
   - a W transfer presented before its AW transfer,
   - a LAG_RANGE flag raised by a sweep in the cycle in which a write clears
     the flags,
-  - a write of 1 to CONTROL.FLUSH while CONTROL.ADAPT is 0,
+  - a write of 1 to CONTROL.FLUSH while CONTROL.ADAPT is 0 (the model's unit
+    tests cover it, the top testbench does not),
   - one write that sets CONTROL.ADAPT and writes 1 to CONTROL.FLUSH.

@@ -169,7 +169,8 @@ class Top:
             rising = adapt and not self.adapt
             self.adapt = adapt
             self.search = bool(data & CONTROL_SEARCH)
-            if data & CONTROL_FLUSH:
+            # a weight-set request counts only when the same write leaves ADAPT set
+            if data & CONTROL_FLUSH and adapt:
                 self.flush_request = True
             if rising:
                 self.initialize("adapt")

@@ -351,3 +351,12 @@ def test_move_waits_for_32_live_updates():
     run(top, stream, 31 * SLOT)
     assert [event[0] for event in top.events if event[0] in ("move", "move_waits")] == ["move_waits"]
     assert top.read(ADDR_MOVES) == 0 and not top.frozen
+
+
+def test_weight_set_request_needs_adapt():
+    top = Top()
+    stream = Stream(12)
+    top.write(ADDR_CONTROL, CONTROL_FLUSH)
+    assert not top.read(ADDR_CONTROL) & CONTROL_FLUSH
+    run(top, stream, 20 * SLOT)
+    assert not top.weight_sets

@@ -157,7 +157,7 @@ module rls_register_file (
       cfg_dwell_len <= 10'd512;
       cfg_delay_write <= '0;
     end else begin
-      cfg_flush_request <= write_control && held_strobe[0] && held_data[2];
+      cfg_flush_request <= write_control && held_strobe[0] && held_data[2] && merged[0];
       cfg_delay_write <= '0;
       if (write_control) begin
         cfg_adapt <= merged[0];
