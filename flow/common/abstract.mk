@@ -1,0 +1,50 @@
+ifndef ABSTRACT_RULES
+ABSTRACT_RULES := 1
+
+# The tile's abstract: its LEF, and a timing view for each corner, written from the tile's placed
+# database. At this stage the clocks are ideal and the wires estimated from the placement, so the
+# views carry no clock latency and every arc is an estimate until they come from the routed tile.
+TILE_ABSTRACT := build/rls_tile/abstract
+TILE_VIEWS := $(TILE_ABSTRACT)/rls_tile.lef $(TILE_ABSTRACT)/rls_tile_slow.lib $(TILE_ABSTRACT)/rls_tile_fast.lib
+
+.PHONY: abstract
+abstract: $(TILE_VIEWS)
+
+ifeq ($(LEVEL),rls_tile)
+
+$(TILE_ABSTRACT)/inputs.sha: $(PLACED_DEF) $(FLOW_SDC) flow/common/abstract.tcl flow/common/abstract.mk $(SETTINGS) FORCE
+	$(checksums)
+
+# The views' constraints are the flow's without set_driving_cell, which write_timing_model would count
+# into every arc of the clock port.
+$(TILE_ABSTRACT)/views.sdc: $(TILE_ABSTRACT)/inputs.sha
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+
+# one session for each view
+$(TILE_VIEWS): export ABSTRACT_OUTPUT = $@
+$(TILE_VIEWS): export ABSTRACT_SDC := $(TILE_ABSTRACT)/views.sdc
+$(TILE_ABSTRACT)/rls_tile.lef: export ABSTRACT_VIEW := lef
+$(TILE_ABSTRACT)/rls_tile_slow.lib: export ABSTRACT_VIEW := slow
+$(TILE_ABSTRACT)/rls_tile_fast.lib: export ABSTRACT_VIEW := fast
+
+$(TILE_ABSTRACT)/rls_tile.lef: $(TILE_ABSTRACT)/inputs.sha
+	@rm -f $@
+	$(call run_pnr,flow/common/abstract.tcl,$(PLACE),$(TILE_ABSTRACT)/lef)
+
+$(TILE_ABSTRACT)/rls_tile_%.lib: $(TILE_ABSTRACT)/views.sdc
+	@rm -f $@
+	$(call run_pnr,flow/common/abstract.tcl,$(PLACE),$(TILE_ABSTRACT)/$*)
+
+else
+
+# Every other level asks the tile's own build for the views. They are rewritten only when the tile's
+# placement or these rules change, and the stages that read them compare checksums.
+$(TILE_VIEWS) &: FORCE
+	$(MAKE) --no-print-directory -f Makefile -f flow/common/abstract.mk LEVEL=rls_tile THREADS=$(THREADS) abstract
+
+# layout stages also read the macros' views
+$(BUILD)/floorplan/inputs.sha $(BUILD)/global_place/inputs.sha $(BUILD)/place/inputs.sha: \
+  $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
+
+endif
+endif
