@@ -5,7 +5,7 @@ ABSTRACT_RULES := 1
 # database. At this stage the clocks are ideal and the wires estimated from the placement, so the
 # views carry no clock latency and every arc is an estimate until they come from the routed tile.
 TILE_ABSTRACT := build/rls_tile/abstract
-TILE_VIEWS := $(TILE_ABSTRACT)/rls_tile.lef $(TILE_ABSTRACT)/rls_tile_slow.lib $(TILE_ABSTRACT)/rls_tile_fast.lib
+TILE_VIEWS := $(addprefix $(TILE_ABSTRACT)/rls_tile,.lef _slow.lib _typical.lib _fast.lib)
 
 .PHONY: abstract
 abstract: $(TILE_VIEWS)
@@ -23,9 +23,10 @@ $(TILE_ABSTRACT)/views.sdc: $(TILE_ABSTRACT)/inputs.sha
 # one session for each view
 $(TILE_VIEWS): export ABSTRACT_OUTPUT = $@
 $(TILE_VIEWS): export ABSTRACT_SDC := $(TILE_ABSTRACT)/views.sdc
-$(TILE_ABSTRACT)/rls_tile.lef: export ABSTRACT_VIEW := lef
-$(TILE_ABSTRACT)/rls_tile_slow.lib: export ABSTRACT_VIEW := slow
-$(TILE_ABSTRACT)/rls_tile_fast.lib: export ABSTRACT_VIEW := fast
+$(TILE_ABSTRACT)/rls_tile.lef: export ABSTRACT_LIBS :=
+$(TILE_ABSTRACT)/rls_tile_slow.lib: export ABSTRACT_LIBS := $(SLOW_LIBS)
+$(TILE_ABSTRACT)/rls_tile_typical.lib: export ABSTRACT_LIBS := $(TYPICAL_LIBS)
+$(TILE_ABSTRACT)/rls_tile_fast.lib: export ABSTRACT_LIBS := $(FAST_LIBS)
 
 $(TILE_ABSTRACT)/rls_tile.lef: $(TILE_ABSTRACT)/inputs.sha
 	@rm -f $@

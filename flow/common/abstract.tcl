@@ -1,5 +1,4 @@
 set_thread_count $::env(FLOW_THREADS)
-set view $::env(ABSTRACT_VIEW)
 set output $::env(ABSTRACT_OUTPUT)
 
 # technology and cells
@@ -9,11 +8,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # one corner only
-# With both corners loaded the fast view would take the slow corner's clock-to-output arcs.
-if {$view ne "lef"} {
-  foreach lib [concat $::env([string toupper $view]_LIBS) $::env(MACRO_[string toupper $view]_LIBS)] {
-    read_liberty $lib
-  }
+# With several corners loaded every view would take the slow corner's clock-to-output arcs.
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
 }
 
 read_db $::env(FLOW_INPUT)
@@ -22,7 +19,7 @@ read_db $::env(FLOW_INPUT)
 # Pins keep their placed shapes on the chain and south edges. Every layer from M1 to the top routing
 # layer is blocked over the whole die, including layers that placement leaves empty, so that the level
 # above routes over the tile only from M6 upwards.
-if {$view eq "lef"} {
+if {[file extension $output] eq ".lef"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tech [ord::get_db_tech]
@@ -45,5 +42,5 @@ if {$view eq "lef"} {
     set_input_delay {*}[at_mean_arrival $::env(FLOW_CLOCK)] 0 [get_ports $port]
   }
   estimate_parasitics -placement
-  write_timing_model -library_name $::env(FLOW_TOP)_$view $output
+  write_timing_model -library_name [file rootname [file tail $output]] $output
 }
