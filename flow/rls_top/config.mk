@@ -7,9 +7,20 @@ export FLOW_CLOCK := core_clk
 export FLOW_FREE_INPUTS := scan_en
 
 # synthesis and macros
-# The tile is a black box until its own views are built; the SRAMs come with the kit's views.
+# The tile comes as the abstract of its placed database, which the tile's own flow writes; the SRAMs
+# come with the kit's views.
 MACROS := rls_tile fakeregfile_128x64 fakeram_256x64
-export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
-export MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+TILE_VIEWS_DIR := build/rls_tile/abstract
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(TILE_VIEWS_DIR)/rls_tile.lef
+export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib \
+  $(TILE_VIEWS_DIR)/rls_tile_slow.lib
+export MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib \
+  $(TILE_VIEWS_DIR)/rls_tile_fast.lib
 LEAK_PRICE := 0.04
+
+# scan
+export SCAN_ENABLE := scan_en
+export SCAN_INPUTS := scan_in
+export SCAN_OUTPUTS := scan_out
+export SCAN_EXCLUDE :=
