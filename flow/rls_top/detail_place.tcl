@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/rls_top/settings.tcl
+source flow/rls_top/timing.tcl
 
 # tie cells
 # Every tile's cfg_tile_index pins get tie cells of their own in the channel window beside the tile,

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/rls_top/settings.tcl
+source flow/rls_top/timing.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -1,5 +1,6 @@
 source flow/common/open.tcl
 source flow/rls_top/settings.tcl
+source flow/rls_top/timing.tcl
 
 # first placement, for the scan chains' order
 global_placement -density $place_density -skip_io
