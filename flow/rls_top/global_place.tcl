@@ -7,9 +7,13 @@ global_placement -density $place_density -skip_io
 
 # scan chains
 # The top's own flops are ordered in columns 10 um wide, up one column and down the next from west
-# to east, and the order is cut into equal runs, one a chain. Chain i then runs from scan_in[i]
-# through its run into scan_in[i] of u_tile_0.
+# to east. The flops west of u_tile_0 and those in the channels and the east zone are each cut into
+# equal runs, and chain i runs from scan_in[i] through the i-th west run and then the i-th run of the
+# rest into scan_in[i] of u_tile_0. Every chain so starts next to the scan inputs, which take half a
+# cycle of input delay in functional mode, and crosses the tile row only between its own flops.
 set block [ord::get_db_block]
+set first_tile [$block findInst u_tile_0]
+set row_start [[$first_tile getBBox] xMin]
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
@@ -24,16 +28,23 @@ foreach inst [$block getInsts] {
   }
   lappend flops [list $column $y $inst]
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+set west {}
+set rest {}
+foreach inst [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}] {
+  if {[[$inst getBBox] xMax] <= $row_start} {
+    lappend west $inst
+  } else {
+    lappend rest $inst
+  }
+}
 
-set first_tile [$block findInst u_tile_0]
+proc run_of {flops chain chains} {
+  set count [llength $flops]
+  return [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+}
 
-set count [llength $flops]
-set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set end [expr {($chain + 1) * $count / $scan_chains}]
-  set run [lrange $flops $start [expr {$end - 1}]]
-  set start $end
+  set run [concat [run_of $west $chain $scan_chains] [run_of $rest $chain $scan_chains]]
 
   # A synchronizer's first stage never ends a run, because the chain would then end on it.
   set index [expr {[llength $run] - 1}]
