@@ -14,6 +14,12 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# setup repair on ideal clocks
+# Nets that cross the tile row find repeater sites only in the channel windows, a tile pitch apart,
+# and repair_design sizes their buffers for slew alone. Logic and pins are kept for the equivalence
+# check.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+
 # legal placement
 detailed_placement
 optimize_mirroring
