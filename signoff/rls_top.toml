@@ -88,3 +88,39 @@ input_ns = [0.0, 4.000]
 output_ns = [0.0, 4.000]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The tile stands as the abstract of its placed database until it is routed, so its timing views
+# have ideal clocks and estimated wires.
+[[macro]]
+name = "rls_tile"
+lef = "build/rls_tile/abstract/rls_tile.lef"
+lib = { slow = "build/rls_tile/abstract/rls_tile_slow.lib", typical = "build/rls_tile/abstract/rls_tile_typical.lib", fast = "build/rls_tile/abstract/rls_tile_fast.lib" }
+
+# the SRAMs, with the platform's views
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+
+# AXI inputs that the register map leaves unread
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the protection type of a request is ignored, so every request is served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned and the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+  "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+  "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register field reaches above bit 17, so write data bits 18 to 31 and the strobe of the top byte are never used"
