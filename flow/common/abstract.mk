@@ -1,6 +1,9 @@
 ifndef ABSTRACT_RULES
 ABSTRACT_RULES := 1
 
+# these rules may be read ahead of the including makefile's own, so they leave its default goal alone
+abstract_default_goal := $(.DEFAULT_GOAL)
+
 # The tile's abstract: its LEF, and a timing view for each corner, written from the tile's placed
 # database. At this stage the clocks are ideal and the wires estimated from the placement, so the
 # views carry no clock latency and every arc is an estimate until they come from the routed tile.
@@ -44,8 +47,10 @@ $(TILE_VIEWS) &: FORCE
 	$(MAKE) --no-print-directory -f Makefile -f flow/common/abstract.mk LEVEL=rls_tile THREADS=$(THREADS) abstract
 
 # layout stages also read the macros' views
-$(BUILD)/floorplan/inputs.sha $(BUILD)/global_place/inputs.sha $(BUILD)/place/inputs.sha: \
+$(foreach stage,floorplan global_place place,build/$(LEVEL)/$(stage)/inputs.sha): \
   $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 
 endif
+
+.DEFAULT_GOAL := $(abstract_default_goal)
 endif

@@ -24,3 +24,6 @@ export SCAN_ENABLE := scan_en
 export SCAN_INPUTS := scan_in
 export SCAN_OUTPUTS := scan_out
 export SCAN_EXCLUDE :=
+
+# the tile's views come from the tile's own build
+include flow/common/abstract.mk
