@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold slacks are at
+placement with ideal clocks, 5% derates and the specification's uncertainty
+(setup at the slow corner, hold at the fast corner). Overflow and DRC count
+belong to global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 14 9 10 9 8 6 14
+
+   * - Run (record)
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, cell area
+   * - first synthesis (first_synthesis.rst)
+     - tile
+     - e14d156
+     - synthesis
+     - -73 (estimate)
+     - -3,056
+     - not run
+     - n/a
+     - n/a
+     - 14,578, 2,409 um2
+   * - first synthesis (first_synthesis.rst)
+     - top
+     - e14d156
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 27,756 with 13 macros, 5,736 um2
+   * - first placement (tile_placement.rst)
+     - tile
+     - 4fd8b71
+     - detailed placement
+     - -30.1
+     - -53.1
+     - -47.9
+     - n/a
+     - n/a
+     - 15,209, 2,780 um2
+   * - RTL timing fixes (tile_placement.rst)
+     - tile
+     - 2ddd786
+     - detailed placement
+     - +7.1
+     - 0
+     - -48.4
+     - n/a
+     - n/a
+     - 15,388, 2,883 um2
+   * - micro-rotation trial (micro_rotations.rst)
+     - tile
+     - 406b248
+     - synthesis at M = 16, 17, 18
+     - -73, -70, -71 (estimate)
+     - not read
+     - not run
+     - n/a
+     - n/a
+     - 14,578, 15,004, 15,693
+   * - M = 18, core sized for 58% placed
+     - tile
+     - 89a6f77
+     - detailed placement
+     - -60.6
+     - -537.6
+     - -48.3
+     - n/a
+     - n/a
+     - 16,784, 3,114 um2
+   * - top on the tile's placed views (top_placement.rst)
+     - top
+     - 5ffcb29
+     - detailed placement
+     - +57.8
+     - 0
+     - -5.1
+     - n/a
+     - n/a
+     - 25,514, 4,154 um2
