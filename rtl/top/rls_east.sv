@@ -27,6 +27,28 @@ module rls_east
   localparam logic RETURN_ENERGY = 1'b0;
   localparam logic RETURN_ENTRY = 1'b1;
 
+  // row crossing registers
+  // The core reset and the weight-set signals cross the tile row from the west zone, so they are
+  // registered on arrival, as the tiles register their pins.
+  logic reset_n;
+  logic set_start;
+  logic [15:0] set_duplicates;
+  logic [35:0] set_delays;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    set_duplicates <= ws_duplicates;
+    set_delays <= ws_delays;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      set_start <= 1'b0;
+    end else begin
+      set_start <= ws_start;
+    end
+  end
+
   // chain capture
   logic in_valid;
   logic [OP_BITS-1:0] in_op;
@@ -34,7 +56,7 @@ module rls_east
   logic [ELEMENT_BITS-1:0] in_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= chain_valid;
@@ -63,7 +85,7 @@ module rls_east
 
   rls_east_products u_products (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .element_valid   (in_vector),
     .element_flush   (in_op == OP_FLUSH),
     .element_tag     (in_tag),
@@ -81,7 +103,7 @@ module rls_east
 
   // entries and energies never meet, because a drain starts only on an empty chain
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= energy_valid || in_entry;
@@ -103,7 +125,7 @@ module rls_east
   // weights
   rls_weight_unit u_weight_unit (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .m_valid         (m_valid),
     .m               (m),
@@ -111,9 +133,9 @@ module rls_east
     .scaled_product_1(scaled_product[1]),
     .scaled_product_2(scaled_product[2]),
     .scaled_product_3(scaled_product[3]),
-    .ws_start        (ws_start),
-    .ws_duplicates   (ws_duplicates),
-    .ws_delays       (ws_delays),
+    .ws_start        (set_start),
+    .ws_duplicates   (set_duplicates),
+    .ws_delays       (set_delays),
     .wt_ready        (wt_ready),
     .wt_valid        (wt_valid),
     .wt_data         (wt_data),
