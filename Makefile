@@ -29,7 +29,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_LEVEL := $(LEVEL)
 
 .PHONY: synth floorplan global_place place check equiv early floorplan-check ci FORCE
-.PHONY: $(addprefix ci-,model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-early-placed top-floorplan)
+.PHONY: $(addprefix ci-,model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -91,16 +91,8 @@ floorplan-check: $(PLACED_DEF)
 
 # continuous integration
 # Every step runs, whatever the ones before it gave, with its output in build/ci/STEP.log.
-# The top is judged on its synthesized netlist until its floorplan can read the tile's abstract; with
-# CI_TOP_STAGE = place, its placed DEF is judged and floorplan-checked instead.
 CI_OUT := build/ci
-CI_TOP_STAGE := synth
-CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan
-ifeq ($(CI_TOP_STAGE),place)
-CI_STEPS += top-early-placed top-floorplan
-else
-CI_STEPS += top-early
-endif
+CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -144,9 +136,6 @@ ci-tile-floorplan:
 	$(MAKE) --no-print-directory LEVEL=rls_tile floorplan-check
 
 ci-top-early:
-	$(MAKE) --no-print-directory LEVEL=rls_top early EARLY_INPUT=build/rls_top/synth/rls_top.v EARLY_OUT=$(CI_OUT)/top_early
-
-ci-top-early-placed:
 	$(MAKE) --no-print-directory LEVEL=rls_top early EARLY_OUT=$(CI_OUT)/top_early
 
 ci-top-floorplan:
