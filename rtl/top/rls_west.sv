@@ -48,6 +48,30 @@ module rls_west
   output logic [35:0]             ws_delays
 );
 
+  // weight buffer state
+  // wt_buffer_empty crosses the tile row, so it is registered on arrival. A weight set reserves the
+  // buffer two edges after ws_start and this register sees it one edge later, so the view is held at
+  // not empty from ws_start until the reservation shows, and no set can start on a stale empty.
+  logic buffer_empty_input;
+  logic reservation_pending;
+  logic buffer_empty;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      buffer_empty_input <= 1'b0;
+      reservation_pending <= 1'b0;
+    end else begin
+      buffer_empty_input <= wt_buffer_empty;
+      if (ws_start) begin
+        reservation_pending <= 1'b1;
+      end else if (!buffer_empty_input) begin
+        reservation_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign buffer_empty = buffer_empty_input && !reservation_pending && !ws_start;
+
   // input registers
   logic        edge_valid;
   logic [31:0] history_word0;
@@ -290,7 +314,7 @@ module rls_west
     .cfg_init_diag    (cfg_init_diag),
     .cfg_delay_write  (cfg_delay_write),
     .cfg_delay_data   (cfg_delay_data),
-    .wt_buffer_empty  (wt_buffer_empty),
+    .wt_buffer_empty  (buffer_empty),
     .ret_valid        (ret_valid),
     .ret_kind         (ret_kind),
     .commit_slot      (commit_slot),
