@@ -141,6 +141,12 @@ module rls_top
   logic st_move_accepted;
   logic st_update_sent;
   logic wt_buffer_empty;
+  logic buffer_empty_status;
+
+  // the weight buffer sits across the tile row from the register file
+  always_ff @(posedge clk) begin
+    buffer_empty_status <= wt_buffer_empty;
+  end
 
   rls_register_file u_register_file (
     .clk              (clk),
@@ -173,7 +179,7 @@ module rls_top
     .st_move_started  (st_move_started),
     .st_move_accepted (st_move_accepted),
     .st_update_sent   (st_update_sent),
-    .wt_buffer_empty  (wt_buffer_empty)
+    .wt_buffer_empty  (buffer_empty_status)
   );
 
   // west zone
