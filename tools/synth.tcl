@@ -24,9 +24,18 @@ set_keep_registers
 # names each gate by its module's path, which the floorplan's placement guides query.
 set_keep_hierarchy -all -across
 
-# threshold mix
-# the leakiest twin of each cell counts as this much larger, which holds the SLVT share down
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# layout estimate
+# The leakiest twin of each cell counts as this much larger, which holds the SLVT share down. A level
+# may also give the late derate of its constraints and the share of the period to aim at, since the
+# estimate sees neither the derate nor the wires that placement adds.
+set figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+if {[info exists ::env(SYNTH_DERATE)]} {
+  lappend figures derate $::env(SYNTH_DERATE)
+}
+if {[info exists ::env(SYNTH_PERIOD_SHARE)]} {
+  lappend figures aim $::env(SYNTH_PERIOD_SHARE)
+}
+set_layout_estimate -figures $figures
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 if {[file exists tools/hooks/${top}_synth.sdc]} {
