@@ -12,6 +12,11 @@ export MACRO_LEFS :=
 export MACRO_SLOW_LIBS :=
 export MACRO_FAST_LIBS :=
 LEAK_PRICE := 0.04
+# Synthesis times its paths with the late derate of the constraints and aims at 88% of the period. The
+# 120 ps held back cover what it can't see: the setup of the scan flops that replace its plain flops
+# (20 to 30 ps more) and the buffers and wires that placement adds to the adder chains.
+export SYNTH_DERATE := 0.05
+export SYNTH_PERIOD_SHARE := 0.88
 
 # floorplan
 export CORE_UTILIZATION := 0.58

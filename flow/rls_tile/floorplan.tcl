@@ -5,8 +5,9 @@ set tech [ord::get_db_tech]
 # core size
 # The plan counts utilization as own cell area over the placeable core. The netlist's cells are counted
 # with each plain flop at the size of its scan twin, and then grown by what port buffers and repair add
-# in placement, which measured 2.3% at commit 5b2f30c (2819.5 um2 here, 2883.4 um2 placed).
-set placement_growth 0.023
+# in placement. That measured 1.5% once synthesis kept a margin for the derate and the wires (3143.2 um2
+# here, 3189.9 um2 placed), against 2.3% without it.
+set placement_growth 0.015
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
