@@ -1,7 +1,12 @@
 # The data path is folded into a U. The phase section rises through the west half from chain_in, the
 # angle section comes down the east half towards chain_out, and the stored entries with their read mux
 # sit between the two ends in the middle of the south half, where both rows issue and write back. Each
-# group's cells must stay in its box; other cells may join them there. Boxes are fractions of the core.
+# group's cells must stay in its box. Boxes are fractions of the core.
+#
+# The gain correction, chain_out and the scaling pipeline have no box. Global placement keeps other
+# cells out of every box, and most of the buffers that its timing repair adds on a group's nets too, so
+# a box around the correction left its buffers outside and lost setup, and boxes that closed in the
+# storage pushed its glue logic away and lengthened the wires.
 set guides {
   storage {u_storage.*}                              {0.25 0.00 0.75 0.35}
   phase   {u_engine.u_phase_0.* u_engine.g_phase*}   {0.00 0.30 0.25 1.00}
