@@ -9,7 +9,10 @@ module rls_east
   input  logic [TAG_BITS-1:0]     chain_tag,
   input  logic [ELEMENT_BITS-1:0] chain_data,
   input  logic                    ws_start,
+  // verilator lint_off UNUSEDSIGNAL
+  // only entries 2 and 3 can hold duplicate columns, so bits 7:0 are always 0
   input  logic [15:0]             ws_duplicates,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [35:0]             ws_delays,
   input  logic                    wt_ready,
   output logic                    wt_valid,
@@ -32,12 +35,12 @@ module rls_east
   // registered on arrival, as the tiles register their pins.
   logic reset_n;
   logic set_start;
-  logic [15:0] set_duplicates;
+  logic [7:0] set_duplicates;
   logic [35:0] set_delays;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
-    set_duplicates <= ws_duplicates;
+    set_duplicates <= ws_duplicates[15:8];
     set_delays <= ws_delays;
   end
 
@@ -134,7 +137,7 @@ module rls_east
     .scaled_product_2(scaled_product[2]),
     .scaled_product_3(scaled_product[3]),
     .ws_start        (set_start),
-    .ws_duplicates   (set_duplicates),
+    .ws_duplicates   ({set_duplicates, 8'd0}),
     .ws_delays       (set_delays),
     .wt_ready        (wt_ready),
     .wt_valid        (wt_valid),

@@ -3,7 +3,6 @@ module rls_weight_buffer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        set_start,
-  input  logic [35:0] set_delays,
   input  logic        write_valid,
   input  logic        write_column,
   input  logic [35:0] write_data,
@@ -12,7 +11,6 @@ module rls_weight_buffer (
   output logic [35:0] wt_data,
   output logic [4:0]  wt_index,
   output logic        wt_last,
-  output logic [35:0] wt_delay,
   output logic        buffer_empty
 );
 
@@ -58,12 +56,6 @@ module rls_weight_buffer (
           reserved <= 1'b0;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept_start) begin
-      wt_delay <= set_delays;
     end
   end
 

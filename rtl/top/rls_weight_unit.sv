@@ -53,15 +53,10 @@ module rls_weight_unit (
   );
 
   // duplicate columns give zero weights
-  logic [15:0] duplicates;
+  // The set's duplicate mask and delays are used as they arrive, without a copy, because rls_west
+  // holds them until the next set starts, and that waits for wt_last of this one.
   logic [3:0] flush_index;
   logic [35:0] write_data;
-
-  always_ff @(posedge clk) begin
-    if (ws_start && wt_buffer_empty) begin
-      duplicates <= ws_duplicates;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,14 +68,13 @@ module rls_weight_unit (
     end
   end
 
-  assign write_data = duplicates[flush_index] ? '0 : weight;
+  assign write_data = ws_duplicates[flush_index] ? '0 : weight;
 
   rls_weight_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .set_start   (ws_start),
-    .set_delays  (ws_delays),
     .write_valid (weight_valid),
     .write_column(weight_column),
     .write_data  (write_data),
@@ -89,8 +83,9 @@ module rls_weight_unit (
     .wt_data     (wt_data),
     .wt_index    (wt_index),
     .wt_last     (wt_last),
-    .wt_delay    (wt_delay),
     .buffer_empty(wt_buffer_empty)
   );
+
+  assign wt_delay = ws_delays;
 
 endmodule
