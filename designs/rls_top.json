@@ -86,6 +86,7 @@
       "+test=lambda",
       "+test=gaps",
       "+test=moves",
+      "+test=search",
       "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_axi +seed=6 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_traffic +seed=2 +verilator+rand+reset+2 +verilator+seed+4",

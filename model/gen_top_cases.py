@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # generator of tests/cases/top: run it from the repository root or from model/, and commit its output with it
 import argparse
+import copy
 import math
 import pathlib
 import random
@@ -11,7 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS,  # noqa: E402
                            ADDR_ID, ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS,
                            ADDR_UPDATES, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, STATUS_LAG_RANGE,
-                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, ModelError, Symbol, Top)
+                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, DWELLS, ENERGY_WINDOW, ModelError,
+                           Symbol, Top)
 
 OUTPUT = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases" / "top"
 
@@ -114,6 +116,39 @@ class Channel:
         return Symbol(received, reference, self.pilots[time])
 
 
+class Pattern:
+    """Chosen symbols on an otherwise silent channel, every symbol a pilot with the same references."""
+
+    def __init__(self, values, references):
+        self.values = values
+        self.references = references
+        self.time = 0
+
+    def next(self):
+        received = [self.values.get((antenna, self.time), (0, 0)) for antenna in range(2)]
+        self.time += 1
+        return Symbol(received, self.references, 1)
+
+
+class TracedTop(Top):
+    """The model, keeping the energies of its last replay so that a case can check its margin."""
+
+    def __init__(self):
+        self.sent_energies = []
+        self.replay_energies = []
+        super().__init__()
+
+    def send_update(self, time, delays):
+        value = super().send_update(time, delays)
+        self.sent_energies.append(value)
+        return value
+
+    def move(self, time, new_delays):
+        self.sent_energies = []
+        super().move(time, new_delays)
+        self.replay_energies = self.sent_energies
+
+
 def symbol_word(symbol, mark):
     word = 1 if mark else 0
     word = (word << 1) | symbol.pilot
@@ -139,7 +174,7 @@ class Case:
     def __init__(self, name, channel):
         self.name = name
         self.channel = channel
-        self.model = Top()
+        self.model = TracedTop()
         self.commands = []
         self.symbol_words = []
         self.sets_taken = 0
@@ -568,6 +603,71 @@ def case_moves():
     return case
 
 
+def case_search():
+    # With 16-symbol dwells every lag block of an entry correlates the same 16 symbol times, so the 32 blocks
+    # tie and the best lag lies in block 0. Lags 8 to 12 of entry 0 tie and lag 7 is one below them, so lag 8
+    # wins only if the tie goes to the smaller lag and each of these metrics is exact.
+    values = {}
+    for time in range(499, 519):
+        values[(0, time)] = (100, 0)
+    values[(0, 519)] = (99, 0)
+    for time in range(1020, 1036):
+        values[(1, time)] = (0, -90)
+    for time in range(1522, 1538):
+        values[(0, time)] = (60, 20)
+    for time in range(2032, 2048):
+        values[(1, time)] = (-2048, 0)
+    case = Case("search", Pattern(values, ((1, 1), (-2, 1))))
+    case.write(ADDR_DWELL_LEN, 16)
+    case.control(search=True)
+    case.symbols_until("sweep_end", 4000)
+    case.control(search=False)
+    case.idle(40)
+    for address in ADDR_BEST_LAG:
+        case.read(address)
+    case.read(ADDR_STATUS)
+    sweep = events(case, "sweep_end")[-1]
+    check(sweep[2] == (8, 3, 13, 15), f"search: best lags {sweep[2]}")
+
+    # a window move that wins by less than one replay energy
+    case.channel = Channel(21, standard_paths((30, 12, 20, 41)))
+    configure(case, (30, 15, 20, 41), lambda_k=6, dwell=16)
+    case.control(adapt=True)
+    case.symbols(600)
+    if (case.model.phase + 16 * DWELLS) % case.model.interval == 0:
+        case.symbols(1)
+    case.control(search=True)
+    case.symbols(16 * DWELLS - 1)
+
+    # INIT_DIAG, written before the sweep's last symbol, sets the replay's fresh factor. The first value is
+    # taken at which the rebuild's sum is below the live sum by a quarter to three quarters of the 32nd replay
+    # energy. Each trial replays 64 updates, so the scan starts at the value that it last found.
+    for delta in range(2676, 8192):
+        trial = copy.deepcopy(case)
+        trial.write(ADDR_INIT_DIAG, delta)
+        trial.symbols_until("move", 1)
+        move = events(trial, "move")[-1]
+        replayed = trial.model.replay_energies[ENERGY_WINDOW - 1]
+        if replayed < 4 * (move[3] - move[4]) < 3 * replayed:
+            break
+    else:
+        raise ModelError("search: no narrow rebuild")
+    case = trial
+    check(move[5] and move[2] == (30, 12, 20, 41), f"search: move {move}")
+    case.notes.append(f"best lags {sweep[2]}; move with INIT_DIAG {delta}: live {move[3]}, replay {move[4]}, "
+                      f"32nd replay energy {replayed}")
+    case.random_symbols(8000)
+    case.idle(40)
+    case.read(ADDR_STATUS, ~TIMED_STATUS)
+    case.read(ADDR_MOVES)
+    case.read(ADDR_DELAY[1])
+    case.random_symbols(192)
+    case.symbols(300)
+    case.weight_set()
+    case.read_all()
+    return case
+
+
 def case_reset_axi():
     lags = (30, 12, 20, 41)
     case = Case("reset_axi", Channel(17, standard_paths(lags)))
@@ -624,8 +724,8 @@ def case_reset_traffic():
     return case
 
 
-CASES = [case_workload, case_weights, case_duplicates, case_lambda, case_gaps, case_moves, case_reset_axi,
-         case_reset_traffic]
+CASES = [case_workload, case_weights, case_duplicates, case_lambda, case_gaps, case_moves, case_search,
+         case_reset_axi, case_reset_traffic]
 
 
 def main():
