@@ -836,9 +836,12 @@ The flush passes the chain without writing any entry, so the set is taken from
 one frozen factor.
 
 At the first slot of a set, ``rls_west`` gives the weight unit the set's
-duplicate columns and delays. The weight unit takes them when its buffer is
-empty, writes the weights of all 16 columns into the buffer and offers the set
-on the weight link only once all 16 are in it.
+duplicate columns and delays, and holds them until the next set, which can
+start only after ``wt_last`` of this one. The east end registers them where
+they arrive, and the weight unit uses the registered values directly: it writes
+the weights of all 16 columns into the buffer, offers the set on the weight
+link only once all 16 are in it, and drives ``wt_delay`` from the registered
+delays.
 
 .. list-table:: Weight-set signals from rls_west to rls_east
    :header-rows: 1
@@ -1014,8 +1017,8 @@ applies when the first flip-flop of the slave's synchronizer misses edge 1.
    * - Edge
      - Event
    * - ``clk`` edge 1
-     - The core outside the register file takes reset, and the tiles take it
-       one edge later because they register it again.
+     - The west zone takes reset. The tiles and the east zone take it one edge
+       later, because they register it again where it arrives.
    * - ``axi_clk`` edge 2 (3)
      - The slave's synchronizer passes the core reset. A READY can still rise
        at this edge, and none rises after it.
