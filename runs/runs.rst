@@ -90,3 +90,23 @@ belong to global and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 25,514, 4,154 um2
+   * - synthesis margin (tile_placement.rst)
+     - tile
+     - fe23c06
+     - detailed placement
+     - +37.5
+     - 0
+     - -48.1
+     - n/a
+     - n/a
+     - 17,645, 3,190 um2
+   * - row-crossing signals registered (top_placement.rst)
+     - top
+     - 19ecb27
+     - detailed placement
+     - +49.7
+     - 0
+     - -5.0
+     - n/a
+     - n/a
+     - 25,621, 4,180 um2

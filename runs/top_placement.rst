@@ -39,3 +39,30 @@ buffers and the return-bus registers. Those paths need registers at the
 crossing in the RTL before the clock tree is built. The tile's views also
 carry a minimum period of 1060.6 ps and pulse widths from the unbuffered clock
 pin; they must be written again from the tile after its clock tree and routing.
+
+Row-crossing signals registered
+-------------------------------
+
+The synchronized core reset, the weight-set signals (``ws_start``,
+``ws_duplicates``, ``ws_delays``) and the weight buffer's empty flag are now
+registered where they arrive at the far side of the row (commits 277cbaa,
+3548d59, a928db0 and 278e5b8), and the weight unit uses the held set values
+instead of copies of its own. Setup now meets before repair.
+
+=============================  ==================  ==================
+                               before (5ffcb29)    after (19ecb27)
+=============================  ==================  ==================
+WNS before setup repair        -320.8 ps           +19.1 ps (trial)
+placed WNS / TNS               +57.8 / 0 ps        +49.7 / 0 ps
+fast-corner hold WNS           -5.1 ps             -5.0 ps
+cells                          25,514              25,621
+=============================  ==================  ==================
+
+The figure before repair comes from a trial build in its own folder on the
+tile views of the time; the placed figures come from ``make place
+LEVEL=rls_top`` on the named commits. About 100 of the top's own flops and 90
+other cells still sit in the channel windows: registers whose two ends lie at
+opposite ends of the row have the same wire length anywhere along it, and
+global placement moves them into the only free sites along the row. Placing
+the crossing registers by script at the zone edges, as the return-bus stages
+are placed, is the next step.
