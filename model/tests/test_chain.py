@@ -4,7 +4,7 @@ import random
 
 from rls_model import OP_INIT, OP_UPDATE, Chain, Item, Tile, element_item, weight, weights
 from bounds import decay_error, weight_bound
-from helpers import G_START, factor_array, random_element, trained_chain, unit_vector
+from factors import G_START, factor_array, random_element, trained_chain, unit_vector
 from reference import back_substitute, scale_factor
 
 
