@@ -115,10 +115,10 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
 ci-tile-bench:
-	signoff run signoff/rls_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_bench
+	signoff run signoff/rls_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 
 ci-top-bench:
-	signoff run signoff/rls_top.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/top_bench
+	signoff run signoff/rls_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/top_bench
 
 ci-top-mutants:
 	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
