@@ -440,7 +440,10 @@ then row B slots 0 upwards, as ENTRY items tagged with their row and column.
 The token follows two cycles after the last entry. Because the token marks the
 tail, the entries of the tiles to the west have all passed before a tile
 starts its own, and no two items compete for one ``chain_out`` cycle. The
-entries leave ``u_tile_7`` in row order, each row in column order.
+entries leave ``u_tile_7`` in row order, each row in column order. The top
+sends nothing into the chain between a DRAIN and the token's return at the
+east end. A tile drops a second DRAIN that arrives while it is still sending
+its entries; this case is outside the link's rules and no bench drives it.
 
 A non-engine item takes 2 cycles from one tile's ``chain_in`` to the next, and
 tile t holds the token for 2(35 - 4t) cycles more. The token therefore leaves
