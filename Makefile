@@ -142,3 +142,4 @@ ci-top-floorplan:
 	$(MAKE) --no-print-directory LEVEL=rls_top floorplan-check
 
 FORCE:
+include flow/common/route.mk
