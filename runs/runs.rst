@@ -110,3 +110,13 @@ belong to global and detailed routing, which no run has reached yet.
      - n/a
      - n/a
      - 25,621, 4,180 um2
+   * - clock tree and global route (tile_clock_tree.rst)
+     - tile
+     - aa9051c
+     - global route
+     - +23.0
+     - 0
+     - +10.1
+     - 602 tracks on 419 edges, over the 25% held back
+     - n/a
+     - 18,870
