@@ -143,3 +143,4 @@ ci-top-floorplan:
 
 FORCE:
 include flow/common/route.mk
+include tools/sim.mk
