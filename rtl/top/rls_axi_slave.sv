@@ -182,10 +182,19 @@ module rls_axi_slave (
 
   assign response = acknowledge_seen ? RESP_OKAY : RESP_SLVERR;
 
+  // the response codes are reset so that no control output is unknown before the first response
   always_ff @(posedge clk) begin
-    if (state == WAIT && (acknowledge_seen || request_lost)) begin
+    if (!rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+    end else if (state == WAIT && (acknowledge_seen || request_lost)) begin
       s_axi_bresp <= response;
       s_axi_rresp <= response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT && (acknowledge_seen || request_lost)) begin
       s_axi_rdata <= acknowledge_seen ? acknowledge_data : '0;
     end
   end
