@@ -29,7 +29,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_LEVEL := $(LEVEL)
 
 .PHONY: synth floorplan global_place place check equiv early floorplan-check ci FORCE
-.PHONY: $(addprefix ci-,model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan)
+.PHONY: $(addprefix ci-,model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan tile-scan top-scan xprop)
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -92,7 +92,7 @@ floorplan-check: $(PLACED_DEF)
 # continuous integration
 # Every step runs, whatever the ones before it gave, with its output in build/ci/STEP.log.
 CI_OUT := build/ci
-CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan
+CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan tile-scan top-scan xprop
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -140,6 +140,15 @@ ci-top-early:
 
 ci-top-floorplan:
 	$(MAKE) --no-print-directory LEVEL=rls_top floorplan-check
+
+ci-tile-scan:
+	$(MAKE) --no-print-directory LEVEL=rls_tile scan-sim
+
+ci-top-scan:
+	$(MAKE) --no-print-directory LEVEL=rls_top scan-sim
+
+ci-xprop:
+	$(MAKE) --no-print-directory xprop
 
 FORCE:
 include flow/common/route.mk
