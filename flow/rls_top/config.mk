@@ -27,3 +27,13 @@ export SCAN_EXCLUDE :=
 
 # the tile's views come from the tile's own build
 include flow/common/abstract.mk
+
+# clock tree
+# The tile's own clock-pin-to-register insertion in ps, which the tree stages add to its views: the mean
+# arrival at the tile's registers after its global route (180.4 ps slow, 111.3 ps fast) less the delay
+# of the driving cell that the tile's constraints put on its clock port (about 17 and 9 ps), because
+# the top's tree drives that pin itself. The pin load in fF is that of the tile's root buffer and its
+# wire.
+export TILE_CLOCK_LATENCY_SLOW := 163.4
+export TILE_CLOCK_LATENCY_FAST := 102.3
+export TILE_CLOCK_PIN_CAP := 6.3

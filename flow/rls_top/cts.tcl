@@ -1,0 +1,265 @@
+source flow/rls_top/settings.tcl
+set results $::env(FLOW_RESULTS)
+
+# tile views with the tile's own insertion
+# The tile's views come from its placed database with ideal clocks, so nothing in them is clocked
+# later than the clk pin. Their copies here add the tile's measured clock-pin-to-register insertion
+# twice: as the macro's clock tree delay, which the tree builder balances against the top's registers,
+# and to every arc timed from clk, so that paths across the tile's edge see its registers where the
+# tree puts them. The clk pin also gets the load of the tile's root buffer and its wire in place of
+# the whole unbuffered clock net.
+proc shift_values {line delta} {
+  if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+    return $line
+  }
+  set shifted [lmap value [split $numbers ,] {format %.3f [expr {$value + $delta}]}]
+  return "$head[join $shifted ,]$tail"
+}
+
+proc tile_view_with_latency {source target latency pin_cap} {
+  set shifts [dict create setup_rising -$latency hold_rising $latency rising_edge $latency \
+    min_clock_tree_path $latency max_clock_tree_path $latency]
+  set in [open $source]
+  set out [open $target w]
+  set pin ""
+  set delta 0
+  set table ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set delta 0
+    } elseif {[regexp {timing_type : (\w+);} $line -> type] && [dict exists $shifts $type]} {
+      set delta [dict get $shifts $type]
+    } elseif {[regexp {^\s*(\w+)\(\w*\) \{} $line -> table]} {
+    } elseif {$pin eq "clk" && [regexp {^(\s*)(rise_|fall_)?capacitance(_range)? ?:? ?} $line -> indent edge range]} {
+      if {$range ne ""} {
+        set line "$indent${edge}capacitance_range ($pin_cap, $pin_cap);"
+      } else {
+        set line "$indent${edge}capacitance : $pin_cap;"
+      }
+    }
+    if {$delta != 0 && $table in {rise_constraint fall_constraint cell_rise cell_fall}} {
+      set line [shift_values $line $delta]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+foreach corner {SLOW FAST} {
+  set views {}
+  foreach lib $::env(MACRO_${corner}_LIBS) {
+    if {[string match "*/${tile_master}_[string tolower $corner].lib" $lib]} {
+      set copy $results/[file tail $lib]
+      tile_view_with_latency $lib $copy $::env(TILE_CLOCK_LATENCY_$corner) $::env(TILE_CLOCK_PIN_CAP)
+      set lib $copy
+    }
+    lappend views $lib
+  }
+  set ::env(MACRO_${corner}_LIBS) $views
+}
+
+source flow/common/open.tcl
+source flow/rls_top/timing.tcl
+set block [ord::get_db_block]
+
+# srams off the tree
+# The tree builder would put the SRAMs on one macro tree with the tiles, balanced to the tiles'
+# insertion and so clocked well ahead of the top's registers. Their clock pins leave the clock net
+# here and join the register tree once it stands.
+set clock_net [[$block findBTerm $clock_pin] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $history_master $checkpoint_master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      $iterm disconnect
+      lappend sram_pins $iterm
+    }
+  }
+}
+if {[llength $sram_pins] != 9} {
+  error "expected 9 SRAM clock pins on [$clock_net getName], found [llength $sram_pins]"
+}
+
+# clock wires
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# clock tree
+set tree_options {}
+if {[file exists tools/hooks/cts.tcl]} {
+  source tools/hooks/cts.tcl
+}
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$tree_options
+report_cts -out_file $results/cts.txt
+
+# srams on the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer of the core clock that is nearest to it,
+# driven from the same net and of the same cell, so that it is clocked with that leaf's registers. Its
+# 25 fF pins on the leaf itself would have made those registers late.
+proc ungated {inst} {
+  while {1} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set upstream NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upstream [$iterm getNet]
+      }
+    }
+    if {$upstream eq "NULL"} {
+      return 0
+    }
+    if {[$upstream getBTerms] ne ""} {
+      return [expr {$upstream eq $::clock_net}]
+    }
+    set driver [$upstream getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} {
+    continue
+  }
+  set registers 1
+  foreach load [$net getITerms] {
+    if {$load ne $driver && ![[[$load getInst] getMaster] isSequential]} {
+      set registers 0
+    }
+  }
+  if {$registers && [ungated [$driver getInst]]} {
+    lappend leaves [list [$driver getInst] {*}[lrange [$driver getAvgXY] 1 2]]
+  }
+}
+
+set sram_buffers {}
+foreach sram [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm $sram_pins {
+    if {[$iterm getInst] eq $sram} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      lappend pins $iterm
+    }
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  lassign [lindex [lsort -real -index 0 [lmap leaf $leaves {
+    list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
+  }]] 0] distance leaf
+  set parent [[$leaf findITerm A] getNet]
+  foreach iterm $pins {
+    $iterm connect $parent
+  }
+  lappend sram_buffers [insert_buffer -buffer_cell [[$leaf getMaster] getName] \
+    -load_pins [lmap iterm $pins {get_pins [$sram getName]/[[$iterm getMTerm] getName]}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock]
+  puts [format "%s beside %s (%s), %.1f um from it" [$sram getName] [$leaf getName] \
+    [[$leaf getMaster] getName] [ord::dbu_to_microns $distance]]
+}
+set_dont_touch $sram_buffers
+
+# constraints against the built tree
+# The port budgets count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/rls_top/timing.tcl
+foreach port $::env(FLOW_FREE_INPUTS) {
+  unset_case_analysis [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $::env(FLOW_CLOCK)] 0 [get_ports $port]
+}
+set_propagated_clock [all_clocks]
+
+# axi clock balanced at its mux
+# The tree builder balances the clock mux's clk input against the core registers, but the axi_clk
+# input, which clocks the AXI registers in functional mode, gets only the port's buffer and reaches the
+# mux about 200 ps earlier. Tree buffers are chained in front of that input until it is reached with
+# the clk input, so that the two synchronous domains are clocked together in either mode. The chain is
+# kept from repair, which would otherwise take hand-placed buffers out again.
+proc arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set axi_input NULL
+set net [[$block findBTerm axi_clk] getNet]
+while {$axi_input eq "NULL" && $net ne "NULL"} {
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "axi_clk net [$net getName] has [llength $loads] loads ahead of its mux"
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
+    set net [[$inst findITerm Y] getNet]
+  } else {
+    set axi_input [lindex $loads 0]
+  }
+}
+set mux [$axi_input getInst]
+set axi_pin [get_pins [$mux getName]/[[$axi_input getMTerm] getName]]
+set clk_pin {}
+foreach pin [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == input"] {
+  with_output_to_variable text {report_arrival -scene slow $pin}
+  if {[string match "*(core_clk ^)*" $text]} {
+    set clk_pin $pin
+  }
+}
+set target [arrival $clk_pin core_clk]
+set reached [arrival $axi_pin axi_clk]
+lassign [$mux getLocation] mux_x mux_y
+set step 0.0
+set chain {}
+while {$reached + $step / 2 < $target} {
+  if {[llength $chain] == 40} {
+    error "axi_clk still reaches [get_full_name $axi_pin] [format %.1f [expr {$target - $reached}]] ps early"
+  }
+  lappend chain [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [list $axi_pin] \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay]
+  estimate_parasitics -placement
+  set before $reached
+  set reached [arrival $axi_pin axi_clk]
+  set step [expr {$reached - $before}]
+}
+if {[llength $chain] > 0} {
+  set_dont_touch $chain
+}
+puts [format "axi_clk reaches %s at %.1f ps through %d delay buffers, clk at %.1f ps" \
+  [get_full_name $axi_pin] $reached [llength $chain] $target]
+report_clock_latency -scenes slow -include_internal_latency > $results/clock_latency_built.txt
+report_clock_skew -scenes slow -include_internal_latency > $results/clock_skew_built.txt
+
+# timing repair at both corners
+# Logic and pins are kept for the equivalence check, as in placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+# legal placement
+detailed_placement
+check_placement
+
+source flow/common/report.tcl
+report_clock_latency -scenes slow -include_internal_latency > $results/clock_latency.txt
+report_clock_skew -scenes slow -include_internal_latency > $results/clock_skew.txt
+write_db $results/$::env(FLOW_TOP).odb
+write_def $results/$::env(FLOW_TOP).def
