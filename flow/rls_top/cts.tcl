@@ -101,8 +101,17 @@ report_cts -out_file $results/cts.txt
 
 # srams on the register tree
 # Each SRAM gets a buffer of its own beside the leaf buffer of the core clock that is nearest to it,
-# driven from the same net and of the same cell, so that it is clocked with that leaf's registers. Its
-# 25 fF pins on the leaf itself would have made those registers late.
+# driven from the same net, and sized from the tree's cells so that the SRAM is clocked with that
+# leaf's registers. Its 25 fF pins on the leaf itself would have made those registers late, and a copy
+# of a small leaf cell clocked them up to 60 ps late.
+proc arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 proc ungated {inst} {
   while {1} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -167,12 +176,29 @@ foreach sram [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   foreach iterm $pins {
     $iterm connect $parent
   }
-  lappend sram_buffers [insert_buffer -buffer_cell [[$leaf getMaster] getName] \
-    -load_pins [lmap iterm $pins {get_pins [$sram getName]/[[$iterm getMTerm] getName]}] \
+  set loads [lmap iterm $pins {get_pins [$sram getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock]
-  puts [format "%s beside %s (%s), %.1f um from it" [$sram getName] [$leaf getName] \
-    [[$leaf getMaster] getName] [ord::dbu_to_microns $distance]]
+  lappend sram_buffers $buffer
+
+  set register [lindex [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }] 0]
+  set aim [arrival [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]] core_clk]
+  set best {}
+  foreach cell $::env(CTS_BUFFERS) {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set miss [expr {abs([arrival [lindex $loads 0] core_clk] - $aim)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $cell $miss]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  puts [format "%s beside %s, %.1f um from it, on %s within %.1f ps of its registers" [$sram getName] \
+    [$leaf getName] [ord::dbu_to_microns $distance] {*}$best]
 }
+estimate_parasitics -placement
 set_dont_touch $sram_buffers
 
 # constraints against the built tree
@@ -192,14 +218,6 @@ set_propagated_clock [all_clocks]
 # mux about 200 ps earlier. Tree buffers are chained in front of that input until it is reached with
 # the clk input, so that the two synchronous domains are clocked together in either mode. The chain is
 # kept from repair, which would otherwise take hand-placed buffers out again.
-proc arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising $clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set axi_input NULL
 set net [[$block findBTerm axi_clk] getNet]
 while {$axi_input eq "NULL" && $net ne "NULL"} {
