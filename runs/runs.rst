@@ -120,3 +120,13 @@ belong to global and detailed routing, which no run has reached yet.
      - 602 tracks on 419 edges, over the 25% held back
      - n/a
      - 18,870
+   * - clock tree and global route (top_clock_tree.rst)
+     - top
+     - e9a75c7
+     - global route
+     - +31.1
+     - 0
+     - +10.2
+     - 2 tracks on 2 edges, over the held-back share
+     - n/a
+     - 27,364
