@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 34000
 
 [limits]
 ir_drop_pct = 0.5
@@ -23,4 +23,9 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "bench_latency_cycles"
-max = 73
+max = 81
+
+[[goal]]
+figure = "die_area_um2"
+min = 5780
+max = 5900

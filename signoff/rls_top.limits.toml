@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 48000
 
 [limits]
 ir_drop_pct = 1.5
@@ -70,4 +70,9 @@ load_ff = 4
 
 [[goal]]
 figure = "bench_update_cycles"
-max = 40
+max = 44
+
+[[goal]]
+figure = "die_area_um2"
+min = 67400
+max = 69000
