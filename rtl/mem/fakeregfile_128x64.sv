@@ -19,10 +19,15 @@ module fakeregfile_128x64 (
     end
   end
 
-  // a read in the cycle of a write to the same word returns the word before the write
+  // The register file does not define the read data of a word that is written in the same cycle,
+  // so the model returns unknown data. Both ports run on one clock in this design.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
     end
   end
 
