@@ -75,3 +75,26 @@ Excerpt of the report (notes shortened):
    PASS  record       15 of 15 items passed, 0 s
    figures: bench_latency_cycles=80 synth_cells=17027 die_area_um2=5838.5 core_area_um2=5513.1 cell_area_um2=3358.4 wire_length_um=96216 power_mw=12.971 period_ns=1 setup_slack_ns=0.043033 hold_slack_ns=0.010595 timed_endpoints=20078 exceptions=2 excepted_endpoints=0
    SIGNOFF OPEN rls_tile (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Pass on the corrected limits
+----------------------------
+
+The limits were corrected to the M = 18 bound of 81 cycles for the latency
+goal, a die-area goal of 5,780 to 5,900 um2 and 34,000 planned cells. The
+whole run was repeated on the same routed tile, at commit 748eff1, with
+``signoff run signoff/rls_tile.toml -j 8 --record``. It ended in SIGNOFF PASS
+with every figure equal to the earlier run's, so ``runs/signoff.csv`` did not
+change. Its closing lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 736 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_latency_cycles=80 synth_cells=17027 die_area_um2=5838.5 core_area_um2=5513.1 cell_area_um2=3358.4 wire_length_um=96216 power_mw=12.971 period_ns=1 setup_slack_ns=0.043033 hold_slack_ns=0.010595 timed_endpoints=20078 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS rls_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The run took 12 minutes on 8 cores.
