@@ -207,6 +207,9 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# RELEASE=1 applies the release bars, under which an open item fails
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+
 # a sign-off run passes only with the verdict SIGNOFF PASS, whatever its exit code
 signoff_verdict = grep -qE '^SIGNOFF PASS( |$$)' $(1)
 
@@ -215,7 +218,7 @@ signoff-tile-layout:
 	$(level_make) -f Makefile -f flow/finish/abstract.mk LEVEL=rls_tile abstract
 
 signoff-tile-signoff:
-	signoff run signoff/rls_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rls_tile | tee $(SIGNOFF_OUT)/rls_tile.txt
+	signoff run signoff/rls_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_tile | tee $(SIGNOFF_OUT)/rls_tile.txt
 	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_tile.txt)
 
 signoff-tile-measure:
@@ -231,7 +234,7 @@ signoff-top-layout:
 	$(level_make) LEVEL=rls_top route gds
 
 signoff-top-signoff:
-	signoff run signoff/rls_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rls_top | tee $(SIGNOFF_OUT)/rls_top.txt
+	signoff run signoff/rls_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top | tee $(SIGNOFF_OUT)/rls_top.txt
 	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top.txt)
 
 signoff-top-measure:
