@@ -3,72 +3,167 @@ Jatropha-RLS integration notes
 ==============================
 
 Jatropha-RLS is the QR-RLS adaptation core of the sparse-window 2x2 LoS-MIMO
-equalizer, one block per radio carrier. It is hardened on ASAP7 as the block
-``rls_top``, which contains eight instances of the hard macro ``rls_tile`` and
-five SRAMs. These notes give what a chip team needs to place the block and to
-connect its clocks, resets, supplies and scan chains. The ports, their timing
-budgets and the register map are given in the interface specification.
+equalizer. The modem chip carries two copies of it, one per radio carrier. Each
+copy is the hard block ``rls_top`` on ASAP7 at 1.0 GHz, which contains eight
+instances of the hard macro ``rls_tile``, four history SRAMs
+(``fakeregfile_128x64``) and one checkpoint SRAM (``fakeram_256x64``). The
+block is a long rectangle with the tiles in one row. Its die is 87.21 um high
+(power document, section Supply entry points) and 68,191 um² in area (run
+record Top sign-off). Symbols and references enter on the west edge, weights
+leave on the east edge, and the AXI4-Lite slave, the clocks, the resets and
+the test pins are on the south edge.
 
-Status
-======
-
-Both levels are routed to GDS and have had a whole sign-off run, whose
-results and open items the README gives. The views below are built from the
-committed files by make and are not committed themselves. The supply entry
-points assumed at the top, a micro-bump map on a 43.2 um pitch, are given in
-the power document; the chip's own bump map must feed the block at least as
-densely.
+The two copies share no signal, so their clocks, resets, scan chains and
+supply feeds are connected separately for each copy as given below. Both
+copies use the same views. The state of sign-off, with what is still open, is
+given in the README, section Status. The ports and their behaviour are
+specified in the interface specification.
 
 Hand-off views
 ==============
 
-.. list-table:: Views
+``make handoff`` builds the views of each level from the committed files and
+the routed databases into ``build/handoff/rls_tile/`` and
+``build/handoff/rls_top/``. A manifest in ``build/handoff/`` lists each file
+with its SHA-256 and the commit that it was built from. No view is committed.
+The tools that write each view, and their versions, are listed in the tools'
+notes in ``tools/``.
+
+.. list-table:: Views of each level
    :header-rows: 1
-   :widths: 28 14 38 20
+   :widths: 14 30 30 26
 
    * - View
-     - Level
-     - Content
-     - Delivered
-   * - LEF abstract
      - ``rls_tile``
-     - outline, pins, obstructions on M1 to M5
-     - ``make abstract``: ``build/rls_tile/abstract/rls_tile.lef``
-   * - GDS
-     - ``rls_tile``
-     - full layout of the macro
-     - ``make gds LEVEL=rls_tile``: ``build/rls_tile/final/rls_tile.gds``
-   * - Netlist
-     - ``rls_tile``
-     - routed gate-level Verilog with scan stitched
-     - ``make route LEVEL=rls_tile``: ``build/rls_tile/final/rls_tile.v``,
-       with ``rls_tile_sim.v`` (no fillers or taps) and ``rls_tile.spef``
-   * - Liberty timing models
-     - ``rls_tile``
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with port
-       timing within 10 ps of the tile's extracted sign-off timing
-     - ``make abstract``: ``build/rls_tile/abstract/rls_tile_slow.lib``,
-       ``_typical.lib`` and ``_fast.lib``, each written in a session of its own
-       from the routed tile; ``make check-views`` compares them
-   * - Pin map
-     - ``rls_tile``
-     - pin names and edges (table below), with coordinates and layers in
-       the LEF
-     - edges only
-   * - Routed top
      - ``rls_top``
-     - GDS, LEF, netlist, SPEF and SDC, with the tiles as macros
-     - ``make route gds LEVEL=rls_top``: ``build/rls_top/final/`` (GDS, DEF,
-       netlist and SPEF); the SDC is ``constraints/rls_top_func.sdc`` and
-       ``rls_top_shift.sdc``; no LEF of the top is written yet
+     - Use
+   * - GDS
+     - full layout of the macro
+     - full layout, with the tile's layout in each of the eight instances and
+       the SRAMs as empty cells
+     - merge, DRC and LVS of the chip
+   * - LEF
+     - outline, pins, and obstructions on M1 to M5 over the whole die
+     - outline, pins, obstructions on M1 to M7, and the M8 and M9 supply
+       straps as the pins of VDD and VSS
+     - placement and routing of the level above
+   * - Verilog netlist
+     - routed, with the scan chains stitched
+     - routed, with the tiles and SRAMs as instances and the chains stitched
+     - simulation, LVS, timing
+   * - Liberty
+     - SS, TT and FF
+     - SS, TT and FF
+     - timing of the level above
+   * - SPEF
+     - one, from the routed tile
+     - one, from the routed top
+     - timing with the block's netlist
+   * - SDC
+     - ``func`` and ``shift`` (``constraints/rls_tile_*.sdc``)
+     - ``func`` and ``shift`` (``constraints/rls_top_*.sdc``)
+     - the block's analysis and its port budgets
+   * - Pin map
+     - ``doc/pins/rls_tile.csv``
+     - ``doc/pins/rls_top.csv``
+     - pin planning
 
-The top is signed off with the tile's Liberty models in use, and its timing
-must agree with flat timing of both levels within 10 ps. The kit's SRAM views
-have a typical corner only, so figures on paths through the SRAMs are
-estimates at the slow and fast corners.
+The GDS, netlist and SPEF come from the route stage (``make route gds``, in
+``build/<level>/final/``), and the tile's LEF and Liberty views from
+``make abstract`` (in ``build/rls_tile/abstract/``). ``make handoff`` writes
+the top's LEF and Liberty views and collects the rest. The route stage also
+writes a netlist without fillers and taps (``<level>_sim.v``), which the
+project's simulations use.
 
-Pin map of the tile
-===================
+Both pin maps are generated from the routed LEF by ``doc/pins/pin_map.py``
+and are committed beside it. They give each pin's direction, edge, layer and
+position along the edge.
+
+Corners and modes
+-----------------
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Corner
+     - Conditions
+     - Liberty view
+     - Analysis
+   * - SS
+     - 0.63 V, 100 C
+     - ``*_slow.lib``
+     - setup in ``func`` and ``shift``
+   * - TT
+     - 0.7 V, 25 C
+     - ``*_typical.lib``
+     - power, static IR drop, clock-pin slew
+   * - FF
+     - 0.77 V, 0 C
+     - ``*_fast.lib``
+     - hold in ``func`` and ``shift``
+
+Each Liberty view is written from the routed level with its extracted
+parasitics in a session that loads that one corner, because with several
+corners loaded all views would take the slow corner's clock-to-output arcs.
+The views' constraints are those of mode ``func`` without
+``set_driving_cell``, so the arcs of the clock pin hold no driver and the
+chip's driver must be timed with them. ``scan_en`` is left free, so the
+scan ports keep their arcs. The views carry the level's clock insertion in
+each arc timed from ``clk`` and as its clock tree path. The tile's views
+were compared with the routed tile on its extraction at SS, TT and FF, and
+720 figures agree within 10 ps, the largest difference being 8.8 ps (run
+record Tile detailed route, section Views and scan). With the tile's views in
+place, the top agrees with flat timing of both levels within 10 ps at all
+1,922 figures (run record Flat timing of the final top).
+
+The top's views model mode ``func``, where ``test_mode`` is 0 and the AXI
+registers run on ``axi_clk``. In mode ``shift`` the AXI registers run on
+``clk``, which the views do not model, so the block's shift timing at the chip
+is given by the budgets of ``constraints/rls_top_shift.sdc`` (see
+`Port budgets`_).
+
+The kit has one set of extraction rules, so each level has one SPEF, which is
+read at all three corners.
+
+The committed constraints take the reference of their port budgets from the
+sign-off command's SDC procedure ``at_mean_arrival``, which selects the
+register nearest the mean clock arrival once the tree is built. A chip flow
+that reads these files elsewhere must give the budgets the same reference.
+
+Pins
+====
+
+.. list-table:: Pins of rls_top by edge
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``sym_valid``, ``sym*_i``, ``sym*_q``, ``ref_pilot``, ``ref*_i``,
+       ``ref*_q``
+     - M4
+   * - East
+     - ``wt_*``
+     - M4
+   * - South, west zone
+     - ``s_axi_*``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``
+     - M5
+   * - South, middle
+     - ``clk``
+     - M5
+   * - South, under ``u_tile_7``
+     - ``scan_out[7:0]``
+     - M5
+
+The block's signals use M1 to M7, and M8 and M9 carry its supply grid, so
+the chip routes no wire over the block.
+
+The tile's pins are placed by the tile's floorplan: the chain pins on M4 on
+the west and east edges, and the other pins on M5 on the south edge.
 
 .. list-table:: Pins of rls_tile
    :header-rows: 1
@@ -109,9 +204,10 @@ Pin map of the tile
        ``u_tile_7``
 
 The east pins sit at the same offsets and on the same layers as the west pins,
-so a chain wire runs straight across the channel of at most 10 um between two
-tiles. Every chain pin is registered inside the tile. The top reaches the south
-pins on M6 and M7 above the tiles, since the tile uses M1 to M5 only.
+so a chain wire runs straight across the channel between two tiles, which is
+6.97 um wide (run record Top on the routed tile, to GDS). Each chain pin is
+registered inside the tile. The top reaches the south pins on M6 and M7 above
+the tiles.
 
 Clocks
 ======
@@ -122,77 +218,244 @@ Clocks
 
    * - Pin
      - Frequency
-     - Requirement
+     - Use
    * - ``clk``
      - 1.0 GHz
-     - Core clock in ``func``. In ``shift`` it is the scan clock at 100 MHz.
+     - ``core_clk`` in ``func``. In ``shift`` it is ``scan_clk`` at 100 MHz
+       and also clocks the AXI registers.
    * - ``axi_clk``
      - 500 MHz
-     - Divided by two from the source of ``clk`` in the chip's clock
-       controller. Its rising edges coincide at the block's pins with every
-       other rising edge of ``clk``. Not used in ``shift``.
+     - ``axi_clk`` in ``func``. It may keep running in ``shift``, where it
+       reaches no flip-flop.
 
-The block contains no clock divider and times the paths between the two clocks
-as synchronous paths with the edges aligned at its pins, so the chip must
-deliver them aligned. Both clocks must keep running while either reset is
-asserted. Inside the block the insertion delay from the pin to a flip-flop is
-at most 600 ps for ``clk`` and 715 ps for ``axi_clk``, and the block is closed
-with a clock uncertainty of 30 ps for setup and 8 ps for hold.
+``axi_clk`` is divided by two from the source of ``clk`` outside the block,
+in the chip's clock controller, and its rising edges must coincide at the
+block's pins with every other rising edge of ``clk``. The block contains no
+divider. It times all paths between the two clocks as synchronous paths
+from a common edge at its pins, with the uncertainty below as its only
+allowance, so any skew between the ``clk`` and ``axi_clk`` pins must be
+covered by the chip's clock budget. Both clocks must keep running while
+either reset is asserted.
+
+The block was closed with a clock uncertainty of 30 ps for setup and 8 ps for
+hold on both clocks, with 5% early and late derates on cells and wires.
+
+Insertion delay
+---------------
+
+The chip balances its clock tree against the block's insertion delay. The
+figures below are from the layout of commit 86b9bcf, measured by ``make
+measure LEVEL=rls_top`` (run record Top on the routed tile, to GDS, section
+Supply grid change). They will be measured again on the final layout of the
+block. Insertion counts from the ``clk`` or ``axi_clk`` pin, after its
+modelled driver, to the clock pins of the registers, midway between the early
+and the late reading, and the ``core_clk`` figures include the SRAMs' clock
+pins and the tiles' registers. The earliest register is the latest less the
+skew.
+
+.. list-table:: Insertion delay of rls_top, layout of commit 86b9bcf (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, latest register
+     - 300.1
+     - 233.5
+     - 199.5
+   * - ``core_clk``, earliest register
+     - 251.9
+     - 198.0
+     - 169.6
+   * - ``core_clk``, latest register with the late derate
+     - 324.6
+     - 251.9
+     - 214.8
+   * - ``core_clk`` skew
+     - 48.2
+     - 35.5
+     - 29.9
+   * - ``axi_clk``, latest register
+     - 326.1
+     - 248.9
+     - 205.8
+   * - ``axi_clk``, earliest register
+     - 323.9
+     - 246.9
+     - 203.9
+   * - ``axi_clk`` skew
+     - 2.2
+     - 2.0
+     - 1.9
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. On the same layout the constraints took the mean of
+``core_clk`` from ``u_west.u_history.freeze_count[8]`` at 303.82 ps at SS and
+from ``u_west.u_input_stage.search_symbol1[3]`` at 197.95 ps at FF (run record
+Flat timing of the final top, section Reference register of the port budgets).
+These arrivals include the modelled driver of the ``clk`` pin and the derates
+of the timing session, which the insertion figures leave out.
+
+Inside the block the tile's insertion, from its ``clk`` pin to its registers,
+is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
+f4164c2 (run record Tile detailed route, section Measurement of the final
+layout).
+
+.. list-table:: Insertion delay of rls_tile, layout of commit f4164c2 (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - latest register
+     - 161.1
+     - 125.1
+     - 106.5
+   * - latest register with the late derate
+     - 176.6
+     - 136.9
+     - 116.3
+   * - skew
+     - 19.2
+     - 18.4
+     - 18.7
 
 Resets
 ======
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and may be asserted and
-released at any time with respect to the clocks. Each is synchronized inside
-the block. Either can be asserted alone, and the effect of each is given in the
-specification, section Resets.
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. Each asserts
+asynchronously and is released through a two-flop synchronizer in the domain
+of its clock, so the chip may assert and release either at any time with
+respect to the clocks. Either can be asserted alone. Both clocks keep running
+through either reset. The mechanism and the edge-by-edge sequence of a core
+reset are given in the specification, section Resets, and the AXI slave's
+behaviour in the interface specification, section Reset behaviour.
 
-.. list-table:: Minimum reset lengths
+.. list-table:: Effect of each reset
    :header-rows: 1
+   :widths: 18 16 66
 
-   * - Pin
+   * - Reset
      - Minimum low time
-   * - ``rst_n``
+     - Effect
+   * - ``rst_n`` alone
      - 16 ``clk`` cycles
-   * - ``axi_rst_n``
+     - The register file, the sequencer, the valid-symbol count, the search,
+       the weight unit and the tiles' control return to their reset values,
+       and CONTROL.ADAPT reads 0 afterwards. Symbols are ignored and not
+       counted during the reset. The AXI slave stays up and changes no output
+       at the assertion. It closes its READYs by ``axi_clk`` edge 3 after the
+       fall of ``rst_n`` (edge 4 when the synchronizer misses an edge) and
+       answers every request that it has taken, with SLVERR and RDATA 0 for a
+       request still unanswered when the register file takes reset. The
+       READYs can be sampled high again from ``axi_clk`` edge 9 after the
+       rise of ``rst_n`` (edge 10 when the synchronizer misses an edge).
+       ``wt_valid`` is low during the reset, and a weight set held in the
+       output buffer is lost.
+   * - ``axi_rst_n`` alone
      - 4 ``axi_clk`` cycles
+     - Only the AXI slave is cleared. Its five READY and VALID outputs fall at
+       the assertion, without waiting for a clock edge, and a request
+       outstanding then gets no response. A write that has already reached
+       the register file takes effect. The register file and the adaptation
+       go on. The READYs can be sampled high again from ``axi_clk`` edge 4
+       after the rise of ``axi_rst_n`` (edge 5 when the synchronizer misses
+       an edge).
+   * - both
+     - both of the above
+     - The whole block is reset. The READYs reopen at the later of the two
+       edges above.
 
-The AXI master is expected to share ``axi_rst_n``. While ``axi_rst_n`` is
-asserted, all five READY and VALID outputs of the slave are low from the
-assertion on, and a request that was outstanding at the assertion gets no
-response. The READYs can be sampled high again from the fourth ``axi_clk``
-edge after the release (the fifth when the reset synchronizer misses an edge).
+The AXI master is expected to share ``axi_rst_n``, because the slave drops its
+outputs at once. Each of those outputs is a flip-flop ANDed with the AXI reset
+release, so the path from the ``axi_rst_n`` pin to ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+is combinational. The master must accept SLVERR from the block after a core
+reset.
 
-A core reset alone leaves the AXI slave running. A READY can still be sampled
-high up to the third ``axi_clk`` edge after ``rst_n`` falls (the fourth when
-the synchronizer misses an edge), and every request taken by then gets one
-response. The response is SLVERR with RDATA 0 when the core reset left the
-request unanswered, so the master must accept SLVERR from the block. No
-request is taken while the register file is in reset, and the READYs can be
-sampled high again from the ninth ``axi_clk`` edge after ``rst_n`` rises (the
-tenth when the synchronizer misses an edge).
+The constraints bound the path from ``rst_n`` to its synchronizer by 1.0 ns,
+and the paths from ``axi_rst_n`` to its synchronizer and to the five outputs
+by 2.0 ns, with no hold or removal check. With ``test_mode`` at 1 the
+synchronizers are bypassed, and each reset pin reaches the flip-flops'
+synchronous resets directly. The resets must then be held steady while the
+chains shift.
 
-Power
-=====
+Supplies
+========
 
-The block has one supply, VDD, and one ground, VSS. The standard cells are
-characterized at 0.7 V nominal. Timing is closed at SS (0.63 V, 100 C), and
-hold also at FF (0.77 V, 0 C). M8 and M9 carry power only. The tile's grid ends
-on M5 and is fed from the top's grid.
+The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. Its
+supply pins are the top's M9 straps, in vertical pairs of 1.7 um straps at a
+pitch of 5.4 um, with the two straps 1.0 um apart, over horizontal M8 straps
+of the same size. The tile's grid ends on M5 and is fed from the top's
+M6 straps. The grids are given in the power document, section Grids.
 
-Static IR drop is at most 2% of the supply per rail inside the block, shared as
-0.5% in the tile and 1.5% in the top, because the drops of the two levels add.
-The drop in the chip's grid up to the block is outside this budget. For the IR
-analysis each of the five SRAMs is assumed to draw 1.5 mW. No power figure of
-the block exists yet. The power analysis at sign-off takes its activity from
-the top testbench's sustained workload.
+The static IR drop inside the block is at most 2% of the supply per rail,
+shared as 0.5% in the tile and 1.5% in the top, because the drops of the two
+levels add. The drop in the chip's grid up to the block's supply pins is
+outside this budget.
+
+The top's 1.5% assumes that the block is mounted face down on micro-bumps
+(power document, section Supply entry points):
+
+* a square pitch of 43.2 um, equal to the pitch of the M9 strap pairs,
+* two rows, at y = 22.005 um and 65.205 um in the block's coordinates,
+* one column over the middle of each M9 strap pair, at x = 14.56 + 43.2 k um
+  (18 columns on the outline of that analysis),
+* VDD and VSS alternating along each row and each column, with VDD in the
+  south row of the west column, which gives 18 bumps per net,
+* pads of 16 um, each connected only to the M9 straps of its own net.
+
+The chip's bump map, or its grid above the block, must feed each copy at
+points at least as dense and at least as strong as these. The columns follow
+the M9 strap pairs and their number follows the block's length, so the map
+must be generated again whenever the block's outline changes.
+
+.. list-table:: Power and static IR drop at TT
+   :header-rows: 1
+   :widths: 14 24 22 20 20
+
+   * - Level
+     - Fed at
+     - Power
+     - Drop (VDD, VSS)
+     - Record
+   * - ``rls_tile``
+     - the 450 VDD and 450 VSS vias where the top's M6 straps cross the
+       tile's M5 straps
+     - 12.97 mW
+     - 0.30%, 0.28%
+     - Tile sign-off, and power document, section Results
+   * - ``rls_top``
+     - the bump map above
+     - 148.46 mW
+     - 1.44%, 1.44%
+     - Top sign-off, and power document, section Results
+
+The block's power of 148.46 mW, about 212 mA at 0.7 V, comes from the top
+testbench's sustained workload with adaptation and search on. It counts each
+tile at the 12.97 mW of the tile's sign-off run and the top's own cells at
+12.3 mW. The sign-off command counts each SRAM at its kit Liberty power on the
+top's workload plus the specification's 1.5 mW, which is about 7.0 mW for a
+history SRAM (5.5 mW plus 1.5 mW) and 4.3 mW for the checkpoint SRAM (2.8 mW
+plus 1.5 mW), 32.4 mW for the five where the specification assumes 7.5 mW
+(power document, section Results). The worst drop lies at the history SRAMs,
+so it is read with about four times the SRAM current that the specification
+assumes.
 
 Scan
 ====
 
-The block has 8 scan chains of muxed-D scan flip-flops, with inputs
-``scan_in[7:0]`` and outputs ``scan_out[7:0]``. Chain i runs through the top's
-own flip-flops and then through chain i of ``u_tile_0`` to ``u_tile_7``.
+The block has 8 scan chains of muxed-D scan flip-flops, from ``scan_in[7:0]``
+to ``scan_out[7:0]``. Chain i runs through the top's own flip-flops and then
+through chain i of ``u_tile_0`` to ``u_tile_7`` in that order. All flip-flops
+are on a chain except the four of the two reset synchronizers, which have an
+asynchronous clear. Scan flip-flops have no asynchronous reset. The layout
+flow swaps the scan flip-flops in and stitches the chains by location, so the
+chain lengths are known only from the stitched netlist.
 
 .. list-table:: Scan control
    :header-rows: 1
@@ -201,17 +464,159 @@ own flip-flops and then through chain i of ``u_tile_0`` to ``u_tile_7``.
    * - Pin
      - Use
    * - ``test_mode``
-     - 1 in test. ``clk`` then drives the AXI domain, and the reset
-       synchronizers are bypassed so that the reset pins act directly. 0 in
-       functional operation.
+     - Static. 1 in test, where ``clk`` drives the AXI domain and the reset
+       synchronizers are bypassed. 0 in functional operation.
    * - ``scan_en``
-     - 1 shifts the chains, 0 captures. It is also the test enable of all clock
-       gates, so gated flip-flops shift.
+     - 1 shifts the chains, 0 captures. It is also the test enable of all
+       clock gates, so gated flip-flops shift.
    * - ``clk``
      - shift clock, 100 MHz (10 ns)
 
-The scan ports have a budget of 4.0 ns input and output delay on the 10 ns
-shift clock. Scan flip-flops have no asynchronous reset. The chains are
-inserted and stitched by the layout flow. The RTL ties ``scan_out`` low, so a
-netlist taken before stitching has no chains, and the chain lengths are known
-only once the stitched netlist exists.
+Each tile's chains hold 619 flip-flops (chains 0, 1, 2, 4, 5 and 6) or 620
+(chains 3 and 7), in the routed tile (the notes Scan shift simulation,
+section Results). The top's share depends on the top's layout. On the layout of
+commit 86b9bcf the chain trace of ``make scan-sim LEVEL=rls_top
+SCAN_STAGE=final``, whose shift of 45,833 bits found none wrong (run record
+Top on the routed tile, to GDS, section Supply grid change), gives these
+lengths:
+
+.. list-table:: Scan chains of rls_top, layout of commit 86b9bcf
+   :header-rows: 1
+
+   * - Chain
+     - Top's own flip-flops
+     - Flip-flops in each tile
+     - Length
+   * - 0
+     - 752
+     - 619
+     - 5,704
+   * - 1
+     - 753
+     - 619
+     - 5,705
+   * - 2
+     - 753
+     - 619
+     - 5,705
+   * - 3
+     - 753
+     - 620
+     - 5,713
+   * - 4
+     - 752
+     - 619
+     - 5,704
+   * - 5
+     - 753
+     - 619
+     - 5,705
+   * - 6
+     - 753
+     - 619
+     - 5,705
+   * - 7
+     - 754
+     - 620
+     - 5,714
+
+The trace writes each chain's length and whether it inverts to
+``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
+layout chains 0, 4 and 7 do not invert and the others do.
+
+``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
+so sign-off does not time their paths. The layout built the buffer tree of
+``scan_en`` for ten core clock cycles from the pin, which is one scan clock
+period.
+
+Port budgets
+============
+
+Each input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and each output
+as loaded with 4 fF. Budgets count from the mean clock arrival at the block's
+registers (see `Insertion delay`_), and the minimum input and output delay of
+all ports is 0 ns.
+
+.. list-table:: Port budgets by mode (input or output delay)
+   :header-rows: 1
+   :widths: 36 12 18 16 18
+
+   * - Ports
+     - Direction
+     - ``func``
+     - Clock in ``func``
+     - ``shift`` (``scan_clk``)
+   * - ``sym*``, ``ref*``
+     - in
+     - 450 ps
+     - ``core_clk``
+     - 4.0 ns
+   * - ``wt_ready``
+     - in
+     - 400 ps
+     - ``core_clk``
+     - 4.0 ns
+   * - ``wt_valid``, ``wt_data``, ``wt_index``, ``wt_last``, ``wt_delay``
+     - out
+     - 400 ps
+     - ``core_clk``
+     - 4.0 ns
+   * - ``s_axi_*`` inputs
+     - in
+     - 1.0 ns
+     - ``axi_clk``
+     - 4.0 ns
+   * - ``s_axi_*`` outputs
+     - out
+     - 1.0 ns
+     - ``axi_clk``
+     - 4.0 ns
+   * - ``scan_in[7:0]``
+     - in
+     - 500 ps
+     - ``core_clk``
+     - 4.0 ns
+   * - ``scan_out[7:0]``
+     - out
+     - 500 ps
+     - ``core_clk``
+     - 4.0 ns
+   * - ``test_mode``
+     - in
+     - held at 0
+     -
+     - held at 1
+   * - ``scan_en``
+     - in
+     - held at 0
+     -
+     - held at 1
+
+In ``func`` the scan ports are idle and get half the core period each way. In
+``shift`` the functional ports take the scan budget too, because their
+registers shift with the chains. The path from ``axi_rst_n`` to the five AXI
+READY and VALID outputs is bounded by 6.0 ns in ``shift``, so that with the
+output's 4.0 ns the block's part of that path has 2.0 ns, as on the other
+paths from an input to an output in this mode. The other reset paths are
+bounded by 4.0 ns.
+
+Limits of the analysis
+======================
+
+* The kit's SRAM views have a typical corner only. They are used at SS and FF
+  with a derate of 10% instead of 5%, so figures on paths into and out of
+  the SRAMs at SS and FF are estimates.
+* The SRAMs have no layout. The top's GDS holds their LEF outlines as empty
+  cells, and DRC and LVS of the block saw only their LEF pins, so the chip's
+  merge must bring in their layouts and check them.
+* DRC ran on windows that the sign-off command samples: 36 of the tile's 64
+  windows and 143 of the top's 711 (run records Tile sign-off and Top
+  sign-off). It did not judge the markers of rules that stock blocks of the
+  kit break too.
+* The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
+  and vias to the cells' pins and extracted no device, and sign-off's antenna
+  check had no rules to apply.
+* The static drop is read at an assumed bump map. The top's 1.44% lies 0.06
+  points inside its 1.5%, and the chip's feed is not known.
+* Only the modes ``func`` and ``shift`` are timed. A capture cycle
+  (``test_mode`` 1, ``scan_en`` 0) is not constrained as a mode.
