@@ -1205,10 +1205,16 @@ Budgets
      - Top
      - Derivation
    * - Planned cells
-     - 24,000 each
-     - 12,000 own
-     - 8 x 24,000 + 12,000 = 204,000 in all, estimated at M = 16. Trial
-       synthesis gave 15,693 cells for the tile at M = 18.
+     - about 17,000 each (24,000 in the first estimate)
+     - about 24,000 own (12,000 in the first estimate)
+     - 8 x 17,000 + 24,000 = 160,000 in all at M = 18, against the first
+       estimate of 8 x 24,000 + 12,000 = 204,000 at M = 16. Synthesis gave
+       17,027 cells for the signed-off tile (run record, Tile sign-off) and
+       23,540 own cells for the top's frozen RTL, 46.6% of them in the
+       correlator bank and 25.5% in the weight unit (run record, The top's
+       own cells by unit). Layout adds buffers and the clock tree, about 12%
+       at the tile and 20% at the top. The cell limits of the sign-off
+       configurations are twice the planned figures, 34,000 and 48,000.
    * - Utilization
      - 58%
      - 53%

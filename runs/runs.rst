@@ -184,3 +184,13 @@ verdict.
      - 19 tracks at global route
      - 0
      - 28,336
+   * - own cells by unit (top_cells.rst)
+     - top
+     - 82256f6
+     - synthesis
+     - -70.5 (estimate)
+     - -1,657
+     - not run
+     - n/a
+     - n/a
+     - 23,553 with 13 macros, 3,540 um2 own
