@@ -182,6 +182,7 @@ include tools/sim.mk
 include flow/finish/finish.mk
 -include flow/checks/timing.mk
 -include flow/checks/measure.mk
+-include flow/handoff/handoff.mk
 
 # Sign-off of every level from a clean checkout: the tile is routed, streamed and written as views,
 # signed off and measured, then the top with the tile as a hardened block. Every step runs, whatever

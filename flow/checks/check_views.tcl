@@ -91,35 +91,124 @@ proc slack_figure {value} {
   return none
 }
 
-set figures [open $results/figures.txt w]
-puts $figures "# port direction setup_slack_ps hold_slack_ps"
-set clock_port [get_full_name [lindex [get_property [get_clocks $::env(FLOW_CLOCK)] sources] 0]]
-foreach port [get_ports *] {
-  if {[get_full_name $port] eq $clock_port} {
-    continue
+# every clock that enters at a port, as {port clock}
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  if {[llength [get_ports -quiet $source]]} {
+    dict set clock_ports $source [get_name $clock]
   }
-  puts $figures [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
-    [slack_figure [get_property $port slack_max]] [slack_figure [get_property $port slack_min]]]
 }
 
-# the clock pin's own checks
-# The view gives clk a minimum period, the worst register-to-register setup inside, and a minimum
-# pulse width; the routed side gives the same two from its registers.
+# An input's figures are taken at timing checks and ports only. A max delay from a port also ends paths
+# at pins that case analysis leaves without a check (the top's reset bypass muxes), and a view has no
+# such pin.
+set check_pins [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]]
+# the worst path of each path group comes back, so the least slack among them is taken
+proc input_slack {port side} {
+  set slacks [lmap path [find_timing_paths -from $port -to $::check_pins -path_delay $side] {
+    get_property $path slack
+  }]
+  if {![llength $slacks]} {
+    return none
+  }
+  return [slack_figure [tcl::mathfunc::min {*}$slacks]]
+}
+
+set figures [open $results/figures.txt w]
+puts $figures "# port direction setup_slack_ps hold_slack_ps"
+foreach port [get_ports *] {
+  if {[dict exists $clock_ports [get_full_name $port]]} {
+    continue
+  }
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set setup [input_slack $port max]
+    set hold [input_slack $port min]
+  } else {
+    set setup [slack_figure [get_property $port slack_max]]
+    set hold [slack_figure [get_property $port slack_min]]
+  }
+  puts $figures [format "%s %s %s %s" [get_full_name $port] $direction $setup $hold]
+}
+
+# the clock pins' own checks
+# The view gives each clock pin a minimum period, the worst setup between registers of that clock
+# inside, and a minimum pulse width; the routed side gives the same two from its registers and clock
+# pins. Rows are read by pin, since the reports sort the pins of all clocks together.
+proc table_rows {text} {
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)(?:\s+\((?:low|high)\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s*(?:\((?:MET|VIOLATED)\))?\s*$} \
+      $line -> pin slack]} {
+      lappend rows $pin $slack
+    }
+  }
+  return $rows
+}
+
+# pulse width slack of the worst pin that each clock reaches
+proc width_slacks {clocks} {
+  with_output_to_variable text {report_check_types -min_pulse_width -digits 3 -max_count 1000000}
+  set worst [dict create]
+  foreach {name slack} [table_rows $text] {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [get_ports -quiet $name]
+    }
+    if {![llength $pins]} {
+      error "pulse width check on $name, which names no pin"
+    }
+    foreach clock [get_property [lindex $pins 0] clocks] {
+      set clock [get_name $clock]
+      if {$clock in $clocks && ![dict exists $worst $clock]} {
+        dict set worst $clock $slack
+      }
+    }
+    if {[dict size $worst] == [llength $clocks]} {
+      break
+    }
+  }
+  return $worst
+}
+
+set period_slacks [dict create]
 if {$side eq "routed"} {
-  with_output_to_variable text {
-    report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-      -format slack_only -digits 3
+  dict for {port clock} $clock_ports {
+    with_output_to_variable text {
+      report_checks -path_delay max -from [all_registers -clock_pins -clock $clock] \
+        -to [all_registers -data_pins -clock $clock] -format slack_only -digits 3
+    }
+    if {[regexp -line "^\\s*$clock\\s+(-?\[0-9.\]+)" $text -> slack]} {
+      dict set period_slacks $clock $slack
+    }
   }
 } else {
-  with_output_to_variable text {report_check_types -min_period -digits 3}
+  with_output_to_variable text {report_check_types -min_period -digits 3 -max_count 1000}
+  foreach {pin slack} [table_rows $text] {
+    set port [lindex [split $pin /] end]
+    if {[dict exists $clock_ports $port]} {
+      dict set period_slacks [dict get $clock_ports $port] $slack
+    }
+  }
 }
-if {![regexp {(-?[0-9.]+)\s*(?:\((?:MET|VIOLATED)\))?\s*$} [string trim $text] -> period_slack]} {
-  error "no register-to-register or minimum period slack in:\n$text"
+
+# The views cannot hold the clock reconvergence credit of a pulse width check. Where the level's clock
+# tree makes that credit larger than the check's limit, CHECK_WIDTH_CREDIT=remove takes the routed
+# pulse widths without it.
+if {[info exists ::env(CHECK_WIDTH_CREDIT)] && $::env(CHECK_WIDTH_CREDIT) eq "remove"} {
+  set ::sta_crpr_enabled 0
 }
-with_output_to_variable text {report_check_types -min_pulse_width -digits 3}
-if {![regexp {(-?[0-9.]+)\s*(?:\((?:MET|VIOLATED)\))?\s*$} [string trim $text] -> width_slack]} {
-  error "no pulse width slack in:\n$text"
+set width_slacks [width_slacks [dict values $clock_ports]]
+
+dict for {port clock} $clock_ports {
+  if {![dict exists $period_slacks $clock]} {
+    error "no register-to-register or minimum period slack of $clock"
+  }
+  if {![dict exists $width_slacks $clock]} {
+    error "no pulse width slack of $clock"
+  }
+  puts $figures [format "%s clock %.2f %.2f" $port [dict get $period_slacks $clock] [dict get $width_slacks $clock]]
 }
-puts $figures [format "%s clock %.2f %.2f" $clock_port $period_slack $width_slack]
 close $figures
 puts "wrote $results/figures.txt"

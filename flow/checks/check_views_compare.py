@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the port slacks of the routed tile with those of its Liberty views, corner by corner."""
+"""Compare the port slacks of a routed level with those of its Liberty views, corner by corner."""
 
 import argparse
 import re
@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference that passes, in ps")
     parser.add_argument("--table", type=Path, required=True)
+    parser.add_argument("--design", default="tile", help="name of the routed level in the messages")
     arguments = parser.parse_args()
 
     rows = []
@@ -67,12 +68,12 @@ def main():
         for port in sorted(set(routed) | set(view)):
             if port not in view or port not in routed:
                 errors.append(f"{CORNER_NAMES.get(corner, corner)}: {port} only on the "
-                              f"{'routed tile' if port in routed else 'view'}")
+                              f"{'routed ' + arguments.design if port in routed else 'view'}")
                 continue
             direction, figures = routed[port]
             if view[port][0] != direction:
                 errors.append(f"{CORNER_NAMES.get(corner, corner)}: {port} is {direction} on the routed "
-                              f"tile and {view[port][0]} in the view")
+                              f"{arguments.design} and {view[port][0]} in the view")
                 continue
             for figure, a in figures.items():
                 b = view[port][1][figure]
@@ -89,7 +90,7 @@ def main():
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     header = f"{'port':<22} {'corner':<6} {'figure':<11} {'routed':>9} {'view':>9} {'diff':>8}  result"
     with arguments.table.open("w") as table:
-        table.write(f"slack in ps, routed tile on its extracted parasitics (A) against its view (B), "
+        table.write(f"slack in ps, routed {arguments.design} on its extracted parasitics (A) against its view (B), "
                     f"limit {arguments.limit:g} ps\n")
         table.write(header + "\n")
         for port, corner, figure, a, b, difference, passed in rows:

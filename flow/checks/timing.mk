@@ -7,8 +7,9 @@ export CHECK_THREADS := $(TIMING_THREADS)
 require_files = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error $(file) is missing; $(2))))
 
 # view check
-# The routed tile on its extracted parasitics against its Liberty view, one corner at a time, under
-# the views' own constraints.
+# The routed level on its extracted parasitics against its Liberty view, one corner at a time, under
+# the views' own constraints. The top's macros are timed on their own views on both sides, the SRAMs on
+# their single corner.
 VIEWS_DIR ?= build/$(LEVEL)/abstract
 VIEWS_SDC ?= $(VIEWS_DIR)/views.sdc
 VIEWS_NETLIST ?= build/$(LEVEL)/final/$(TOP)_sim.v
@@ -17,39 +18,51 @@ VIEW_slow ?= $(VIEWS_DIR)/$(TOP)_slow.lib
 VIEW_typical ?= $(VIEWS_DIR)/$(TOP)_typical.lib
 VIEW_fast ?= $(VIEWS_DIR)/$(TOP)_fast.lib
 VIEWS_CORNERS ?= slow typical fast
+VIEWS_SOURCE ?= make abstract LEVEL=$(LEVEL)
 VIEWS_LIMIT_PS ?= 10
 VIEWS_OUT ?= build/$(LEVEL)/check_views
+VIEWS_WIDTH_CREDIT ?= keep
+VIEWS_MACRO_TYPICAL_LIBS := $(patsubst %_slow.lib,%_typical.lib,$(MACRO_SLOW_LIBS))
 VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/routed_$(corner)/figures.txt $(VIEWS_OUT)/view_$(corner)/figures.txt)
 
 $(VIEWS_OUT)/routed_%/figures.txt: export CHECK_SIDE := routed
 $(VIEWS_OUT)/view_%/figures.txt: export CHECK_SIDE := view
-$(VIEWS_OUT)/%_slow/figures.txt: export CHECK_LIBS := $(SLOW_LIBS)
+$(VIEWS_OUT)/%_slow/figures.txt: export CHECK_LIBS := $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
 $(VIEWS_OUT)/%_slow/figures.txt: export CHECK_VIEW := $(VIEW_slow)
-$(VIEWS_OUT)/%_typical/figures.txt: export CHECK_LIBS := $(TYPICAL_LIBS)
+$(VIEWS_OUT)/%_typical/figures.txt: export CHECK_LIBS := $(TYPICAL_LIBS) $(VIEWS_MACRO_TYPICAL_LIBS)
 $(VIEWS_OUT)/%_typical/figures.txt: export CHECK_VIEW := $(VIEW_typical)
-$(VIEWS_OUT)/%_fast/figures.txt: export CHECK_LIBS := $(FAST_LIBS)
+$(VIEWS_OUT)/%_fast/figures.txt: export CHECK_LIBS := $(FAST_LIBS) $(MACRO_FAST_LIBS)
 $(VIEWS_OUT)/%_fast/figures.txt: export CHECK_VIEW := $(VIEW_fast)
 $(VIEWS_SESSIONS): export CHECK_NETLIST := $(VIEWS_NETLIST)
 $(VIEWS_SESSIONS): export CHECK_SPEF := $(VIEWS_SPEF)
-$(VIEWS_SESSIONS): export CHECK_SDC := $(VIEWS_SDC)
+$(VIEWS_SESSIONS): export CHECK_SDC := $(VIEWS_OUT)/check.sdc
+$(VIEWS_SESSIONS): export CHECK_WIDTH_CREDIT := $(VIEWS_WIDTH_CREDIT)
 
-$(VIEWS_SESSIONS): FORCE
+# A view's arcs count from its clock pin and hold the clock tree, so a max delay that ignores the clock
+# latency is timed with it on both sides.
+$(VIEWS_OUT)/check.sdc: FORCE
+	$(call require_files,$(VIEWS_SDC),the views come from $(VIEWS_SOURCE))
+	@mkdir -p $(@D)
+	@sed 's/ -ignore_clock_latency//' $(VIEWS_SDC) > $@
+
+$(VIEWS_SESSIONS): $(VIEWS_OUT)/check.sdc FORCE
 	$(call require_files,$(VIEWS_NETLIST) $(VIEWS_SPEF),the routed level comes from make route LEVEL=$(LEVEL))
-	$(call require_files,$(VIEWS_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEW_$(corner))),the views come from make abstract LEVEL=$(LEVEL))
+	$(call require_files,$(VIEWS_SDC) $(foreach corner,$(VIEWS_CORNERS),$(VIEW_$(corner))),the views come from $(VIEWS_SOURCE))
 	@rm -f $@
 	$(call run_pnr,flow/checks/check_views.tcl,$(VIEWS_NETLIST),$(@D))
 
 check-views: $(VIEWS_SESSIONS)
 	@python3 flow/checks/check_views_compare.py --results $(VIEWS_OUT) --corners $(VIEWS_CORNERS) \
-	  --limit $(VIEWS_LIMIT_PS) --table $(VIEWS_OUT)/views.txt
+	  --limit $(VIEWS_LIMIT_PS) --design $(TOP) --table $(VIEWS_OUT)/views.txt
 
-# The self-test moves the clock-to-output arcs of chain_out_valid in a copy of the slow view by 20 ps,
-# and passes only if the view check then fails on exactly that port's setup and hold.
+# The self-test moves the clock-to-output arcs of one output (chain_out_valid on the tile) in a copy of
+# the slow view by 20 ps, and passes only if the view check then fails on exactly that port's setup and
+# hold.
 SELFTEST_OUT := $(VIEWS_OUT)/selftest
-SELFTEST_PIN := chain_out_valid
+SELFTEST_PIN ?= chain_out_valid
 
 check-views-selftest:
-	$(call require_files,$(VIEW_slow),the views come from make abstract LEVEL=$(LEVEL))
+	$(call require_files,$(VIEW_slow),the views come from $(VIEWS_SOURCE))
 	@rm -rf $(SELFTEST_OUT)
 	@mkdir -p $(SELFTEST_OUT)
 	@python3 flow/checks/check_views_shift.py $(VIEW_slow) $(SELFTEST_OUT)/$(TOP)_slow.lib \
