@@ -91,7 +91,8 @@
       "+test=reset_axi +seed=6 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_traffic +seed=2 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=weights +seed=5 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=axi_edges"
+      "+test=axi_edges",
+      "+test=small_delays"
     ]
   },
   "spec": "doc/specification.rst",

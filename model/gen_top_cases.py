@@ -12,8 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS,  # noqa: E402
                            ADDR_ID, ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS,
                            ADDR_UPDATES, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, STATUS_LAG_RANGE,
-                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, DWELLS, ENERGY_WINDOW, LAG_LIMIT,
-                           ModelError, Symbol, Top)
+                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, DWELLS, ENERGY_WINDOW, FREEZE,
+                           LAG_LIMIT, ModelError, Symbol, Top)
 
 OUTPUT = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases" / "top"
 
@@ -715,6 +715,112 @@ def case_search():
     return case
 
 
+def slot_gaps(case, gaps):
+    """Follows two slot symbols with each gap of idle cycles, the second slot symbol at the other cycle parity.
+
+    The builder can wait one cycle for the chain parity, so every gap is tried at both parities. A slot symbol
+    comes interval + gap cycles after the one before, and splitting the symbols between them adds one idle
+    cycle where the gap is even."""
+    for gap in gaps:
+        for second in (False, True):
+            split = second and gap % 2 == 0
+            sent = 0
+            while True:
+                case.feed(1)
+                sent += 1
+                if split and sent == case.model.interval // 2:
+                    case.command(OP_SYMBOLS, 0, sent)
+                    sent = 0
+                    split = False
+                if case.model.phase == 0:
+                    break
+            case.command(OP_SYMBOLS, 0, sent)
+            if gap > 1:
+                case.idle(gap - 1)
+
+
+def slot_parities(case, first):
+    return {event[1] % 2 for event in events(case, "update")[first:]}
+
+
+def case_small_delays():
+    # A symbol is written as one half of its word. The builder reads tap m of entry e at position n - D(e) - m
+    # and both desired values at n, so at delay 0, and for the desired values at any delay, it can ask for the
+    # even half of the word into which symbol n + 1 is being written. (0, 1, 2, 3) puts delay 0 on antenna 0
+    # and delay 1 on antenna 1, and (1, 0, 3, 2) the other way round. Between them every lag from 0 to 6 is
+    # read on both antennas, and entries 2 and 3 keep two taps each that are not duplicates.
+    # Slot symbols have odd positions from reset. The sweep below starts at an odd symbol time and ends on an
+    # even one, so after the freeze they have even positions, where n and n + 1 share a word. Each set of
+    # delays runs at both parities.
+    # The cycle in which the builder reads an element is not visible at the pins, so slot symbols are followed
+    # by 1 to 44 idle cycles, the whole update interval, and the write of n + 1 meets every read.
+    lags = (0, 1, 2, 3)
+    swapped = (1, 0, 3, 2)
+    case = Case("small_delays", Channel(22, standard_paths(lags)))
+    sweep_gaps = list(range(1, case.model.interval + 1))
+    configure(case, lags, lambda_k=6, dwell=64, hysteresis=0)
+    case.control(adapt=True)
+
+    # odd slot positions, delays (0, 1, 2, 3)
+    case.symbols(900)
+    case.weight_set()
+    slot_gaps(case, sweep_gaps)
+    case.weight_set(gap_percent=30)
+    check(slot_parities(case, 0) == {1}, "small_delays: slots from reset must be odd")
+
+    # odd slot positions, delays (1, 0, 3, 2), and a sweep that starts at an odd symbol time and moves every
+    # entry back to its lag
+    case.control(adapt=False)
+    for entry, delay in enumerate(swapped):
+        case.write(ADDR_DELAY[entry], delay)
+    first = len(events(case, "update"))
+    if case.model.symbols % 2 == 0:
+        case.symbols(1)
+    case.control(adapt=True, search=True)
+    case.symbols(300)
+    case.weight_set()
+    case.symbols(200, gap_percent=30)
+    case.symbols_until("move", 10000)
+    check(slot_parities(case, first) == {1}, "small_delays: slots before the move must be odd")
+    move = events(case, "move")[-1]
+    check(events(case, "sweep_end")[-1][2] == lags, f"small_delays: best lags {events(case, 'sweep_end')[-1][2]}")
+    check(move[1] % 2 == 0 and move[5] and move[2] == lags, f"small_delays: move {move}")
+    case.notes.append(f"move at {move[1]} to {move[2]}: live {move[3]}, replay {move[4]}")
+    case.control(search=False)
+    case.random_symbols(8000)
+    case.idle(40)
+    case.read(ADDR_STATUS, ~TIMED_STATUS)
+    case.read(ADDR_MOVES)
+    for address in ADDR_DELAY:
+        case.read(address)
+    case.random_symbols(FREEZE - 8000)
+    check(not case.model.frozen, "small_delays: the freeze must have ended")
+
+    # even slot positions, delays (0, 1, 2, 3)
+    first = len(events(case, "update"))
+    case.symbols(300)
+    for _ in range(3):
+        case.weight_set()
+        case.symbols(300)
+    slot_gaps(case, sweep_gaps)
+    case.weight_set(gap_percent=30)
+    check(slot_parities(case, first) == {0}, "small_delays: slots after the freeze must be even")
+
+    # even slot positions, delays (1, 0, 3, 2)
+    case.control(adapt=False)
+    for entry, delay in enumerate(swapped):
+        case.write(ADDR_DELAY[entry], delay)
+    case.control(adapt=True)
+    case.symbols(1200)
+    case.weight_set()
+    slot_gaps(case, sweep_gaps)
+    case.symbols(600, gap_percent=40)
+    case.weight_set(gap_percent=30)
+    check(slot_parities(case, first) == {0}, "small_delays: slots after the freeze must be even")
+    case.read_all()
+    return case
+
+
 def case_reset_axi():
     lags = (30, 12, 20, 41)
     case = Case("reset_axi", Channel(17, standard_paths(lags)))
@@ -914,7 +1020,7 @@ def case_axi_edges():
 
 
 CASES = [case_workload, case_weights, case_duplicates, case_lambda, case_gaps, case_moves, case_search,
-         case_reset_axi, case_reset_traffic, case_axi_edges]
+         case_reset_axi, case_reset_traffic, case_axi_edges, case_small_delays]
 
 
 def main():
