@@ -5,12 +5,12 @@ Jatropha-RLS design review
 The plan of Jatropha-RLS was reviewed against the requirements before design
 work began. Each fault was shown with a concrete failing case, worked through
 the plan or through its budgets, and the plan was then fixed. Rows R1 to R12
-and the check of the weight output port come from the first review. Rows S1 to
-S3 come from a second review of the fixed plan, which found them by reading,
-and nothing was run for it. Figures that depend on the micro-rotation count
-are given at M = 18, the count now in use. The last column names the bench
-case or flow check that covers each row. Its results are recorded with the
-runs, not here.
+and the check of the weight output port come from the first review, and row R13
+from a review of the routed design. Rows S1 to S3 come from a second review of
+the fixed plan, which found them by reading, and nothing was run for it.
+Figures that depend on the micro-rotation count are given at M = 18, the count
+now in use. The last column names the bench case or flow check that covers each
+row. Its results are recorded with the runs, not here.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -136,6 +136,22 @@ runs, not here.
      - The top height is the tile side plus a fixed margin, set once trial
        synthesis fixes M, which it has at 18.
      - Floorplan check in CI.
+   * - R13
+     - At delay 0 the regressor builder reads the history word whose other
+       half is written, under its bit mask, in the same cycle. A two-port
+       register file leaves that read undefined, but the SRAM models returned
+       the word from before the write, so benches and model agreed and the
+       hazard could not be seen. On silicon the element can be corrupt in
+       every update at that delay.
+     - serious
+     - The SRAM models return unknown data for a read of a word written in
+       the same cycle. The history unit does not make such a read of the
+       builder's and takes the even half from a copy of the last even symbol
+       written.
+     - Top bench run ``small_delays`` (entries at delays 0, 1 and small
+       delays on both antennas, with symbol gaps), which failed on the RTL of
+       the freeze with the changed SRAM models and passes with the fix. The
+       history unit's assertion that such a read asks only for that half.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
        latency of 600 ps at the east end.

@@ -585,8 +585,14 @@ visible at the ports.
 
 A symbol is written as one half of its word under a bit mask, and the other
 half keeps its value. The read port of each SRAM is shared by the dwells, the
-regressor builder and the replay. A read in the cycle of a write to the other
-half of the same word is an open point (see `Open points`_).
+regressor builder and the replay. The register file does not define the read
+data of a word that is written in the same cycle, and the SRAM models return
+unknown data for it. At small delays the builder can ask for the even half of
+the word whose odd half is being written. That read is not made. The half is
+taken instead from a copy of the last even symbol written, which the history
+unit holds for each antenna, and that is the symbol asked for. Dwells read at
+least 14 positions behind the last symbol written, and the replay reads the
+frozen history, so neither meets a write to its word.
 
 The valid-symbol count is the number of valid symbols since the core reset or
 since the end of the last freeze, and it saturates at 65535. It decides what
@@ -1279,16 +1285,7 @@ the ECO is a script on that database, with any RTL or test change as a patch in
 ``eco/`` that make applies to a copy, under a sign-off configuration of its own
 with the same limits and a ``[frozen]`` table.
 
-Open points
-===========
-
-These points are not settled in the design as built.
-
-* **History read during a write.** When a delay is 0, the regressor builder
-  can read a history word in the same cycle in which the other half of that
-  word is written under its bit mask. The SRAM models return the word from
-  before the write, which holds the half that is read. The behaviour of the
-  kit's ``fakeregfile_128x64`` in that case is not known. If it can return
-  a corrupted word, the builder must not read a word in the cycle of a write
-  to it.
-
+One change was made to the top's RTL after the freeze, for review finding R13,
+before any of the top's layout was signed off. The history unit no longer reads
+a word in the cycle of a write to it (see `Inputs and history`_), and the top
+was rebuilt from synthesis. The tile's RTL is unchanged since the freeze.

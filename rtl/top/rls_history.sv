@@ -207,9 +207,22 @@ module rls_history
   assign conflict = stream_request && read_request && stream_ram == builder_ram;
   assign read_accept = read_request && !conflict;
 
+  // read of a word in the cycle of a write to it
+  // At small delays the builder can ask for the even half of the word whose odd half is written in
+  // the same cycle. The register file leaves that read undefined, so the RAM is not read and the half
+  // comes from a copy of the last even symbol written, which is the one asked for.
+  logic builder_collision;
+  logic builder_read;
+
+  assign builder_collision = commit_valid && read_position[4] == commit_position[4] && builder_address == write_address;
+  assign builder_read = read_accept && !builder_collision;
+
+  collision_reads_even_half : assert property (@(posedge clk) disable iff (!core_rst_n)
+    read_accept && builder_collision |-> commit_position[0] && read_position == commit_position - 9'd1);
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      ram_read_enable[r] = (stream_request && stream_ram == 2'(r)) || (read_accept && builder_ram == 2'(r));
+      ram_read_enable[r] = (stream_request && stream_ram == 2'(r)) || (builder_read && builder_ram == 2'(r));
       ram_read_address[r] = (stream_request && stream_ram == 2'(r)) ? stream_address : builder_address;
     end
   end
@@ -266,12 +279,32 @@ module rls_history
   logic       read_sampled;
   logic [1:0] read_ram_sampled;
   logic       read_half_sampled;
+  logic       bypass_sampled;
   logic       read_clk;
 
   always_ff @(posedge clk) begin
     stream_ram_sampled <= stream_ram;
     read_ram_sampled <= builder_ram;
     read_half_sampled <= read_position[0];
+    bypass_sampled <= builder_collision;
+  end
+
+  // copy of the last even symbol written
+  // it changes at the earliest one edge after the cycle that reads it
+  logic        even_clk;
+  logic [29:0] even_symbol0;
+  logic [29:0] even_symbol1;
+
+  rls_clock_gate u_even_gate (
+    .clk        (clk),
+    .enable     (commit_valid && !commit_position[0]),
+    .test_enable(scan_en),
+    .gated_clk  (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_symbol0 <= {packed_word0[31:21], packed_word0[19:9], packed_word0[7:0]};
+    even_symbol1 <= {packed_word1[31:21], packed_word1[19:9], packed_word1[7:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -292,7 +325,9 @@ module rls_history
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_half_sampled) begin
+    if (bypass_sampled) begin
+      read_data <= read_ram_sampled[1] ? even_symbol1 : even_symbol0;
+    end else if (read_half_sampled) begin
       read_data <= {ram_read_data[read_ram_sampled][63:53], ram_read_data[read_ram_sampled][51:41], ram_read_data[read_ram_sampled][39:32]};
     end else begin
       read_data <= {ram_read_data[read_ram_sampled][31:21], ram_read_data[read_ram_sampled][19:9], ram_read_data[read_ram_sampled][7:0]};
