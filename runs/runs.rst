@@ -194,3 +194,13 @@ verdict.
      - n/a
      - n/a
      - 23,553 with 13 macros, 3,540 um2 own
+   * - closed channel windows, trial (top_channel_windows.rst)
+     - top
+     - not committed (on 56772c2)
+     - global route
+     - -53.6
+     - -545.9
+     - +10.5
+     - 10 tracks at global route
+     - not run
+     - 27,776
