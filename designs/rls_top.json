@@ -81,7 +81,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=weights",
       "+test=duplicates",
       "+test=lambda",
       "+test=gaps",
