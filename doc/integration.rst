@@ -244,16 +244,15 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are from the layout of commit 86b9bcf, measured by ``make
-measure LEVEL=rls_top`` (run record Top on the routed tile, to GDS, section
-Supply grid change). They will be measured again on the final layout of the
-block. Insertion counts from the ``clk`` or ``axi_clk`` pin, after its
-modelled driver, to the clock pins of the registers, midway between the early
-and the late reading, and the ``core_clk`` figures include the SRAMs' clock
-pins and the tiles' registers. The earliest register is the latest less the
-skew.
+figures below are from the layout of commit e007751, the top rebuilt after the
+history unit's change for review finding R13, measured by ``make measure
+LEVEL=rls_top`` (run record Top sign-off, section Rebuilt top). Insertion
+counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
+clock pins of the registers, midway between the early and the late reading, and
+the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
+registers. The earliest register is the latest less the skew.
 
-.. list-table:: Insertion delay of rls_top, layout of commit 86b9bcf (ps)
+.. list-table:: Insertion delay of rls_top, layout of commit e007751 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -262,41 +261,44 @@ skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 300.1
-     - 233.5
-     - 199.5
+     - 322.6
+     - 247.3
+     - 215.5
    * - ``core_clk``, earliest register
-     - 251.9
-     - 198.0
-     - 169.6
+     - 286.5
+     - 219.6
+     - 184.0
    * - ``core_clk``, latest register with the late derate
-     - 324.6
-     - 251.9
-     - 214.8
+     - 344.8
+     - 263.8
+     - 229.4
    * - ``core_clk`` skew
-     - 48.2
-     - 35.5
-     - 29.9
+     - 36.1
+     - 27.7
+     - 31.5
    * - ``axi_clk``, latest register
-     - 326.1
-     - 248.9
-     - 205.8
+     - 336.7
+     - 256.7
+     - 211.9
    * - ``axi_clk``, earliest register
-     - 323.9
-     - 246.9
-     - 203.9
+     - 334.4
+     - 254.4
+     - 209.6
    * - ``axi_clk`` skew
-     - 2.2
-     - 2.0
-     - 1.9
+     - 2.3
+     - 2.3
+     - 2.3
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the same layout the constraints took the mean of
-``core_clk`` from ``u_west.u_history.freeze_count[8]`` at 303.82 ps at SS and
-from ``u_west.u_input_stage.search_symbol1[3]`` at 197.95 ps at FF (run record
-Flat timing of the final top, section Reference register of the port budgets).
-These arrivals include the modelled driver of the ``clk`` pin and the derates
-of the timing session, which the insertion figures leave out.
+from the clock pin. On the layout of commit e007751 the top's own timing took
+the mean of ``core_clk`` from ``u_east.u_weight_unit.u_buffer.chain_1[9][8]``
+at 334.15 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_1[5][26]`` at
+212.92 ps at FF (view side of ``make flat-timing``). The flat side, which sees
+the tiles' registers as well, took registers inside u_tile_1 and u_tile_3 at
+326.62 ps and 208.21 ps, 7.5 ps and 4.7 ps earlier, and its port figures still
+agree within 10 ps. These arrivals include the modelled driver of the ``clk``
+pin and the derates of the timing session, which the insertion figures leave
+out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
 is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
@@ -475,12 +477,11 @@ chain lengths are known only from the stitched netlist.
 Each tile's chains hold 619 flip-flops (chains 0, 1, 2, 4, 5 and 6) or 620
 (chains 3 and 7), in the routed tile (the notes Scan shift simulation,
 section Results). The top's share depends on the top's layout. On the layout of
-commit 86b9bcf the chain trace of ``make scan-sim LEVEL=rls_top
-SCAN_STAGE=final``, whose shift of 45,833 bits found none wrong (run record
-Top on the routed tile, to GDS, section Supply grid change), gives these
-lengths:
+commit e007751 the chain trace of ``make scan-sim LEVEL=rls_top
+SCAN_STAGE=final``, whose shift of 45,884 bits found none wrong (run record Top
+sign-off, section Rebuilt top), gives these lengths:
 
-.. list-table:: Scan chains of rls_top, layout of commit 86b9bcf
+.. list-table:: Scan chains of rls_top, layout of commit e007751
    :header-rows: 1
 
    * - Chain
@@ -488,41 +489,41 @@ lengths:
      - Flip-flops in each tile
      - Length
    * - 0
-     - 752
+     - 760
      - 619
-     - 5,704
+     - 5,712
    * - 1
-     - 753
+     - 761
      - 619
-     - 5,705
-   * - 2
-     - 753
-     - 619
-     - 5,705
-   * - 3
-     - 753
-     - 620
      - 5,713
-   * - 4
-     - 752
+   * - 2
+     - 760
      - 619
-     - 5,704
-   * - 5
-     - 753
-     - 619
-     - 5,705
-   * - 6
-     - 753
-     - 619
-     - 5,705
-   * - 7
-     - 754
+     - 5,712
+   * - 3
+     - 761
      - 620
-     - 5,714
+     - 5,721
+   * - 4
+     - 760
+     - 619
+     - 5,712
+   * - 5
+     - 761
+     - 619
+     - 5,713
+   * - 6
+     - 760
+     - 619
+     - 5,712
+   * - 7
+     - 761
+     - 620
+     - 5,721
 
 The trace writes each chain's length and whether it inverts to
 ``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
-layout chains 0, 4 and 7 do not invert and the others do.
+layout chains 0, 2, 4 and 6 do not invert and the others do.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of

@@ -204,3 +204,23 @@ verdict.
      - 10 tracks at global route
      - not run
      - 27,776
+   * - top rebuilt for R13, whole sign-off (top_signoff.rst)
+     - top
+     - f348927
+     - GDS, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +12.8
+     - not read
+     - 0
+     - 29,152
+   * - tile on the corrected limits, whole sign-off (tile_signoff.rst)
+     - tile
+     - 748eff1
+     - GDS, SIGNOFF PASS
+     - +43.0
+     - 0
+     - +10.6
+     - not read
+     - 0
+     - 19,139

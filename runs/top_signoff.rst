@@ -97,3 +97,57 @@ Excerpt of the report (notes and the crossing list left out):
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_update_cycles=44 synth_cells=23540 die_area_um2=68191 core_area_um2=64455 cell_area_um2=4434.9 wire_length_um=2.4263e+05 power_mw=148.46 period_ns=1 setup_slack_ns=0.057026 hold_slack_ns=0.010107 timed_endpoints=26668 exceptions=13 excepted_endpoints=765 max_delays_ns=13
    SIGNOFF OPEN rls_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Rebuilt top
+-----------
+
+The limits were corrected to the M = 18 bound of 44 cycles for the update
+goal, a die-area goal of 67,400 to 69,000 um2 and 48,000 planned cells, and the
+top was rebuilt from synthesis with the history unit's fix of review finding
+R13 (commit e007751, ``make route gds`` at 8 threads, 173 s from synthesis to
+GDS). The first whole run failed its design check, because the top bench then
+had 13 runs against the twelve that sign-off allows:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 8 s
+           fail bench/runs: 13 runs (at most 12)
+
+The ``weights`` case now runs once, from its random start state, and
+``small_delays`` takes the place of its run from the reset state (commit
+f348927). The whole run ``signoff run signoff/rls_top.toml -j 8 --record`` on
+that commit then ended in SIGNOFF PASS. Its closing lines:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 907 s
+   PASS  drc          3 of 3 items passed, 1920 s
+   PASS  mutants      2 of 2 items passed, 2102 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_update_cycles=44 synth_cells=23677 die_area_um2=68229 core_area_um2=64491 cell_area_um2=4491.9 wire_length_um=2.3866e+05 power_mw=148.19 period_ns=1 setup_slack_ns=0.021641 hold_slack_ns=0.012783 timed_endpoints=26914 exceptions=13 excepted_endpoints=765 max_delays_ns=13
+   SIGNOFF PASS rls_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  ==================  ==================
+figure                          86b9bcf             f348927
+==============================  ==================  ==================
+setup slack at SS               +57.0 ps            +21.6 ps
+hold slack at FF                +10.1 ps            +12.8 ps
+cells after synthesis           23,540              23,677
+die area                        68,191 um2          68,229 um2
+power                           148.46 mW           148.19 mW
+static IR drop, VDD             1.44%               1.45%
+verdict                         SIGNOFF OPEN        SIGNOFF PASS
+==============================  ==================  ==================
+
+The run took 36 minutes on 8 cores, DRC most of it. The setup slack fell by
+35 ps with the new cells of the history unit and the placement that followed;
+the worst paths were not read for this record. The supply entry points of
+``signoff/rls_top.toml`` were generated for the outline of 86b9bcf, 38 um2
+smaller, and were not generated again. On the same layout ``make measure``
+gave 14 passed (core insertion 322.6 ps at SS, AXI 336.7 ps, skew 36.1 ps with
+the tiles' registers, SLVT 7.0%), ``make flat-timing`` 1,922 passed, 0 failed,
+``make scan-sim SCAN_STAGE=final`` 45,884 bits shifted with none wrong, and
+``make handoff`` 8 checks passed, after the top's pin map was written again.
