@@ -88,6 +88,11 @@ early: $(EARLY_INPUT)
 floorplan-check: $(PLACED_DEF)
 	$(call run_floorplan_check,$(PLACED_DEF),$(BUILD)/floorplan_check)
 
+# the floorplan check on the bad cases in tests/cases/floorplan, each of which must fail it
+.PHONY: floorplan-selftest
+floorplan-selftest:
+	CHECK_TOOL=$(PNR_TOOL) tests/cases/floorplan/run_cases.sh
+
 # A step that builds a level runs in a make of its own with a clean environment, so that the settings
 # that this make exported for its own level never reach the other level's tools. The top's synthesis
 # took the tile's synthesis derate from the environment when make ci ran it.
@@ -169,8 +174,9 @@ ci-top-final:
 	$(level_make) LEVEL=rls_top measure
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
 
-# each own check of the final layouts fails once on a bad input
+# each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
+	$(level_make) LEVEL=rls_top floorplan-selftest
 	$(level_make) measure-selftest
 	$(level_make) LEVEL=rls_tile check-views-selftest
 	$(level_make) LEVEL=rls_tile scan-sim-broken SCAN_STAGE=final

@@ -127,8 +127,13 @@ row. Its results are recorded with the runs, not here.
      - moderate
      - The channels and the strips beside the tiles carry placement
        blockages, except reserved sites for the trunk buffers and return bus
-       registers, and utilization is counted over the unblocked area.
-     - Floorplan check in CI.
+       registers, and utilization is counted over the unblocked area. The
+       return stages and the row-crossing registers are placed by script, and
+       every other cell that placement leaves over the tile row goes back to
+       its zone before legalization.
+     - Floorplan check in CI (utilization, channel blockages, and the count
+       of each window's cells by kind, which fails on any kind not allowed
+       there); ``make floorplan-selftest`` shows it failing on a bad case.
    * - R12
      - Each added micro-rotation adds about 175 to 220 um² of tile area, so at
        M = 18 the tile side is 75.4 to 76.0 um against a top height of 76 um.

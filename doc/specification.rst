@@ -1182,6 +1182,20 @@ length follows from those zones. At the estimated tile side for M = 18 the
 tiles and channels take about 680 um, and the two zones with their SRAMs are
 estimated at about 100 um, which makes the top about 780 um long.
 
+Each channel keeps one open window at its south end, 12.96 um high: the sites
+of the clock trunk's buffers, and above them those of the return stage that
+sits west of the next tile. Only these cells stand in a window: taps, the tie
+cells of the next tile's ``cfg_tile_index``, clock buffers, the return stage's
+registers and gates with the buffers that repair adds between them, and
+repeaters of nets that run across a tile, which have no other sites on the
+row. The registers at which a signal arrives after crossing the row (the
+``u_east`` set registers, ``u_east.reset_n``, ``buffer_empty_status`` and
+``u_west.buffer_empty_input``) sit beside the end tile where the signal
+arrives, east of ``u_tile_7`` or west of ``u_tile_0``. The scan outputs leave
+straight under the scan-out pins of ``u_tile_7``, across the blocked strip,
+and their port buffers sit in the east zone beside ``u_tile_7``. The floorplan check counts each window's cells by kind and fails
+on any other kind (run record Top channel windows).
+
 ``clk`` enters at the middle of the south edge, and a trunk on M7 runs along
 the row, with its buffers in the channels. Top signals to the tiles' south pins
 and the return bus run on M6 and M7 above the tiles, which leave those layers

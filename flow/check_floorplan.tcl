@@ -728,6 +728,190 @@ if {$sync_pattern eq ""} {
   result scan_ends [expr {[llength $sync_ends] == 0}] "chains ending on a synchronizer's first stage: $sync_ends"
 }
 
+# channel windows
+# Every cell in a channel is sorted by kind. Taps, the cfg_tile_index ties, clock buffers, the cells of
+# the return stage west of the next tile and repeaters of nets that run across a tile may sit there.
+# Row-crossing registers belong beside the end tile where their signal arrives, and any other cell
+# fails.
+if {$level eq "rls_top"} {
+  proc slot_of {x} {
+    set slot 0
+    foreach tile $::tiles {
+      if {[[$tile getBBox] xMax] <= $x} {
+        incr slot
+      }
+    }
+    return $slot
+  }
+
+  proc pin_x {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [lindex [$iterm getAvgXY] 1]
+    }
+    set box [$inst getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+
+  proc port_x {port} {
+    set box [$port getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+
+  # slots of the driver and the loads of a net, looked through repeaters in both directions, and the
+  # names of those cells
+  proc net_slots {net} {
+    set ::net_ends {}
+    set slots {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach port [$net getBTerms] {
+        lappend slots [slot_of [port_x $port]]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst]} {
+          if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend slots [slot_of [pin_x $iterm]]
+            lappend ::net_ends [$inst getName]
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+    return $slots
+  }
+
+  proc is_clock_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # repair may give a tie cell another threshold flavour, so the flavour is left out of the match
+  set tie_masters [lmap cell [setting tie_cells] {regsub {_[A-Z]+$} [lindex [split $cell /] 0] {_*}}]
+  set return_pattern [setting return_pattern]
+  set crossing_pattern [setting crossing_pattern]
+  set east_pattern [setting east_pattern]
+  set trunk_top [expr {$core_ly + round([setting trunk_window_height 0] * $dbu)}]
+  set window_top [expr {$trunk_top + round([setting return_window_height 0] * $dbu)}]
+  set kinds {tap tie clock return repeater crossing other}
+  set allowed {tap tie clock return repeater}
+
+  set faults {}
+  set totals {}
+  for {set index 0} {$index + 1 < [llength $tiles]} {incr index} {
+    set left [[[lindex $tiles $index] getBBox] xMax]
+    set right [[[lindex $tiles [expr {$index + 1}]] getBBox] xMin]
+    set counts [dict create {*}[concat {*}[lmap kind $kinds {list $kind 0}]]]
+    set modules {}
+    set examples {}
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {[$box xMax] <= $left || [$box xMin] >= $right} {
+        continue
+      }
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {[string match -nocase *fill* [$master getName]] || [string match -nocase *decap* [$master getName]]} {
+        continue
+      }
+      if {[string match *WELLTAP* [$master getType]] || [string match ENDCAP* [$master getType]] || [string match -nocase *tapcell* [$master getName]]} {
+        set kind tap
+      } elseif {[matches [$master getName] $tie_masters]} {
+        set kind tie
+      } elseif {$return_pattern ne "" && [regexp "^$return_pattern" $name -> stage]} {
+        set kind [expr {$stage == $index + 1 ? "return" : "other"}]
+      } elseif {$crossing_pattern ne "" && [regexp $crossing_pattern $name] && [is_scan_flop $inst]} {
+        set kind crossing
+      } elseif {[is_repeater $inst] && [is_clock_buffer $inst]} {
+        set kind clock
+      } elseif {[is_repeater $inst]} {
+        # A repeater between cells of the stage west of the next tile, such as a hold buffer, is part
+        # of that stage.
+        set slots [net_slots [output_net $inst]]
+        set own_stage [expr {[llength $::net_ends] > 0}]
+        foreach end $::net_ends {
+          if {![regexp "^$return_pattern" $end -> stage] || $stage != $index + 1} {
+            set own_stage 0
+          }
+        }
+        if {[llength $slots] > 0 && [tcl::mathfunc::max {*}$slots] - [tcl::mathfunc::min {*}$slots] >= 1} {
+          set kind repeater
+        } elseif {$own_stage} {
+          set kind return
+        } else {
+          set kind other
+        }
+      } else {
+        set kind other
+      }
+      if {[$box yMin] >= $window_top} {
+        set kind other
+      }
+      dict incr counts $kind
+      dict incr totals $kind
+      if {$kind ni $allowed} {
+        set module [expr {[string first . $name] > 0 ? [join [lrange [split $name .] 0 end-1] .] : "top"}]
+        dict incr modules "$kind $module"
+        if {![dict exists $examples "$kind $module"] || [llength [dict get $examples "$kind $module"]] < 5} {
+          dict lappend examples "$kind $module" $name
+        }
+      }
+    }
+    puts "channel $index: [join [lmap kind $kinds {format "%s %d" $kind [dict get $counts $kind]}] {, }]"
+    dict for {key count} $modules {
+      puts "  not allowed: $key ($count): [dict get $examples $key][expr {$count > 5 ? " ..." : ""}]"
+      lappend faults "channel $index $key ($count)"
+    }
+  }
+  result window_cells [expr {[llength $faults] == 0 && [llength $tiles] > 1}] \
+    "[join [lmap kind $kinds {format "%s %d" $kind [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]}] {, }] in all channels; not allowed: [lrange $faults 0 9][expr {[llength $faults] > 10 ? " ..." : ""}]"
+
+  # row-crossing registers beside the end tile where their signal arrives
+  set strays {}
+  set found 0
+  if {$crossing_pattern eq "" || [llength $tiles] == 0} {
+    result crossing_registers 0 "crossing_pattern is not set in $flow_dir, or there are no tiles"
+  } else {
+    set reach [expr {round($channel_limit * $dbu)}]
+    set first [[[lindex $tiles 0] getBBox] xMin]
+    set last [[[lindex $tiles end] getBBox] xMax]
+    foreach inst $cells {
+      if {![regexp $crossing_pattern [$inst getName]] || ![is_scan_flop $inst]} {
+        continue
+      }
+      incr found
+      set box [$inst getBBox]
+      if {[string match $east_pattern [$inst getName]]} {
+        set ok [expr {[$box xMin] >= $last && [$box xMax] <= $last + $reach}]
+      } else {
+        set ok [expr {[$box xMax] <= $first && [$box xMin] >= $first - $reach}]
+      }
+      if {!$ok || [$box yMax] > $window_top} {
+        lappend strays [$inst getName]
+      }
+    }
+    result crossing_registers [expr {$found > 0 && [llength $strays] == 0}] \
+      "$found row-crossing registers; not beside the end tile where they arrive: [lrange $strays 0 9][expr {[llength $strays] > 10 ? " ..." : ""}]"
+  }
+}
+
 # chains through the tiles
 if {$level eq "rls_top"} {
   set unlinked {}

@@ -358,20 +358,114 @@ proc place_in_window {insts x0 y0 x1 y1} {
   }
 }
 
+# A stage's own gates, the inverters and the valid gate in front of its registers, go on the sites
+# after its registers. They are kept from repair and timing-driven placement, which would otherwise
+# resize or remove cells that cannot move.
 set stage_x0 [expr {[um [[[lindex $tiles 0] getBBox] xMin]] - $tile_halo - $window_width}]
 set stage_windows [linsert $windows 0 [list $stage_x0 [expr {$stage_x0 + $window_width}]]]
 set stages {}
+set stage_gates {}
 foreach inst [$block getInsts] {
-  if {[regexp "^$return_pattern" [$inst getName] -> stage] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {![regexp "^$return_pattern" [$inst getName] -> stage]} {
+    continue
+  }
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     dict lappend stages $stage $inst
+  } else {
+    dict lappend stage_gates $stage $inst
   }
 }
 if {[dict size $stages] != 8} {
   error "expected 8 return stages, found [dict size $stages]"
 }
 dict for {stage members} $stages {
+  set gates [expr {[dict exists $stage_gates $stage] ? [dict get $stage_gates $stage] : {}}]
   lassign [lindex $stage_windows $stage] left right
-  place_in_window $members $left [expr {$core_bottom + $trunk_window_height}] $right $window_top
+  place_in_window [concat $members $gates] $left [expr {$core_bottom + $trunk_window_height}] $right $window_top
+  foreach inst $gates {
+    $inst setDoNotTouch 1
+  }
+}
+
+# row-crossing registers
+# Each register that takes a signal across the tile row sits beside the end tile where the signal
+# arrives, at the south end in line with the channel windows: those of the east zone east of u_tile_7,
+# the others west of u_tile_0 under return stage 0.
+set crossing {east {} west {}}
+foreach inst [$block getInsts] {
+  if {[regexp $crossing_pattern [$inst getName]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+    dict lappend crossing [expr {[string match $east_pattern [$inst getName]] ? "east" : "west"}] $inst
+  }
+}
+if {[llength [dict get $crossing east]] == 0 || [llength [dict get $crossing west]] == 0} {
+  error "expected row-crossing registers on both sides, found [llength [dict get $crossing east]] east and [llength [dict get $crossing west]] west"
+}
+set landing_x0 [expr {[um [[[lindex $tiles 7] getBBox] xMax]] + $tile_halo}]
+place_in_window [dict get $crossing east] $landing_x0 $core_bottom [expr {$landing_x0 + $window_width}] $window_top
+place_in_window [dict get $crossing west] $stage_x0 $core_bottom [expr {$stage_x0 + $window_width}] \
+  [expr {$core_bottom + $trunk_window_height}]
+puts "row-crossing registers: [llength [dict get $crossing east]] east of u_tile_7, [llength [dict get $crossing west]] west of u_tile_0"
+
+# closed windows
+# Global placement would fill the free sites of the windows with logic from both zones, so they are
+# blocked here, row by row around the taps and the placed stages. The placed stage opens them again
+# for the ties, the repeaters and the clock trunk.
+proc block_free_sites {x0 y0 x1 y1} {
+  set placed {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box xMax] > [dbu $x0] && [$box xMin] < [dbu $x1] && [$box yMax] > [dbu $y0] && [$box yMin] < [dbu $y1]} {
+      lappend placed [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+  set spans {}
+  foreach row [$::block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] < [dbu $y0] || [$bbox yMax] > [dbu $y1] || [$bbox xMax] <= [dbu $x0] || [$bbox xMin] >= [dbu $x1]} {
+      continue
+    }
+    set taken {}
+    foreach cell $placed {
+      if {[lindex $cell 0] == [$bbox yMin]} {
+        lappend taken [lrange $cell 1 2]
+      }
+    }
+    set x [expr {max([$bbox xMin], [dbu $x0])}]
+    set limit [expr {min([$bbox xMax], [dbu $x1])}]
+    foreach interval [concat [lsort -integer -index 0 $taken] [list [list $limit $limit]]] {
+      lassign $interval left right
+      if {$left > $x} {
+        lappend spans [list [$bbox yMin] [$bbox yMax] $x [expr {min($left, $limit)}]]
+      }
+      set x [expr {max($x, $right)}]
+    }
+  }
+  set rectangles {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bottom top left right
+    set merged 0
+    for {set index 0} {$index < [llength $rectangles]} {incr index} {
+      lassign [lindex $rectangles $index] rect_bottom rect_top rect_left rect_right
+      if {$rect_top == $bottom && $rect_left == $left && $rect_right == $right} {
+        lset rectangles $index 1 $top
+        set merged 1
+        break
+      }
+    }
+    if {!$merged} {
+      lappend rectangles $span
+    }
+  }
+  foreach rectangle $rectangles {
+    lassign $rectangle bottom top left right
+    odb::dbBlockage_create $::block $left $bottom $right $top
+  }
+  return [llength $rectangles]
+}
+
+foreach window $windows {
+  lassign $window left right
+  block_free_sites $left $core_bottom $right $window_top
 }
 
 # pins

@@ -32,6 +32,7 @@ set sram_pin_channel 6.48
 set trunk_window_height 4.32
 set return_window_height 8.64
 set return_pattern {u_return_stage_([0-9]+)[./]}
+set crossing_pattern {^(buffer_empty_status|u_west[./]buffer_empty_input|u_east[./](reset_n|set_start|set_duplicates|set_delays))([^a-z_0-9]|$)}
 
 # pins
 set west_pins {sym* ref*}

@@ -4,7 +4,9 @@
 Each case keeps a list of the checks that must fail on it in NAME.expected. The tile case breaks the
 utilization, a pin side, the matched chain pins, one scan chain and the scan coverage. The top case
 breaks the utilization, one channel's width, one channel's blockages, one SRAM's orientation and the
-clock pin's place. Every other check must pass on both.
+clock pin's place. The windows case is the top case with a gate of the west zone and a row-crossing
+register in channel windows, beside a repeater of a net across the row, which is allowed there.
+Every other check must pass on each.
 """
 
 from pathlib import Path
@@ -47,9 +49,12 @@ class Def:
         return "N" if ((y - self.rows_origin) // ROW) % 2 == 0 else "FS"
 
     def add_flop(self, name, x, y):
-        self.components.append(f"- {name} {FLOP} + PLACED ( {x} {y} ) {self.row_orient(y)} ;")
+        self.add_cell(name, FLOP, x, y)
         self.connect("clk", name, "CLK")
         self.connect("scan_en", name, "SE")
+
+    def add_cell(self, name, master, x, y):
+        self.components.append(f"- {name} {master} + PLACED ( {x} {y} ) {self.row_orient(y)} ;")
 
     def add_macro(self, name, master, x, y, orient):
         self.components.append(f"- {name} {master} + FIXED ( {x} {y} ) {orient} ;")
@@ -150,7 +155,7 @@ def stub_tile_lef():
     (HERE / "rls_tile_stub.lef").write_text("\n".join(lines) + "\n")
 
 
-def top_case():
+def top_case(case, broken_windows):
     margin = 2160
     south, north = 4320, 2160
     tile_y = margin + south
@@ -204,6 +209,28 @@ def top_case():
         design.add_pin(f"scan_in[{chain}]", "INPUT", "south", "M5", 8172 + chain * 480)
         design.add_pin(f"scan_out[{chain}]", "OUTPUT", "south", "M5", tile_x[7] + 4812 + chain * 480)
 
+    # row-crossing registers beside the end tiles, or one of them in the window of channel 4
+    east_register = "u_east.set_start"
+    west_register = "u_west.buffer_empty_input"
+    if broken_windows:
+        left = windows[5][0] + (-windows[5][0]) % SITE
+        design.add_flop(east_register, left + 2 * SITE, margin + ROW)
+    else:
+        design.add_flop(east_register, east + 540 + 2 * SITE, margin + ROW)
+    left = windows[0][0] + (-windows[0][0]) % SITE
+    design.add_flop(west_register, left + 2 * SITE, margin + ROW)
+    crossing = {1: west_register, 2: east_register}
+
+    if broken_windows:
+        # a gate of the west zone in channel 2, and a repeater from a west pin to the east zone in channel 1
+        left = windows[3][0] + (-windows[3][0]) % SITE
+        design.add_cell("u_west.u_sequencer.stray_gate", "AND2x2_ASAP7_75t_R", left + 2 * SITE, margin + 3 * ROW)
+        left = windows[2][0] + (-windows[2][0]) % SITE
+        design.add_cell("crossing_repeater", "BUFx2_ASAP7_75t_R", left + 2 * SITE, margin + 3 * ROW)
+        design.connect("sym_valid", "crossing_repeater", "A")
+        design.connect("crossing_net", "crossing_repeater", "Y")
+        design.connect("crossing_net", east_register, "D")
+
     for chain in range(CHAINS):
         west_flop = f"u_west.scan_cell_{chain}"
         stage_flop = f"u_return_stage_{chain}.out_valid"
@@ -212,7 +239,12 @@ def top_case():
         design.add_flop(stage_flop, left + 2 * SITE, margin + 4320 + ROW)
         design.connect(f"scan_in[{chain}]", west_flop, "SI")
         design.connect(f"top_link_{chain}", west_flop, "QN")
-        design.connect(f"top_link_{chain}", stage_flop, "SI")
+        if chain in crossing:
+            design.connect(f"top_link_{chain}", crossing[chain], "SI")
+            design.connect(f"crossing_link_{chain}", crossing[chain], "QN")
+            design.connect(f"crossing_link_{chain}", stage_flop, "SI")
+        else:
+            design.connect(f"top_link_{chain}", stage_flop, "SI")
         design.connect(f"tile_entry_{chain}", stage_flop, "QN")
         design.connect(f"tile_entry_{chain}", "u_tile_0", f"scan_in[{chain}]")
         for index in range(7):
@@ -220,11 +252,15 @@ def top_case():
             design.connect(net, f"u_tile_{index}", f"scan_out[{chain}]")
             design.connect(net, f"u_tile_{index + 1}", f"scan_in[{chain}]")
         design.connect(f"scan_out[{chain}]", "u_tile_7", f"scan_out[{chain}]")
-    design.write(HERE / "bad_top.def")
-    (HERE / "bad_top.expected").write_text(GENERATED + "utilization\nchannels\nchannel_blockages\nclock_pin\nsram_orientation\n")
+    design.write(HERE / f"{case}.def")
+    expected = "utilization\nchannels\nchannel_blockages\nclock_pin\nsram_orientation\n"
+    if broken_windows:
+        expected += "window_cells\ncrossing_registers\n"
+    (HERE / f"{case}.expected").write_text(GENERATED + expected)
 
 
 if __name__ == "__main__":
     tile_case()
     stub_tile_lef()
-    top_case()
+    top_case("bad_top", False)
+    top_case("bad_windows", True)

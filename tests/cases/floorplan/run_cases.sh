@@ -15,7 +15,7 @@ for expected in $here/*.expected; do
   case=$(basename "$expected" .expected)
   case $case in
     bad_tile) level=rls_tile; macros="" ;;
-    bad_top) level=rls_top; macros="$lefs/fakeregfile_128x64.lef $lefs/fakeram_256x64.lef $here/rls_tile_stub.lef" ;;
+    bad_top|bad_windows) level=rls_top; macros="$lefs/fakeregfile_128x64.lef $lefs/fakeram_256x64.lef $here/rls_tile_stub.lef" ;;
     *) echo "FAIL $case: no level known"; failed=$((failed + 1)); continue ;;
   esac
   log=$(mktemp)
