@@ -244,15 +244,15 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are from the layout of commit e007751, the top rebuilt after the
-history unit's change for review finding R13, measured by ``make measure
-LEVEL=rls_top`` (run record Top sign-off, section Rebuilt top). Insertion
+figures below are from the layout of commit f2c83ae, the top built with its
+channel windows closed, measured by ``make measure LEVEL=rls_top`` (run record
+Top sign-off, section Closed channel windows). Insertion
 counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
 clock pins of the registers, midway between the early and the late reading, and
 the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
 registers. The earliest register is the latest less the skew.
 
-.. list-table:: Insertion delay of rls_top, layout of commit e007751 (ps)
+.. list-table:: Insertion delay of rls_top, layout of commit f2c83ae (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -261,43 +261,43 @@ registers. The earliest register is the latest less the skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 322.6
-     - 247.3
-     - 215.5
+     - 350.0
+     - 272.6
+     - 235.7
    * - ``core_clk``, earliest register
-     - 286.5
-     - 219.6
-     - 184.0
+     - 306.7
+     - 236.7
+     - 199.7
    * - ``core_clk``, latest register with the late derate
-     - 344.8
-     - 263.8
-     - 229.4
+     - 372.5
+     - 291.2
+     - 253.4
    * - ``core_clk`` skew
-     - 36.1
-     - 27.7
-     - 31.5
+     - 43.3
+     - 35.9
+     - 36.0
    * - ``axi_clk``, latest register
-     - 336.7
-     - 256.7
-     - 211.9
+     - 380.7
+     - 290.6
+     - 240.2
    * - ``axi_clk``, earliest register
-     - 334.4
-     - 254.4
-     - 209.6
+     - 378.0
+     - 288.0
+     - 237.4
    * - ``axi_clk`` skew
-     - 2.3
-     - 2.3
-     - 2.3
+     - 2.7
+     - 2.6
+     - 2.8
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the layout of commit e007751 the top's own timing took
-the mean of ``core_clk`` from ``u_east.u_weight_unit.u_buffer.chain_1[9][8]``
-at 334.15 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_1[5][26]`` at
-212.92 ps at FF (view side of ``make flat-timing``). The flat side, which sees
-the tiles' registers as well, took registers inside u_tile_1 and u_tile_3 at
-326.62 ps and 208.21 ps, 7.5 ps and 4.7 ps earlier, and its port figures still
-agree within 10 ps. These arrivals include the modelled driver of the ``clk``
-pin and the derates of the timing session, which the insertion figures leave
+from the clock pin. On the layout of commit f2c83ae the top's own timing took
+the mean of ``core_clk`` from ``u_east.u_weight_unit.u_buffer.chain_0[5][30]``
+at 360.81 ps at SS and from ``u_west.u_search.pending_lag[2][3]`` at 234.44 ps
+at FF (view side of ``make flat-timing``). The flat side, which sees the tiles'
+registers as well, took registers inside u_tile_6 and u_tile_7 at 349.00 ps and
+228.85 ps, 11.8 ps and 5.6 ps earlier, and its port figures still agree within
+10 ps, the largest difference being 9.1 ps. These arrivals include the
+modelled driver of the ``clk`` pin and the derates of the timing session, which the insertion figures leave
 out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
@@ -433,14 +433,14 @@ must be generated again whenever the block's outline changes.
      - Tile sign-off, and power document, section Results
    * - ``rls_top``
      - the bump map above
-     - 148.46 mW
-     - 1.44%, 1.44%
-     - Top sign-off, and power document, section Results
+     - 148.72 mW
+     - 1.46%, 1.44%
+     - Top sign-off, section Closed channel windows
 
-The block's power of 148.46 mW, about 212 mA at 0.7 V, comes from the top
+The block's power of 148.72 mW, about 212 mA at 0.7 V, comes from the top
 testbench's sustained workload with adaptation and search on. It counts each
 tile at the 12.97 mW of the tile's sign-off run and the top's own cells at
-12.3 mW. The sign-off command counts each SRAM at its kit Liberty power on the
+12.6 mW (sign-off run of commit f2c83ae). The sign-off command counts each SRAM at its kit Liberty power on the
 top's workload plus the specification's 1.5 mW, which is about 7.0 mW for a
 history SRAM (5.5 mW plus 1.5 mW) and 4.3 mW for the checkpoint SRAM (2.8 mW
 plus 1.5 mW), 32.4 mW for the five where the specification assumes 7.5 mW
@@ -477,11 +477,11 @@ chain lengths are known only from the stitched netlist.
 Each tile's chains hold 619 flip-flops (chains 0, 1, 2, 4, 5 and 6) or 620
 (chains 3 and 7), in the routed tile (the notes Scan shift simulation,
 section Results). The top's share depends on the top's layout. On the layout of
-commit e007751 the chain trace of ``make scan-sim LEVEL=rls_top
+commit f2c83ae the chain trace of ``make scan-sim LEVEL=rls_top
 SCAN_STAGE=final``, whose shift of 45,884 bits found none wrong (run record Top
-sign-off, section Rebuilt top), gives these lengths:
+sign-off, section Closed channel windows), gives these lengths:
 
-.. list-table:: Scan chains of rls_top, layout of commit e007751
+.. list-table:: Scan chains of rls_top, layout of commit f2c83ae
    :header-rows: 1
 
    * - Chain
@@ -489,33 +489,33 @@ sign-off, section Rebuilt top), gives these lengths:
      - Flip-flops in each tile
      - Length
    * - 0
-     - 760
+     - 759
      - 619
-     - 5,712
+     - 5,711
    * - 1
      - 761
      - 619
      - 5,713
    * - 2
-     - 760
+     - 761
      - 619
-     - 5,712
+     - 5,713
    * - 3
      - 761
      - 620
      - 5,721
    * - 4
-     - 760
+     - 759
      - 619
-     - 5,712
+     - 5,711
    * - 5
      - 761
      - 619
      - 5,713
    * - 6
-     - 760
+     - 761
      - 619
-     - 5,712
+     - 5,713
    * - 7
      - 761
      - 620
@@ -523,7 +523,7 @@ sign-off, section Rebuilt top), gives these lengths:
 
 The trace writes each chain's length and whether it inverts to
 ``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
-layout chains 0, 2, 4 and 6 do not invert and the others do.
+layout every chain inverts.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of
@@ -617,7 +617,8 @@ Limits of the analysis
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins and extracted no device, and sign-off's antenna
   check had no rules to apply.
-* The static drop is read at an assumed bump map. The top's 1.44% lies 0.06
-  points inside its 1.5%, and the chip's feed is not known.
+* The static drop is read at an assumed bump map. The top's 1.46% (sign-off run
+  of commit f2c83ae) lies 0.04 points inside its 1.5%, and the chip's feed is
+  not known.
 * Only the modes ``func`` and ``shift`` are timed. A capture cycle
   (``test_mode`` 1, ``scan_en`` 0) is not constrained as a mode.

@@ -224,3 +224,33 @@ verdict.
      - not read
      - 0
      - 19,139
+   * - closed channel windows, runs A to E (top_channel_windows.rst)
+     - top
+     - f2c83ae (run E)
+     - global route
+     - +53.8
+     - 0
+     - +10.4
+     - 9 tracks at global route
+     - not run
+     - 28,202
+   * - closed channel windows, whole sign-off (top_signoff.rst)
+     - top
+     - f2c83ae
+     - GDS, SIGNOFF PASS
+     - +61.2
+     - 0
+     - +13.0
+     - 9 tracks at global route
+     - 0
+     - 28,934
+   * - make signoff from a clean checkout (make_signoff.rst)
+     - both
+     - 700644e
+     - GDS, SIGNOFF PASS at both levels
+     - tile +43.0, top +21.6
+     - 0
+     - tile +10.6, top +12.8
+     - not read
+     - 0
+     - 19,139 and 29,152

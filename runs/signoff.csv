@@ -13,16 +13,16 @@ rls_tile,synth_cells,17027
 rls_tile,timed_endpoints,20078
 rls_tile,wire_length_um,96216.1
 rls_top,bench_update_cycles,44
-rls_top,cell_area_um2,4491.86
+rls_top,cell_area_um2,4513.03
 rls_top,core_area_um2,64491.1
 rls_top,die_area_um2,68228.9
 rls_top,excepted_endpoints,765
 rls_top,exceptions,13
-rls_top,hold_slack_ns,0.012783
+rls_top,hold_slack_ns,0.013036
 rls_top,max_delays_ns,13
 rls_top,period_ns,1
-rls_top,power_mw,148.193
-rls_top,setup_slack_ns,0.021641
+rls_top,power_mw,148.72
+rls_top,setup_slack_ns,0.061191
 rls_top,synth_cells,23677
 rls_top,timed_endpoints,26914
-rls_top,wire_length_um,238661
+rls_top,wire_length_um,248960

@@ -151,3 +151,55 @@ gave 14 passed (core insertion 322.6 ps at SS, AXI 336.7 ps, skew 36.1 ps with
 the tiles' registers, SLVT 7.0%), ``make flat-timing`` 1,922 passed, 0 failed,
 ``make scan-sim SCAN_STAGE=final`` 45,884 bits shifted with none wrong, and
 ``make handoff`` 8 checks passed, after the top's pin map was written again.
+
+Closed channel windows
+----------------------
+
+The top was built again with its channel windows closed (commit f2c83ae,
+``make route gds`` at 8 threads on the netlist of commit e007751, which the
+change does not touch; run record Top channel windows). A first whole run
+ended in ERROR at its ``power`` and ``ir`` items, because the working build had
+no tile sign-off report (``macro.report: there is no file
+build/signoff/rls_tile/report.json``). The tile's report of the fresh-clone
+``make signoff`` run of commit 700644e, on a tile byte for byte the same (run
+record make signoff from a clean checkout), was put in its place, and the whole
+run ``signoff run signoff/rls_top.toml -j 6 --record`` on commit f2c83ae ended
+in SIGNOFF PASS. Its closing lines:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1063 s
+   PASS  drc          3 of 3 items passed, 2373 s
+   PASS  mutants      2 of 2 items passed, 2588 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_update_cycles=44 synth_cells=23677 die_area_um2=68229 core_area_um2=64491 cell_area_um2=4513 wire_length_um=2.4896e+05 power_mw=148.72 period_ns=1 setup_slack_ns=0.061191 hold_slack_ns=0.013036 timed_endpoints=26914 exceptions=13 excepted_endpoints=765 max_delays_ns=13
+   SIGNOFF PASS rls_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The IR items read ``drop/VDD: 1.4614 % (at most 1.5), 10.2 mV at
+u_west.u_history.u_history_ram_1.u_ram`` and ``drop/VSS: 1.4364 % (at most
+1.5), 10.1 mV at u_west.u_history.u_history_ram_0.u_ram``.
+
+==============================  ==================  ==================
+figure                          f348927             f2c83ae
+==============================  ==================  ==================
+setup slack at SS               +21.6 ps            +61.2 ps
+hold slack at FF                +12.8 ps            +13.0 ps
+cells after synthesis           23,677              23,677
+cell area                       4,491.9 um2         4,513.0 um2
+wire length                     238,661 um          248,960 um
+power                           148.19 mW           148.72 mW
+static IR drop, VDD             1.45%               1.46%
+verdict                         SIGNOFF PASS        SIGNOFF PASS
+==============================  ==================  ==================
+
+The run took 43 minutes at 6 threads, beside other runs. On the same layout
+``make measure`` gave 14 passed (core insertion 350.0 ps at SS, 372.5 ps with
+the late derate, AXI 380.7 ps, skew 43.3 ps with the tiles' registers, SLVT
+10.3%), ``make flat-timing`` 1,922 passed, 0 failed (largest difference 9.1 ps,
+at ``u_tile_7/scan_out[6]``), ``make scan-sim SCAN_STAGE=final`` 45,884 bits
+shifted with none wrong, ``make floorplan-check`` 22 passed, and ``make
+handoff`` 8 checks passed, after the top's pin map was written again: the pin
+placer ordered the east edge's weight pins anew.
