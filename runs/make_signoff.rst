@@ -42,3 +42,10 @@ equals the committed record: the tile's setup +43.0 ps, hold +10.6 ps and
 This run signs off the layouts of commit 700644e. The top was built again
 after it, with closed channel windows (run record Top channel windows), so
 the run does not sign off the later top.
+
+Commit 9d3c5c5, release 1.0
+---------------------------
+
+``make signoff RELEASE=1`` on a fresh clone of commit 9d3c5c5, which carries
+the top with closed channel windows, passed all 10 steps in 5,279 s at 8
+threads, both sign-off runs under the release bars (run record Release 1.0).

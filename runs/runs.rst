@@ -254,3 +254,13 @@ verdict.
      - not read
      - 0
      - 19,139 and 29,152
+   * - release 1.0, make signoff RELEASE=1 on a fresh clone (release_1_0.rst)
+     - both
+     - 9d3c5c5
+     - GDS, SIGNOFF PASS at both levels under the release bars
+     - tile +43.0, top +61.2
+     - 0
+     - tile +10.6, top +13.0
+     - not read
+     - 0
+     - 19,139 and 28,934
