@@ -6,24 +6,32 @@ source flow/rls_top/timing.tcl
 set block [ord::get_db_block]
 
 # srams off the tree
-# The tree builder would put the SRAMs on one macro tree with the tiles, balanced to the tiles'
-# insertion and so clocked well ahead of the top's registers. Their clock pins leave the clock net
-# here and join the register tree once it stands.
+# The tree builder would put the SRAMs' clock gates on one macro tree with the tiles, balanced to the
+# tiles' insertion and so clocking the SRAMs well ahead of the top's registers. Each gate's clock pin
+# leaves the clock net here and joins the register tree once it stands.
 set clock_net [[$block findBTerm $clock_pin] getNet]
 set sram_pins {}
+set gate_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $history_master $checkpoint_master]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      $iterm disconnect
-      lappend sram_pins $iterm
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
     }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] ne $clock_net} {
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    lappend sram_pins $iterm
+    lappend gate_pins [$gate findITerm CLK]
   }
 }
 if {[llength $sram_pins] != 9} {
-  error "expected 9 SRAM clock pins on [$clock_net getName], found [llength $sram_pins]"
+  error "expected 9 gated SRAM clock pins on [$clock_net getName], found [llength $sram_pins]"
 }
 
 # clock wires
@@ -40,10 +48,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 report_cts -out_file $results/cts.txt
 
 # srams on the register tree
-# Each SRAM gets a buffer of its own beside the leaf buffer of the core clock that is nearest to it,
-# driven from the same net, and sized from the tree's cells so that the SRAM is clocked with that
-# leaf's registers. Its 25 fF pins on the leaf itself would have made those registers late, and a copy
-# of a small leaf cell clocked them up to 60 ps late.
+# Each SRAM's clock gates get a buffer of their own beside the leaf buffer of the core clock that is
+# nearest to them, driven from the same net. The buffer is sized from the tree's cells and the gates
+# from strong clock gates, so that the SRAM's clock pins are reached with that leaf's registers; a
+# small gate on a 25 fF pin reached it up to 177 ps late. The SRAMs' 25 fF pins on the leaf itself had made those
+# registers late, and a copy of a small leaf cell clocked them up to 60 ps late.
 proc arrival {pin clock} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -97,14 +106,16 @@ foreach net [$block getNets] {
 set sram_buffers {}
 foreach sram [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   set pins {}
+  set clock_pins {}
   set x 0
   set y 0
-  foreach iterm $sram_pins {
+  foreach iterm $sram_pins gate_pin $gate_pins {
     if {[$iterm getInst] eq $sram} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$gate_pin getAvgXY] found pin_x pin_y
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
-      lappend pins $iterm
+      lappend pins $gate_pin
+      lappend clock_pins [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
     }
   }
   set x [expr {$x / [llength $pins]}]
@@ -116,7 +127,7 @@ foreach sram [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   foreach iterm $pins {
     $iterm connect $parent
   }
-  set loads [lmap iterm $pins {get_pins [$sram getName]/[[$iterm getMTerm] getName]}]
+  set loads [lmap iterm $pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock -net_name sram_clock]
   lappend sram_buffers $buffer
@@ -125,17 +136,27 @@ foreach sram [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
     expr {[$iterm isInputSignal] ? $iterm : [continue]}
   }] 0]
   set aim [arrival [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]] core_clk]
+  set gates [lmap iterm $pins {$iterm getInst}]
   set best {}
-  foreach cell $::env(CTS_BUFFERS) {
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set miss [expr {abs([arrival [lindex $loads 0] core_clk] - $aim)}]
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $cell $miss]
+  foreach gate_cell $sram_gate_cells {
+    foreach gate $gates {
+      replace_cell $gate $gate_cell
+    }
+    foreach cell $::env(CTS_BUFFERS) {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set miss [expr {abs([arrival [lindex $clock_pins 0] core_clk] - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 2]} {
+        set best [list $gate_cell $cell $miss]
+      }
     }
   }
-  replace_cell $buffer [lindex $best 0]
-  puts [format "%s beside %s, %.1f um from it, on %s within %.1f ps of its registers" [$sram getName] \
+  foreach gate $gates {
+    replace_cell $gate [lindex $best 0]
+  }
+  replace_cell $buffer [lindex $best 1]
+  lappend sram_buffers {*}$gates
+  puts [format "%s beside %s, %.1f um from it, gated by %s on %s within %.1f ps of its registers" [$sram getName] \
     [$leaf getName] [ord::dbu_to_microns $distance] {*}$best]
 }
 estimate_parasitics -placement

@@ -27,6 +27,7 @@ set checkpoint_master fakeram_256x64
 set sram_pin_face east
 set sram_halo 1.08
 set sram_pin_channel 6.48
+set sram_gate_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 # reserved sites in the channels
 set trunk_window_height 4.32

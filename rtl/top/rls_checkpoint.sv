@@ -127,6 +127,7 @@ module rls_checkpoint (
 
   rls_checkpoint_ram u_checkpoint_ram (
     .clk         (clk),
+    .scan_en     (scan_en),
     .enable      (ram_enable),
     .write_enable(ram_write),
     .address     (ram_address),

@@ -229,6 +229,7 @@ module rls_history
 
   rls_history_ram u_history_ram_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (ram_write_enable[0]),
     .write_address(write_address),
     .write_data   (ram_write_data[0]),
@@ -240,6 +241,7 @@ module rls_history
 
   rls_history_ram u_history_ram_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (ram_write_enable[1]),
     .write_address(write_address),
     .write_data   (ram_write_data[1]),
@@ -251,6 +253,7 @@ module rls_history
 
   rls_history_ram u_history_ram_2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (ram_write_enable[2]),
     .write_address(write_address),
     .write_data   (ram_write_data[2]),
@@ -262,6 +265,7 @@ module rls_history
 
   rls_history_ram u_history_ram_3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (ram_write_enable[3]),
     .write_address(write_address),
     .write_data   (ram_write_data[3]),
