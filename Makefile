@@ -99,28 +99,59 @@ floorplan-selftest:
 level_make = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 # continuous integration
-# Every step runs, whatever the ones before it gave, with its output in build/ci/STEP.log.
+# Every step runs, whatever the others gave, with its output in build/ci/STEP.log and its PASS or FAIL
+# line printed as it ends. Three lanes run side by side, one step of each at a time, each step at
+# CI_THREADS threads. The top's mutants have a lane of their own, since they take the longest.
 CI_OUT := build/ci
-CI_STEPS := model tile-bench top-bench top-mutants flow equiv tile-early tile-floorplan top-early top-floorplan tile-scan top-scan xprop \
-  tile-final top-final self-tests
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+CI_THREADS := 4
+CI_MUTANTS_LANE := top-mutants
 
+# The layout steps keep this order, because each one walks the tile's flow stages and rewrites their
+# input checksums (the top's stages read the tile's views), and the scan simulations share their cell
+# models and the tile's chain file.
+CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-floorplan top-scan \
+  tile-final top-final self-tests
+
+# these read only sources and write only their own folders
+CI_SOURCE_LANE := model tile-bench top-bench xprop
+
+CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
+CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
+.PHONY: ci $(CI_RUNS) $(addprefix ci-,$(CI_STEPS))
+
+# each step of a lane waits for the one before it
+ci_lane = $(if $(word 2,$(1)),$(eval ci-run-$(word 2,$(1)): ci-run-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_lane,$(CI_LAYOUT_LANE))
+$(call ci_lane,$(CI_SOURCE_LANE))
+
+# A step without a result, as when the scheduling make itself stops, counts as failed.
 ci:
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
+	@rm -rf $(CI_OUT)/status
+	@mkdir -p $(CI_OUT)/status
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_RUNS); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); \
-	    echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), log in $(CI_OUT)/$$step.log"; \
-	    tail -n 15 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
-	  fi; \
+	  case "$$(cat $(CI_OUT)/status/$$step 2>/dev/null)" in \
+	    PASS) passed=$$((passed + 1)) ;; \
+	    FAIL) failed=$$((failed + 1)) ;; \
+	    *) failed=$$((failed + 1)); echo "FAIL $$step (no result)" ;; \
+	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The step's make is cut off from the jobserver, so that nothing it starts runs under the lanes' -j.
+$(CI_RUNS): ci-run-%:
+	@start=$$(date +%s); \
+	if env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory THREADS=$(CI_THREADS) FLOW_HOME=$(FLOW_HOME) ci-$* \
+	  > $(CI_OUT)/$*.log 2>&1; then \
+	  echo PASS > $(CI_OUT)/status/$*; \
+	  echo "PASS $* ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	  echo FAIL > $(CI_OUT)/status/$*; \
+	  echo "FAIL $* ($$(( $$(date +%s) - start )) s), log in $(CI_OUT)/$*.log"; \
+	  tail -n 15 $(CI_OUT)/$*.log | sed 's/^/    /'; \
+	fi
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
