@@ -264,3 +264,13 @@ verdict.
      - not read
      - 0
      - 19,139 and 28,934
+   * - make ci in three lanes (ci_time.rst)
+     - both
+     - 3729e4d
+     - make ci, 16 of 16 passed in 966 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

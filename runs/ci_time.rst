@@ -1,0 +1,79 @@
+make ci in three lanes
+======================
+
+``make ci`` ran its 16 steps one after another. On a fresh clone of commit
+9d3c5c5 it took 2,048 s (34 minutes) at 4 threads (run record Release 1.0),
+against an aim of about 20 minutes. The top's mutants took 935 s of it, and the
+steps that build and check the layouts took 760 s together.
+
+The steps do not all depend on each other. Every layout step walks the tile's
+flow stages and rewrites their input checksums, because the top's stages read
+the tile's views, and the scan simulations share their cell models and the
+tile's chain file. These steps must run one at a time, in their order. The
+model's tests, both benches, the mutants and the four-state simulation read
+only sources and write only their own folders. Commit 3729e4d therefore runs
+three lanes with ``make -j 3``: the top's mutants alone, the layout steps in
+their order, and the other source-only steps. Each step runs at 4 threads, so
+CI takes 12 threads. A step runs whatever the others gave, and its line is
+printed as it ends.
+
+Run at commit 3729e4d
+---------------------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`` on a fresh clone
+of commit 3729e4d passed 16 of 16 steps in 966 s (16 minutes). Other layout and
+timing runs shared the machine, with a load average of up to 13 on its 15
+cores.
+
+.. code-block:: text
+
+   PASS flow (30 s)
+   PASS equiv (20 s)
+   PASS model (55 s)
+   PASS tile-early (163 s)
+   PASS tile-floorplan (2 s)
+   PASS tile-scan (3 s)
+   PASS tile-bench (197 s)
+   PASS top-bench (113 s)
+   PASS xprop (5 s)
+   PASS top-early (399 s)
+   PASS top-floorplan (5 s)
+   PASS top-scan (8 s)
+   PASS tile-final (31 s)
+   PASS top-final (165 s)
+   PASS self-tests (19 s)
+   PASS top-mutants (961 s)
+   16 passed, 0 failed
+
+==============  =======  ===============  ===============
+step            lane     one at a time    in three lanes
+==============  =======  ===============  ===============
+top-mutants     mutants  935 s            961 s
+flow            layout   27 s             30 s
+equiv           layout   18 s             20 s
+tile-early      layout   128 s            163 s
+tile-floorplan  layout   2 s              2 s
+tile-scan       layout   2 s              3 s
+top-early       layout   357 s            399 s
+top-floorplan   layout   4 s              5 s
+top-scan        layout   7 s              8 s
+tile-final      layout   32 s             31 s
+top-final       layout   164 s            165 s
+self-tests      layout   19 s             19 s
+model           source   55 s             55 s
+tile-bench      source   180 s            197 s
+top-bench       source   110 s            113 s
+xprop           source   4 s              5 s
+all             wall     2,048 s          966 s
+==============  =======  ===============  ===============
+
+The wall time is the mutants' lane. The layout lane ended about 845 s after
+the first step started and the source lane about 370 s after it. Side by side,
+the steps took up to 27% longer than one at a time (tile-early 163 s against
+128 s). The source lane stands idle for its last ten minutes. A shorter run at
+12 threads needs faster mutants, and the layout lane would then bound it at
+about 14 minutes.
+
+One run was made. The handling of a failed step (the steps after it still
+run, the count and the exit code) was tried with stand-in steps outside the
+repository, not with a failing flow step.
