@@ -22,8 +22,8 @@ Run at commit 3729e4d
 
 ``env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`` on a fresh clone
 of commit 3729e4d passed 16 of 16 steps in 966 s (16 minutes). Other layout and
-timing runs shared the machine, with a load average of up to 13 on its 15
-cores.
+timing runs were on the machine at the same time, with a load average of up to
+13 on its 15 cores.
 
 .. code-block:: text
 
