@@ -47,8 +47,23 @@ module rls_tile_storage
                   | ({ROW_B_SLOTS{load_valid & load_row}} & load_hot[ROW_A_SLOTS-1:1]);
 
   // write data: the engine's result, or a load or initialize item from chain_in
-  assign bus_diagonal = write_valid ? write_entry[ELEMENT_BITS-1:WORD_BITS] : chain_data[ELEMENT_BITS-1:WORD_BITS];
-  assign bus_entry = write_valid ? write_entry : (init_valid ? '0 : chain_data);
+  // The bus is held at zero between writes, so that its wide fanout to every slot stays quiet while no
+  // slot takes it.
+  always_comb begin
+    if (write_valid) begin
+      bus_diagonal = write_entry[ELEMENT_BITS-1:WORD_BITS];
+      bus_entry = write_entry;
+    end else if (init_valid) begin
+      bus_diagonal = chain_data[ELEMENT_BITS-1:WORD_BITS];
+      bus_entry = '0;
+    end else if (load_valid) begin
+      bus_diagonal = chain_data[ELEMENT_BITS-1:WORD_BITS];
+      bus_entry = chain_data;
+    end else begin
+      bus_diagonal = '0;
+      bus_entry = '0;
+    end
+  end
 
   // row A, the diagonal without an imaginary part
   for (genvar slot = 0; slot < ROW_A_SLOTS; slot++) begin : g_row_a
