@@ -146,11 +146,15 @@ module rls_tile_engine
 
   // stored entry, scaled while the phase section runs
   rls_tile_entry_scale u_scale (
-    .stage_clock(stage_clock[M:1]),
-    .entry      (stored_entry),
-    .forget     (issue_forget),
-    .code       (issue_code),
-    .scaled     (scaled_entry)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .scan_en     (scan_en),
+    .stage_enable(stage_enable[M:1]),
+    .stage_clock (stage_clock[M:1]),
+    .entry       (stored_entry),
+    .forget      (issue_forget),
+    .code        (issue_code),
+    .scaled      (scaled_entry)
   );
 
   // angle section

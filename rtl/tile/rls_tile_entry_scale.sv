@@ -1,6 +1,10 @@
 module rls_tile_entry_scale
   import rls_pkg::*;
 (
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
+  input  logic [MICRO_ROTATIONS:1] stage_enable,
   input  logic [MICRO_ROTATIONS:1] stage_clock,
   input  logic [ELEMENT_BITS-1:0]  entry,
   input  logic                     forget,
@@ -76,22 +80,45 @@ module rls_tile_entry_scale
     forgotten_entry <= forgotten;
   end
 
-  // stage 3 holds the product by K in carry-save form, stage 4 the product, and the stages up to M
-  // align it with the phase section
-  for (genvar stage = 4; stage <= M; stage++) begin : g_delay
-    logic [ELEMENT_BITS-1:0] value;
+  // stage 3 holds the product by K in carry-save form, and stage M the product of the element that
+  // enters the angle section
+  // The product waits in a ring of DEPTH rows rather than a shift line, so that each valid cycle clocks
+  // one row instead of every stage. The ring's pointer advances on every edge, as the pipeline does, so
+  // the row that a product enters at stage 4 is read exactly when that element reaches stage M, in the
+  // same edge that writes the row again.
+  localparam int DEPTH = M - 4;
+  localparam int SLOT_BITS = $clog2(DEPTH);
 
-    if (stage == 4) begin : g_product
-      always_ff @(posedge stage_clock[stage]) begin
-        value <= product;
-      end
-    end else begin : g_next
-      always_ff @(posedge stage_clock[stage]) begin
-        value <= g_delay[stage-1].value;
-      end
+  logic [SLOT_BITS-1:0] slot;
+  logic [DEPTH-1:0] row_clock;
+  logic [ELEMENT_BITS-1:0] ring [DEPTH];
+  logic [ELEMENT_BITS-1:0] aligned;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || slot == SLOT_BITS'(DEPTH - 1)) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 1'b1;
     end
   end
 
-  assign scaled = g_delay[M].value;
+  for (genvar row = 0; row < DEPTH; row++) begin : g_ring
+    rls_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stage_enable[4] && slot == SLOT_BITS'(row)),
+      .test_enable(scan_en),
+      .gated_clk  (row_clock[row])
+    );
+
+    always_ff @(posedge row_clock[row]) begin
+      ring[row] <= product;
+    end
+  end
+
+  always_ff @(posedge stage_clock[M]) begin
+    aligned <= ring[slot];
+  end
+
+  assign scaled = aligned;
 
 endmodule
