@@ -97,23 +97,61 @@ module rls_tile_engine
   logic [LAST:1] entering_boundary;
 
   for (genvar stage = 1; stage <= LAST; stage++) begin : g_control
-    logic [CONTROL_BITS-1:0] control;
+    logic [1:0] control;
 
     if (stage == 1) begin : g_first
       assign entering_row[stage] = issue_row;
       assign entering_boundary[stage] = issue_boundary;
 
       always_ff @(posedge stage_clock[stage]) begin
-        control <= {issue_row, issue_boundary, ~issue_forget, issue_flush, issue_tag};
+        control <= {issue_row, issue_boundary};
       end
     end else begin : g_next
-      assign entering_row[stage] = g_control[stage-1].control[CONTROL_BITS-1];
-      assign entering_boundary[stage] = g_control[stage-1].control[CONTROL_BITS-2];
+      assign entering_row[stage] = g_control[stage-1].control[1];
+      assign entering_boundary[stage] = g_control[stage-1].control[0];
 
       always_ff @(posedge stage_clock[stage]) begin
         control <= g_control[stage-1].control;
       end
     end
+  end
+
+  // element tag, flush and forget flags
+  // These are read only at the last stage, so they wait in a ring of TAIL_DEPTH rows that is written at
+  // issue and read as the element enters the last stage, rather than in every stage. The pointer
+  // advances on every edge, as the pipeline does.
+  localparam int TAIL_DEPTH = LAST - 1;
+  localparam int TAIL_SLOT_BITS = $clog2(TAIL_DEPTH);
+  localparam int TAIL_BITS = CONTROL_BITS - 2;
+
+  logic [TAIL_SLOT_BITS-1:0] tail_slot;
+  logic [TAIL_DEPTH-1:0] tail_clock;
+  logic [TAIL_BITS-1:0] tail_ring [TAIL_DEPTH];
+  logic [TAIL_BITS-1:0] tail;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || tail_slot == TAIL_SLOT_BITS'(TAIL_DEPTH - 1)) begin
+      tail_slot <= '0;
+    end else begin
+      tail_slot <= tail_slot + 1'b1;
+    end
+  end
+
+  for (genvar row = 0; row < TAIL_DEPTH; row++) begin : g_tail
+    rls_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (issue_valid && tail_slot == TAIL_SLOT_BITS'(row)),
+      .test_enable(scan_en),
+      .gated_clk  (tail_clock[row])
+    );
+
+    always_ff @(posedge tail_clock[row]) begin
+      tail_ring[row] <= {~issue_forget, issue_flush, issue_tag};
+    end
+  end
+
+  always_ff @(posedge stage_clock[LAST]) begin
+    tail <= tail_ring[tail_slot];
   end
 
   // phase section
@@ -135,8 +173,8 @@ module rls_tile_engine
       .input_clk        (stage_clock[stage-1]),
       .entering_row     (entering_row[stage-1]),
       .entering_boundary(entering_boundary[stage-1]),
-      .row              (g_control[stage-1].control[CONTROL_BITS-1]),
-      .boundary         (g_control[stage-1].control[CONTROL_BITS-2]),
+      .row              (g_control[stage-1].control[1]),
+      .boundary         (g_control[stage-1].control[0]),
       .x                (phase_x[stage-1]),
       .y                (phase_y[stage-1]),
       .x_out            (phase_x[stage]),
@@ -165,8 +203,8 @@ module rls_tile_engine
     .input_clk        (stage_clock[M]),
     .entering_row     (entering_row[M]),
     .entering_boundary(entering_boundary[M]),
-    .row              (g_control[M].control[CONTROL_BITS-1]),
-    .boundary         (g_control[M].control[CONTROL_BITS-2]),
+    .row              (g_control[M].control[1]),
+    .boundary         (g_control[M].control[0]),
     .a_re             (scaled_entry[ELEMENT_BITS-1:WORD_BITS]),
     .b_re             (phase_x[M]),
     .a_im             (scaled_entry[WORD_BITS-1:0]),
@@ -185,8 +223,8 @@ module rls_tile_engine
       .input_clk        (stage_clock[stage-1]),
       .entering_row     (entering_row[stage-1]),
       .entering_boundary(entering_boundary[stage-1]),
-      .row              (g_control[stage-1].control[CONTROL_BITS-1]),
-      .boundary         (g_control[stage-1].control[CONTROL_BITS-2]),
+      .row              (g_control[stage-1].control[1]),
+      .boundary         (g_control[stage-1].control[0]),
       .a_re             (angle_a_re[stage-1]),
       .b_re             (angle_b_re[stage-1]),
       .a_im             (angle_a_im[stage-1]),
@@ -211,7 +249,7 @@ module rls_tile_engine
   rls_tile_gain_correction u_correct_b_im (.value(angle_b_im[LAST]), .corrected(corrected_b_im));
 
   rls_tile_column_offset u_offset (
-    .column  (g_control[LAST].control[4:0]),
+    .column  (tail[4:0]),
     .row_base(row_base),
     .offset  (last_offset)
   );
@@ -225,7 +263,8 @@ module rls_tile_engine
   end
 
   always_ff @(posedge stage_clock[LAST+1]) begin
-    {result_row, result_boundary, result_hold, result_flush, result_tag} <= g_control[LAST].control;
+    {result_row, result_boundary} <= g_control[LAST].control;
+    {result_hold, result_flush, result_tag} <= tail;
     result_offset <= last_offset;
     result_entry <= {corrected_a_re, corrected_a_im};
     result_element <= {corrected_b_re, corrected_b_im};
