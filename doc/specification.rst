@@ -1107,8 +1107,10 @@ bypasses the reset synchronizers, and ``scan_en`` = 1 shifts at 100 MHz.
 
 Clock gates are instances of the wrapper ``rls_clock_gate``, an integrated
 clock gate whose test enable is ``scan_en``. In the tile they gate the write of
-each stored entry and the valid of each pipeline group. In the top they gate
-the history packing, the correlator accumulators and the weight buffer.
+each stored entry, the valid of each pipeline group and the rows of the two
+rings (`Power`_). In the top
+they gate the history packing, the correlator accumulators, the weight buffer
+and the SRAMs' clock pins, each on its port's enable.
 
 Floorplan
 =========
@@ -1284,6 +1286,56 @@ Budgets
      - within 10 ps
      - requirement
 
+Power
+=====
+
+Power is judged on the locked workloads at TT by the sign-off power check. The
+goals of release 1.1 are 11.67 mW for the tile and 133.8 mW for the top, 10%
+below release 1.0. Clock energy dominates both levels: in release 1.0 the
+tile's registers and clock network took 69% of its power, and the SRAMs' clock
+pins, which have an edge in every cycle whatever the enables, took 24.2 of the
+top's own 44.9 mW. The measures below clock a register or an SRAM port only on a
+cycle whose data is used, and hold wide buses still between uses. Each names
+the row of the power table of release 1.0 (run record Power of release 1.0)
+that calls for it.
+
+.. list-table:: Power measures
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Measure
+     - Rows
+     - Design
+   * - SRAM port clocks
+     - S1 to S5
+     - A clock gate in front of each clock pin passes the edge only when the
+       port's enable is high (``wen_in``, ``ren_in``, ``ce_in``). The gates
+       sit on the register tree beside the SRAM and are sized with their
+       buffer so that the pins are clocked with the nearest registers.
+   * - Storage write bus
+     - TR10
+     - The bus to every storage slot is zero unless a write, an INIT or a LOAD
+       is taken in the cycle.
+   * - Scaled entry ring
+     - TR6, T3
+     - The scaled entry waits from stage 4 to stage M in a ring of M - 4 rows
+       instead of a delay line. One pointer, advanced on every edge, both
+       writes the row of the element that enters stage 4 and reads the row of
+       the element that enters stage M, which is the same row, so each valid
+       cycle clocks one row.
+   * - Tag ring
+     - TR5
+     - The tag, flush and forget flags, which only the last stage reads, wait
+       in a ring of 2M - 1 rows written at issue and read as the element enters
+       stage 2M. The stage control keeps only the row and boundary bits that
+       every stage reads.
+
+The rings are exact replacements of the delay lines, because the pipeline
+advances one stage on every edge whether a stage is valid or not, so an
+element enters stage M exactly M - 4 edges after it enters stage 4. The
+pointers are reset with the core, although any start value gives the same
+results.
+
 RTL freeze
 ==========
 
@@ -1302,4 +1354,9 @@ with the same limits and a ``[frozen]`` table.
 One change was made to the top's RTL after the freeze, for review finding R13,
 before any of the top's layout was signed off. The history unit no longer reads
 a word in the cycle of a write to it (see `Inputs and history`_), and the top
-was rebuilt from synthesis. The tile's RTL is unchanged since the freeze.
+was rebuilt from synthesis.
+
+Release 1.1 changes the RTL of both levels to lower the power, without
+changing function, ports, latency or update interval, and both levels are
+rebuilt from synthesis. Each change answers a row of the power table of release
+1.0 (run record Power of release 1.0) and is described in `Power`_.
