@@ -102,8 +102,10 @@ foreach clock [all_clocks] {
 
 # An input's figures are taken at timing checks and ports only. A max delay from a port also ends paths
 # at pins that case analysis leaves without a check (the top's reset bypass muxes), and a view has no
-# such pin.
-set check_pins [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]]
+# such pin. The enables of clock gates have checks of their own, which the view holds as well.
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"] \
+  -filter "direction == input && is_clock == 0"]
+set check_pins [concat [all_registers -data_pins] [all_registers -async_pins] $gate_pins [all_outputs]]
 # the worst path of each path group comes back, so the least slack among them is taken
 proc input_slack {port side} {
   set slacks [lmap path [find_timing_paths -from $port -to $::check_pins -path_delay $side] {

@@ -21,7 +21,9 @@ VIEWS_CORNERS ?= slow typical fast
 VIEWS_SOURCE ?= make abstract LEVEL=$(LEVEL)
 VIEWS_LIMIT_PS ?= 10
 VIEWS_OUT ?= build/$(LEVEL)/check_views
-VIEWS_WIDTH_CREDIT ?= keep
+# The views cannot hold the clock reconvergence credit of a pulse width check, and the clock gates of
+# both levels make that credit larger than the limit, so the routed pulse widths are taken without it.
+VIEWS_WIDTH_CREDIT ?= remove
 VIEWS_MACRO_TYPICAL_LIBS := $(patsubst %_slow.lib,%_typical.lib,$(MACRO_SLOW_LIBS))
 VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/routed_$(corner)/figures.txt $(VIEWS_OUT)/view_$(corner)/figures.txt)
 
