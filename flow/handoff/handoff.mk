@@ -94,7 +94,8 @@ endif
 
 handoff-views: $(HANDOFF_BUILT)
 	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
-	@cp $(HANDOFF_COPIES) $(MODE_SDCS) $(HANDOFF_VIEWS)/
+	@cp $(HANDOFF_COPIES) $(HANDOFF_VIEWS)/
+	@$(MAKE) --no-print-directory -j$(THREADS) $(HANDOFF_SDCS)
 	@echo "views of $(TOP) in $(HANDOFF_VIEWS)"
 
 # The top's LEF: its outline and pins, every layer up to M7 blocked, and the M8 and M9 straps as
@@ -123,6 +124,42 @@ $(HANDOFF_VIEWS)/rls_top_%.lib: $(HANDOFF_CHECKS)/views.sdc
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call run_pnr,flow/finish/abstract.tcl,$(HANDOFF_TOP_FINAL)/rls_top.odb,$(HANDOFF_CHECKS)/liberty_$*)
+
+# delivered constraints
+# Each mode's constraints are timed on the routed level and its extraction at SS and FF, one corner a
+# session. Their budgets count from the register that the sign-off command's procedures choose at the
+# corner of the session, so the delivered file, which sources nothing, writes each budget out against
+# the one pin of the clock tree whose arrivals come nearest to those registers' at both corners.
+HANDOFF_MODES = $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc)
+HANDOFF_SDC_CORNERS := slow fast
+HANDOFF_SDC_OUT = $(HANDOFF_CHECKS)/sdc
+HANDOFF_STA ?= sta
+HANDOFF_SESSION_S ?= 1800
+
+# one session in OpenSTA, which fails unless it writes its figures within the time-out
+define run_sdc_session
+	@mkdir -p $(@D)
+	@rm -f $@
+	@FLOW_TOP='$(TOP)' FLOW_RESULTS='$(@D)' SDC_NETLIST='$(HANDOFF_FINAL)/$(TOP)_sim.v' SDC_SPEF='$(HANDOFF_FINAL)/$(TOP).spef' \
+	  timeout $(HANDOFF_SESSION_S) $(HANDOFF_STA) -no_init -no_splash -threads 1 -exit flow/handoff/time_sdc.tcl > $(@D)/session.log 2>&1 \
+	  || { echo "ERROR the session in $(@D) failed or ran past $(HANDOFF_SESSION_S) s"; tail -5 $(@D)/session.log; exit 1; }
+	@test -f $@ || { echo "ERROR $@ was not written, see $(@D)/session.log"; exit 1; }
+endef
+
+define sdc_session
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: export SDC_LIBS = $$(HANDOFF_LIBS_$(3))
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: export SDC_CONSTRAINTS = $(4)
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: $(4) flow/handoff/time_sdc.tcl
+	$$(run_sdc_session)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call sdc_session,project,$(mode),$(corner),constraints/$(TOP)_$(mode).sdc))\
+  $(eval $(call sdc_session,delivered,$(mode),$(corner),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc))))
+
+$(HANDOFF_VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc flow/handoff/resolve_sdc.py \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/project_%_$(corner)/figures.txt)
+	@python3 flow/handoff/resolve_sdc.py $< $@ $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner)=$(HANDOFF_SDC_OUT)/project_$*_$(corner))
 
 # checks
 handoff-check-lef:
