@@ -36,7 +36,7 @@ HANDOFF_PAIRS_rls_tile := --pair chain_in_:chain_out_
 HANDOFF_PAIRS_rls_top :=
 HANDOFF_FINAL = $(HANDOFF_FINAL_$(LEVEL))
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_CHECK_STEPS := lef netlist views pins
+HANDOFF_CHECK_STEPS := lef netlist views pins sdc
 
 .PHONY: handoff handoff-level handoff-views handoff-pin-maps handoff-selftest \
   $(addprefix handoff-check-,$(HANDOFF_CHECK_STEPS))
@@ -188,6 +188,17 @@ handoff-check-pins:
 	  echo "ERROR $(HANDOFF_PINS)/$(TOP).csv differs from the map of the delivered LEF (make handoff-pin-maps copies it)"; \
 	  echo "pins: 0 passed, 1 failed"; exit 1; \
 	fi
+
+# The delivered constraints timed as the project's were, where every port and path group must keep
+# its setup and hold slack within 1 ps. Every session runs, whatever the others gave.
+HANDOFF_SDC_MODES = $(HANDOFF_MODES)
+HANDOFF_SDC_LIMIT_PS := 1
+
+handoff-check-sdc:
+	@$(MAKE) --no-print-directory -k -j$(THREADS) \
+	  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/delivered_$(mode)_$(corner)/figures.txt)); \
+	python3 flow/handoff/check_sdc.py --results $(HANDOFF_SDC_OUT) --modes $(HANDOFF_SDC_MODES) \
+	  --corners $(HANDOFF_SDC_CORNERS) --limit $(HANDOFF_SDC_LIMIT_PS)
 
 # the committed maps taken from the last make handoff
 handoff-pin-maps:
