@@ -207,14 +207,18 @@ handoff-pin-maps:
 # Self-tests, each on a bad input planted in a scratch copy of the views of the last make handoff:
 # the top's Liberty check on a slow view with the clock-to-output arcs of wt_valid moved by 20 ps, the
 # LEF check on a copy with wt_valid moved by one pin pitch, the map comparison on a committed map with
-# one offset changed, the facing check on a tile LEF with chain_out_data[5] moved, and the netlist
-# check on a top with one tile instance renamed.
+# one offset changed, the facing check on a tile LEF with chain_out_data[5] moved, the netlist check
+# on a top with one tile instance renamed, and the SDC check on the top's func constraints without the
+# setup budget of wt_ready, against the project's sessions of the last make handoff.
 HANDOFF_SELFTEST := $(HANDOFF_OUT)/selftest
 HANDOFF_SELFTEST_PIN := wt_valid
+HANDOFF_SELFTEST_SDC := $(HANDOFF_SELFTEST)/sdc
+HANDOFF_SELFTEST_BUDGET := wt_ready
 
 handoff-selftest:
 	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).lef) \
-	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v,they come from make handoff)
+	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)/figures.txt),they come from make handoff)
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(HANDOFF_SELFTEST)/pins $(HANDOFF_SELFTEST)/rls_top
 	@status=0; \
@@ -269,5 +273,22 @@ handoff-selftest:
 	  echo "PASS the netlist check failed a top with seven tiles"; \
 	else \
 	  echo "FAIL the netlist check on seven tiles, see $(HANDOFF_SELFTEST)/netlist.log"; status=1; \
+	fi; \
+	mkdir -p $(HANDOFF_SELFTEST_SDC)/rls_top $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc; \
+	cp -r $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)) \
+	  $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc/; \
+	grep -v '^set_input_delay .* -max [0-9.]* \[get_ports $(HANDOFF_SELFTEST_BUDGET)\]$$' $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
+	  > $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc; \
+	removed=$$(( $$(wc -l < $(HANDOFF_OUT)/rls_top/rls_top_func.sdc) - $$(wc -l < $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc) )); \
+	if [ $$removed -ne 1 ]; then \
+	  echo "FAIL the SDC self-test removed $$removed lines from the top's func constraints instead of one"; status=1; \
+	elif $(handoff_make) LEVEL=rls_top handoff-check-sdc HANDOFF_OUT=$(HANDOFF_SELFTEST_SDC) HANDOFF_SDC_MODES=func \
+	  > $(HANDOFF_SELFTEST)/sdc.log 2>&1; then \
+	  echo "FAIL the SDC check passed constraints without the setup budget of $(HANDOFF_SELFTEST_BUDGET)"; status=1; \
+	elif grep -q '^FAIL .* port $(HANDOFF_SELFTEST_BUDGET) setup: ' $(HANDOFF_SELFTEST)/sdc.log \
+	  && ! grep '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log | grep -qv ' port $(HANDOFF_SELFTEST_BUDGET) setup: '; then \
+	  echo "PASS the SDC check failed the setup of $(HANDOFF_SELFTEST_BUDGET) alone without its budget ($$(grep -c '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log) figures)"; \
+	else \
+	  echo "FAIL the SDC check on a removed budget, see $(HANDOFF_SELFTEST)/sdc.log"; status=1; \
 	fi; \
 	exit $$status
