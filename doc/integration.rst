@@ -60,8 +60,10 @@ notes in ``tools/``.
      - one, from the routed top
      - timing with the block's netlist
    * - SDC
-     - ``func`` and ``shift`` (``constraints/rls_tile_*.sdc``)
-     - ``func`` and ``shift`` (``constraints/rls_top_*.sdc``)
+     - ``func`` and ``shift``, the constraints with their port budgets
+       written out
+     - ``func`` and ``shift``, the constraints with their port budgets
+       written out
      - the block's analysis and its port budgets
    * - Pin map
      - ``doc/pins/rls_tile.csv``
@@ -126,10 +128,53 @@ is given by the budgets of ``constraints/rls_top_shift.sdc`` (see
 The kit has one set of extraction rules, so each level has one SPEF, which is
 read at all three corners.
 
-The committed constraints take the reference of their port budgets from the
-sign-off command's SDC procedure ``at_mean_arrival``, which selects the
-register nearest the mean clock arrival once the tree is built. A chip flow
-that reads these files elsewhere must give the budgets the same reference.
+The delivered SDC of each mode holds the level's constraints with every port
+budget written out as ``set_input_delay`` or ``set_output_delay`` with its
+clock, its reference pin and its value, and it sources no other file. The
+committed constraints take the reference of their budgets from the sign-off
+command's SDC procedure ``at_mean_arrival``, which selects the register
+nearest the mean clock arrival at the corner of the timing session, and that
+can be another register at SS than at FF. One SDC serves every corner, so the
+delivered file names for each clock the pin of the clock tree whose early and
+late arrivals at SS and FF come nearest to those of the registers chosen at SS
+and at FF. ``make handoff`` times the routed level on its extraction with the
+delivered file and with the committed constraints, in both modes at SS and FF,
+one corner a session, and its ``sdc`` check fails where the setup or hold
+slack of a port or a path group differs by more than 1 ps.
+
+.. list-table:: Reference pins of the delivered SDC on the layout of release 1.0
+   :header-rows: 1
+   :widths: 12 10 56 22
+
+   * - Level
+     - Mode
+     - Reference pin
+     - Largest slack difference
+   * - ``rls_tile``
+     - ``func``
+     - ``u_engine.u_scale.g_delay[15].value[19]$_DFF_P_/CLK``
+     - 0.50 ps
+   * - ``rls_tile``
+     - ``shift``
+     - ``clkbuf_leaf_18_clk/Y``
+     - 1.11 ps
+   * - ``rls_top``
+     - ``func``
+     - ``u_east.u_weight_unit.u_scaler.real_part[9]$_DFFE_PP_/CLK``
+       (``core_clk``), ``u_axi_slave.request_data[3]$_DFFE_PP_/CLK``
+       (``axi_clk``)
+     - 0.32 ps
+   * - ``rls_top``
+     - ``shift``
+     - ``clkbuf_leaf_89_clk/Y``
+     - 0.68 ps
+
+The tile's mode ``shift`` misses the 1 ps. In that mode OpenSTA gives a rising
+clock edge only to the 112 of the tile's 4,954 registers that no clock gate
+drives (see `Limits of the analysis`_), and the constraints choose their
+reference among those. The registers chosen at SS and FF lie 1.3 ps and 0.8 ps
+from the mean, and no pin of the tile's tree comes within 1 ps of both, so 67
+of the 480 figures in that mode differ by 1.11 ps.
 
 Pins
 ====
@@ -620,5 +665,12 @@ Limits of the analysis
 * The static drop is read at an assumed bump map. The top's 1.46% (sign-off run
   of commit f2c83ae) lies 0.04 points inside its 1.5%, and the chip's feed is
   not known.
+* In mode ``shift`` an OpenSTA session of the tile, of the delivered SDC or
+  of the committed constraints alike, gives the registers behind a clock gate
+  no rising clock edge, so their paths are not timed. With ``scan_en`` held at
+  1, the condition of the kit's clock gate's falling-only arc from ``CLK`` to
+  ``GCLK`` is true, and the timer then disables the gate's unconditional arc.
+  The sign-off command's path reports of that mode show the rising edge
+  passing the gates.
 * Only the modes ``func`` and ``shift`` are timed. A capture cycle
   (``test_mode`` 1, ``scan_en`` 0) is not constrained as a mode.
