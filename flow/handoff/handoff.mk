@@ -36,7 +36,7 @@ HANDOFF_PAIRS_rls_tile := --pair chain_in_:chain_out_
 HANDOFF_PAIRS_rls_top :=
 HANDOFF_FINAL = $(HANDOFF_FINAL_$(LEVEL))
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_CHECK_STEPS := lef netlist views pins
+HANDOFF_CHECK_STEPS := lef netlist views pins sdc
 
 .PHONY: handoff handoff-level handoff-views handoff-pin-maps handoff-selftest \
   $(addprefix handoff-check-,$(HANDOFF_CHECK_STEPS))
@@ -94,7 +94,8 @@ endif
 
 handoff-views: $(HANDOFF_BUILT)
 	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
-	@cp $(HANDOFF_COPIES) $(MODE_SDCS) $(HANDOFF_VIEWS)/
+	@cp $(HANDOFF_COPIES) $(HANDOFF_VIEWS)/
+	@$(MAKE) --no-print-directory -j$(THREADS) $(HANDOFF_SDCS)
 	@echo "views of $(TOP) in $(HANDOFF_VIEWS)"
 
 # The top's LEF: its outline and pins, every layer up to M7 blocked, and the M8 and M9 straps as
@@ -124,6 +125,42 @@ $(HANDOFF_VIEWS)/rls_top_%.lib: $(HANDOFF_CHECKS)/views.sdc
 	@rm -f $@
 	$(call run_pnr,flow/finish/abstract.tcl,$(HANDOFF_TOP_FINAL)/rls_top.odb,$(HANDOFF_CHECKS)/liberty_$*)
 
+# delivered constraints
+# Each mode's constraints are timed on the routed level and its extraction at SS and FF, one corner a
+# session. Their budgets count from the register that the sign-off command's procedures choose at the
+# corner of the session, so the delivered file, which sources nothing, writes each budget out against
+# the one pin of the clock tree whose arrivals come nearest to those registers' at both corners.
+HANDOFF_MODES = $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc)
+HANDOFF_SDC_CORNERS := slow fast
+HANDOFF_SDC_OUT = $(HANDOFF_CHECKS)/sdc
+HANDOFF_STA ?= sta
+HANDOFF_SESSION_S ?= 1800
+
+# one session in OpenSTA, which fails unless it writes its figures within the time-out
+define run_sdc_session
+	@mkdir -p $(@D)
+	@rm -f $@
+	@FLOW_TOP='$(TOP)' FLOW_RESULTS='$(@D)' SDC_NETLIST='$(HANDOFF_FINAL)/$(TOP)_sim.v' SDC_SPEF='$(HANDOFF_FINAL)/$(TOP).spef' \
+	  timeout $(HANDOFF_SESSION_S) $(HANDOFF_STA) -no_init -no_splash -threads 1 -exit flow/handoff/time_sdc.tcl > $(@D)/session.log 2>&1 \
+	  || { echo "ERROR the session in $(@D) failed or ran past $(HANDOFF_SESSION_S) s"; tail -5 $(@D)/session.log; exit 1; }
+	@test -f $@ || { echo "ERROR $@ was not written, see $(@D)/session.log"; exit 1; }
+endef
+
+define sdc_session
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: export SDC_LIBS = $$(HANDOFF_LIBS_$(3))
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: export SDC_CONSTRAINTS = $(4)
+$(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: $(4) flow/handoff/time_sdc.tcl
+	$$(run_sdc_session)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call sdc_session,project,$(mode),$(corner),constraints/$(TOP)_$(mode).sdc))\
+  $(eval $(call sdc_session,delivered,$(mode),$(corner),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc))))
+
+$(HANDOFF_VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc flow/handoff/resolve_sdc.py \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/project_%_$(corner)/figures.txt)
+	@python3 flow/handoff/resolve_sdc.py $< $@ $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner)=$(HANDOFF_SDC_OUT)/project_$*_$(corner))
+
 # checks
 handoff-check-lef:
 	python3 flow/handoff/check_lef.py --lef $(HANDOFF_VIEWS)/$(TOP).lef --def $(HANDOFF_FINAL)/$(TOP).def \
@@ -152,6 +189,17 @@ handoff-check-pins:
 	  echo "pins: 0 passed, 1 failed"; exit 1; \
 	fi
 
+# The delivered constraints timed as the project's were, where every port and path group must keep
+# its setup and hold slack within 1 ps. Every session runs, whatever the others gave.
+HANDOFF_SDC_MODES = $(HANDOFF_MODES)
+HANDOFF_SDC_LIMIT_PS := 1
+
+handoff-check-sdc:
+	@$(MAKE) --no-print-directory -k -j$(THREADS) \
+	  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/delivered_$(mode)_$(corner)/figures.txt)); \
+	python3 flow/handoff/check_sdc.py --results $(HANDOFF_SDC_OUT) --modes $(HANDOFF_SDC_MODES) \
+	  --corners $(HANDOFF_SDC_CORNERS) --limit $(HANDOFF_SDC_LIMIT_PS)
+
 # the committed maps taken from the last make handoff
 handoff-pin-maps:
 	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_OUT)/$(level)/$(level)_pins.csv $(HANDOFF_PINS)/$(level).csv;)
@@ -159,14 +207,18 @@ handoff-pin-maps:
 # Self-tests, each on a bad input planted in a scratch copy of the views of the last make handoff:
 # the top's Liberty check on a slow view with the clock-to-output arcs of wt_valid moved by 20 ps, the
 # LEF check on a copy with wt_valid moved by one pin pitch, the map comparison on a committed map with
-# one offset changed, the facing check on a tile LEF with chain_out_data[5] moved, and the netlist
-# check on a top with one tile instance renamed.
+# one offset changed, the facing check on a tile LEF with chain_out_data[5] moved, the netlist check
+# on a top with one tile instance renamed, and the SDC check on the top's func constraints without the
+# setup budget of wt_ready, against the project's sessions of the last make handoff.
 HANDOFF_SELFTEST := $(HANDOFF_OUT)/selftest
 HANDOFF_SELFTEST_PIN := wt_valid
+HANDOFF_SELFTEST_SDC := $(HANDOFF_SELFTEST)/sdc
+HANDOFF_SELFTEST_BUDGET := wt_ready
 
 handoff-selftest:
 	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).lef) \
-	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v,they come from make handoff)
+	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)/figures.txt),they come from make handoff)
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(HANDOFF_SELFTEST)/pins $(HANDOFF_SELFTEST)/rls_top
 	@status=0; \
@@ -221,5 +273,22 @@ handoff-selftest:
 	  echo "PASS the netlist check failed a top with seven tiles"; \
 	else \
 	  echo "FAIL the netlist check on seven tiles, see $(HANDOFF_SELFTEST)/netlist.log"; status=1; \
+	fi; \
+	mkdir -p $(HANDOFF_SELFTEST_SDC)/rls_top $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc; \
+	cp -r $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)) \
+	  $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc/; \
+	grep -v '^set_input_delay .* -max [0-9.]* \[get_ports $(HANDOFF_SELFTEST_BUDGET)\]$$' $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
+	  > $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc; \
+	removed=$$(( $$(wc -l < $(HANDOFF_OUT)/rls_top/rls_top_func.sdc) - $$(wc -l < $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc) )); \
+	if [ $$removed -ne 1 ]; then \
+	  echo "FAIL the SDC self-test removed $$removed lines from the top's func constraints instead of one"; status=1; \
+	elif $(handoff_make) LEVEL=rls_top handoff-check-sdc HANDOFF_OUT=$(HANDOFF_SELFTEST_SDC) HANDOFF_SDC_MODES=func \
+	  > $(HANDOFF_SELFTEST)/sdc.log 2>&1; then \
+	  echo "FAIL the SDC check passed constraints without the setup budget of $(HANDOFF_SELFTEST_BUDGET)"; status=1; \
+	elif grep -q '^FAIL .* port $(HANDOFF_SELFTEST_BUDGET) setup: ' $(HANDOFF_SELFTEST)/sdc.log \
+	  && ! grep '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log | grep -qv ' port $(HANDOFF_SELFTEST_BUDGET) setup: '; then \
+	  echo "PASS the SDC check failed the setup of $(HANDOFF_SELFTEST_BUDGET) alone without its budget ($$(grep -c '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log) figures)"; \
+	else \
+	  echo "FAIL the SDC check on a removed budget, see $(HANDOFF_SELFTEST)/sdc.log"; status=1; \
 	fi; \
 	exit $$status
