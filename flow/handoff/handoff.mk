@@ -169,14 +169,11 @@ handoff-check-lef:
 handoff-check-netlist:
 	python3 flow/handoff/check_netlist.py $(HANDOFF_VIEWS)/$(TOP).v --top $(TOP) --instances $(HANDOFF_INSTANCES_$(LEVEL))
 
-# The top's pulse widths are compared without the clock reconvergence credit, which no view can hold.
-# The top's deeper clock tree makes that credit larger than the check's limit, where the tile's stays
-# under it.
+
 handoff-check-views:
 	$(MAKE) --no-print-directory -j2 check-views VIEWS_DIR=$(HANDOFF_VIEWS) VIEWS_SDC=$(HANDOFF_VIEWS_SDC) \
 	  VIEWS_NETLIST=$(HANDOFF_FINAL)/$(TOP)_sim.v VIEWS_SPEF=$(HANDOFF_FINAL)/$(TOP).spef \
-	  VIEWS_OUT=$(HANDOFF_CHECKS)/views VIEWS_SOURCE='make handoff' \
-	  $(if $(filter rls_top,$(LEVEL)),VIEWS_WIDTH_CREDIT=remove)
+	  VIEWS_OUT=$(HANDOFF_CHECKS)/views VIEWS_SOURCE='make handoff'
 
 # the pin map from the delivered LEF, which must equal the committed one
 handoff-check-pins:
