@@ -145,9 +145,13 @@ module rls_tile_engine
       .gated_clk  (tail_clock[row])
     );
 
+    logic [TAIL_BITS-1:0] value;
+
     always_ff @(posedge tail_clock[row]) begin
-      tail_ring[row] <= {~issue_forget, issue_flush, issue_tag};
+      value <= {~issue_forget, issue_flush, issue_tag};
     end
+
+    assign tail_ring[row] = value;
   end
 
   always_ff @(posedge stage_clock[LAST]) begin

@@ -110,9 +110,13 @@ module rls_tile_entry_scale
       .gated_clk  (row_clock[row])
     );
 
+    logic [ELEMENT_BITS-1:0] value;
+
     always_ff @(posedge row_clock[row]) begin
-      ring[row] <= product;
+      value <= product;
     end
+
+    assign ring[row] = value;
   end
 
   always_ff @(posedge stage_clock[M]) begin
