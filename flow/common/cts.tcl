@@ -16,6 +16,28 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$tree_options
 report_cts -out_file $results/cts.txt
 
+# leaf sizes
+# The tree builder sizes each leaf to its slew aim on estimated wires. Routing then added up to 18 ps
+# at the far registers of the smallest leaves, those of the storage slots above all, so a leaf of the
+# smallest size whose registers see more than CTS_LEAF_SLEW at the slow corner takes the next size.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set smallest [lindex $::env(CTS_BUFFERS) 0]
+set next_size [lindex $::env(CTS_BUFFERS) 1]
+set resized 0
+foreach inst [get_cells -quiet clkbuf_leaf_*] {
+  if {[get_property $inst ref_name] ne $smallest} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"]
+  set worst [tcl::mathfunc::max 0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+  if {$worst > $::env(CTS_LEAF_SLEW)} {
+    replace_cell $inst $next_size
+    incr resized
+  }
+}
+puts "leaves of $smallest taken to $next_size: $resized"
+
 # constraints against the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

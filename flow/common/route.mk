@@ -8,6 +8,7 @@ export CTS_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 export CTS_CLUSTER_SIZE ?= 30
 export CTS_MAX_SKEW ?= 30
 export CTS_MAX_SLEW ?= 60
+export CTS_LEAF_SLEW ?= 50
 
 # repair after the tree
 export CTS_SETUP_MARGIN ?= 10
