@@ -33,7 +33,10 @@ set sram_gate_cells {ICGx2_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_
 set trunk_window_height 4.32
 set return_window_height 8.64
 set return_pattern {u_return_stage_([0-9]+)[./]}
-set crossing_pattern {^(buffer_empty_status|u_west[./]buffer_empty_input|u_east[./](reset_n|set_start|set_duplicates|set_delays))([^a-z_0-9]|$)}
+# The sequencer's weight-set delays only feed the east zone's set_delays, so placement drew them east
+# and left their enable from the sequencer to cross the row. They are held beside u_tile_0 with the
+# west crossing registers, and the row is crossed between them and set_delays.
+set crossing_pattern {^(buffer_empty_status|u_west[./]buffer_empty_input|u_west[./]u_sequencer[./]ws_delays|u_east[./](reset_n|set_start|set_duplicates|set_delays))([^a-z_0-9]|$)}
 
 # pins
 set west_pins {sym* ref*}
