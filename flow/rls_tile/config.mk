@@ -19,7 +19,8 @@ export SYNTH_DERATE := 0.05
 export SYNTH_PERIOD_SHARE := 0.88
 
 # floorplan
-export CORE_UTILIZATION := 0.58
+# 275 rows made 58% utilization at release 1.0 and are kept, so that the outline and pins stay.
+export CORE_ROWS := 275
 export CORE_MARGIN := 1.08
 export MIN_ROUTING_LAYER := M2
 export MIN_CLOCK_LAYER := M4

@@ -3,10 +3,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # core size
-# The plan counts utilization as own cell area over the placeable core. The netlist's cells are counted
-# with each plain flop at the size of its scan twin, and then grown by what port buffers and repair add
-# in placement. That measured 1.5% once synthesis kept a margin for the derate and the wires (3143.2 um2
-# here, 3189.9 um2 placed), against 2.3% without it.
+# The core is square and holds CORE_ROWS rows, the outline of release 1.0, on which the top's floorplan
+# and the pin maps stand. The utilization that the cells reach is printed: own cell area over the
+# placeable core, with each plain flop counted at the size of its scan twin and grown by what port
+# buffers and repair add in placement (1.5% once synthesis kept a margin for the derate and the wires).
 set placement_growth 0.015
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -30,16 +30,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set side [expr {sqrt($cell_area * (1 + $placement_growth) / $::env(CORE_UTILIZATION))}]
-set rows [expr {int(round($side / $row_height))}]
+set rows $::env(CORE_ROWS)
 set sites [expr {int(round($rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um for %.1f um2 of cells, %.1f um2 once placed, at %.0f%%" $core_width $core_height \
-  $cell_area [expr {$cell_area * (1 + $placement_growth)}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts [format "core %.3f x %.3f um for %.1f um2 of cells, %.1f um2 once placed, at %.1f%%" $core_width $core_height \
+  $cell_area [expr {$cell_area * (1 + $placement_growth)}] \
+  [expr {100 * $cell_area * (1 + $placement_growth) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
