@@ -1123,9 +1123,11 @@ about 3,100 um² at a mean cell area of about 0.13 um², which is a core of
 about 5,340 um² (73 um on a side) at 58% utilization. Each added
 micro-rotation adds about 175 to 220 um² of core, so the estimate at M = 18 is
 a side of 75.4 to 76.0 um. Trial synthesis at M = 18 gave 15,693 cells and
-2,589 um² of cell area, about 35% under the estimate. The floorplan sizes the
-core from the synthesized netlist at 58% utilization, so the tile comes out
-smaller than the estimate.
+2,589 um² of cell area, about 35% under the estimate. Release 1.0 sized the
+core from the synthesized netlist at 58% utilization, which gave 275 rows
+(74.25 um square, a 76.41 um die), smaller than the estimate. From release 1.1
+the core keeps those 275 rows, so that the outline and the pins stay where the
+top's floorplan expects them.
 
 The data path is folded into a U so that the start and the end of the pipeline
 meet at the storage. The 35 entries and the read mux sit in the middle of the
