@@ -18,6 +18,14 @@ LEAK_PRICE := 0.04
 export SYNTH_DERATE := 0.05
 export SYNTH_PERIOD_SHARE := 0.88
 
+# hold margins
+# Most of the tile's hold buffers sit on scan paths from one register's output to the next one's scan
+# input, where they switch with the data in every cycle. A margin of 5 ps at every repair leaves what the
+# block needs inside the top, as flat timing shows, and halves the buffers added after routing.
+export CTS_HOLD_MARGIN := 5
+export ROUTE_HOLD_MARGIN := 5
+export FINAL_HOLD_MARGIN := 5
+
 # floorplan
 # 275 rows made 58% utilization at release 1.0 and are kept, so that the outline and pins stay.
 export CORE_ROWS := 275
