@@ -1332,6 +1332,13 @@ that calls for it.
        stage 2M. The stage control keeps only the row and boundary bits that
        every stage reads.
 
+   * - Chain input registers
+     - TR11, T9
+     - ``chain_in_op``, ``chain_in_tag`` and ``chain_in_data`` are taken only
+       with ``chain_in_valid`` and held between items, since every use of them
+       is qualified by the registered valid. The logic behind them then
+       switches only with items.
+
 The rings are exact replacements of the delay lines, because the pipeline
 advances one stage on every edge whether a stage is valid or not, so an
 element enters stage M exactly M - 4 edges after it enters stage 4. The

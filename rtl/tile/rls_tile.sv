@@ -33,9 +33,16 @@ module rls_tile
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     tile_index <= cfg_tile_index;
-    in_op <= chain_in_op;
-    in_tag <= chain_in_tag;
-    in_data <= chain_in_data;
+  end
+
+  // An item's fields are taken only with a valid item, and held between items so that the logic behind
+  // them stays still, since every use of them is qualified by in_valid.
+  always_ff @(posedge clk) begin
+    if (chain_in_valid) begin
+      in_op <= chain_in_op;
+      in_tag <= chain_in_tag;
+      in_data <= chain_in_data;
+    end
   end
 
   always_ff @(posedge clk) begin
