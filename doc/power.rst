@@ -130,8 +130,9 @@ map is:
 - a square pitch of 43.2 um, equal to the pitch of the M9 strap pairs,
 - two rows, at y = 22.005 and 65.205 um (the core's centre line, 43.605 um,
   plus and minus half a pitch),
-- one column over the middle of each M9 strap pair, at x = 14.56 + 43.2 k,
-  k = 0 to 17 (18 columns on the present outline, 781.488 um by 87.21 um),
+- 18 columns, centred on the core and each over the middle of the nearest M9
+  strap pair, at x = 26.46 + 43.2 k, k = 0 to 17 (on the present outline,
+  782.352 um by 87.21 um),
 - VDD and VSS alternating along each row and each column, with VDD in the
   south row of the west column, which gives 18 bumps per net,
 - pads of 16 um, each connected only to the M9 straps of its own net.

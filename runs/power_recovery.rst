@@ -31,6 +31,9 @@ scaled entry ring (f09a21d)            TR6, T3     12.79     12.19     tile, 4 t
 tag ring (8a1edd4)                     TR5         12.19     11.66     tile, 4 threads
 rings as registers, leaf sizes         none        11.66     11.60     tile, 8 threads
 (0ba5a55, 7092f6a)
+outline of release 1.0 kept (55a4b1e)  none        11.60     11.74     whole tile run, 8 threads
+hold margin 5 ps (fec7fd0)             none        11.74     11.70     tile, 8 threads
+chain input registers held (5eb5f18)   TR11, T9    11.70     11.39     tile, 8 threads
 =====================================  ==========  ========  ========  ==========================
 
 Figures are in mW. The first trial of the SRAM gates gave 130.93 mW, but its
@@ -42,7 +45,18 @@ of their registers.
 The storage bus gained less than the D-pin toggles suggested (0.18 mW), because
 a scan flop's data pin costs little internal power while its clock is off. The
 rings gained most, 0.60 and 0.53 mW, because a ring clocks one row and one
-output register on each valid cycle.
+output register on each valid cycle. Holding the chain input registers between
+items gained 0.31 mW, though their clocks still run, because the issue mux,
+the storage bus and the forward path behind them no longer switch between
+items.
+
+The tile's outline had followed its synthesized cell area, and grew by one row
+with the new RTL. Keeping the 275 rows of release 1.0 gave the same cells
+3% less core, and the tree builder then chose larger leaves (231 of BUFx6f
+and 42 of BUFx12f, against 135 and 23 with 152 of BUFx4), which cost 0.09 mW
+of clock network and put the tile 0.07 mW over its goal. Of its 1,124 hold
+buffers, 724 lay on paths into scan inputs, where they switch with the data,
+and a hold margin of 5 ps in place of 10 ps took 426 cells out.
 
 What was dropped
 ----------------
@@ -54,6 +68,14 @@ converge: 7 to 13 spacing markers on M2 and M4 remained after 16 and 10
 minutes, where the other tiles routed clean in about 5. Both runs were stopped
 and the change was left out. Its gain was estimated at 0.1 to 0.3 mW from row
 T9 and was not measured.
+
+Sizing every tile leaf to the smallest buffer that reaches 50 ps on estimated
+wires changed 162 leaves. The tree's skew then rose, hold repair added 782
+buffers at the tree where it had added 592, global routing overflowed by
+1,071 tracks where it had by 626, and detailed routing had not converged after
+12 minutes, so the run was stopped and only the upsizing half of the rule was
+kept. The route stage's repair with its area recovery turned on changed no
+cell on the tile (setup slack 31.7 ps), and was left out.
 
 Moving every west-zone cell that placement leaves east of the tile row back to
 the west edge, in detailed placement, was tried for the top's miss described
@@ -73,9 +95,11 @@ power goal (11.658 mW) but failed three checks:
   60 ps. The tree builder had given their leaves the smallest buffer, sized on
   estimated wires, and routing added up to 18 ps at the far registers. The tree
   step now takes a leaf of the smallest buffer to the next size when its
-  registers see more than 50 ps at the slow corner on estimated wires (33 leaves,
-  most of them behind the storage slots' gates, which clock in 2% of the cycles,
-  so the larger buffers cost no measurable power).
+  registers see more than 50 ps at the slow corner on estimated wires. On the
+  layout of the grown outline that took 33 leaves, most of them behind the
+  storage slots' gates, which clock in 2% of the cycles. It took none on the
+  layout of commit 55a4b1e, whose tree builder had chosen larger leaves, and
+  18 on the final tile.
 * The view check (own check): the tile's worst ``scan_en`` setup now ends at a
   clock gate, which the views hold and the routed side did not look at, and the
   new gates made the clock reconvergence credit of the pulse width check 10 to
