@@ -469,22 +469,32 @@ foreach window $windows {
 }
 
 # pins
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# The pins stand where the committed pin map puts them, the interface of release 1.0, so that the
+# pin placer's order, which follows the netlist, cannot move them. Every port but clk must be in it.
+set pin_map [open $pin_map_file]
+gets $pin_map header
+set mapped {}
+while {[gets $pin_map line] >= 0} {
+  lassign [split $line ,] name direction edge layer offset width
+  if {$name eq $clock_pin} {
+    continue
   }
-  return $names
+  switch $edge {
+    west {set location [list 0 $offset]; set size [list $pin_depth $width]}
+    east {set location [list $die_width $offset]; set size [list $pin_depth $width]}
+    south {set location [list $offset 0]; set size [list $width $pin_depth]}
+    north {set location [list $offset $die_height]; set size [list $width $pin_depth]}
+    default {error "pin $name on edge $edge in $pin_map_file"}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend mapped $name
 }
-
-set pin_band [list [expr {$core_bottom + $south_strip}] [expr {$core_top - $north_strip}]]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[join $pin_band -]
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:[join $pin_band -]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$core_left-[expr {$tile_x - $tile_halo}]
-set last_tile [[lindex $tiles 7] getBBox]
-set_io_pin_constraint -pin_names [port_names $south_east_pins] -region bottom:[um [$last_tile xMin]]-[um [$last_tile xMax]]
+close $pin_map
+foreach port [$block getBTerms] {
+  if {[$port getName] ni $mapped && [$port getName] ne $clock_pin} {
+    error "port [$port getName] is not in $pin_map_file"
+  }
+}
 
 # clk enters at the middle of the south edge. The strip under the tiles carries it to the nearest
 # channel window, where the trunk's root buffer has its sites.
@@ -496,8 +506,6 @@ foreach track [$tracks getGridX] {
   }
 }
 place_pin -pin_name $clock_pin -layer $pin_layer_vertical -location [list $clock_x 0] -pin_size {0.024 0.24}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # routing layers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

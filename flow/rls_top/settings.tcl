@@ -39,6 +39,8 @@ set return_pattern {u_return_stage_([0-9]+)[./]}
 set crossing_pattern {^(buffer_empty_status|u_west[./]buffer_empty_input|u_west[./]u_sequencer[./]ws_delays|u_east[./](reset_n|set_start|set_duplicates|set_delays))([^a-z_0-9]|$)}
 
 # pins
+set pin_map_file doc/pins/rls_top.csv
+set pin_depth 0.084
 set west_pins {sym* ref*}
 set east_pins {wt_*}
 set south_pins {s_axi_* axi_clk rst_n axi_rst_n scan_en test_mode scan_in*}
