@@ -128,11 +128,12 @@ $(HANDOFF_VIEWS)/rls_top_%.lib: $(HANDOFF_CHECKS)/views.sdc
 # delivered constraints
 # Each mode's constraints are timed on the routed level and its extraction at SS and FF, one corner a
 # session. Their budgets count from the register that the sign-off command's procedures choose at the
-# corner of the session, so the delivered file, which sources nothing, writes each budget out against
-# the one pin of the clock tree whose arrivals come nearest to those registers' at both corners.
+# corner of the session, and that register can differ between corners, so a file is delivered for
+# every mode and corner. It sources nothing and writes each budget out against the register chosen
+# in the project's session of its own corner.
 HANDOFF_MODES = $(patsubst constraints/$(TOP)_%.sdc,%,$(MODE_SDCS))
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc)
 HANDOFF_SDC_CORNERS := slow fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_SDC_OUT = $(HANDOFF_CHECKS)/sdc
 HANDOFF_STA ?= sta
 HANDOFF_SESSION_S ?= 1800
@@ -153,13 +154,17 @@ $(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: export SDC_CONSTRAINTS = $(4)
 $(HANDOFF_SDC_OUT)/$(1)_$(2)_$(3)/figures.txt: $(4) flow/handoff/time_sdc.tcl
 	$$(run_sdc_session)
 endef
+
+define delivered_sdc
+$(HANDOFF_VIEWS)/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc flow/handoff/resolve_sdc.py \
+  $(HANDOFF_SDC_OUT)/project_$(1)_$(2)/figures.txt
+	@python3 flow/handoff/resolve_sdc.py $$< $$@ --session $(2)=$(HANDOFF_SDC_OUT)/project_$(1)_$(2)
+endef
+
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(eval $(call sdc_session,project,$(mode),$(corner),constraints/$(TOP)_$(mode).sdc))\
-  $(eval $(call sdc_session,delivered,$(mode),$(corner),$(HANDOFF_VIEWS)/$(TOP)_$(mode).sdc))))
-
-$(HANDOFF_VIEWS)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc flow/handoff/resolve_sdc.py \
-  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/project_%_$(corner)/figures.txt)
-	@python3 flow/handoff/resolve_sdc.py $< $@ $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner)=$(HANDOFF_SDC_OUT)/project_$*_$(corner))
+  $(eval $(call sdc_session,delivered,$(mode),$(corner),$(HANDOFF_VIEWS)/$(TOP)_$(mode)_$(corner).sdc))\
+  $(eval $(call delivered_sdc,$(mode),$(corner)))))
 
 # checks
 handoff-check-lef:
@@ -186,8 +191,9 @@ handoff-check-pins:
 	  echo "pins: 0 passed, 1 failed"; exit 1; \
 	fi
 
-# The delivered constraints timed as the project's were, where every port and path group must keep
-# its setup and hold slack within 1 ps. Every session runs, whatever the others gave.
+# Each corner's delivered constraints timed at that corner as the project's were, where every port and
+# path group must keep its setup and hold slack within 1 ps. Every session runs, whatever the others
+# gave.
 HANDOFF_SDC_MODES = $(HANDOFF_MODES)
 HANDOFF_SDC_LIMIT_PS := 1
 
@@ -205,8 +211,9 @@ handoff-pin-maps:
 # the top's Liberty check on a slow view with the clock-to-output arcs of wt_valid moved by 20 ps, the
 # LEF check on a copy with wt_valid moved by one pin pitch, the map comparison on a committed map with
 # one offset changed, the facing check on a tile LEF with chain_out_data[5] moved, the netlist check
-# on a top with one tile instance renamed, and the SDC check on the top's func constraints without the
-# setup budget of wt_ready, against the project's sessions of the last make handoff.
+# on a top with one tile instance renamed, and the SDC check on the top's func constraints at SS without
+# the setup budget of wt_ready and at FF as delivered, against the project's sessions of the last make
+# handoff. Only the SS file lacks the budget, so the SDC check must fail wt_ready at SS alone.
 HANDOFF_SELFTEST := $(HANDOFF_OUT)/selftest
 HANDOFF_SELFTEST_PIN := wt_valid
 HANDOFF_SELFTEST_SDC := $(HANDOFF_SELFTEST)/sdc
@@ -214,7 +221,8 @@ HANDOFF_SELFTEST_BUDGET := wt_ready
 
 handoff-selftest:
 	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).lef) \
-	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
+	  $(HANDOFF_OUT)/rls_top/rls_top_slow.lib $(HANDOFF_OUT)/rls_top/rls_top.v \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/rls_top/rls_top_func_$(corner).sdc) \
 	  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)/figures.txt),they come from make handoff)
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(HANDOFF_SELFTEST)/pins $(HANDOFF_SELFTEST)/rls_top
@@ -274,17 +282,19 @@ handoff-selftest:
 	mkdir -p $(HANDOFF_SELFTEST_SDC)/rls_top $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc; \
 	cp -r $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_OUT)/checks/rls_top/sdc/project_func_$(corner)) \
 	  $(HANDOFF_SELFTEST_SDC)/checks/rls_top/sdc/; \
-	grep -v '^set_input_delay .* -max [0-9.]* \[get_ports $(HANDOFF_SELFTEST_BUDGET)\]$$' $(HANDOFF_OUT)/rls_top/rls_top_func.sdc \
-	  > $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc; \
-	removed=$$(( $$(wc -l < $(HANDOFF_OUT)/rls_top/rls_top_func.sdc) - $$(wc -l < $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func.sdc) )); \
+	cp $(HANDOFF_OUT)/rls_top/rls_top_func_fast.sdc $(HANDOFF_SELFTEST_SDC)/rls_top/; \
+	grep -v '^set_input_delay .* -max [0-9.]* \[get_ports $(HANDOFF_SELFTEST_BUDGET)\]$$' $(HANDOFF_OUT)/rls_top/rls_top_func_slow.sdc \
+	  > $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func_slow.sdc; \
+	removed=$$(( $$(wc -l < $(HANDOFF_OUT)/rls_top/rls_top_func_slow.sdc) - $$(wc -l < $(HANDOFF_SELFTEST_SDC)/rls_top/rls_top_func_slow.sdc) )); \
 	if [ $$removed -ne 1 ]; then \
-	  echo "FAIL the SDC self-test removed $$removed lines from the top's func constraints instead of one"; status=1; \
+	  echo "FAIL the SDC self-test removed $$removed lines from the top's func constraints at SS instead of one"; status=1; \
 	elif $(handoff_make) LEVEL=rls_top handoff-check-sdc HANDOFF_OUT=$(HANDOFF_SELFTEST_SDC) HANDOFF_SDC_MODES=func \
 	  > $(HANDOFF_SELFTEST)/sdc.log 2>&1; then \
 	  echo "FAIL the SDC check passed constraints without the setup budget of $(HANDOFF_SELFTEST_BUDGET)"; status=1; \
-	elif grep -q '^FAIL .* port $(HANDOFF_SELFTEST_BUDGET) setup: ' $(HANDOFF_SELFTEST)/sdc.log \
-	  && ! grep '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log | grep -qv ' port $(HANDOFF_SELFTEST_BUDGET) setup: '; then \
-	  echo "PASS the SDC check failed the setup of $(HANDOFF_SELFTEST_BUDGET) alone without its budget ($$(grep -c '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log) figures)"; \
+	elif grep -q '^FAIL func SS port $(HANDOFF_SELFTEST_BUDGET) setup: ' $(HANDOFF_SELFTEST)/sdc.log \
+	  && ! grep '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log | grep -qv '^FAIL func SS port $(HANDOFF_SELFTEST_BUDGET) setup: ' \
+	  && grep -q '^func FF: [0-9]* rows, ' $(HANDOFF_SELFTEST)/sdc.log; then \
+	  echo "PASS the SDC check failed the setup of $(HANDOFF_SELFTEST_BUDGET) at SS alone without its budget in the SS file ($$(grep -c '^FAIL ' $(HANDOFF_SELFTEST)/sdc.log) figures)"; \
 	else \
 	  echo "FAIL the SDC check on a removed budget, see $(HANDOFF_SELFTEST)/sdc.log"; status=1; \
 	fi; \

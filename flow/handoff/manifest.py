@@ -10,7 +10,8 @@ from pathlib import Path
 
 KINDS = [
     ("_pins.csv", "pin map"), ("_slow.lib", "Liberty SS"), ("_typical.lib", "Liberty TT"),
-    ("_fast.lib", "Liberty FF"), ("_func.sdc", "SDC func"), ("_shift.sdc", "SDC shift"), (".gds", "GDS"),
+    ("_fast.lib", "Liberty FF"), ("_func_slow.sdc", "SDC func SS"), ("_func_fast.sdc", "SDC func FF"),
+    ("_shift_slow.sdc", "SDC shift SS"), ("_shift_fast.sdc", "SDC shift FF"), (".gds", "GDS"),
     (".lef", "LEF abstract"), (".v", "Verilog netlist"), (".spef", "SPEF"),
 ]
 
@@ -28,13 +29,13 @@ as above, one corner per session. The minimum period on clk covers the top's own
 the tiles' own minimum period is in rls_tile's Liberty and stays in force.
 rls_top LEF: M1 to M7 are blocked over the die, and the VDD and VSS straps on M8 and M9 are the
 supply pins.
-SDC: one file for each level and mode, which sources nothing and can be read on its own. Each port
-budget is written out with its clock, its reference pin and its value. The project's constraints take
-the reference at each corner from the register nearest the mean clock arrival, through the sign-off
-command's procedures (/opt/signoff/sdc.tcl), and earlier hand-offs delivered them as they are. The
-delivered file names instead one pin of the clock tree for each clock, whose early and late arrivals
-at SS and FF come nearest to those registers'. The sdc check times both files at SS and FF and
-compares the slack of every port and path group within 1 ps.
+SDC: one file for each level, mode and corner (_slow for SS, _fast for FF), which sources nothing
+and can be read on its own. Each port budget is written out with its clock, its reference pin and
+its value. The project's constraints take the reference at each corner from the register nearest
+the mean clock arrival, through the sign-off command's procedures (/opt/signoff/sdc.tcl), and that
+register can differ between SS and FF. Each delivered file names the register taken at its own
+corner on this layout and holds at that corner only. The sdc check times each file at its corner
+beside the project's constraints and compares the slack of every port and path group within 1 ps.
 Netlists: rls_tile.v and rls_top.v are the routed netlists with fillers and taps; the top holds the
 tiles and SRAMs as instances.
 """

@@ -14,40 +14,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# reference registers and clock tree
-# Under the project's constraints, the register that each budget clock counts from at this corner,
-# and the early and late arrival of that clock's rising edge at every pin of the tree outside the
-# macros, from which the delivered constraints take their reference.
+# reference registers
+# The register that each budget clock counts from at this corner under the project's constraints,
+# which the delivered file of this corner names.
 if {[info commands at_mean_arrival] ne ""} {
-  set clocks {}
   set references [open $results/references.txt w]
   foreach clock [all_clocks] {
     set words [at_mean_arrival [get_name $clock]]
     if {[llength $words] == 4} {
-      lappend clocks [get_name $clock]
       puts $references "[get_name $clock] [get_full_name [lindex $words 3]]"
     }
   }
   close $references
-
-  set tree [open $results/tree.txt w]
-  foreach cell [get_cells *] {
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects $cell] {
-      if {![sta::is_clock $pin]} {
-        continue
-      }
-      with_output_to_variable text [list report_arrival -digits 6 $pin]
-      foreach clock $clocks {
-        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-          puts $tree "$clock [get_full_name $pin] $early $late"
-        }
-      }
-    }
-  }
-  close $tree
 }
 
 # A slack that is not a number (no path) is written as none.
