@@ -28,7 +28,6 @@ def references(folder):
 def resolve(text, corner, folder):
     taken = references(folder)
     values = {}
-    chosen = []
     written = []
     note_at = None
     for number, line in enumerate(text.splitlines(), 1):
@@ -49,7 +48,6 @@ def resolve(text, corner, folder):
             if re.search(r"[{}\\\s]", pin):
                 raise Unresolved(f"the reference pin {pin} can't be written in braces")
             values[match[1]] = f"-clock {clock} -reference_pin [get_pins {{{pin}}}]"
-            chosen.append(clock)
             print(f"reference of {clock} at {CORNER_NAMES[corner]}: {pin}")
             continue
         match = re.fullmatch(r"set\s+(\w+)\s+(\[.*\])", stripped)
@@ -68,8 +66,8 @@ def resolve(text, corner, folder):
         written[note_at:note_at] = [
             "# Each budget counts from the mean clock arrival at the block's registers. The block's own",
             "# constraints take at each corner the register nearest the mean, which can differ between corners,",
-            f"# so this file holds at {CORNER_NAMES[corner]} only and names the register taken there on this layout",
-            f"# ({', '.join(chosen)}).",
+            f"# so this file holds at {CORNER_NAMES[corner]} only and names for each clock the register taken there",
+            "# on this layout.",
         ]
     return "\n".join(written) + "\n"
 
