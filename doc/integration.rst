@@ -60,10 +60,10 @@ notes in ``tools/``.
      - one, from the routed top
      - timing with the block's netlist
    * - SDC
-     - ``func`` and ``shift``, the constraints with their port budgets
-       written out
-     - ``func`` and ``shift``, the constraints with their port budgets
-       written out
+     - ``func`` and ``shift`` at SS and at FF, the constraints with their
+       port budgets written out
+     - ``func`` and ``shift`` at SS and at FF, the constraints with their
+       port budgets written out
      - the block's analysis and its port budgets
    * - Pin map
      - ``doc/pins/rls_tile.csv``
@@ -128,53 +128,61 @@ is given by the budgets of ``constraints/rls_top_shift.sdc`` (see
 The kit has one set of extraction rules, so each level has one SPEF, which is
 read at all three corners.
 
-The delivered SDC of each mode holds the level's constraints with every port
-budget written out as ``set_input_delay`` or ``set_output_delay`` with its
-clock, its reference pin and its value, and it sources no other file. The
-committed constraints take the reference of their budgets from the sign-off
-command's SDC procedure ``at_mean_arrival``, which selects the register
-nearest the mean clock arrival at the corner of the timing session, and that
-can be another register at SS than at FF. One SDC serves every corner, so the
-delivered file names for each clock the pin of the clock tree whose early and
-late arrivals at SS and FF come nearest to those of the registers chosen at SS
-and at FF. ``make handoff`` times the routed level on its extraction with the
-delivered file and with the committed constraints, in both modes at SS and FF,
-one corner a session, and its ``sdc`` check fails where the setup or hold
-slack of a port or a path group differs by more than 1 ps.
+The delivered SDC of each mode and corner holds the level's constraints with
+every port budget written out as ``set_input_delay`` or ``set_output_delay``
+with its clock, its reference pin and its value, and it sources no other file.
+The committed constraints take the reference of their budgets from the
+sign-off command's SDC procedure ``at_mean_arrival``, which selects the
+register nearest the mean clock arrival at the corner of the timing session,
+and that register can differ between SS and FF. A file is therefore delivered
+for each corner (``<level>_<mode>_slow.sdc`` for SS and
+``<level>_<mode>_fast.sdc`` for FF), and it names the register that the
+procedure selects at that corner on the routed level. Each file holds at its
+own corner only. ``make handoff`` times the routed level on its extraction
+with each delivered file and with the committed constraints at that file's
+corner, one corner a session, and its ``sdc`` check fails where the setup or
+hold slack of a port or a path group differs by more than 1 ps.
 
-.. list-table:: Reference pins of the delivered SDC on the layout of release 1.0
+.. list-table:: Reference registers of the delivered SDC (``make handoff`` at commit 41e5481)
    :header-rows: 1
-   :widths: 12 10 56 22
+   :widths: 10 8 10 36 36
 
    * - Level
      - Mode
-     - Reference pin
-     - Largest slack difference
+     - Clock
+     - Register at SS
+     - Register at FF
    * - ``rls_tile``
      - ``func``
-     - ``u_engine.u_scale.g_delay[15].value[19]$_DFF_P_/CLK``
-     - 0.50 ps
+     - ``core_clk``
+     - ``u_engine.result_tag[6]$_DFF_P_/CLK``
+     - ``u_engine.u_scale.forgotten_entry[20]$_DFF_P_/CLK``
    * - ``rls_tile``
      - ``shift``
-     - ``clkbuf_leaf_18_clk/Y``
-     - 1.11 ps
+     - ``scan_clk``
+     - ``chain_out_tag[7]$_DFF_P_/CLK``
+     - ``in_valid$_SDFF_PP0_/CLK``
    * - ``rls_top``
      - ``func``
-     - ``u_east.u_weight_unit.u_scaler.real_part[9]$_DFFE_PP_/CLK``
-       (``core_clk``), ``u_axi_slave.request_data[3]$_DFFE_PP_/CLK``
-       (``axi_clk``)
-     - 0.32 ps
+     - ``core_clk``
+     - ``u_return_stage_5.out_data[19]$_DFF_P_/CLK``
+     - ``u_west.u_correlator_bank.g_lag[9].u_correlator.difference[6]$_DFF_P_/CLK``
+   * - ``rls_top``
+     - ``func``
+     - ``axi_clk``
+     - ``u_axi_slave.s_axi_rresp[0]$_SDFFE_PP0P_/CLK``
+     - ``u_axi_slave.rvalid_flop$_SDFFE_PP0P_/CLK``
    * - ``rls_top``
      - ``shift``
-     - ``clkbuf_leaf_89_clk/Y``
-     - 0.68 ps
+     - ``scan_clk``
+     - ``u_return_stage_5.out_data[21]$_DFF_P_/CLK``
+     - ``u_return_stage_6.out_data[10]$_DFF_P_/CLK``
 
-The tile's mode ``shift`` misses the 1 ps. In that mode OpenSTA gives a rising
-clock edge only to the 112 of the tile's 4,954 registers that no clock gate
-drives (see `Limits of the analysis`_), and the constraints choose their
-reference among those. The registers chosen at SS and FF lie 1.3 ps and 0.8 ps
-from the mean, and no pin of the tile's tree comes within 1 ps of both, so 67
-of the 480 figures in that mode differ by 1.11 ps.
+Every clock takes a different register at SS than at FF. In that run each
+delivered file gave the same slack as the committed constraints at every
+port and path group, to the 0.001 ps that the check reads: 960 figures of the
+tile and 2,236 of the top, in both modes at SS and FF. A file is not timed
+at the other corner.
 
 Pins
 ====
