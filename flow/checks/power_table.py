@@ -3,6 +3,7 @@ import argparse
 import collections
 import gzip
 import json
+import os
 import re
 import sys
 import tomllib
@@ -31,10 +32,11 @@ def stage(match, context, offset=0):
 TILE_UNITS = [
     ("T1", "phase stages (u_engine.u_phase_0, g_phase)", r"^u_engine\.(u_phase_0|g_phase\[\d+\])\."),
     ("T2", "angle stages (u_engine.u_angle_0, g_angle)", r"^u_engine\.(u_angle_0|g_angle\[\d+\])\."),
-    ("T3", "entry scale delay line (u_scale.g_delay)", r"^u_engine\.u_scale\.g_delay\[\d+\]\."),
+    ("T3", "entry scale delay line or ring (u_scale.g_delay, g_ring)",
+     r"^u_engine\.u_scale\.(g_delay\[\d+\]\.|g_ring\[\d+\]\.|aligned\[|slot\[)"),
     ("T4", "entry scale parts (u_scale, other)", r"^u_engine\.u_scale\."),
     ("T5", "stage control (g_control, g_gate, stage_valid)",
-     r"^u_engine\.(g_control\[\d+\]\.|g_gate\[\d+\]\.|stage_valid\[|code_[ab]\[)"),
+     r"^u_engine\.(g_control\[\d+\]\.|g_gate\[\d+\]\.|g_tail\[\d+\]\.|tail(_slot)?\[|stage_valid\[|code_[ab]\[)"),
     ("T6", "gain correction and result registers", r"^u_engine\.(result_|u_correct_)"),
     (None, None, r"^u_engine\."),
     ("T7", "u_storage", r"^u_storage\."),
@@ -81,14 +83,22 @@ TILE_GROUPS = [
     ("TR4", "row directions and codes (negative_a/b, fold_a/b, code_a/b)",
      r"^u_engine\.((u_phase_0|u_angle_0|g_(phase|angle)\[\d+\]\.u_stage)\.(negative|fold)_[ab]\$|code_[ab]\[)",
      "none: held for the row between its elements"),
-    ("TR5", "stage control (g_control[k].control)",
-     r"^u_engine\.g_control\[(?P<stage>\d+)\]\.control\[",
-     lambda match, context: ("u_engine.stage_valid[k]", "register",
-                             f"u_engine.stage_valid[{stage(match, context)}]")),
-    ("TR6", "entry scale delay line (g_delay[k].value)",
-     r"^u_engine\.u_scale\.g_delay\[(?P<stage>\d+)\]\.value\[",
-     lambda match, context: ("u_engine.stage_valid[k]", "register",
-                             f"u_engine.stage_valid[{stage(match, context)}]")),
+    ("TR5", "stage control (g_control[k].control), and from release 1.1 the tag ring (g_tail[r], tail)",
+     r"^u_engine\.(g_control\[(?P<stage>\d+)\]\.control|g_tail\[(?P<row>\d+)\]\.value|(?P<tail>tail))\[",
+     lambda match, context: (
+         ("u_engine.stage_valid[k]", "register", f"u_engine.stage_valid[{stage(match, context)}]")
+         if match.group("stage") else
+         ("row r's gate enable", "pin", f"u_engine.g_tail[{match.group('row')}].u_gate.u_icg.ENA")
+         if match.group("row") else
+         ("u_engine.stage_valid[2M-1]", "register", f"u_engine.stage_valid[{2 * context['micro_rotations'] - 1}]"))),
+    ("TR6", "entry scale delay line (g_delay[k].value), and from release 1.1 its ring (g_ring[r], aligned)",
+     r"^u_engine\.u_scale\.(g_delay\[(?P<stage>\d+)\]\.value|g_ring\[(?P<row>\d+)\]\.value|(?P<aligned>aligned))\[",
+     lambda match, context: (
+         ("u_engine.stage_valid[k]", "register", f"u_engine.stage_valid[{stage(match, context)}]")
+         if match.group("stage") else
+         ("row r's gate enable", "pin", f"u_engine.u_scale.g_ring[{match.group('row')}].u_gate.u_icg.ENA")
+         if match.group("row") else
+         ("u_engine.stage_valid[M-1]", "register", f"u_engine.stage_valid[{context['micro_rotations'] - 1}]"))),
     ("TR7", "entry scale stages 1 to 3 (read_entry, code_hot, forgotten_entry, sum_row, carry_row)",
      r"^u_engine\.u_scale\.((?P<one>read_entry|g_part\[\d+\]\.code_hot)|(?P<two>forgotten_entry)"
      r"|g_part\[\d+\]\.(sum_row|carry_row))\[",
@@ -354,7 +364,8 @@ def read_config(root, name):
 class Level:
     def __init__(self, run):
         self.run = run
-        self.root = run.resolve().parent.parent.parent
+        # build/ is usually a link out of the checkout, so the path is made absolute without following it
+        self.root = Path(os.path.abspath(run)).parent.parent.parent
         try:
             self.report = json.loads(read_text(run / "report.json"))
         except json.JSONDecodeError as error:
@@ -400,6 +411,7 @@ class Level:
                   (re.match(r"^u_engine\.stage_valid\[(\d+)\]\$", name) for name in self.instances) if found]
         if stages:
             self.context["first_stage"]["u_angle_0"] = max(stages) // 2 + 1
+            self.context["micro_rotations"] = max(stages) // 2
 
         self.classify()
         self.trace_clocks()
