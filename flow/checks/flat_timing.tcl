@@ -55,8 +55,53 @@ if {$hierarchy eq "flat"} {
 }
 
 # constraints
+# The flat side would count its port budgets from the register nearest the mean arrival of all its
+# registers, the tiles' among them, where the view side sees only the top's own: in release 1.1 the two
+# means lay 13.1 ps apart at SS, and every path to a top port differed by that shift, which says nothing
+# of the views. The flat side therefore takes the register that the view side took for each clock, and
+# the constraints are read from a copy in which at_mean_arrival returns it.
 set ::clock_tree_built 1
-read_sdc [expr {$hierarchy eq "alone" ? $::env(FLAT_TILE_SDC) : $::env(FLAT_SDC)}]
+set constraints [expr {$hierarchy eq "alone" ? $::env(FLAT_TILE_SDC) : $::env(FLAT_SDC)}]
+if {$hierarchy eq "flat"} {
+  set view_figures [open $::env(FLAT_VIEW_FIGURES)]
+  while {[gets $view_figures line] >= 0} {
+    if {[lindex $line 0] eq "reference"} {
+      set ::flat_reference([lindex $line 1]) [lindex $line 2]
+    }
+  }
+  close $view_figures
+  if {![array exists ::flat_reference]} {
+    error "no reference register in $::env(FLAT_VIEW_FIGURES)"
+  }
+  set source [open $constraints]
+  set copy [open $results/constraints.sdc w]
+  set sourced 0
+  while {[gets $source line] >= 0} {
+    puts $copy $line
+    if {[string match "source *" $line]} {
+      incr sourced
+      puts $copy {rename at_mean_arrival ::clock_arrival::own_choice}
+      puts $copy {proc at_mean_arrival {clock} {
+  if {![info exists ::flat_reference($clock)]} {
+    return [::clock_arrival::own_choice $clock]
+  }
+  set pin [get_pins [string map {\[ \\[ \] \\]} $::flat_reference($clock)]]
+  if {[llength $pin] != 1} {
+    error "the view side's reference $::flat_reference($clock) names [llength $pin] pins on the flat side"
+  }
+  set ::clock_arrival::chosen($clock,$::flat_reference($clock)) $pin
+  return [list -clock $clock -reference_pin $pin]
+}}
+    }
+  }
+  close $source
+  close $copy
+  if {$sourced != 1} {
+    error "$constraints sources $sourced files, where the flat side expects the one that defines at_mean_arrival"
+  }
+  set constraints $results/constraints.sdc
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 set chosen {}
 if {[array exists ::clock_arrival::chosen]} {

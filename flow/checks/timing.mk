@@ -136,6 +136,8 @@ $(FLAT_SESSIONS): export FLAT_TILE_SPEF := $(FLAT_SNAPSHOT)/$(notdir $(FLAT_TILE
 $(FLAT_SESSIONS): export FLAT_SDC := $(FLAT_SDC)
 $(FLAT_SESSIONS): export FLAT_TILE_SDC := $(FLAT_TILE_SDC)
 $(FLAT_OUT)/flat_%/figures.txt: export FLAT_HIERARCHY := flat
+$(FLAT_OUT)/flat_%/figures.txt: export FLAT_VIEW_FIGURES = $(FLAT_OUT)/view_$*/figures.txt
+$(FLAT_OUT)/flat_%/figures.txt: $(FLAT_OUT)/view_%/figures.txt
 $(FLAT_OUT)/view_%/figures.txt: export FLAT_HIERARCHY := view
 $(FLAT_OUT)/alone_%/figures.txt: export FLAT_HIERARCHY := alone
 $(FLAT_OUT)/%_slow/figures.txt: export FLAT_SIDE := max
