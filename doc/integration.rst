@@ -143,7 +143,7 @@ with each delivered file and with the committed constraints at that file's
 corner, one corner a session, and its ``sdc`` check fails where the setup or
 hold slack of a port or a path group differs by more than 1 ps.
 
-.. list-table:: Reference registers of the delivered SDC (``make handoff`` at commit 41e5481)
+.. list-table:: Reference registers of the delivered SDC (``make handoff`` on the layouts of release 1.1, commit b92fe79)
    :header-rows: 1
    :widths: 10 8 10 36 36
 
@@ -165,18 +165,18 @@ hold slack of a port or a path group differs by more than 1 ps.
    * - ``rls_top``
      - ``func``
      - ``core_clk``
-     - ``u_return_stage_5.out_data[19]$_DFF_P_/CLK``
-     - ``u_west.u_correlator_bank.g_lag[9].u_correlator.difference[6]$_DFF_P_/CLK``
+     - ``u_west.u_correlator_bank.spare[5][15]$_DFF_P_/CLK``
+     - ``u_east.u_weight_unit.u_buffer.chain_0[8][22]$_DFF_P_/CLK``
    * - ``rls_top``
      - ``func``
      - ``axi_clk``
-     - ``u_axi_slave.s_axi_rresp[0]$_SDFFE_PP0P_/CLK``
-     - ``u_axi_slave.rvalid_flop$_SDFFE_PP0P_/CLK``
+     - ``u_axi_slave.request_strobe[1]$_DFFE_PP_/CLK``
+     - ``u_axi_slave.state[1]$_SDFFE_PP0P_/CLK``
    * - ``rls_top``
      - ``shift``
      - ``scan_clk``
-     - ``u_return_stage_5.out_data[21]$_DFF_P_/CLK``
-     - ``u_return_stage_6.out_data[10]$_DFF_P_/CLK``
+     - ``u_east.u_weight_unit.u_scaler.final_sum[30]$_DFFE_PP_/CLK``
+     - ``u_west.u_history.freeze_count[1]$_SDFFE_PP0P_/CLK``
 
 Every clock takes a different register at SS than at FF. In that run each
 delivered file gave the same slack as the committed constraints at every

@@ -208,6 +208,34 @@ Results
      - 10.1 mV (1.44%)
      - 10.1 mV (1.44%)
      - 1.5%
+   * - ``rls_tile``
+     - release 1.0: whole sign-off run of ``make signoff RELEASE=1`` on a
+       fresh clone of commit 9d3c5c5
+     - 12.97 mW
+     - 2.11 mV (0.30%)
+     - 1.93 mV (0.28%)
+     - 0.5%
+   * - ``rls_top``
+     - release 1.0: the same run, on the outline of 782.352 um with the supply
+       points generated for 781.488 um
+     - 148.72 mW
+     - 10.2 mV (1.46%)
+     - 10.1 mV (1.44%)
+     - 1.5%
+   * - ``rls_tile``
+     - release 1.1: whole sign-off run with ``--record`` at commit 5eb5f18
+       (run record Release 1.1)
+     - 11.39 mW
+     - 1.65 mV (0.24%)
+     - 1.53 mV (0.22%)
+     - 0.5%
+   * - ``rls_top``
+     - release 1.1: whole sign-off run with ``--record`` at commit ca0361c,
+       with the supply points generated again for the present outline
+     - 118.49 mW
+     - 6.83 mV (0.98%)
+     - 6.52 mV (0.93%)
+     - 1.5%
 
 The tile's grid check passed in the same run. The tile's worst VDD drop is at a
 row of clock leaf buffers of the rotation engine, at about (67.3, 19.2) um in
@@ -219,14 +247,20 @@ leaves the worst figure unchanged.
 
 On the first grid the top's worst points were the history SRAMs in the west
 zone (55.2 mV at ``u_history_ram_2``), and the tiles read 29.6 to 36.6 mV
-(VDD). On the grid as built the worst points are still at the history SRAMs,
-at 1.44% on both rails, 0.06 points inside the limit. The top's power counts
-each tile at the 12.97 mW of its own run and its own cells at 12.3 mW. Each
-SRAM counts with its kit Liberty power on the top's workload (5.5 mW for a
-history SRAM, 2.8 mW for the checkpoint SRAM) plus the 1.5 mW of the limits,
-32.4 mW for the five, where the specification assumes 7.5 mW. The drop at the
-SRAMs is therefore read with about four times the SRAM current that the
-specification assumes.
+(VDD). On the grid as built the worst points were still at the history SRAMs
+in release 1.0, at 1.46% and 1.44%. That top counted each tile at the 12.97 mW
+of its own run, its own cells at 12.3 mW, and each SRAM with its kit Liberty
+power on the top's workload (5.5 mW for a history SRAM, 2.8 mW for the
+checkpoint SRAM, since their clock pins had an edge in every cycle) plus the
+1.5 mW of the limits, 32.4 mW for the five.
+
+In release 1.1 the SRAM clocks run only on an access (specification, section
+Power), the five SRAMs count 14.7 mW with the 7.5 mW of the limits, and each
+tile counts 11.39 mW. The supply points were generated again for the present
+outline, where they had stayed those of the 781.488 um outline, 5.4 um west of
+each strap pair's middle. The worst node is now in ``u_tile_6``, at 0.98% and
+0.93%, and the drop near the history SRAMs is below it, so the grid was left as
+it is.
 
 Grid changes were judged by an estimate. OpenROAD's static analysis was run on
 the top's global-route layout, with each grid drawn again by the top's own

@@ -274,3 +274,73 @@ verdict.
      - not read
      - not read
      - not read
+   * - SRAM port clocks gated (power_recovery.rst)
+     - top
+     - c98d501
+     - GDS, sign-off power check 130.75 mW
+     - +37.1
+     - 0
+     - +14.0
+     - not read
+     - 0
+     - 28,835
+   * - tile rings (power_recovery.rst)
+     - tile
+     - 8a1edd4
+     - GDS, sign-off power check 11.66 mW
+     - +32.1
+     - 0
+     - +10.3
+     - not read
+     - 0
+     - 18,703
+   * - chain input gates, two trials (power_recovery.rst)
+     - tile
+     - not committed
+     - detailed route, stopped unconverged
+     - not read
+     - not read
+     - not read
+     - not read
+     - 7 to 13
+     - not read
+   * - first whole runs of the 1.1 layouts (power_recovery.rst)
+     - both
+     - d3ab594
+     - tile SIGNOFF FAIL (rtl, clocks); top setup failed, run stopped
+     - tile +39.9, top -434.7
+     - tile 0, top not read
+     - tile +9.5, top not read
+     - not read
+     - tile 0, top not run
+     - 18,703 and 29,385
+   * - weight-set delay registers held west (power_recovery.rst)
+     - top
+     - 97f50dd
+     - GDS
+     - +81.8
+     - 0
+     - +13.1
+     - not read
+     - 0
+     - 28,242
+   * - release 1.1 tile, whole sign-off with --record (release_1_1.rst)
+     - tile
+     - 5eb5f18
+     - GDS, SIGNOFF PASS, 11.39 mW
+     - +32.3
+     - 0
+     - +7.2
+     - not read
+     - 0
+     - 18,697, 3,391 um2
+   * - release 1.1 top, whole sign-off with --record (release_1_1.rst)
+     - top
+     - ca0361c
+     - GDS, SIGNOFF PASS, 118.49 mW
+     - +93.6
+     - 0
+     - +12.9
+     - not read
+     - 0
+     - 28,667, 4,526 um2
