@@ -114,10 +114,10 @@ chip's driver must be timed with them. ``scan_en`` is left free, so the
 scan ports keep their arcs. The views carry the level's clock insertion in
 each arc timed from ``clk`` and as its clock tree path. The tile's views
 were compared with the routed tile on its extraction at SS, TT and FF, and
-720 figures agree within 10 ps, the largest difference being 8.8 ps (run
-record Tile detailed route, section Views and scan). With the tile's views in
-place, the top agrees with flat timing of both levels within 10 ps at all
-1,922 figures (run record Flat timing of the final top).
+720 figures agree within 10 ps, the largest difference being 0.6 ps on the
+layout of release 1.1. With the tile's views in place, the top agrees with flat
+timing of both levels within 10 ps at all 1,922 figures, the largest
+difference being 2.6 ps (run record Release 1.1).
 
 The top's views model mode ``func``, where ``test_mode`` is 0 and the AXI
 registers run on ``axi_clk``. In mode ``shift`` the AXI registers run on
@@ -297,15 +297,15 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are from the layout of commit f2c83ae, the top built with its
-channel windows closed, measured by ``make measure LEVEL=rls_top`` (run record
-Top sign-off, section Closed channel windows). Insertion
+figures below are from the layouts of release 1.1, the top of commit ca0361c
+and the tile of commit 5eb5f18, measured by ``make measure`` (run record
+Release 1.1). Insertion
 counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
 clock pins of the registers, midway between the early and the late reading, and
 the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
 registers. The earliest register is the latest less the skew.
 
-.. list-table:: Insertion delay of rls_top, layout of commit f2c83ae (ps)
+.. list-table:: Insertion delay of rls_top, layout of commit ca0361c (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -314,51 +314,49 @@ registers. The earliest register is the latest less the skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 350.0
-     - 272.6
-     - 235.7
+     - 325.6
+     - 251.5
+     - 212.3
    * - ``core_clk``, earliest register
-     - 306.7
-     - 236.7
-     - 199.7
+     - 264.4
+     - 206.3
+     - 173.9
    * - ``core_clk``, latest register with the late derate
-     - 372.5
-     - 291.2
-     - 253.4
+     - 348.4
+     - 268.8
+     - 226.9
    * - ``core_clk`` skew
-     - 43.3
-     - 35.9
-     - 36.0
+     - 61.2
+     - 45.2
+     - 38.4
    * - ``axi_clk``, latest register
-     - 380.7
-     - 290.6
-     - 240.2
+     - 353.4
+     - 270.9
+     - 224.9
    * - ``axi_clk``, earliest register
-     - 378.0
-     - 288.0
-     - 237.4
+     - 351.8
+     - 269.3
+     - 223.1
    * - ``axi_clk`` skew
-     - 2.7
-     - 2.6
-     - 2.8
+     - 1.6
+     - 1.6
+     - 1.8
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the layout of commit f2c83ae the top's own timing took
-the mean of ``core_clk`` from ``u_east.u_weight_unit.u_buffer.chain_0[5][30]``
-at 360.81 ps at SS and from ``u_west.u_search.pending_lag[2][3]`` at 234.44 ps
-at FF (view side of ``make flat-timing``). The flat side, which sees the tiles'
-registers as well, took registers inside u_tile_6 and u_tile_7 at 349.00 ps and
-228.85 ps, 11.8 ps and 5.6 ps earlier, and its port figures still agree within
-10 ps, the largest difference being 9.1 ps. These arrivals include the
-modelled driver of the ``clk`` pin and the derates of the timing session, which the insertion figures leave
-out.
+from the clock pin. On the layout of commit ca0361c the top's own timing took
+the mean of ``core_clk`` from ``u_west.u_correlator_bank.spare[5][15]`` at
+322.38 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_0[8][22]`` at
+208.78 ps at FF (view side of ``make flat-timing``). The mean of all registers,
+the tiles' among them, lies 13.1 ps and 9.2 ps earlier, so flat timing counts
+both sides from the view side's register, and the port figures agree within
+2.6 ps. These arrivals include the modelled driver of the ``clk`` pin and the
+derates of the timing session, which the insertion figures leave out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
 is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
-f4164c2 (run record Tile detailed route, section Measurement of the final
-layout).
+5eb5f18.
 
-.. list-table:: Insertion delay of rls_tile, layout of commit f4164c2 (ps)
+.. list-table:: Insertion delay of rls_tile, layout of commit 5eb5f18 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -367,17 +365,17 @@ layout).
      - TT
      - FF
    * - latest register
-     - 161.1
-     - 125.1
-     - 106.5
+     - 172.7
+     - 134.7
+     - 115.3
    * - latest register with the late derate
-     - 176.6
-     - 136.9
-     - 116.3
+     - 189.8
+     - 147.5
+     - 126.1
    * - skew
-     - 19.2
-     - 18.4
-     - 18.7
+     - 36.8
+     - 29.7
+     - 27.1
 
 Resets
 ======
@@ -481,25 +479,22 @@ must be generated again whenever the block's outline changes.
    * - ``rls_tile``
      - the 450 VDD and 450 VSS vias where the top's M6 straps cross the
        tile's M5 straps
-     - 12.97 mW
-     - 0.30%, 0.28%
-     - Tile sign-off, and power document, section Results
+     - 11.39 mW
+     - 0.24%, 0.22%
+     - Release 1.1, and power document, section Results
    * - ``rls_top``
      - the bump map above
-     - 148.72 mW
-     - 1.46%, 1.44%
-     - Top sign-off, section Closed channel windows
+     - 118.49 mW
+     - 0.98%, 0.93%
+     - Release 1.1
 
-The block's power of 148.72 mW, about 212 mA at 0.7 V, comes from the top
+The block's power of 118.49 mW, about 169 mA at 0.7 V, comes from the top
 testbench's sustained workload with adaptation and search on. It counts each
-tile at the 12.97 mW of the tile's sign-off run and the top's own cells at
-12.6 mW (sign-off run of commit f2c83ae). The sign-off command counts each SRAM at its kit Liberty power on the
-top's workload plus the specification's 1.5 mW, which is about 7.0 mW for a
-history SRAM (5.5 mW plus 1.5 mW) and 4.3 mW for the checkpoint SRAM (2.8 mW
-plus 1.5 mW), 32.4 mW for the five where the specification assumes 7.5 mW
-(power document, section Results). The worst drop lies at the history SRAMs,
-so it is read with about four times the SRAM current that the specification
-assumes.
+tile at the 11.39 mW of the tile's sign-off run and the top's own cells and
+SRAMs at 27.3 mW with the specification's 1.5 mW for each SRAM (sign-off run of
+commit ca0361c). The SRAMs' clocks pass a clock gate on each port's enable, so
+an SRAM draws its clock energy only on an access, 14.1 mW for the five where
+the specification assumes 7.5 mW. The worst drop lies in u_tile_6.
 
 Scan
 ====
@@ -527,14 +522,13 @@ chain lengths are known only from the stitched netlist.
    * - ``clk``
      - shift clock, 100 MHz (10 ns)
 
-Each tile's chains hold 619 flip-flops (chains 0, 1, 2, 4, 5 and 6) or 620
-(chains 3 and 7), in the routed tile (the notes Scan shift simulation,
-section Results). The top's share depends on the top's layout. On the layout of
-commit f2c83ae the chain trace of ``make scan-sim LEVEL=rls_top
-SCAN_STAGE=final``, whose shift of 45,884 bits found none wrong (run record Top
-sign-off, section Closed channel windows), gives these lengths:
+Each tile's chains hold 620 flip-flops (chains 0, 2, 4 and 6) or 621 (chains
+1, 3, 5 and 7) in the routed tile of release 1.1. The top's share depends on
+the top's layout. On the layout of commit ca0361c the chain trace of ``make
+scan-sim LEVEL=rls_top SCAN_STAGE=final``, whose shift of 45,948 bits found
+none wrong (run record Release 1.1), gives these lengths:
 
-.. list-table:: Scan chains of rls_top, layout of commit f2c83ae
+.. list-table:: Scan chains of rls_top, layout of commit ca0361c
    :header-rows: 1
 
    * - Chain
@@ -542,37 +536,37 @@ sign-off, section Closed channel windows), gives these lengths:
      - Flip-flops in each tile
      - Length
    * - 0
-     - 759
-     - 619
-     - 5,711
+     - 760
+     - 620
+     - 5,720
    * - 1
-     - 761
-     - 619
-     - 5,713
+     - 760
+     - 621
+     - 5,728
    * - 2
      - 761
-     - 619
-     - 5,713
-   * - 3
-     - 761
      - 620
      - 5,721
+   * - 3
+     - 760
+     - 621
+     - 5,728
    * - 4
-     - 759
-     - 619
-     - 5,711
+     - 760
+     - 620
+     - 5,720
    * - 5
      - 761
-     - 619
-     - 5,713
+     - 621
+     - 5,729
    * - 6
-     - 761
-     - 619
-     - 5,713
-   * - 7
-     - 761
+     - 760
      - 620
-     - 5,721
+     - 5,720
+   * - 7
+     - 762
+     - 621
+     - 5,730
 
 The trace writes each chain's length and whether it inverts to
 ``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
@@ -670,8 +664,8 @@ Limits of the analysis
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins and extracted no device, and sign-off's antenna
   check had no rules to apply.
-* The static drop is read at an assumed bump map. The top's 1.46% (sign-off run
-  of commit f2c83ae) lies 0.04 points inside its 1.5%, and the chip's feed is
+* The static drop is read at an assumed bump map. The top's 0.98% (sign-off run
+  of commit ca0361c) lies 0.52 points inside its 1.5%, and the chip's feed is
   not known.
 * In mode ``shift`` an OpenSTA session of the tile, of the delivered SDC or
   of the committed constraints alike, gives the registers behind a clock gate
