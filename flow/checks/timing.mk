@@ -136,8 +136,9 @@ $(FLAT_SESSIONS): export FLAT_TILE_SPEF := $(FLAT_SNAPSHOT)/$(notdir $(FLAT_TILE
 $(FLAT_SESSIONS): export FLAT_SDC := $(FLAT_SDC)
 $(FLAT_SESSIONS): export FLAT_TILE_SDC := $(FLAT_TILE_SDC)
 $(FLAT_OUT)/flat_%/figures.txt: export FLAT_HIERARCHY := flat
+# the flat side takes the view side's reference registers, so each corner's view session runs first
 $(foreach corner,slow fast,$(eval $(FLAT_OUT)/flat_$(corner)/figures.txt: export FLAT_VIEW_FIGURES := $(FLAT_OUT)/view_$(corner)/figures.txt))
-$(FLAT_OUT)/flat_%/figures.txt: $(FLAT_OUT)/view_%/figures.txt
+$(foreach corner,slow fast,$(eval $(FLAT_OUT)/flat_$(corner)/figures.txt: $(FLAT_OUT)/view_$(corner)/figures.txt))
 $(FLAT_OUT)/view_%/figures.txt: export FLAT_HIERARCHY := view
 $(FLAT_OUT)/alone_%/figures.txt: export FLAT_HIERARCHY := alone
 $(FLAT_OUT)/%_slow/figures.txt: export FLAT_SIDE := max
