@@ -77,3 +77,42 @@ about 14 minutes.
 One run was made. The handling of a failed step (the steps after it still
 run, the count and the exit code) was tried with stand-in steps outside the
 repository, not with a failing flow step.
+
+Run at commit fe195a1
+---------------------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`` on a fresh clone
+of the first release 1.1 commit, fe195a1, took 23 minutes (1,380 s) and passed
+14 of 16 steps. The fresh-clone release run at 8 threads ran beside it, so
+every step shared the machine's 15 cores with that run.
+
+.. code-block:: text
+
+   PASS flow (28 s)
+   PASS model (41 s)
+   PASS tile-bench (189 s)
+   PASS top-bench (146 s)
+   PASS xprop (7 s)
+   FAIL equiv (713 s), log in build/ci/equiv.log
+       Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 710 s
+   PASS tile-early (138 s)
+   FAIL tile-floorplan (1 s), log in build/ci/tile-floorplan.log
+       FAIL utilization: 59.1% (cells 3259.0 um2 over 5513.1 um2 placeable), target 58% (-2/+1 points)
+   PASS tile-scan (3 s)
+   PASS top-mutants (916 s)
+   PASS top-early (271 s)
+   PASS top-floorplan (2 s)
+   PASS top-scan (6 s)
+   PASS tile-final (26 s)
+   PASS top-final (171 s)
+   PASS self-tests (17 s)
+   14 passed, 2 failed
+
+The two failures are misses of the release 1.1 design, not of the lanes. The
+tile keeps the 275 rows of release 1.0, and its 1.1 netlist fills them to
+59.1%, 0.1 point over the floorplan check's band. The equivalence check of the
+placed tile against the RTL took 20 s on release 1.0's RTL and now ends without
+a verdict when its budget runs out; it did the same alone in the main checkout
+(723 s at 4 threads), and a trial with ``rst_n`` named as the reset and held for three cycles
+ended INCONCLUSIVE at 560 s too, having found no run in which the designs part. Sign-off's own ``equiv`` and ``rtl``
+checks pass at both levels.

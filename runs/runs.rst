@@ -344,3 +344,23 @@ verdict.
      - not read
      - 0
      - 28,667, 4,526 um2
+   * - release 1.1, make signoff RELEASE=1 on a fresh clone of the first release commit (release_1_1.rst)
+     - both
+     - fe195a1
+     - SIGNOFF PASS at both levels under the release bars; flat timing stopped on a missing view figure
+     - tile +32.3, top +93.6
+     - 0
+     - tile +7.2, top +12.9
+     - not read
+     - 0
+     - 18,697 and 28,667
+   * - make ci beside the release run (ci_time.rst)
+     - both
+     - fe195a1
+     - make ci, 14 of 16 passed in 1,380 s (tile floorplan utilization, equivalence inconclusive)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
