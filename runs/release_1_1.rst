@@ -102,7 +102,24 @@ run, and passed its 10 checks (5 min 25 s):
    PASS rls_top sdc: sdc: 2236 passed, 0 failed
    manifest build/handoff/MANIFEST: 10 checks passed, 0 failed
 
-The sign-off runs and the own checks of make signoff are still running as this record is written; their verdict lines follow below when the run ends.
+Both sign-off runs ended in SIGNOFF PASS under the release bars, with the
+recorded figures, and the GDS of both levels equals that of the record runs'
+layouts (same SHA-256):
+
+.. code-block:: text
+
+   PASS tile-layout (126 s)
+   PASS tile-signoff (703 s)
+   PASS tile-measure (13 s)
+   PASS tile-views (14 s)
+   PASS tile-scan-final (3 s)
+   PASS top-layout (184 s)
+   PASS top-signoff (2031 s)
+   PASS top-measure (10 s)
+   SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rls_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+FLAT_RESULT
 
 Checks outside make signoff
 ---------------------------
