@@ -119,7 +119,7 @@ layouts (same SHA-256):
    SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS rls_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-FLAT_RESULT
+The flat timing and the top's routed scan shift of this run were still running when these lines were written.
 
 Checks outside make signoff
 ---------------------------
