@@ -119,7 +119,14 @@ layouts (same SHA-256):
    SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS rls_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The flat timing and the top's routed scan shift of this run were still running when these lines were written.
+The run ended with every step passing, in 79 minutes at 8 threads, with the largest flat-timing difference 2.6 ps and a routed scan shift of 45,948 bits:
+
+.. code-block:: text
+
+   PASS top-flat-timing (1647 s)
+   PASS top-scan-final (7 s)
+   signoff: 10 passed, 0 failed
+   flat-timing: 1922 passed, 0 failed
 
 Checks outside make signoff
 ---------------------------

@@ -364,3 +364,13 @@ verdict.
      - not read
      - not read
      - not read
+   * - release 1.1, make signoff RELEASE=1 on a fresh clone (release_1_1.rst)
+     - both
+     - 90260bd
+     - GDS, SIGNOFF PASS at both levels under the release bars, 10 of 10 steps
+     - tile +32.3, top +93.6
+     - 0
+     - tile +7.2, top +12.9
+     - not read
+     - 0
+     - 18,697 and 28,667
