@@ -12,11 +12,14 @@ export MACRO_LEFS :=
 export MACRO_SLOW_LIBS :=
 export MACRO_FAST_LIBS :=
 LEAK_PRICE := 0.04
-# Synthesis times its paths with the late derate of the constraints and aims at 88% of the period. The
-# 120 ps held back cover what it can't see: the setup of the scan flops that replace its plain flops
-# (20 to 30 ps more) and the buffers and wires that placement adds to the adder chains.
+# Synthesis times its paths with the late derate of the constraints and aims at 90% of the period. The
+# 100 ps held back cover what it can't see: the setup of the scan flops that replace its plain flops
+# (20 to 30 ps more) and the buffers and wires that placement adds to the adder chains. At 88% the aim
+# bound the release 1.1 netlist by 1 ps and cost 20 um2 of cells, which took the placed tile to 59.1%
+# utilization in its fixed outline; at 90% it is 58.7%, and placement's worst setup slack is +31.4 ps
+# against +22.3 ps.
 export SYNTH_DERATE := 0.05
-export SYNTH_PERIOD_SHARE := 0.88
+export SYNTH_PERIOD_SHARE := 0.90
 
 # hold margins
 # Most of the tile's hold buffers sit on scan paths from one register's output to the next one's scan
