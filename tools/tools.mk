@@ -51,7 +51,17 @@ endef
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the real
 # folder with every input in in/. The scan outputs leave both sides, since the RTL ties them low and the
 # layout drives them from the chains.
+# At the tile, an x of the reference may take any value that serves (golden_x: dont_care); other
+# levels keep golden_x: free. The tile reference's findings name three: the read of each of the tile's
+# two rings past its last row ("x Index"; the synthesis log's SV-276), and one default of a mux that
+# the reference builds for the drain's if-else chain, which no input selects ("x Const"). The proof in
+# tests/formal (make formal) shows that the reset puts each ring pointer on a row and that it stays on
+# the rows, so that no read past the end takes place after the first reset. With golden_x: free the
+# checker looked for a relation between the registers for 715 s and found none (INCONCLUSIVE), since
+# it had to match every value of those reads; with dont_care it proved the placed tile in about two
+# minutes.
 EQUIV_BUDGET_S := 900
+equiv_golden_x = $(if $(filter rls_tile,$(TOP)),dont_care,free)
 comma := ,
 space := $(subst x, ,x)
 yaml_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
@@ -73,7 +83,7 @@ define run_equiv
 	   echo "verilog_design2_top: '$(TOP)'"; \
 	   echo "liberty_files: $(call yaml_list,$(SLOW_LIBS) $(MACRO_SLOW_LIBS))"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: $(equiv_golden_x)"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $(call yaml_list,$(CLOCK_PORTS))"; \
 	   $(if $(word 2,$(CLOCK_PORTS)),echo "control_rule: off";) \
