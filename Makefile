@@ -28,7 +28,7 @@ export FLOW_TOP := $(TOP)
 export FLOW_THREADS := $(THREADS)
 export FLOW_LEVEL := $(LEVEL)
 
-.PHONY: synth floorplan global_place place check equiv early floorplan-check ci FORCE
+.PHONY: synth floorplan global_place place check equiv early floorplan-check formal ci FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -93,6 +93,21 @@ floorplan-check: $(PLACED_DEF)
 floorplan-selftest:
 	CHECK_TOOL=$(PNR_TOOL) tests/cases/floorplan/run_cases.sh
 
+# proofs on the RTL (tests/formal): each task of a proof runs in a folder of its own; a self-test task,
+# which narrows what the proof allows, has to fail, and the proof tool then exits 0
+FORMAL_OUT := build/formal
+FORMAL_PROOFS := ring_slots
+formal:
+	@rm -rf $(FORMAL_OUT)
+	@mkdir -p $(FORMAL_OUT)
+	@status=0; for proof in $(FORMAL_PROOFS); do for task in prove selftest; do \
+	  if (cd tests/formal && sby -f -d $(abspath $(FORMAL_OUT))/$$proof/$$task $$proof.sby $$task) \
+	    > $(FORMAL_OUT)/$$proof.$$task.log 2>&1; then \
+	    echo "PASS $$proof $$task: $$(grep -h -m1 -E 'summary: (successful proof|  failed assertion)' $(FORMAL_OUT)/$$proof.$$task.log | sed 's/.*summary: *//')"; \
+	  else \
+	    echo "FAIL $$proof $$task"; tail -5 $(FORMAL_OUT)/$$proof.$$task.log; status=1; \
+	  fi; done; done; exit $$status
+
 # A step that builds a level runs in a make of its own with a clean environment, so that the settings
 # that this make exported for its own level never reach the other level's tools. The top's synthesis
 # took the tile's synthesis derate from the environment when make ci ran it.
@@ -113,7 +128,7 @@ CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-f
   tile-final top-final self-tests
 
 # these read only sources and write only their own folders
-CI_SOURCE_LANE := model tile-bench top-bench xprop
+CI_SOURCE_LANE := model tile-bench top-bench xprop formal
 
 CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
 CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
@@ -191,6 +206,9 @@ ci-top-scan:
 
 ci-xprop:
 	$(level_make) xprop
+
+ci-formal:
+	$(level_make) formal
 
 # both levels routed and streamed, with the own checks of their final layouts
 ci-tile-final:
