@@ -140,17 +140,17 @@ row    unit                                            clock  registers  combina
 =====  =============================================  ======  =========  =============  ======  =======  =======  =======
 P1     tiles (u_tile_0 to u_tile_7)                   17.831     53.459         32.321   0.000    0.235  103.846     69.8
 P2     u_west.u_input_stage                            0.099      0.367          0.158   0.000    0.000    0.625      0.4
-P3     u_west.u_correlator_bank                        1.044      2.376          2.026   0.000    0.019    5.465      3.7
+P3     u_west.u_correlator_bank                        1.041      2.376          2.026   0.000    0.019    5.462      3.7
 P4     u_west.u_search                                 0.113      0.220          0.026   0.000    0.003    0.361      0.2
-P5     u_west.u_history                                0.338      0.540          0.739  27.566    0.517   29.700     20.0
+P5     u_west.u_history                                0.337      0.540          0.739  27.566    0.517   29.700     20.0
 P6     u_west.u_checkpoint                             0.108      0.142          0.005   4.191    0.130    4.575      3.1
 P7     u_west.u_sequencer                              0.137      0.316          0.072   0.000    0.007    0.532      0.4
 P8     u_west.u_regressor                              0.026      0.061          0.009   0.000    0.000    0.096      0.1
 P9     u_west, own registers                           0.001      0.002          0.000   0.000    0.000    0.004      0.0
 P10    u_east                                          0.686      1.435          0.079   0.000    0.011    2.211      1.5
-P11    return stages (u_return_stage_0 to 7)           0.373      0.455          0.011   0.000    0.001    0.840      0.6
+P11    return stages (u_return_stage_0 to 7)           0.372      0.455          0.011   0.000    0.001    0.840      0.6
 P12    u_register_file                                 0.114      0.238          0.001   0.000    0.001    0.354      0.2
-P13    u_axi_slave                                     0.044      0.051          0.001   0.000    0.000    0.096      0.1
+P13    u_axi_slave                                     0.048      0.051          0.001   0.000    0.000    0.100      0.1
 P14    resets, AXI clock mux and rls_top's own logic   0.003      0.005          0.006   0.000    0.001    0.015      0.0
 P15    fill, tap and edge cells                        0.000      0.000          0.000   0.000    0.000    0.000      0.0
 total                                                 20.916     59.667         35.454  31.757    0.926  148.720    100.0

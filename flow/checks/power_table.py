@@ -492,15 +492,26 @@ class Level:
                     raise Fault(f"register {name} is clocked from no clock net")
 
         # sink counts by unit, from the leaves up
-        for net in reversed(order):
+        # A net's count needs the counts of every net that its clock cells drive. The order of discovery
+        # is no such order where a cell has two clock inputs (the AXI clock mux), so each count is taken
+        # depth first and kept.
+        def count_sinks(net, path=()):
+            if net in sinks:
+                return sinks[net]
+            if net in path:
+                raise Fault(f"clock net {net} drives itself")
             counts = collections.Counter()
             for name, pin in self.loads.get(net, []):
                 if name in self.clock_cells:
                     for output in self.output_nets(name):
-                        counts.update(sinks.get(output, {}))
+                        counts.update(count_sinks(output, path + (net,)))
                 else:
                     counts[self.named[name]] += 1
             sinks[net] = counts
+            return counts
+
+        for net in reversed(order):
+            count_sinks(net)
         self.clock_share = {}
         for name in self.clock_cells:
             counts = collections.Counter()
