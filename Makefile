@@ -302,6 +302,21 @@ signoff-top-flat-timing:
 signoff-top-scan-final:
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
 
+# the committed pictures in runs/pictures, made from the pictures of the build's stages at the widths
+# that the records use
+PICTURES := rls_tile:final:final:1000 rls_tile:global_route:global_route:500 rls_tile:place:placed:500 \
+  rls_top:final:final:2400 rls_top:global_route:global_route:1400 rls_top:place:placed:1400
+.PHONY: pictures
+pictures:
+	$(level_make) LEVEL=rls_tile picture
+	$(level_make) LEVEL=rls_top picture
+	@for entry in $(PICTURES); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  test -f build/$$1/$$2/$$1.png || { echo "no picture build/$$1/$$2/$$1.png"; exit 1; }; \
+	  magick build/$$1/$$2/$$1.png -resize $$4x -colors 256 PNG8:runs/pictures/$$1_$$3.png || exit 1; \
+	  echo "runs/pictures/$$1_$$3.png from build/$$1/$$2/$$1.png"; \
+	done
+
 # picture of a level's final layout
 .PHONY: picture
 picture: $(BUILD)/final/$(TOP).png
