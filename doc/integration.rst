@@ -297,15 +297,14 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are from the layouts of release 1.1, the top of commit ca0361c
-and the tile of commit 5eb5f18, measured by ``make measure`` (run record
-Release 1.1). Insertion
+figures below are from the layouts of release 1.1, both of the design of
+commit b9d50bf, measured by ``make measure`` (run record Release 1.1). Insertion
 counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
 clock pins of the registers, midway between the early and the late reading, and
 the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
 registers. The earliest register is the latest less the skew.
 
-.. list-table:: Insertion delay of rls_top, layout of commit ca0361c (ps)
+.. list-table:: Insertion delay of rls_top, layout of commit b9d50bf (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -314,49 +313,49 @@ registers. The earliest register is the latest less the skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 325.6
-     - 251.5
-     - 212.3
+     - 330.5
+     - 256.7
+     - 217.8
    * - ``core_clk``, earliest register
-     - 264.4
-     - 206.3
-     - 173.9
+     - 274.4
+     - 210.0
+     - 176.3
    * - ``core_clk``, latest register with the late derate
-     - 348.4
-     - 268.8
-     - 226.9
+     - 354.1
+     - 274.5
+     - 234.2
    * - ``core_clk`` skew
-     - 61.2
-     - 45.2
-     - 38.4
+     - 56.1
+     - 46.7
+     - 41.5
    * - ``axi_clk``, latest register
-     - 353.4
-     - 270.9
-     - 224.9
+     - 355.8
+     - 272.3
+     - 225.8
    * - ``axi_clk``, earliest register
-     - 351.8
-     - 269.3
-     - 223.1
+     - 354.5
+     - 271.1
+     - 224.5
    * - ``axi_clk`` skew
-     - 1.6
-     - 1.6
-     - 1.8
+     - 1.3
+     - 1.2
+     - 1.3
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the layout of commit ca0361c the top's own timing took
-the mean of ``core_clk`` from ``u_west.u_correlator_bank.spare[5][15]`` at
-322.38 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_0[8][22]`` at
-208.78 ps at FF (view side of ``make flat-timing``). The mean of all registers,
-the tiles' among them, lies 13.1 ps and 9.2 ps earlier, so flat timing counts
+from the clock pin. On the layout of commit b9d50bf the top's own timing took
+the mean of ``core_clk`` from ``u_west.u_sequencer.ws_delays[4]`` at
+325.05 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_0[10][3]`` at
+211.67 ps at FF (view side of ``make flat-timing``). The mean of all registers,
+the tiles' among them, lies 6.1 ps and 4.8 ps earlier, so flat timing counts
 both sides from the view side's register, and the port figures agree within
 2.6 ps. These arrivals include the modelled driver of the ``clk`` pin and the
 derates of the timing session, which the insertion figures leave out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
 is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
-5eb5f18.
+b9d50bf.
 
-.. list-table:: Insertion delay of rls_tile, layout of commit 5eb5f18 (ps)
+.. list-table:: Insertion delay of rls_tile, layout of commit b9d50bf (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -365,17 +364,17 @@ is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
      - TT
      - FF
    * - latest register
-     - 172.7
-     - 134.7
-     - 115.3
+     - 178.1
+     - 138.7
+     - 118.1
    * - latest register with the late derate
-     - 189.8
-     - 147.5
-     - 126.1
+     - 195.8
+     - 152.0
+     - 129.2
    * - skew
-     - 36.8
-     - 29.7
-     - 27.1
+     - 40.4
+     - 34.2
+     - 31.1
 
 Resets
 ======
@@ -479,20 +478,20 @@ must be generated again whenever the block's outline changes.
    * - ``rls_tile``
      - the 450 VDD and 450 VSS vias where the top's M6 straps cross the
        tile's M5 straps
-     - 11.39 mW
-     - 0.24%, 0.22%
+     - 11.35 mW
+     - 0.28%, 0.23%
      - Release 1.1, and power document, section Results
    * - ``rls_top``
      - the bump map above
-     - 118.49 mW
-     - 0.98%, 0.93%
+     - 118.10 mW
+     - 0.97%, 0.93%
      - Release 1.1
 
-The block's power of 118.49 mW, about 169 mA at 0.7 V, comes from the top
+The block's power of 118.10 mW, about 169 mA at 0.7 V, comes from the top
 testbench's sustained workload with adaptation and search on. It counts each
-tile at the 11.39 mW of the tile's sign-off run and the top's own cells and
-SRAMs at 27.3 mW with the specification's 1.5 mW for each SRAM (sign-off run of
-commit ca0361c). The SRAMs' clocks pass a clock gate on each port's enable, so
+tile at the 11.35 mW of the tile's sign-off run and the top's own cells and
+SRAMs at 27.3 mW with the specification's 1.5 mW for each SRAM (sign-off run on
+the layout of commit b9d50bf). The SRAMs' clocks pass a clock gate on each port's enable, so
 an SRAM draws its clock energy only on an access, 14.1 mW for the five where
 the specification assumes 7.5 mW. The worst drop lies in u_tile_6.
 
@@ -524,11 +523,11 @@ chain lengths are known only from the stitched netlist.
 
 Each tile's chains hold 620 flip-flops (chains 0, 2, 4 and 6) or 621 (chains
 1, 3, 5 and 7) in the routed tile of release 1.1. The top's share depends on
-the top's layout. On the layout of commit ca0361c the chain trace of ``make
+the top's layout. On the layout of commit b9d50bf the chain trace of ``make
 scan-sim LEVEL=rls_top SCAN_STAGE=final``, whose shift of 45,948 bits found
 none wrong (run record Release 1.1), gives these lengths:
 
-.. list-table:: Scan chains of rls_top, layout of commit ca0361c
+.. list-table:: Scan chains of rls_top, layout of commit b9d50bf
    :header-rows: 1
 
    * - Chain
@@ -544,21 +543,21 @@ none wrong (run record Release 1.1), gives these lengths:
      - 621
      - 5,728
    * - 2
-     - 761
-     - 620
-     - 5,721
-   * - 3
      - 760
+     - 620
+     - 5,720
+   * - 3
+     - 762
      - 621
-     - 5,728
+     - 5,730
    * - 4
      - 760
      - 620
      - 5,720
    * - 5
-     - 761
+     - 760
      - 621
-     - 5,729
+     - 5,728
    * - 6
      - 760
      - 620
@@ -570,7 +569,7 @@ none wrong (run record Release 1.1), gives these lengths:
 
 The trace writes each chain's length and whether it inverts to
 ``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
-layout every chain inverts.
+layout no chain inverts.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of
@@ -664,8 +663,8 @@ Limits of the analysis
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins and extracted no device, and sign-off's antenna
   check had no rules to apply.
-* The static drop is read at an assumed bump map. The top's 0.98% (sign-off run
-  of commit ca0361c) lies 0.52 points inside its 1.5%, and the chip's feed is
+* The static drop is read at an assumed bump map. The top's 0.97% (sign-off run
+  on the layout of commit b9d50bf) lies 0.53 points inside its 1.5%, and the chip's feed is
   not known.
 * In mode ``shift`` an OpenSTA session of the tile, of the delivered SDC or
   of the committed constraints alike, gives the registers behind a clock gate

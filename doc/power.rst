@@ -223,25 +223,27 @@ Results
      - 10.1 mV (1.44%)
      - 1.5%
    * - ``rls_tile``
-     - release 1.1: whole sign-off run with ``--record`` at commit 5eb5f18
-       (run record Release 1.1)
-     - 11.39 mW
-     - 1.65 mV (0.24%)
-     - 1.53 mV (0.22%)
+     - release 1.1: whole sign-off run with ``--record`` on the layout of
+       commit b9d50bf (run record Release 1.1)
+     - 11.35 mW
+     - 1.99 mV (0.28%)
+     - 1.61 mV (0.23%)
      - 0.5%
    * - ``rls_top``
-     - release 1.1: whole sign-off run with ``--record`` at commit ca0361c,
-       with the supply points generated again for the present outline
-     - 118.49 mW
-     - 6.83 mV (0.98%)
-     - 6.52 mV (0.93%)
+     - release 1.1: whole sign-off run with ``--record`` on the layout of
+       commit b9d50bf, with the supply points generated again for the
+       present outline
+     - 118.10 mW
+     - 6.80 mV (0.97%)
+     - 6.49 mV (0.93%)
      - 1.5%
 
 The tile's grid check passed in the same run. The tile's worst VDD drop is at a
-row of clock leaf buffers of the rotation engine, at about (67.3, 19.2) um in
-the east half of the U, and the worst VSS drop is at a clock leaf buffer at
-(24.9, 27.5) um. Both lie in rows of clock leaf buffers between two M5 straps,
-and the VDD one lies under an M6 strap. The drop there is in the rails and the
+clock leaf buffer of the rotation engine, at about (67.4, 19.2) um in the east
+half of the U, and the worst VSS drop is at a clock leaf buffer at
+(59.5, 18.9) um. Both lie in rows of clock leaf buffers between two M5 straps.
+In the first layout of release 1.1 (commit 5eb5f18, 11.39 mW) they read 0.24%
+and 0.22%, at (67.3, 19.2) and (24.9, 27.5) um. The drop there is in the rails and the
 vias up to M5, so feeding the tile at the crossings instead of along its pins
 leaves the worst figure unchanged.
 
@@ -256,10 +258,11 @@ checkpoint SRAM, since their clock pins had an edge in every cycle) plus the
 
 In release 1.1 the SRAM clocks run only on an access (specification, section
 Power), the five SRAMs count 14.7 mW with the 7.5 mW of the limits, and each
-tile counts 11.39 mW. The supply points were generated again for the present
+tile counts 11.35 mW. The supply points were generated again for the present
 outline, where they had stayed those of the 781.488 um outline, 5.4 um west of
-each strap pair's middle. The worst node is now in ``u_tile_6``, at 0.98% and
-0.93%, and the drop near the history SRAMs is below it, so the grid was left as
+each strap pair's middle. The worst node is now in ``u_tile_6``, at 0.97% and
+0.93% (0.98% and 0.93% on the first layout of release 1.1, commit ca0361c),
+and the drop near the history SRAMs is below it, so the grid was left as
 it is.
 
 Grid changes were judged by an estimate. OpenROAD's static analysis was run on

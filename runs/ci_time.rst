@@ -116,3 +116,37 @@ a verdict when its budget runs out; it did the same alone in the main checkout
 (723 s at 4 threads), and a trial with ``rst_n`` named as the reset and held for three cycles
 ended INCONCLUSIVE at 560 s too, having found no run in which the designs part. Sign-off's own ``equiv`` and ``rtl``
 checks pass at both levels.
+
+Run at commit 55ad7c2
+---------------------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`` on a fresh clone
+of the release 1.1 commit, 55ad7c2, with the tile's synthesis aimed at 90% of
+the period, its equivalence job reading the reference's x as don't-care and the
+new step ``formal``, took 14 minutes (861 s) and passed 17 of 17 steps. The
+fresh-clone release run at 8 threads ran beside it.
+
+.. code-block:: text
+
+   PASS flow (21 s)
+   PASS equiv (14 s)
+   PASS model (41 s)
+   PASS tile-early (132 s)
+   PASS tile-floorplan (2 s)
+   PASS tile-scan (4 s)
+   PASS tile-bench (173 s)
+   PASS top-bench (121 s)
+   PASS xprop (4 s)
+   PASS formal (6 s)
+   PASS top-early (347 s)
+   PASS top-floorplan (4 s)
+   PASS top-scan (7 s)
+   PASS tile-final (32 s)
+   PASS top-final (143 s)
+   PASS self-tests (14 s)
+   PASS top-mutants (856 s)
+   17 passed, 0 failed
+
+The equivalence step took 14 s where it had run out of its 900 s, and the top's
+mutants, at 856 s, are again nearly all of the run's time (run record Tile
+equivalence and utilization of release 1.1).

@@ -34,9 +34,14 @@ rings as registers, leaf sizes         none        11.66     11.60     tile, 8 t
 outline of release 1.0 kept (55a4b1e)  none        11.60     11.74     whole tile run, 8 threads
 hold margin 5 ps (fec7fd0)             none        11.74     11.70     tile, 8 threads
 chain input registers held (5eb5f18)   TR11, T9    11.70     11.39     tile, 8 threads
+tile synthesis aim 90% (4c8707f)       none        11.39     11.35     whole tile run, 8 threads
+top with that tile (b9d50bf)           none        118.49    118.10    whole top run, 8 threads
 =====================================  ==========  ========  ========  ==========================
 
-Figures are in mW. The first trial of the SRAM gates gave 130.93 mW, but its
+Figures are in mW. The synthesis aim of the last two rows was changed for the
+tile's placed utilization, not for power (run record Tile equivalence and
+utilization of release 1.1); the figures before them are those of the record
+runs at commits 5eb5f18 and ca0361c. The first trial of the SRAM gates gave 130.93 mW, but its
 gates were the wrapper's smallest cell, which clocked the SRAMs up to 177 ps
 after their registers when the tree was built. The tree step now sizes each
 SRAM's gates with their buffer, and the SRAM clock pins came within 19 to 33 ps

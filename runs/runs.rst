@@ -374,3 +374,53 @@ verdict.
      - not read
      - 0
      - 18,697 and 28,667
+   * - tile equivalence under golden_x: dont_care, five job trials (tile_equiv_utilization.rst)
+     - tile
+     - 2dbfb22
+     - equivalence: EQUIVALENT in about 2 min with dont_care; inconclusive or stopped otherwise
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - tile synthesis aim 90% (tile_equiv_utilization.rst)
+     - tile
+     - 4c8707f
+     - placement, utilization 58.7%
+     - +31.4
+     - 0
+     - not read
+     - not read
+     - not read
+     - 16,851 synthesized, 3,238 um2 placed
+   * - release 1.1 tile, whole sign-off with --record on the aim-90% layout (release_1_1.rst)
+     - tile
+     - 7630012
+     - GDS, SIGNOFF PASS, 11.35 mW
+     - +31.7
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 18,514, 3,392 um2
+   * - release 1.1 top, whole sign-off with --record on that tile (release_1_1.rst)
+     - top
+     - 7630012
+     - GDS, SIGNOFF PASS, 118.10 mW
+     - +49.2
+     - 0
+     - +13.9
+     - not read
+     - 0
+     - 28,456, 4,482 um2
+   * - make ci on a fresh clone of the release commit (ci_time.rst)
+     - both
+     - 55ad7c2
+     - make ci, 17 of 17 passed in 861 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
