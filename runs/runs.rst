@@ -424,3 +424,13 @@ verdict.
      - not read
      - not read
      - not read
+   * - release 1.1, make signoff RELEASE=1 on a fresh clone (release_1_1.rst)
+     - both
+     - 55ad7c2
+     - GDS, SIGNOFF PASS at both levels under the release bars, 10 of 10 steps in 64 minutes
+     - tile +31.7, top +49.2
+     - 0
+     - tile +6.3, top +13.9
+     - not read
+     - 0
+     - 18,514 and 28,456
