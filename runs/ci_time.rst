@@ -150,3 +150,17 @@ fresh-clone release run at 8 threads ran beside it.
 The equivalence step took 14 s where it had run out of its 900 s, and the top's
 mutants, at 856 s, are again nearly all of the run's time (run record Tile
 equivalence and utilization of release 1.1).
+
+Self-tests
+----------
+
+The ``self-tests`` step gives the floorplan check and the own checks of the
+final layouts a bad input each, which they must fail: the floorplan check the
+cases in ``tests/cases/floorplan``, the measurement's judge a skew over its bar
+and a line that it cannot read, the tile's view check a slow view with the arcs
+of ``chain_out_valid`` moved by 20 ps, and the routed scan shift of each level
+a netlist with two scan inputs swapped. The step passes only if each of them
+fails as expected, and it passed in 14 s at commit 55ad7c2. The self-tests of
+flat timing and of the hand-off checks read a finished run of those checks, so
+they are run by hand and not in ``make ci`` (run records Flat timing of the
+final top and Release 1.1).

@@ -41,7 +41,7 @@ s) and then the top's (1,903 s).
    scan shift: 5036 passed, 0 failed      (tile)
    floorplan: 11 passed, 0 failed         (tile, utilization 58.7%)
    measure: 14 passed, 0 failed           (top)
-   floorplan: 22 passed, 0 failed         (top, utilization 53.5%)
+   floorplan: 22 passed, 0 failed         (top, utilization 53.5%, own cells 4,211.7 um2)
    scan shift: 45948 passed, 0 failed     (top)
    flat-timing: 1922 passed, 0 failed     (largest difference 2.6 ps)
 
@@ -54,6 +54,12 @@ layout). Flat timing took each corner's reference register from
 ``u_west.u_sequencer.ws_delays[4]`` at SS and
 ``u_east.u_weight_unit.u_buffer.chain_0[10][3]`` at FF, and the mean of all
 registers lay 6.1 ps and 4.8 ps earlier.
+
+Both benches passed on the RTL and in the gate simulations of the synthesized
+and routed netlists, the tile's 11 runs and the top's 12. The tile covered
+every line (204) and branch (87). The top covered 1,312 of 1,314 lines (99.8%)
+and 602 of 606 branches (99.3%), and the misses are in the history SRAM's
+model and one branch of the sequencer.
 
 The tile's mutant check left the three mutants of release 1.0 alive (two in
 the stored entry's code decode, one in the drain sequence), each at the same
@@ -307,3 +313,10 @@ The SRAM power is the kit Liberty's and the configuration's, and the activity
 comes from runs without cell delays, so glitch power is left out. The tiles
 count with the tile bench's activity. No delivered SDC is timed at the other
 corner.
+
+No run of ``make handoff-selftest`` on the release 1.1 views is recorded. Its
+cases (the top's slow view with the arcs of ``wt_valid`` moved, a moved LEF
+pin, a pin map with one offset changed, a tile pin moved off the pin that it
+faces, a top with one tile renamed, and the top's SS constraints without the
+setup budget of ``wt_ready``) were seen to fail when they were added, in
+commits 9cee448, ed7092e and 7d09432.
