@@ -7,7 +7,7 @@ SIM_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 define sim_cells
 	@mkdir -p $(1)
 	@{ echo '`timescale 1ns/10ps'; sed -n '/^primitive/,/^endprimitive/p' $(SIM_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v; } > $(1)/primitives.v
-	@for vt in $(VT_TAGS); do \
+	@for vt in $(if $(2),$(2),$(VT_TAGS)); do \
 	  for file in $(SIM_CELL_DIR)/asap7sc7p5t_*.v $(SIM_CELL_DIR)/empty.v; do \
 	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; \
 	  done > $(1)/cells_$$vt.v; \
@@ -27,7 +27,7 @@ endef
 
 # scan shift simulation of the placed netlists (SCAN_STAGE=place, as CI runs it) or of the routed ones
 # (SCAN_STAGE=final)
-SCAN_SIM := build/scan_sim
+SCAN_SIM ?= build/scan_sim
 SCAN_STAGE ?= place
 SCAN_CELLS := $(SCAN_SIM)/cells/primitives.v $(foreach vt,$(VT_TAGS),$(SCAN_SIM)/cells/cells_$(vt).v)
 SCAN_SRAM_MODELS := rtl/mem/fakeram_256x64.sv rtl/mem/fakeregfile_128x64.sv
@@ -36,11 +36,14 @@ $(SCAN_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
 	$(call sim_cells,$(SCAN_SIM)/cells)
 
 # The placed netlist is written by the chain session itself. The routed one is the route stage's own
-# simulation netlist, which leaves out fillers and taps.
+# simulation netlist, which leaves out fillers and taps. A level's routed layout can be read from
+# another folder (SCAN_FINAL_rls_top), as for an ECO.
+SCAN_FINAL_rls_tile ?= build/rls_tile/final
+SCAN_FINAL_rls_top ?= build/rls_top/final
 ifeq ($(SCAN_STAGE),final)
 SCAN_RUN := $(SCAN_SIM)/final
-scan_database = build/$(1)/final/$(1).odb
-scan_netlist = build/$(1)/final/$(1)_sim.v
+scan_database = $(SCAN_FINAL_$(1))/$(1).odb
+scan_netlist = $(SCAN_FINAL_$(1))/$(1)_sim.v
 scan_written =
 scan_inputs_of = $(call scan_database,$(1)) $(call scan_netlist,$(1))
 else ifeq ($(SCAN_STAGE),place)
@@ -123,13 +126,15 @@ scan-sim-broken: $(SCAN_RUN)/$(LEVEL)/chains.txt
 	  echo "FAIL broken chain: the simulation gave no count, see $(SCAN_RUN)/broken/$(LEVEL).log"; exit 1; \
 	fi
 
-# four-state simulation of the top's RTL from an all-X start
-XPROP := build/xprop
-XPROP_CELLS := $(XPROP)/cells/primitives.v $(XPROP)/cells/cells_R.v
+# four-state simulation of the top's RTL from an all-X start, or of a netlist of the top (XPROP_FILES),
+# which takes the cells of every threshold flavour (XPROP_VT_TAGS)
+XPROP ?= build/xprop
+XPROP_VT_TAGS ?= R
+XPROP_CELLS := $(XPROP)/cells/primitives.v $(foreach vt,$(XPROP_VT_TAGS),$(XPROP)/cells/cells_$(vt).v)
 XPROP_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rls_top.json)
 
 $(XPROP_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
-	$(call sim_cells,$(XPROP)/cells)
+	$(call sim_cells,$(XPROP)/cells,$(XPROP_VT_TAGS))
 
 xprop: $(XPROP_CELLS)
 	@echo four-state simulation of rls_top
