@@ -130,6 +130,7 @@ scan-sim-broken: $(SCAN_RUN)/$(LEVEL)/chains.txt
 # which takes the cells of every threshold flavour (XPROP_VT_TAGS)
 XPROP ?= build/xprop
 XPROP_VT_TAGS ?= R
+XPROP_PLUSARGS ?=
 XPROP_CELLS := $(XPROP)/cells/primitives.v $(foreach vt,$(XPROP_VT_TAGS),$(XPROP)/cells/cells_$(vt).v)
 XPROP_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rls_top.json)
 
@@ -139,5 +140,5 @@ $(XPROP_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
 xprop: $(XPROP_CELLS)
 	@echo four-state simulation of rls_top
 	@$(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify --top xprop_tb \
-	  $(XPROP_CELLS) $(XPROP_FILES) tests/xprop/xprop_tb.sv > $(XPROP)/sim.log 2>&1; \
+	  $(XPROP_CELLS) $(XPROP_FILES) tests/xprop/xprop_tb.sv $(XPROP_PLUSARGS) > $(XPROP)/sim.log 2>&1; \
 	  $(call sim_result,four-state,$(XPROP)/sim.log)
