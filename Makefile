@@ -115,22 +115,26 @@ level_make = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(MAKE
 
 # continuous integration
 # Every step runs, whatever the others gave, with its output in build/ci/STEP.log and its PASS or FAIL
-# line printed as it ends. Three lanes run side by side, one step of each at a time, each step at
-# CI_THREADS threads. The top's mutants have a lane of their own, since they take the longest.
+# line printed as it ends. Four lanes run side by side, one step of each at a time. The top's mutants
+# have a lane of their own, since they take the longest, and so do the bench and the mutants of the
+# ECO'd top, which read the patched copy of the sources. Steps take CI_THREADS threads, and those of the
+# light source lane CI_SOURCE_THREADS, so that the lanes together take the machine's 15 cores.
 CI_OUT := build/ci
 CI_THREADS := 4
+CI_SOURCE_THREADS := 3
 CI_MUTANTS_LANE := top-mutants
+CI_ECO_LANE := eco-bench eco-mutants
 
 # The layout steps keep this order, because each one walks the tile's flow stages and rewrites their
 # input checksums (the top's stages read the tile's views), and the scan simulations share their cell
 # models and the tile's chain file.
 CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-floorplan top-scan \
-  tile-final top-final self-tests
+  tile-final top-final eco-final self-tests
 
 # these read only sources and write only their own folders
 CI_SOURCE_LANE := model tile-bench top-bench xprop formal
 
-CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
+CI_STEPS := $(CI_MUTANTS_LANE) $(CI_ECO_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
 CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
 .PHONY: ci $(CI_RUNS) $(addprefix ci-,$(CI_STEPS))
 
@@ -138,12 +142,13 @@ CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
 ci_lane = $(if $(word 2,$(1)),$(eval ci-run-$(word 2,$(1)): ci-run-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
 $(call ci_lane,$(CI_LAYOUT_LANE))
 $(call ci_lane,$(CI_SOURCE_LANE))
+$(call ci_lane,$(CI_ECO_LANE))
 
 # A step without a result, as when the scheduling make itself stops, counts as failed.
 ci:
 	@rm -rf $(CI_OUT)/status
 	@mkdir -p $(CI_OUT)/status
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_RUNS); \
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_RUNS); \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  case "$$(cat $(CI_OUT)/status/$$step 2>/dev/null)" in \
@@ -158,7 +163,8 @@ ci:
 # The step's make is cut off from the jobserver, so that nothing it starts runs under the lanes' -j.
 $(CI_RUNS): ci-run-%:
 	@start=$$(date +%s); \
-	if env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory THREADS=$(CI_THREADS) FLOW_HOME=$(FLOW_HOME) ci-$* \
+	if env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory \
+	  THREADS=$(if $(filter $*,$(CI_SOURCE_LANE)),$(CI_SOURCE_THREADS),$(CI_THREADS)) FLOW_HOME=$(FLOW_HOME) ci-$* \
 	  > $(CI_OUT)/$*.log 2>&1; then \
 	  echo PASS > $(CI_OUT)/status/$*; \
 	  echo "PASS $* ($$(( $$(date +%s) - start )) s)"; \
@@ -179,6 +185,14 @@ ci-top-bench:
 
 ci-top-mutants:
 	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
+
+# the ECO'd top's bench and coverage, then its mutants, on the patched copy of the sources
+ci-eco-bench:
+	$(level_make) LEVEL=rls_top eco-source
+	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
+
+ci-eco-mutants:
+	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only mutants --out $(CI_OUT)/eco_mutants
 
 ci-flow:
 	$(level_make) LEVEL=rls_tile check
@@ -223,6 +237,13 @@ ci-top-final:
 	$(level_make) LEVEL=rls_top measure
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
 
+# the ECO of release 1.2 on the routed top, with its scan, floorplan and four-state checks
+ci-eco-final:
+	$(level_make) LEVEL=rls_top eco-source eco-synth eco-gds
+	$(level_make) LEVEL=rls_top eco-scan-sim
+	$(level_make) LEVEL=rls_top eco-floorplan-check
+	$(level_make) LEVEL=rls_top eco-xprop
+
 # each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
 	$(level_make) LEVEL=rls_top floorplan-selftest
@@ -238,14 +259,17 @@ include flow/finish/finish.mk
 -include flow/checks/timing.mk
 -include flow/checks/measure.mk
 -include flow/handoff/handoff.mk
+include eco/weight_status/eco.mk
 
 # Sign-off of every level from a clean checkout: the tile is routed, streamed and written as views,
-# signed off and measured, then the top with the tile as a hardened block. Every step runs, whatever
-# the ones before it gave, and the target fails unless each sign-off run ends in SIGNOFF PASS and each
-# own check passes.
+# signed off and measured, then the release 1.1 top is routed with the tile as a hardened block, and
+# the ECO of release 1.2 is made on it, signed off and checked. Every step runs, whatever the ones
+# before it gave, and the target fails unless each sign-off run ends in SIGNOFF PASS and each own check
+# passes. The release 1.1 top's own sign-off and checks are the steps top-signoff, top-measure,
+# top-flat-timing and top-scan-final, which run only when named.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := tile-layout tile-signoff tile-measure tile-views tile-scan-final \
-  top-layout top-signoff top-measure top-flat-timing top-scan-final
+  top-layout eco-layout eco-signoff eco-measure eco-flat-timing eco-scan-final eco-xprop eco-floorplan
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -301,6 +325,30 @@ signoff-top-flat-timing:
 
 signoff-top-scan-final:
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
+
+# the ECO of release 1.2: the patched sources and their synthesis, the cell estimate and the layout
+signoff-eco-layout:
+	$(level_make) LEVEL=rls_top eco-source eco-synth eco-estimate eco-gds
+
+signoff-eco-signoff:
+	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top_weight_status \
+	  | tee $(SIGNOFF_OUT)/rls_top_weight_status.txt
+	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top_weight_status.txt)
+
+signoff-eco-measure:
+	$(level_make) LEVEL=rls_top eco-measure
+
+signoff-eco-flat-timing:
+	$(level_make) LEVEL=rls_top eco-flat-timing
+
+signoff-eco-scan-final:
+	$(level_make) LEVEL=rls_top eco-scan-sim
+
+signoff-eco-xprop:
+	$(level_make) LEVEL=rls_top eco-xprop eco-xprop-rtl
+
+signoff-eco-floorplan:
+	$(level_make) LEVEL=rls_top eco-floorplan-check
 
 # the committed pictures in runs/pictures, made from the pictures of the build's stages at the widths
 # that the records use

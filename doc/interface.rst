@@ -392,6 +392,27 @@ a set, its first flush slot, until ``wt_last`` has been transferred, and only
 then can the next set start. ``wt_valid`` is low while the core is in reset,
 and a set that was in the buffer at a core reset is lost.
 
+From release 1.2, STATUS.WT_DONE and WT_SETS record each set whose ``wt_last``
+has been transferred, so that firmware that polls less often than a set lasts
+can still see that one ended. A read whose AR handshake lies at the ``clk``
+edge of the ``wt_last`` transfer or later returns WT_SETS counting the set,
+WT_DONE = 1 unless a clear has reached it since, and WT_PENDING = 0 until the
+next set starts. A read whose handshake lies before that edge returns
+WT_PENDING = 1 and the old WT_DONE and WT_SETS. No read therefore returns
+WT_PENDING = 0 and WT_DONE = 0 after a set ends, unless WT_DONE has been
+cleared since. At the register file, a request is served two ``clk``
+cycles after its handshake, and the set is taken into WT_DONE and WT_SETS two
+``clk`` cycles after the ``wt_last`` transfer, in the cycle of the set.
+
+A set is counted only when its ``wt_last`` is transferred while the east zone
+is out of reset. The east zone takes a core reset one ``clk`` edge after the
+rest of the core (specification, section Resets). A ``wt_last`` that is
+offered at that edge, which is the east zone's reset edge, is taken by a
+receiver with ``wt_ready`` high, because ``wt_valid`` falls only after it, but
+the set counts as lost: WT_DONE and WT_SETS keep their values until the
+register file's own reset clears them. A ``wt_last`` transferred at an earlier
+edge is counted.
+
 Register map
 ============
 
@@ -419,8 +440,8 @@ response.
      - STATUS
      - RO, W1C
      - [0] REBUILDING (0), [1] FLUSHING (0), [2] WT_PENDING (0),
-       [3] LAG_RANGE (0), [4] LAST_ACCEPTED (0), [11:8] LAG_RANGE of entries
-       3 to 0 (0)
+       [3] LAG_RANGE (0), [4] LAST_ACCEPTED (0), [5] WT_DONE (0, from
+       release 1.2), [11:8] LAG_RANGE of entries 3 to 0 (0)
    * - 0x00C
      - LAMBDA_K
      - RW
@@ -457,6 +478,10 @@ response.
      - UPDATES
      - RO
      - [31:0] live updates sent (0), wrapping
+   * - 0x048
+     - WT_SETS
+     - RO
+     - [15:0] weight sets transferred (0), wrapping. From release 1.2.
 
 .. list-table:: Field rules
    :header-rows: 1
@@ -493,6 +518,11 @@ response.
        and bits 11:8.
    * - STATUS.LAST_ACCEPTED
      - The last completed window move was accepted.
+   * - STATUS.WT_DONE
+     - Set when the last weight of a set is transferred, which is a ``clk``
+       edge with ``wt_valid``, ``wt_ready`` and ``wt_last`` high. Sticky. A
+       write of 1 to bit 5 with the strobe of byte 0 high clears it. Added in
+       release 1.2.
    * - LAMBDA_K
      - A write below 4 stores 4, and a write above 10 stores 10.
    * - DWELL_LEN
@@ -506,6 +536,10 @@ response.
      - Best lag of each entry in the last completed sweep.
    * - MOVES, UPDATES
      - Counters from the core reset. Each half of MOVES wraps at 16 bits.
+   * - WT_SETS
+     - Counts the sets whose ``wt_last`` has been transferred since the core
+       reset, and wraps at 16 bits. Bits 31:16 read 0, and a write is ignored
+       with OKAY. Added in release 1.2.
 
 AXI4-Lite behaviour
 ===================
@@ -602,6 +636,23 @@ Requests that meet
        so a write is in the flag's cycle when its handshake lies as many
        ``clk`` cycles after the sweep's last symbol as that of the last read
        that still returns the new flag as 0.
+   * - A write of 1 to STATUS bit 5 that reaches the register file in the
+       cycle in which a set is taken into WT_DONE (release 1.2)
+     - The flag is kept. A write one cycle earlier ends the same way, and a
+       write one or more cycles later clears it. The set's cycle lies two
+       ``clk`` cycles after the ``wt_last`` transfer, and a request reaches the
+       register file two cycles after its handshake, so a write whose
+       handshake lies at the transfer's edge or before leaves WT_DONE set, and
+       one whose handshake lies after it clears the flag of that set. WT_SETS
+       counts the set in every case.
+   * - A core reset while a set is held in the buffer or is being transferred
+       (release 1.2)
+     - The set is lost and not counted, as given above for a ``wt_last`` at
+       the east zone's reset edge. A read answered OKAY before the register
+       file's own reset returns WT_DONE and WT_SETS with every set whose
+       ``wt_last`` was transferred before that edge and without the lost one,
+       and a read in the first cycle after the register file leaves reset
+       returns 0 for both.
    * - A write with some WSTRB bits low to a field that is clamped
      - The clamp applies to the merged value. For example, a write of 0 to
        byte 1 of DWELL_LEN while it holds 512 stores 16. The bytes that are

@@ -873,6 +873,34 @@ delays.
        first flush slot, held like ``ws_duplicates``, and put out on
        ``wt_delay``
 
+Weight-set status
+-----------------
+
+Release 1.2 adds two fields to the register file so that firmware can see that
+a set has ended without polling faster than a set lasts: the sticky flag
+STATUS.WT_DONE and the 16-bit count WT_SETS (interface specification, sections
+Register map and Requests that meet). Both take the core reset, like MOVES and
+UPDATES, and an AXI reset alone leaves them.
+
+The register file already holds the registered empty flag of the output buffer
+(STATUS.WT_PENDING), which rises in the cycle after ``wt_last`` is transferred,
+so it needs no signal from the east zone. A rise of the flag marks the end of a
+set. The flag also rises when a core reset clears the buffer, at ``clk`` edge 3
+after the fall of ``rst_n``, several cycles before the register file takes its
+own reset at edge 8 to 11 (see `Resets`_). A rise is therefore counted only if
+the east zone was out of reset when the flag's value was made. The register
+file keeps a copy of ``core_rst_n`` through three registers, the first in step
+with the east zone's own reset register and the last in step with the flag,
+and counts a rise only while the last one is high. The register that holds the
+flag's previous value resets to empty, so that the first cycle after a reset
+sees no rise.
+
+WT_DONE and WT_SETS take a rise at the end of its cycle, two ``clk`` cycles
+after the ``wt_last`` transfer. The read mux returns them with the rise of the
+present cycle included, so that a read served in the cycle in which WT_PENDING
+first reads 0 already returns WT_DONE = 1 and the new count. A write of 1 to
+STATUS bit 5 in the cycle of a rise leaves WT_DONE set.
+
 Weight extraction
 -----------------
 
@@ -1046,7 +1074,9 @@ A request answered before ``axi_clk`` edge 5 (6) gets OKAY. A write answered
 OKAY has been carried out and is then cleared by the reset. A read answered
 OKAY returns the register file's own fields (CONTROL.ADAPT and SEARCH,
 LAMBDA_K, REF_SCALE, INIT_DIAG, HYSTERESIS, DWELL_LEN, the LAG_RANGE flags,
-MOVES and UPDATES) as they were before the reset. The fields held in the rest
+MOVES and UPDATES, and from release 1.2 WT_DONE and WT_SETS) as they were
+before the reset, with any set whose ``wt_last`` was transferred before the
+east zone's reset edge, ``clk`` edge 2. The fields held in the rest
 of the core (CONTROL.FLUSH, the other STATUS bits, DELAY0 to DELAY3 and
 BEST_LAG0 to BEST_LAG3) can already show their reset values, because the rest
 of the core takes reset at ``clk`` edge 1. A VALID that is already high stays
@@ -1369,3 +1399,8 @@ Release 1.1 changes the RTL of both levels to lower the power, without
 changing function, ports, latency or update interval, and both levels are
 rebuilt from synthesis. Each change answers a row of the power table of release
 1.0 (run record Power of release 1.0) and is described in `Power`_.
+
+Release 1.2 adds the weight-set status (`Weight-set status`_) as an ECO on the
+routed release 1.1 top. The release 1.1 RTL, bench and scripts stay in place,
+the change to the register file and the top, the model and the bench are
+patches in ``eco/weight_status/``, and the tile is not changed.

@@ -227,11 +227,25 @@ foreach row [$block getRows] {
 if {$placeable <= 0} {
   result utilization 0 "no placeable rows"
 } else {
+  # On a routed layout that an ECO changed, the own cell area is the placed figure of the release that
+  # it started from plus the area of the cells that the ECO added (FLOORPLAN_PLACED_AREA_UM2,
+  # FLOORPLAN_ADDED_AREA_UM2), since the tree and the repairs after placement are not counted.
+  set area_source "cells"
+  if {[info exists ::env(FLOORPLAN_PLACED_AREA_UM2)]} {
+    set placed_area $::env(FLOORPLAN_PLACED_AREA_UM2)
+    set added_area $::env(FLOORPLAN_ADDED_AREA_UM2)
+    if {![string is double -strict $placed_area] || ![string is double -strict $added_area]} {
+      result utilization 0 "placed area '$placed_area' or added area '$added_area' is no number"
+      finish
+    }
+    set cell_area [expr {$placed_area + $added_area}]
+    set area_source [format "placed cells %.1f um2 and %.1f um2 added, that is" $placed_area $added_area]
+  }
   set utilization [expr {$cell_area / $placeable}]
   set goal [dict get $target utilization]
   set ok [expr {$utilization >= $goal - $utilization_below && $utilization <= $goal + $utilization_above}]
-  result utilization $ok [format "%.1f%% (cells %.1f um2 over %.1f um2 placeable), target %.0f%% (-%.0f/+%.0f points)" \
-    [expr {100 * $utilization}] $cell_area $placeable [expr {100 * $goal}] [expr {100 * $utilization_below}] [expr {100 * $utilization_above}]]
+  result utilization $ok [format "%.1f%% (%s %.1f um2 over %.1f um2 placeable), target %.0f%% (-%.0f/+%.0f points)" \
+    [expr {100 * $utilization}] $area_source $cell_area $placeable [expr {100 * $goal}] [expr {100 * $utilization_below}] [expr {100 * $utilization_above}]]
 }
 
 # pin sides

@@ -13,6 +13,14 @@ module xprop_tb;
   localparam logic [31:0] CONTROL_SEARCH = 32'h2;
   localparam logic [31:0] CONTROL_FLUSH = 32'h4;
 
+  // In a routed netlist each scan output shows the last register of its chain, which has no reset, so
+  // +scan_free leaves the scan outputs out there.
+  bit scan_free;
+
+  initial begin
+    scan_free = $test$plusargs("scan_free");
+  end
+
   logic clk;
   logic axi_clk;
   logic rst_n;
@@ -183,7 +191,9 @@ module xprop_tb;
       check("s_axi_arready", 128'(s_axi_arready), 1);
       check("s_axi_rvalid", 128'(s_axi_rvalid), 1);
       check("s_axi_rresp", 128'(s_axi_rresp), 2);
-      check("scan_out", 128'(scan_out), 8);
+      if (!scan_free) begin
+        check("scan_out", 128'(scan_out), 8);
+      end
       check("chain_out_valid", 128'(tile_valid), 8);
       check("chain_out_op", 128'(tile_op), 24);
       check("chain_out_tag", 128'(tile_tag), 72);
