@@ -95,15 +95,16 @@ floorplan-selftest:
 
 # proofs on the RTL (tests/formal): each task of a proof runs in a folder of its own; a self-test task,
 # which narrows what the proof allows, has to fail, and the proof tool then exits 0
-FORMAL_OUT := build/formal
-FORMAL_PROOFS := ring_slots
+FORMAL_DIR ?= tests/formal
+FORMAL_OUT ?= build/formal
+FORMAL_PROOFS ?= ring_slots
 formal:
 	@rm -rf $(FORMAL_OUT)
 	@mkdir -p $(FORMAL_OUT)
 	@status=0; for proof in $(FORMAL_PROOFS); do for task in prove selftest; do \
-	  if (cd tests/formal && sby -f -d $(abspath $(FORMAL_OUT))/$$proof/$$task $$proof.sby $$task) \
+	  if (cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_OUT))/$$proof/$$task $$proof.sby $$task) \
 	    > $(FORMAL_OUT)/$$proof.$$task.log 2>&1; then \
-	    echo "PASS $$proof $$task: $$(grep -h -m1 -E 'summary: (successful proof|  failed assertion)' $(FORMAL_OUT)/$$proof.$$task.log | sed 's/.*summary: *//')"; \
+	    echo "PASS $$proof $$task: $$(grep -h -m1 -E 'summary: (successful proof|engine_0 \(abc pdr\) returned PASS|  failed assertion)' $(FORMAL_OUT)/$$proof.$$task.log | sed 's/.*summary: *//')"; \
 	  else \
 	    echo "FAIL $$proof $$task"; tail -5 $(FORMAL_OUT)/$$proof.$$task.log; status=1; \
 	  fi; done; done; exit $$status
@@ -123,7 +124,7 @@ CI_OUT := build/ci
 CI_THREADS := 4
 CI_SOURCE_THREADS := 3
 CI_MUTANTS_LANE := top-mutants
-CI_ECO_LANE := eco-bench eco-mutants
+CI_ECO_LANE := eco-bench eco-formal eco-mutants
 
 # The layout steps keep this order, because each one walks the tile's flow stages and rewrites their
 # input checksums (the top's stages read the tile's views), and the scan simulations share their cell
@@ -186,10 +187,14 @@ ci-top-bench:
 ci-top-mutants:
 	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
 
-# the ECO'd top's bench and coverage, then its mutants, on the patched copy of the sources
+# the ECO'd top's bench and coverage, the proof that its patches add, then its mutants, on the patched
+# copy of the sources
 ci-eco-bench:
 	$(level_make) LEVEL=rls_top eco-source
 	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
+
+ci-eco-formal:
+	$(level_make) LEVEL=rls_top eco-formal
 
 ci-eco-mutants:
 	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only mutants --out $(CI_OUT)/eco_mutants

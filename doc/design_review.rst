@@ -5,8 +5,9 @@ Jatropha-RLS design review
 The plan of Jatropha-RLS was reviewed against the requirements before design
 work began. Each fault was shown with a concrete failing case, worked through
 the plan or through its budgets, and the plan was then fixed. Rows R1 to R12
-and the check of the weight output port come from the first review, and row R13
-from a review of the routed design. Rows S1 to S3 come from a second review of
+and the check of the weight output port come from the first review, row R13
+from a review of the routed design, and rows R14 to R16 from the review of the
+weight-set status of release 1.2, which is made as an ECO. Rows S1 to S3 come from a second review of
 the fixed plan, which found them by reading, and nothing was run for it.
 Figures that depend on the micro-rotation count are given at M = 18, the count
 now in use. The last column names the bench case or flow check that covers each
@@ -157,6 +158,51 @@ row. Its results are recorded with the runs, not here.
        delays on both antennas, with symbol gaps), which failed on the RTL of
        the freeze with the changed SRAM models and passes with the fix. The
        history unit's assertion that such a read asks only for that half.
+   * - R14
+     - ``wt_ready`` holds a full set and ``rst_n`` falls. The east zone's
+       reset register takes it at ``clk`` edge 1, the buffer clears at edge 2
+       and the registered empty flag rises at edge 3, while the register file
+       takes its own reset only at edges 8 to 11. A rise detector then sets
+       WT_DONE and counts a set whose ``wt_last`` was never transferred, and a
+       read answered OKAY in that window shows it. A previous-value register
+       that resets to 0 sees a rise in the first cycle after the reset.
+     - serious
+     - A rise counts only while a copy of ``core_rst_n``, delayed by three
+       registers to line up with the flag, is high, and the previous-value
+       register resets to empty. The interface specification states what a
+       ``wt_last`` offered at the east zone's reset edge does.
+     - Top bench run ``reset_traffic``: core resets with a set held at weight
+       9, with the last weight taken at the east zone's reset edge (lost) and
+       one edge earlier (counted), each with a read answered OKAY before the
+       register file's reset and reads of STATUS and WT_SETS first after it.
+       Proof ``weight_status`` (``make eco-formal``).
+   * - R15
+     - The floorplan check reads utilization from the DEF it is given. The
+       routed release 1.1 top holds 4,481.9 um² of cells against 4,212 um² at
+       placement, so on the ECO'd DEF the check reads about 56.9% against its
+       bound of 54% before any ECO cell is added.
+     - serious
+     - On the ECO'd top the utilization item takes the release 1.1 placed
+       area plus the area that the ECO adds. The other items read the ECO'd
+       DEF.
+     - Floorplan check of the ECO'd top (``make eco-floorplan-check``), with
+       the added area from the ECO's final step.
+   * - R16
+     - ``wt_last`` is transferred at edge T and WT_PENDING reads 0 from the
+       next served read, but a registered detector updates WT_DONE and
+       WT_SETS one cycle later. A read served between them returns neither
+       pending nor done, which firmware takes for a lost set. With reads every
+       8 cycles about one set in eight hits it. A write of 1 to bit 5 in that
+       cycle also leaves the flag set, against the plan's wording that only a
+       clear in the set's own cycle loses.
+     - moderate
+     - The read mux returns WT_DONE and WT_SETS with the rise of the present
+       cycle included, and the interface specification gives the set and
+       clear timing at the register file, as for LAG_RANGE.
+     - Top bench run ``weights``: STATUS reads with handshakes from two cycles
+       before the ``wt_last`` transfer to three after, and clears that reach
+       the register file from one cycle before the set to two after, over 12
+       sets. Proof ``weight_status``.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
        latency of 600 ps at the east end.
@@ -207,3 +253,14 @@ symbols, the history word packing and the load on the read ports, the phase
 and angle passes of the complex rotation with the common phase removed through
 g, the pin counts on all edges, the split of the IR drop between the levels
 and the scan chain lengths.
+
+The review of release 1.2 found these parts of the change sound: one rise of
+the empty flag for each completed set apart from resets (an INIT, a window move
+or a configuration write leaves the buffer alone, and back-to-back sets keep
+the flag high for at least 4 cycles), an AXI reset alone leaving both fields,
+byte strobes and writes to 0x048, the wrap of the count (no sooner than about
+48 ms), the read mux change as OR terms at the D pins of
+``acknowledge_data[15:0]``, which removes or resizes no cell and can be proved
+register by register, the placement space (about 15 um², 0.2 points of
+utilization), scan (one chain grows by the new flip-flops), and the shift and
+test modes.

@@ -81,6 +81,17 @@ Both pin maps are generated from the routed LEF by ``doc/pins/pin_map.py``
 and are committed beside it. They give each pin's direction, edge, layer and
 position along the edge.
 
+Release 1.2 changes the top by an ECO on its routed release 1.1 database
+(specification, section Weight-set status). ``make handoff`` then delivers the
+top from ``build/eco/weight_status/final/``, and the tile as before. Of the
+top's views, the GDS, the netlist, the SPEF and the Liberty views are new,
+because the ECO adds 107 cells to the register file and routes their nets
+(run record ECO of release 1.2). The SDC files are written again from the
+ECO'd top in the same way. The LEF and the pin map are those of release 1.1:
+the ECO moves no pin and changes neither the outline nor the supply straps,
+and the hand-off check ``release`` compares the delivered LEF with one written
+from the release 1.1 top. Every view of the tile is unchanged.
+
 Corners and modes
 -----------------
 
@@ -522,12 +533,15 @@ chain lengths are known only from the stitched netlist.
      - shift clock, 100 MHz (10 ns)
 
 Each tile's chains hold 620 flip-flops (chains 0, 2, 4 and 6) or 621 (chains
-1, 3, 5 and 7) in the routed tile of release 1.1. The top's share depends on
-the top's layout. On the layout of commit b9d50bf the chain trace of ``make
-scan-sim LEVEL=rls_top SCAN_STAGE=final``, whose shift of 45,948 bits found
-none wrong (run record Release 1.1), gives these lengths:
+1, 3, 5 and 7) in the routed tile of release 1.1, which release 1.2 keeps. The
+top's share depends on the top's layout. On the release 1.1 top, built at
+commit b9d50bf, the chain trace of ``make scan-sim LEVEL=rls_top
+SCAN_STAGE=final``, whose shift of 45,948 bits found none wrong (run record
+Release 1.1), gives the lengths below. The ECO of release 1.2 puts its 21 new
+flip-flops into chain 5 and changes no other chain (run record ECO of release
+1.2).
 
-.. list-table:: Scan chains of rls_top, layout of commit b9d50bf
+.. list-table:: Scan chains of rls_top, layout of commit b9d50bf and release 1.2
    :header-rows: 1
 
    * - Chain
@@ -555,9 +569,9 @@ none wrong (run record Release 1.1), gives these lengths:
      - 620
      - 5,720
    * - 5
-     - 760
+     - 760 (1.2: 781)
      - 621
-     - 5,728
+     - 5,728 (1.2: 5,749)
    * - 6
      - 760
      - 620
@@ -568,8 +582,11 @@ none wrong (run record Release 1.1), gives these lengths:
      - 5,730
 
 The trace writes each chain's length and whether it inverts to
-``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand. On this
-layout no chain inverts.
+``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand, and to
+``build/eco/weight_status/scan_sim/final/rls_top/chains.txt`` for the ECO'd
+top. On the release 1.1 top no chain inverts. On the release 1.2 top chain 5
+inverts, because the scan flip-flops have only an inverted output and the ECO
+adds an odd number of them, and the other chains do not.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of

@@ -593,7 +593,9 @@ Resets.
        edge 1), and every READY is low after it. A request taken before then
        gets one response. It is OKAY when the register file answered before
        its reset asserted at edge 4 (5), and otherwise SLVERR with RDATA 0 at
-       edge 5 (6). A write answered OKAY has been carried out and is then
+       edge 5 (6). A request whose handshake lies at edge 3 (4) reaches the
+       register file as its reset asserts and gets SLVERR, and one at an
+       earlier edge gets OKAY. A write answered OKAY has been carried out and is then
        cleared by the reset. A read answered OKAY returns the register file's
        own fields as before the reset, while the fields held in the rest of
        the core can already read their reset values (specification, section
@@ -650,9 +652,11 @@ Requests that meet
      - The set is lost and not counted, as given above for a ``wt_last`` at
        the east zone's reset edge. A read answered OKAY before the register
        file's own reset returns WT_DONE and WT_SETS with every set whose
-       ``wt_last`` was transferred before that edge and without the lost one,
-       and a read in the first cycle after the register file leaves reset
-       returns 0 for both.
+       ``wt_last`` was transferred before that edge and without the lost one.
+       Its WT_PENDING can already read 0, because the buffer is cleared at
+       that edge, so firmware takes a core reset as the loss of any set in the
+       buffer. The first read that the slave takes after the reset returns 0
+       for both fields.
    * - A write with some WSTRB bits low to a field that is clamped
      - The clamp applies to the merged value. For example, a write of 0 to
        byte 1 of DWELL_LEN while it holds 512 stores 16. The bytes that are

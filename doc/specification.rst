@@ -882,9 +882,10 @@ STATUS.WT_DONE and the 16-bit count WT_SETS (interface specification, sections
 Register map and Requests that meet). Both take the core reset, like MOVES and
 UPDATES, and an AXI reset alone leaves them.
 
-The register file already holds the registered empty flag of the output buffer
-(STATUS.WT_PENDING), which rises in the cycle after ``wt_last`` is transferred,
-so it needs no signal from the east zone. A rise of the flag marks the end of a
+The register file already holds the registered empty flag of the output
+buffer, whose inverse is STATUS.WT_PENDING. The flag rises in the cycle after
+``wt_last`` is transferred, so the register file needs no signal from the east
+zone. A rise of the flag marks the end of a
 set. The flag also rises when a core reset clears the buffer, at ``clk`` edge 3
 after the fall of ``rst_n``, several cycles before the register file takes its
 own reset at edge 8 to 11 (see `Resets`_). A rise is therefore counted only if

@@ -6,13 +6,13 @@ ECO_DIR := eco/$(ECO)
 ECO_BUILD := build/eco/$(ECO)
 ECO_TREE := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_COPIED := rtl tb tests/cases model designs
+ECO_COPIED := rtl tb tests/cases tests/formal model designs
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 ECO_DESIGN := $(ECO_BUILD)/rls_top.json
 ECO_APPLIED := $(ECO_TREE)/applied.txt
 include $(ECO_DIR)/settings.mk
 
-.PHONY: eco-source eco-synth eco-estimate
+.PHONY: eco-source eco-synth eco-estimate eco-formal
 
 eco-source: $(ECO_DESIGN)
 
@@ -38,6 +38,11 @@ $(ECO_APPLIED): $(ECO_BUILD)/source.sha
 
 $(ECO_DESIGN): $(ECO_APPLIED)
 	@python3 $(ECO_DIR)/design.py --tree $(ECO_TREE) --design $(ECO_TREE)/designs/rls_top.json --output $@
+
+# the proofs that the patches add, on the patched copy
+eco-formal: $(ECO_APPLIED)
+	@$(MAKE) --no-print-directory formal FORMAL_DIR=$(ECO_TREE)/tests/formal FORMAL_OUT=$(ECO_BUILD)/formal \
+	  FORMAL_PROOFS=weight_status
 
 # synthesis of the patched top, which the equivalence checks compare the ECO with
 ECO_SYNTH := $(ECO_BUILD)/synth/rls_top.v
