@@ -434,3 +434,23 @@ verdict.
      - not read
      - 0
      - 18,514 and 28,456
+   * - ECO of release 1.2 on the routed release 1.1 top (eco_weight_status.rst)
+     - top
+     - 7096484
+     - GDS, the ECO's route stage with 0 router markers
+     - +42.3 (route stage), +49.2 (sign-off)
+     - 0
+     - +14.0 (route stage), +13.7 (sign-off)
+     - not read
+     - 0
+     - 107 cells added, 16.6 um2; 28,563 routed
+   * - sign-off of the ECO'd top with --record (eco_weight_status.rst)
+     - top
+     - 7096484
+     - GDS, SIGNOFF PASS (30 passed), figures written to runs/signoff.csv
+     - +49.2
+     - 0
+     - +13.7
+     - not read
+     - 0
+     - 23,690 synthesized, 28,590 placed, 4,498 um2

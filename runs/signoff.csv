@@ -26,3 +26,17 @@ rls_top,setup_slack_ns,0.049189
 rls_top,synth_cells,23614
 rls_top,timed_endpoints,26932
 rls_top,wire_length_um,254651
+rls_top_weight_status,bench_update_cycles,44
+rls_top_weight_status,cell_area_um2,4498.45
+rls_top_weight_status,core_area_um2,64491.1
+rls_top_weight_status,die_area_um2,68228.9
+rls_top_weight_status,excepted_endpoints,767
+rls_top_weight_status,exceptions,13
+rls_top_weight_status,hold_slack_ns,0.013714
+rls_top_weight_status,max_delays_ns,13
+rls_top_weight_status,period_ns,1
+rls_top_weight_status,power_mw,118.13
+rls_top_weight_status,setup_slack_ns,0.049189
+rls_top_weight_status,synth_cells,23690
+rls_top_weight_status,timed_endpoints,27016
+rls_top_weight_status,wire_length_um,255532
