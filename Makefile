@@ -249,13 +249,15 @@ ci-eco-final:
 	$(level_make) LEVEL=rls_top eco-floorplan-check
 	$(level_make) LEVEL=rls_top eco-xprop
 
-# each own check of the final layouts fails once on a bad input, and so does the floorplan check
+# each own check of the final layouts fails once on a bad input, and so do the floorplan check and
+# the patch step of the ECO
 ci-self-tests:
 	$(level_make) LEVEL=rls_top floorplan-selftest
 	$(level_make) measure-selftest
 	$(level_make) LEVEL=rls_tile check-views-selftest
 	$(level_make) LEVEL=rls_tile scan-sim-broken SCAN_STAGE=final
 	$(level_make) LEVEL=rls_top scan-sim-broken SCAN_STAGE=final
+	$(level_make) LEVEL=rls_top eco-source-selftest
 
 FORCE:
 include flow/common/route.mk
@@ -363,6 +365,9 @@ PICTURES := rls_tile:final:final:1000 rls_tile:global_route:global_route:500 rls
 pictures:
 	$(level_make) LEVEL=rls_tile picture
 	$(level_make) LEVEL=rls_top picture
+	$(level_make) LEVEL=rls_top eco-picture
+	@cp build/eco/weight_status/final/rls_top_eco.png runs/pictures/rls_top_eco_cells.png
+	@echo "runs/pictures/rls_top_eco_cells.png from build/eco/weight_status/final/rls_top_eco.png"
 	@for entry in $(PICTURES); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  test -f build/$$1/$$2/$$1.png || { echo "no picture build/$$1/$$2/$$1.png"; exit 1; }; \

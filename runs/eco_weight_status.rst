@@ -103,6 +103,18 @@ path, in the rise detector and the carry, nine to LVT and one to SLVT.
 Result
 ------
 
+.. image:: pictures/rls_top_eco_cells.png
+   :width: 100%
+   :alt: the cells of the register file's corner of the top, the ECO's 107 in
+         red among the release 1.1 cells in grey
+
+The picture shows the cells within 8 um of the ECO's cells, drawn from the
+final DEF by ``make eco-picture LEVEL=rls_top``: the 107 added cells in red,
+the rest in grey, fillers and taps left out. The new registers sit among the
+event counters in the west of the register file, the read mux's AO21 cells
+beside ``acknowledge_data`` in its middle.
+
+
 The sign-off run of the ECO'd top with ``--record`` at commit 7096484 ended in
 SIGNOFF PASS, with 30 checks passed, and wrote its figures to
 ``runs/signoff.csv``. A run on the same layout just before it, without

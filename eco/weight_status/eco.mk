@@ -29,10 +29,10 @@ $(ECO_APPLIED): $(ECO_BUILD)/source.sha
 	@for file in $(ECO_PATCHES); do \
 	  if ! patch -d $(ECO_TREE) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - < $$file \
 	    > $(ECO_BUILD)/patch.log 2>&1 || grep -qiE 'offset|fuzz|failed|ignored|reversed' $(ECO_BUILD)/patch.log; then \
-	    cat $(ECO_BUILD)/patch.log; echo "ERROR $$file does not apply cleanly"; rm -rf $(ECO_TREE); exit 1; \
+	    cat $(ECO_BUILD)/patch.log >&2; echo "ERROR $$file does not apply cleanly" >&2; rm -rf $(ECO_TREE); exit 1; \
 	  fi; \
 	  echo "$$file: $$(grep -c '^patching file' $(ECO_BUILD)/patch.log) files"; \
-	done > $(ECO_BUILD)/applied.new || { cat $(ECO_BUILD)/applied.new; exit 1; }
+	done > $(ECO_BUILD)/applied.new
 	@mv $(ECO_BUILD)/applied.new $@
 	@cat $@
 
@@ -164,3 +164,34 @@ eco-floorplan-check: eco-floorplan-base $(ECO_FINAL_DEF)
 .PHONY: eco-floorplan-run
 eco-floorplan-run:
 	$(call run_floorplan_check,$(ECO_FINAL_DEF),$(ECO_BUILD)/floorplan_check)
+
+# picture of the ECO's cells among those of the register file's corner
+ECO_PICTURE := $(ECO_BUILD)/final/rls_top_eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_DIR)/picture.py
+	@python3 $(ECO_DIR)/picture.py --def $(ECO_FINAL_DEF) --added $(ECO_BUILD)/final/added.txt \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --scale 30 --output $(ECO_BUILD)/final/rls_top_eco.mvg
+	@magick mvg:$(ECO_BUILD)/final/rls_top_eco.mvg -colors 64 PNG8:$@
+
+# The patch step fails once on each bad input: a copy of the RTL patch with one context line changed,
+# which would need fuzz, and one whose first hunk is moved three lines down, which would need an offset.
+ECO_SELFTEST := $(ECO_BUILD)/selftest
+.PHONY: eco-source-selftest
+eco-source-selftest:
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST)/fuzz $(ECO_SELFTEST)/offset
+	@sed '0,/^ module rls_register_file (/s//  module rls_register_file (/' $(ECO_DIR)/rtl.patch > $(ECO_SELFTEST)/fuzz/rtl.patch
+	@sed '0,/^@@ -1,6 +1,7 @@/s//@@ -4,6 +4,7 @@/' $(ECO_DIR)/rtl.patch > $(ECO_SELFTEST)/offset/rtl.patch
+	@status=0; for case in fuzz offset; do \
+	  if cmp -s $(ECO_DIR)/rtl.patch $(ECO_SELFTEST)/$$case/rtl.patch; then \
+	    echo "FAIL the $$case copy of the patch was not changed"; status=1; continue; fi; \
+	  if $(MAKE) --no-print-directory eco-source ECO_PATCHES=$(ECO_SELFTEST)/$$case/rtl.patch \
+	    ECO_BUILD=$(ECO_SELFTEST)/$$case/build > $(ECO_SELFTEST)/$$case.log 2>&1; then \
+	    echo "FAIL the patch step took a patch that needs $$case"; status=1; \
+	  elif grep -q 'does not apply cleanly' $(ECO_SELFTEST)/$$case.log; then \
+	    echo "PASS the patch step refused a patch that needs $$case"; \
+	  else \
+	    echo "FAIL the patch step stopped for another cause, see $(ECO_SELFTEST)/$$case.log"; status=1; \
+	  fi; \
+	done; exit $$status
