@@ -400,9 +400,11 @@ WT_DONE = 1 unless a clear has reached it since, and WT_PENDING = 0 until the
 next set starts. A read whose handshake lies before that edge returns
 WT_PENDING = 1 and the old WT_DONE and WT_SETS. No read therefore returns
 WT_PENDING = 0 and WT_DONE = 0 after a set ends, unless WT_DONE has been
-cleared since. At the register file, a request is served two ``clk``
-cycles after its handshake, and the set is taken into WT_DONE and WT_SETS two
-``clk`` cycles after the ``wt_last`` transfer, in the cycle of the set.
+cleared since. The bound from the ``wt_last`` transfer to the handshake of a
+read that returns the new values is therefore 0 ``clk`` cycles. At the
+register file, a request is served two ``clk`` cycles after its handshake, and
+the set is taken into WT_DONE and WT_SETS two ``clk`` cycles after the
+``wt_last`` transfer, in the cycle of the set.
 
 A set is counted only when its ``wt_last`` is transferred while the east zone
 is out of reset. The east zone takes a core reset one ``clk`` edge after the

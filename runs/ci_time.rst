@@ -151,6 +151,50 @@ The equivalence step took 14 s where it had run out of its 900 s, and the top's
 mutants, at 856 s, are again nearly all of the run's time (run record Tile
 equivalence and utilization of release 1.1).
 
+Run at commit b455681 (release 1.2)
+-----------------------------------
+
+Release 1.2 adds a fourth lane for the ECO'd top: its bench and coverage on the
+patched copy of the sources (``eco-bench``), its proof (``eco-formal``) and its
+mutants (``eco-mutants``), whose run takes as long as the top's. The layout
+lane gains the ECO itself with its scan, floorplan and four-state checks
+(``eco-final``). Three lanes take 4 threads a step and the light source lane
+3, 15 threads in all on the machine's 15 cores. ``env -i HOME=$(mktemp -d)
+PATH=$PATH CI=true bash .ci/run`` on a fresh clone of commit b455681, with
+nothing else on the machine, took 18 minutes (1,090 s) and passed 21 of 21
+steps.
+
+.. code-block:: text
+
+   PASS flow (27 s)
+   PASS equiv (19 s)
+   PASS model (47 s)
+   PASS eco-bench (141 s)
+   PASS eco-formal (10 s)
+   PASS tile-early (192 s)
+   PASS tile-floorplan (2 s)
+   PASS tile-scan (6 s)
+   PASS tile-bench (278 s)
+   PASS top-bench (159 s)
+   PASS xprop (6 s)
+   PASS formal (6 s)
+   PASS top-early (417 s)
+   PASS top-floorplan (4 s)
+   PASS top-scan (7 s)
+   PASS tile-final (41 s)
+   PASS top-final (184 s)
+   PASS top-mutants (917 s)
+   PASS eco-final (98 s)
+   PASS self-tests (20 s)
+   PASS eco-mutants (931 s)
+   21 passed, 0 failed
+
+The ECO lane ended last, at about 1,080 s (141 + 10 + 931 s). With four lanes
+busy and the source lane at 3 threads, its steps ran up to 60% longer than
+at 55ad7c2 (tile-bench 278 s against 173 s), and the layout steps up to 30%
+(top-early 417 s against 347 s). The self-tests of the next commit also give the
+ECO's patch step a patch that needs fuzz and one that needs an offset.
+
 Self-tests
 ----------
 

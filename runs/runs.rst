@@ -454,3 +454,13 @@ verdict.
      - not read
      - 0
      - 23,690 synthesized, 28,590 placed, 4,498 um2
+   * - make ci on a fresh clone, release 1.2 (ci_time.rst)
+     - both
+     - b455681
+     - make ci, 21 of 21 passed in 1,090 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
