@@ -19,7 +19,8 @@ routes and before fill (``build/rls_top/final/repaired.odb``, written as
 ``build/eco/weight_status/start/rls_top.def``). Sign-off's ``[frozen]`` check
 counts a removed start cell, and fill has to make room for the new cells, so a
 start after fill would have counted every removed filler. A trial of the
-``[frozen]`` check of the release 1.1 final DEF against this start read
+``[frozen]`` check, with a configuration outside the repository, of the
+release 1.1 final DEF against this start read
 ``cells_added=0`` with 116,975 fillers added, so fillers are not counted as
 added cells either.
 
@@ -177,9 +178,9 @@ changed its master, as a comparison of the start and final DEFs also showed.
    * - power (TT, workload)
      - 118.10 mW
      - 118.13 mW
-   * - static drop, worst rail
-     - 0.97%
-     - 0.97%
+   * - static drop, VDD and VSS
+     - 0.97%, 0.93%
+     - 0.97%, 0.93%, at the same node in ``u_tile_6``
    * - cell area
      - 4,481.9 um²
      - 4,498.5 um²

@@ -5,6 +5,69 @@ Release 1.2 adds STATUS.WT_DONE and WT_SETS to the register file as an ECO on
 the routed release 1.1 top (run record ECO of release 1.2). The tile is that
 of release 1.1, and release 1.1 stays buildable from its commit, 55ad7c2.
 
+Release run
+-----------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH make signoff RELEASE=1 THREADS=8`` on a
+fresh clone of the release commit, bfccb18, with an empty build folder, passed
+13 of 13 steps in 81 minutes (4,887 s). It built the tile and the release 1.1
+top from their sources, made the ECO on that top, and signed off the tile and
+the ECO'd top under the release bars, with every record check passed.
+
+.. code-block:: text
+
+   PASS tile-layout (182 s)
+   PASS tile-signoff (780 s)
+   PASS tile-measure (13 s)
+   PASS tile-views (15 s)
+   PASS tile-scan-final (4 s)
+   PASS top-layout (151 s)
+   PASS eco-layout (48 s)
+   PASS eco-signoff (1897 s)
+   PASS eco-measure (16 s)
+   PASS eco-flat-timing (1752 s)
+   PASS eco-scan-final (10 s)
+   PASS eco-xprop (7 s)
+   PASS eco-floorplan (11 s)
+   signoff: 13 passed, 0 failed
+
+   SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rls_top_weight_status: 31 passed; not applicable: antenna, rebuilt, faults
+
+The goals of the ECO'd top's run:
+
+.. code-block:: text
+
+   bench_update_cycles  44 (at most 44)
+   die_area_um2         68229 (at least 67400, at most 69000)
+   power_mw             118.13 (at most 133.8)
+   cells_moved          0 (at most 0)
+   cells_removed        0 (at most 0)
+   cells_added          107 (at most 216)
+
+The clone's tile GDS and LEF, its release 1.1 top's DEF, and the ECO'd top's
+DEF and GDS are byte for byte those of the record runs' layouts. The own
+checks in the clone: flat timing 1,922 of 1,922 within 10 ps (largest
+difference 2.6 ps), scan shift 46,231 bits through the 8 chains with none
+wrong, four-state simulation 51,805 checks on the routed netlist and 55,790 on
+the patched RTL with none failed, clock measurement 14 of 14, and the
+floorplan check 22 of 22 (utilization 53.7%). The tile's own checks passed as
+in release 1.1.
+
+``make handoff`` in the same clone then passed its 11 checks in 284 s, among
+them ``release``, in which the delivered LEF of the ECO'd top equals the one
+written from the release 1.1 top:
+
+.. code-block:: text
+
+   PASS rls_top lef: lef: 14 passed, 0 failed
+   PASS rls_top netlist: netlist: 5 passed, 0 failed
+   PASS rls_top views: views: 1680 passed, 0 failed
+   PASS rls_top pins: pins: 1 passed, 0 failed
+   PASS rls_top sdc: sdc: 2236 passed, 0 failed
+   PASS rls_top release: release: 1 passed, 0 failed
+   manifest build/handoff/MANIFEST: 11 checks passed, 0 failed
+
 Record run
 ----------
 
@@ -59,3 +122,67 @@ mask also on the first two copies and          ``reset_traffic``: the set transf
 The proof ``weight_status`` (``make eco-formal``) holds both reads to a
 reference from the ports, the wrap of the count included, and fails as it
 must when the reference lets a clear outweigh a set.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.1 against release 1.2, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (55ad7c2)
+     - Release 1.2 (bfccb18)
+   * - tile
+     - SIGNOFF PASS, 28 passed
+     - the same tile, SIGNOFF PASS, 28 passed
+   * - tile setup, hold
+     - +31.7 ps, +6.3 ps
+     - +31.7 ps, +6.3 ps
+   * - top verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed (``[frozen]`` added)
+   * - top setup at SS, hold at FF
+     - +49.2 ps, +13.9 ps
+     - +49.2 ps, +13.7 ps
+   * - top power (TT, workload)
+     - 118.10 mW
+     - 118.13 mW
+   * - top static drop, VDD
+     - 0.97%
+     - 0.97%
+   * - top synthesized cells
+     - 23,614
+     - 23,690
+   * - top cell area at sign-off
+     - 4,481.9 um²
+     - 4,498.5 um²
+   * - top utilization (floorplan check)
+     - 53.5% placed
+     - 53.7%, placed area and the ECO's
+   * - flat timing
+     - 1,922 of 1,922, largest 2.6 ps
+     - 1,922 of 1,922, largest 2.6 ps
+   * - scan shift of the top
+     - 45,948 bits
+     - 46,231 bits, chain 5 inverting
+   * - core clock insertion at SS, skew
+     - 330.5 ps, 56.1 ps
+     - 330.5 ps, 56.1 ps
+   * - make signoff RELEASE=1
+     - 10 of 10 steps, 64 minutes
+     - 13 of 13 steps, 81 minutes
+   * - make ci
+     - 17 of 17 steps, 861 s
+     - 21 of 21 steps, 1,090 s (b455681)
+
+The tile's hold slack of +6.3 ps is that of release 1.1, since the tile is not
+changed, and flat timing reads the same hold inside each tile within the top
+as the tile alone.
+
+Not run
+-------
+
+- The bench's cases of a core reset during a set hold the set at weight 9 and
+  at its last weight. A set held before its first weight is not among them,
+  although the empty flag rises on the reset in that case too.
+- The sign-off command was run once under the release bars, on one clone.

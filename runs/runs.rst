@@ -464,3 +464,13 @@ verdict.
      - not read
      - not read
      - not read
+   * - release 1.2, make signoff RELEASE=1 on a fresh clone (release_1_2.rst)
+     - both
+     - bfccb18
+     - GDS, SIGNOFF PASS for the tile and the ECO'd top under the release bars, 13 of 13 steps in 81 minutes; make handoff 11 checks
+     - tile +31.7, top +49.2
+     - 0
+     - tile +6.3, top +13.7
+     - not read
+     - 0
+     - 18,514 and 28,563
