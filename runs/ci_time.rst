@@ -195,6 +195,21 @@ at 55ad7c2 (tile-bench 278 s against 173 s), and the layout steps up to 30%
 (top-early 417 s against 347 s). The self-tests of the next commit also give the
 ECO's patch step a patch that needs fuzz and one that needs an offset.
 
+Run at commit bd74bcb
+---------------------
+
+The same command on a fresh clone of bd74bcb, which records release 1.2 and
+whose self-tests also give the ECO's patch step its two bad patches, passed 21
+of 21 steps in 15 minutes (920 s), again alone on the machine. The lanes of the
+mutants ended last (top-mutants 801 s, eco-mutants 808 s after eco-bench 102 s
+and eco-formal 6 s), and the self-tests step took 17 s:
+
+.. code-block:: text
+
+   PASS the patch step refused a patch that needs fuzz
+   PASS the patch step refused a patch that needs offset
+   21 passed, 0 failed
+
 Self-tests
 ----------
 

@@ -474,3 +474,13 @@ verdict.
      - not read
      - 0
      - 18,514 and 28,563
+   * - make ci on a fresh clone after the release 1.2 record (ci_time.rst)
+     - both
+     - bd74bcb
+     - make ci, 21 of 21 passed in 920 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
