@@ -97,7 +97,7 @@ floorplan-selftest:
 # which narrows what the proof allows, has to fail, and the proof tool then exits 0
 FORMAL_DIR ?= tests/formal
 FORMAL_OUT ?= build/formal
-FORMAL_PROOFS ?= ring_slots
+FORMAL_PROOFS ?= ring_slots weight_status
 formal:
 	@rm -rf $(FORMAL_OUT)
 	@mkdir -p $(FORMAL_OUT)

@@ -11,9 +11,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS,  # noqa: E402
                            ADDR_ID, ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS,
-                           ADDR_UPDATES, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, STATUS_LAG_RANGE,
-                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_PENDING, DWELLS, ENERGY_WINDOW, FREEZE,
-                           LAG_LIMIT, ModelError, Symbol, Top)
+                           ADDR_UPDATES, ADDR_WT_SETS, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, STATUS_LAG_RANGE,
+                           STATUS_REBUILDING, STATUS_FLUSHING, STATUS_WT_DONE, STATUS_WT_PENDING, DWELLS,
+                           ENERGY_WINDOW, FREEZE, LAG_LIMIT, ModelError, Symbol, Top)
 
 OUTPUT = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases" / "top"
 
@@ -42,6 +42,8 @@ OP_STALL_CHECK = 0x15
 OP_RANDOM_ASYNC = 0x16
 OP_WRITE_STROBE = 0x17
 OP_LAG_RACE = 0x18
+OP_SET_EDGE = 0x19
+OP_RESET_IN_SET = 0x1A
 
 RACE_CALIBRATE = 0
 RACE_ATTEMPT = 1
@@ -50,6 +52,15 @@ RACE_REPORT = 2
 READY_ALWAYS = 0
 READY_TOGGLE = 1
 READY_LOW = 2
+READY_HOLD = 3
+
+EDGE_STATUS = 0
+EDGE_SETS = 1
+EDGE_CLEAR = 2
+
+RESET_HELD = 0
+RESET_LAST_EDGE_1 = 1
+RESET_LAST_EDGE_2 = 2
 
 RESET_CORE = 1
 RESET_AXI = 2
@@ -326,15 +337,59 @@ class Case:
             self.model.take_weights()
         self.sets_taken = started
 
-    def weight_set(self, gap_percent=0):
-        """Requests a weight set, streams symbols until its 16 flushes are sent and waits for it."""
-        self.request_weights()
-        self.symbols_until("set_done", 20 * self.model.interval * 2, gap_percent)
-        self.wait_sets()
-        self.read(ADDR_STATUS)
+    def weight_set(self, gap_percent=0, edge=None):
+        """Requests a weight set, streams symbols until its 16 flushes are sent and waits for it.
 
-    def ready(self, mode, percent=50):
-        self.command(OP_READY, mode, percent)
+        With edge = (role, offset) the set ends as end_set gives, and a set whose end is read starts with WT_DONE
+        cleared, so that a read after its end can tell the flag of this set."""
+        self.request_weights()
+        if edge is not None and edge[0] != EDGE_CLEAR:
+            self.write(ADDR_STATUS, STATUS_WT_DONE)
+        self.symbols_until("set_done", 20 * self.model.interval * 2, gap_percent)
+        if edge is None:
+            self.wait_sets()
+        else:
+            self.end_set(*edge)
+        self.read(ADDR_STATUS)
+        if edge is not None:
+            self.read(ADDR_WT_SETS)
+
+    def whole_set(self):
+        started = len(self.model.weight_sets)
+        if self.model.flush_column is not None or started != self.sets_taken + 1:
+            raise ModelError(f"{self.name}: one whole weight set must wait in the buffer")
+        return started
+
+    def end_set(self, role, offset, hold=0):
+        """The bench holds the last weight of the set in the buffer, takes it at a clk edge of its choice and aims
+        one access at offset clk cycles after that edge (ahead of it when negative): a read of STATUS or WT_SETS,
+        or a write of 1 to WT_DONE. A clear reaches the register file two cycles after its handshake and the set
+        two cycles after its last transfer, so a clear at offset 0 or before leaves WT_DONE set."""
+        started = self.whole_set()
+        status = int(self.model.wt_done) | hold << 16
+        self.command(OP_SET_EDGE, role | (offset & 0xFF) << 8, self.model.wt_sets, status)
+        cleared_first = role == EDGE_CLEAR and offset <= 0
+        if cleared_first:
+            self.model.write(ADDR_STATUS, STATUS_WT_DONE)
+        self.model.take_weights()
+        if role == EDGE_CLEAR and not cleared_first:
+            self.model.write(ADDR_STATUS, STATUS_WT_DONE)
+        self.sets_taken = started
+        self.command(OP_WAIT_SETS, 0, started)
+
+    def reset_in_set(self, kind, role, window):
+        """A core reset that meets the set in the buffer, held at its hold weight or with its last weight taken at
+        clk edge 1 or 2 of the reset. Only a set taken at edge 1 is counted. A read of STATUS or WT_SETS at axi_clk
+        edge window of the reset returns the status of before, and both read 0 after it."""
+        started = self.whole_set()
+        if kind == RESET_LAST_EDGE_1:
+            self.model.take_weights()
+        self.command(OP_RESET_IN_SET, kind | role << 4 | window << 8, self.model.wt_sets, int(self.model.wt_done))
+        self.model.core_reset()
+        self.sets_taken = started
+
+    def ready(self, mode, percent=50, hold=31):
+        self.command(OP_READY, mode | (hold << 8 if mode == READY_HOLD else 0), percent)
 
     # files
     def write_files(self, directory):
@@ -414,39 +469,47 @@ def case_workload():
 
 
 def case_weights():
+    # Every set ends with its last weight held and taken at a chosen clk edge, with one STATUS access aimed
+    # around that edge: reads from two cycles ahead of it to three after, and clears that reach the register
+    # file from one cycle ahead of the set's cycle to two after.
     lags = (30, 12, 20, 41)
     case = Case("weights", Channel(12, standard_paths(lags)))
     configure(case, lags, lambda_k=7)
     case.control(adapt=True)
     case.symbols(2400)
     case.command(OP_LATENCY, 1)
-    case.weight_set()
-    case.ready(READY_TOGGLE, 50)
+    case.ready(READY_HOLD, 100)
+    case.weight_set(edge=(EDGE_STATUS, -1))
+    case.ready(READY_HOLD, 50)
     case.symbols(400)
-    case.weight_set()
-    case.ready(READY_TOGGLE, 85)
+    case.weight_set(edge=(EDGE_STATUS, 0))
+    case.ready(READY_HOLD, 85)
     case.symbols(400)
-    case.weight_set()
+    case.weight_set(edge=(EDGE_CLEAR, 0))
 
-    # a request while the buffer is full waits for the buffer to empty
+    # a request while the buffer is full waits for the buffer to empty, and the held set changes no status
+    case.write(ADDR_STATUS, STATUS_WT_DONE)
     case.ready(READY_LOW)
     case.symbols(200)
     case.request_weights()
     case.symbols_until("set_done", 2000)
     case.command(OP_STALL_CHECK, 0, 200)
     case.read(ADDR_STATUS, ~STATUS_FLUSHING)
+    case.read(ADDR_WT_SETS)
     case.request_weights()
     case.symbols(800)
     case.idle(16)
     case.read(ADDR_CONTROL)
     case.read(ADDR_STATUS, ~STATUS_FLUSHING)
-    case.ready(READY_TOGGLE, 30)
-    case.wait_sets()
+    case.read(ADDR_WT_SETS)
+    case.ready(READY_HOLD, 30)
+    case.end_set(EDGE_STATUS, 1, hold=300)
     case.read(ADDR_STATUS)
     case.symbols_until("set_done", 2000)
-    case.wait_sets()
+    case.end_set(EDGE_CLEAR, 1)
     case.ready(READY_ALWAYS)
     case.read(ADDR_STATUS)
+    case.read(ADDR_WT_SETS)
 
     # new delays while adaptation is off
     case.control(adapt=False)
@@ -454,9 +517,27 @@ def case_weights():
         case.write(ADDR_DELAY[entry], delay)
     case.control(adapt=True)
     case.symbols(1200)
-    case.weight_set()
+    case.ready(READY_HOLD, 100)
+    case.weight_set(edge=(EDGE_SETS, 0))
+
+    # a write without the strobe of byte 0 clears no WT_DONE, and WT_SETS ignores writes
+    case.write_strobe(ADDR_STATUS, STATUS_WT_DONE, 0b1110, 1)
+    case.read(ADDR_STATUS)
+    case.write(ADDR_WT_SETS, 0xFFFFFFFF)
+    case.write_strobe(ADDR_WT_SETS, 0, 0b0001, -2)
+    case.read(ADDR_WT_SETS)
+    case.write_strobe(ADDR_STATUS, STATUS_WT_DONE, 0b0001, 2)
+    case.read(ADDR_STATUS)
+
+    # the remaining offsets
+    for percent, edge in ((60, (EDGE_STATUS, -2)), (100, (EDGE_CLEAR, -1)), (75, (EDGE_STATUS, 2)),
+                          (100, (EDGE_SETS, -1)), (40, (EDGE_CLEAR, 2)), (100, (EDGE_STATUS, 3))):
+        case.ready(READY_HOLD, percent)
+        case.weight_set(edge=edge)
+    case.ready(READY_ALWAYS)
     case.read_all()
-    check(len(case.model.weight_sets) == 6, "weights: six sets")
+    case.read(ADDR_WT_SETS)
+    check(len(case.model.weight_sets) == 12 and case.model.wt_sets == 12, "weights: twelve sets")
     return case
 
 
@@ -832,6 +913,12 @@ def case_reset_axi():
     case.control(adapt=True)
     case.symbols(1200)
     case.weight_set()
+
+    # an AXI reset alone keeps the weight-set status
+    case.command(OP_AXI_RESET, 0, 4)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_WT_SETS)
+    check(case.model.wt_done and case.model.wt_sets == 1, "reset_axi: one set")
     return case
 
 
@@ -859,6 +946,7 @@ def case_reset_traffic():
     case.command(OP_RESET_IN_WRITE, (RESET_CORE << 20) | ADDR_REF_SCALE, 32, 2)
     case.model.core_reset()
     case.read_all()
+    case.read(ADDR_WT_SETS)
     configure(case, lags, lambda_k=9)
     case.control(adapt=True)
     case.symbols(1300)
@@ -869,11 +957,29 @@ def case_reset_traffic():
     case.command(OP_RESET_IN_WRITE, ((RESET_CORE | RESET_AXI) << 20) | ADDR_INIT_DIAG, 256, 5)
     case.model.core_reset()
     case.read_all()
+    case.read(ADDR_WT_SETS)
     configure(case, lags, lambda_k=8)
     case.control(adapt=True)
     case.symbols(1300)
     case.weight_set()
     case.read_all()
+
+    # Core resets that meet a set in the buffer: held at weight 9, or with its last weight taken at clk edge 2
+    # of the reset, the east zone's reset edge, or at edge 1. Only the set taken at edge 1 is counted, which a
+    # read aimed into the reset shows.
+    for kind, role, hold in ((RESET_HELD, EDGE_SETS, 9), (RESET_LAST_EDGE_2, EDGE_STATUS, 31),
+                             (RESET_LAST_EDGE_1, EDGE_STATUS, 31)):
+        if kind != RESET_HELD:
+            configure(case, lags, lambda_k=8)
+            case.control(adapt=True)
+            case.symbols(200)
+        case.ready(READY_HOLD, 100, hold)
+        case.request_weights()
+        case.symbols_until("set_done", 2000)
+        case.reset_in_set(kind, role, 2)
+        case.ready(READY_ALWAYS)
+        case.read(ADDR_STATUS)
+        case.read(ADDR_WT_SETS)
     return case
 
 

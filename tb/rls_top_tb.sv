@@ -17,6 +17,10 @@ module rls_top_tb;
   localparam logic [11:0] ADDR_REF_SCALE = 12'h010;
   localparam logic [11:0] ADDR_HYSTERESIS = 12'h018;
   localparam logic [11:0] ADDR_UPDATES = 12'h044;
+  localparam logic [11:0] ADDR_WT_SETS = 12'h048;
+
+  localparam logic [31:0] STATUS_WT_PENDING = 32'h0000_0004;
+  localparam logic [31:0] STATUS_WT_DONE = 32'h0000_0020;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -43,6 +47,8 @@ module rls_top_tb;
   localparam logic [7:0] OP_RANDOM_ASYNC = 8'h16;
   localparam logic [7:0] OP_WRITE_STROBE = 8'h17;
   localparam logic [7:0] OP_LAG_RACE = 8'h18;
+  localparam logic [7:0] OP_SET_EDGE = 8'h19;
+  localparam logic [7:0] OP_RESET_IN_SET = 8'h1A;
 
   localparam int RACE_CALIBRATE = 0;
   localparam int RACE_ATTEMPT = 1;
@@ -50,6 +56,16 @@ module rls_top_tb;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_AXI = 2;
+
+  localparam int READY_HOLD = 3;
+
+  localparam int EDGE_STATUS = 0;
+  localparam int EDGE_SETS = 1;
+  localparam int EDGE_CLEAR = 2;
+
+  localparam int RESET_HELD = 0;
+  localparam int RESET_LAST_EDGE_1 = 1;
+  localparam int RESET_LAST_EDGE_2 = 2;
 
   // clocks
   logic clk;
@@ -165,6 +181,10 @@ module rls_top_tb;
   int sets_received;
   int ready_mode;
   int ready_low_percent;
+  logic [4:0] hold_index;
+  bit release_armed;
+  longint release_cycle;
+  longint held_taken_cycle;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -322,8 +342,21 @@ module rls_top_tb;
     case (ready_mode)
       0: wt_ready = 1'b1;
       1: wt_ready = !chance(ready_low_percent);
+      READY_HOLD: begin
+        if (wt_valid === 1'b1 && wt_index === hold_index) begin
+          wt_ready = release_armed && cycle >= release_cycle;
+        end else begin
+          wt_ready = !chance(ready_low_percent);
+        end
+      end
       default: wt_ready = 1'b0;
     endcase
+
+    // the edge at which the held weight is taken, noted here because the checks below are off in a core reset
+    if (ready_mode == READY_HOLD && wt_valid === 1'b1 && wt_ready && wt_index === hold_index) begin
+      held_taken_cycle = cycle;
+      release_armed = 1'b0;
+    end
     if (checking && rst_n) begin
       if ($isunknown(wt_valid)) begin
         fail("wt_valid is unknown");
@@ -391,8 +424,12 @@ module rls_top_tb;
     end
   end
 
-  // an offer held across a core reset is lost with the buffer
+  // an offer held across a core reset is lost with the buffer, and so are the weights of its set
   always @(negedge rst_n) begin
+    if (checking && in_set) begin
+      weight_pointer = (weight_pointer / 32 + 1) * 32;
+      sets_received++;
+    end
     offer_held = 1'b0;
     in_set = 1'b0;
   end
@@ -1244,6 +1281,225 @@ module rls_top_tb;
     register_check(ADDR_STATUS, flag_bits(raised), flag_bits(4'hF));
   endtask
 
+  // WT_DONE and WT_SETS against the end of a set. The receiver holds the last weight and takes it at the edge
+  // after the negedge with cycle = transfer, and an access is aimed so that its handshake lies offset clk cycles
+  // after that edge (ahead of it when negative). Both edges are counted as the AXI master counts its accepted
+  // cycle. The same access, made just before while the weight is held, gives the delay from the start of a
+  // request to its handshake.
+  function automatic string edge_name(input int role);
+    return (role == EDGE_STATUS) ? "STATUS read" : (role == EDGE_SETS) ? "WT_SETS read" : "WT_DONE clear";
+  endfunction
+
+  function automatic logic [31:0] edge_expected(input int role, input bit after, input logic [15:0] sets_before,
+                                                input bit done_before);
+    if (role == EDGE_SETS) begin
+      return after ? 32'(sets_before + 16'd1) : 32'(sets_before);
+    end
+    return after ? STATUS_WT_DONE : (STATUS_WT_PENDING | (done_before ? STATUS_WT_DONE : 32'h0));
+  endfunction
+
+  task automatic wait_held(input logic [4:0] index, output bit found);
+    int waited;
+    waited = 0;
+    found = 1'b0;
+    if (ready_mode != READY_HOLD || hold_index !== index) begin
+      fail($sformatf("wait for held weight %0d while wt_ready does not hold it", index));
+      return;
+    end
+    while (!(offer_held && held_index == index)) begin
+      idle_cycles(1);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("no weight %0d held, %0d sets received", index, sets_received));
+        return;
+      end
+    end
+    found = 1'b1;
+  endtask
+
+  task automatic edge_access(input int role, input longint start, input logic [31:0] value,
+                             output logic [31:0] data, output longint accepted);
+    logic [1:0] response;
+    bit completed;
+    wait_cycle(start);
+    data = '0;
+    if (role == EDGE_CLEAR) begin
+      axi_write(ADDR_STATUS, value, 4'hF, 0, response, completed, accepted);
+    end else begin
+      axi_read((role == EDGE_SETS) ? ADDR_WT_SETS : ADDR_STATUS, data, response, completed, accepted);
+    end
+    if (!completed || response !== RESP_OKAY) begin
+      fail($sformatf("%0s at the end of a set: response %b", edge_name(role), response));
+    end
+  endtask
+
+  task automatic set_edge(input int role, input int offset, input int hold, input logic [15:0] sets_before,
+                          input bit done_before);
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    longint accepted;
+    longint start;
+    longint delay;
+    longint handshake;
+    longint transfer;
+    int received;
+    int waited;
+    bit found;
+    received = sets_received;
+    mask = (role == EDGE_SETS) ? 32'hFFFF_FFFF : (STATUS_WT_PENDING | STATUS_WT_DONE);
+    wait_held(5'd31, found);
+    if (!found) begin
+      return;
+    end
+    idle_cycles(hold);
+
+    // the held last weight changes nothing yet (a clear writes 0 here, which clears nothing)
+    start = aligned_cycle(cycle + 2);
+    edge_access(role, start, 32'h0, data, accepted);
+    delay = accepted - start;
+    expected = edge_expected(role, 1'b0, sets_before, done_before);
+    if (role != EDGE_CLEAR && (data & mask) !== expected) begin
+      fail($sformatf("%0s with the last weight held: %h, expected %h (mask %h)", edge_name(role), data, expected,
+                     mask));
+    end
+
+    // the aimed access
+    start = aligned_cycle(cycle + 8);
+    handshake = start + delay;
+    transfer = handshake - offset;
+    release_cycle = transfer;
+    release_armed = 1'b1;
+    edge_access(role, start, STATUS_WT_DONE, data, accepted);
+    waited = 0;
+    while (sets_received == received) begin
+      idle_cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        fail("the held last weight was not taken");
+        release_armed = 1'b0;
+        return;
+      end
+    end
+    if (accepted != handshake || held_taken_cycle != transfer) begin
+      fail($sformatf("%0s %0d cycles after the last transfer instead of %0d", edge_name(role),
+                     accepted - held_taken_cycle, offset));
+      return;
+    end
+    if (role == EDGE_CLEAR) begin
+      register_read(ADDR_STATUS, data);
+      mask = STATUS_WT_DONE;
+      expected = (offset <= 0) ? STATUS_WT_DONE : 32'h0;
+    end else begin
+      expected = edge_expected(role, offset >= 0, sets_before, done_before);
+    end
+    if (role == EDGE_STATUS && offset >= 0 && data[2] === 1'b0 && data[5] === 1'b0) begin
+      fail($sformatf("STATUS read %0d cycles after the last transfer: %h, %0s", offset, data,
+                     "WT_PENDING = 0 and WT_DONE = 0 after a completed set"));
+    end else if ((data & mask) !== expected) begin
+      fail($sformatf("%0s %0d cycles after the last transfer: %0s %h, expected %h (mask %h)", edge_name(role), offset,
+                     (role == EDGE_CLEAR) ? "STATUS then reads" : "read", data, expected, mask));
+    end
+    $display("set end: %0s %0d cycles after the last transfer, %0s %h", edge_name(role), offset,
+             (role == EDGE_CLEAR) ? "then STATUS" : "read", data);
+  endtask
+
+  // A core reset while a set is in the buffer: held at weight hold_index, or with the last weight taken at clk
+  // edge 1 or 2 of the reset, edge 2 being the east zone's reset edge. rst_n falls just after clk edge fall,
+  // which is an axi_clk edge, so axi_clk edge j of the reset is clk edge fall + 2j. One read of STATUS or WT_SETS
+  // is aimed at axi_clk edge window and must be answered before the register file takes its reset, and STATUS
+  // and WT_SETS are read in the first cycle after the reset.
+  task automatic reset_in_set(input int kind, input int role, input int window, input logic [15:0] sets_expected,
+                              input bit done_expected);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] status_after;
+    logic [31:0] sets_after;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [11:0] address;
+    logic [11:0] first_address;
+    logic [11:0] second_address;
+    logic [1:0] response;
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    bit completed;
+    bit first_done;
+    bit second_done;
+    bit found;
+    longint accepted;
+    longint first_accepted;
+    longint second_accepted;
+    longint start;
+    longint delay;
+    longint fall;
+    longint handshake;
+    realtime released;
+    address = (role == EDGE_SETS) ? ADDR_WT_SETS : ADDR_STATUS;
+    first_address = (role == EDGE_SETS) ? ADDR_STATUS : ADDR_WT_SETS;
+    second_address = address;
+    mask = (role == EDGE_SETS) ? 32'hFFFF_FFFF : STATUS_WT_DONE;
+    expected = (role == EDGE_SETS) ? 32'(sets_expected) : (done_expected ? STATUS_WT_DONE : 32'h0);
+    wait_held(hold_index, found);
+    if (!found) begin
+      return;
+    end
+
+    start = aligned_cycle(cycle + 2);
+    wait_cycle(start);
+    axi_read(address, data, response, completed, accepted);
+    delay = accepted - start;
+    fall = aligned_cycle(cycle + 24) + 1;
+    handshake = fall + 2 * window - 1;
+    start = handshake - delay;
+    if (!completed || start != aligned_cycle(start)) begin
+      fail($sformatf("no read can be aimed at axi_clk edge %0d of a core reset (delay %0d)", window, delay));
+      return;
+    end
+    if (kind != RESET_HELD) begin
+      release_cycle = fall + kind - 1;
+      release_armed = 1'b1;
+    end
+    fork
+      begin
+        wait_cycle(fall - 1);
+        assert_resets(RESET_CORE);
+        release_resets(RESET_CORE, released);
+        axi_read(first_address, first_data, first_response, first_done, first_accepted);
+        axi_read(second_address, second_data, second_response, second_done, second_accepted);
+      end
+      begin
+        wait_cycle(start);
+        axi_read(address, data, response, completed, accepted);
+      end
+    join
+    release_armed = 1'b0;
+
+    if (kind != RESET_HELD && held_taken_cycle != fall + kind - 1) begin
+      fail($sformatf("last weight not taken at clk edge %0d of the core reset", kind));
+    end
+    if (!completed || response !== RESP_OKAY || accepted != handshake) begin
+      fail($sformatf("read of %h in a core reset: response %b at axi_clk edge %0d, expected OKAY at edge %0d",
+                     address, response, (accepted - fall + 1) / 2, window));
+    end else if ((data & mask) !== expected) begin
+      fail($sformatf("read of %h at axi_clk edge %0d of a core reset: %h, expected %h (mask %h)", address, window,
+                     data, expected, mask));
+    end
+    status_after = (first_address == ADDR_STATUS) ? first_data : second_data;
+    sets_after = (first_address == ADDR_STATUS) ? second_data : first_data;
+    if (!first_done || first_response !== RESP_OKAY || !second_done || second_response !== RESP_OKAY ||
+        (status_after & (STATUS_WT_PENDING | STATUS_WT_DONE)) !== 32'h0 || sets_after !== 32'h0) begin
+      fail($sformatf("reads of %h and %h in the first cycle after a core reset: %b %h, %b %h", first_address,
+                     second_address, first_response, first_data, second_response, second_data));
+    end
+    $display("core reset in a set (%0s): read of %h at axi_clk edge %0d %h, after the reset %h and %h",
+             (kind == RESET_HELD) ? "held" : (kind == RESET_LAST_EDGE_1) ? "last weight at edge 1" :
+             "last weight at edge 2", address, window, data, first_data, second_data);
+    repeat (4) axi_tick();
+    check_balanced("core reset in a set");
+  endtask
+
   task automatic run_commands();
     logic [95:0] command;
     logic [7:0] op;
@@ -1266,7 +1522,8 @@ module rls_top_tb;
         OP_READ: register_check(x[11:0], y, z);
         OP_WAIT_SETS: wait_sets(int'(y));
         OP_READY: begin
-          ready_mode = int'(x);
+          ready_mode = int'(x[7:0]);
+          hold_index = x[12:8];
           ready_low_percent = 100 - int'(y);
         end
         OP_ASYNC, OP_RANDOM_ASYNC: begin
@@ -1309,16 +1566,31 @@ module rls_top_tb;
         OP_STALL_CHECK: stall_check(int'(y));
         OP_WRITE_STROBE: register_write_strobe(x[11:0], y, x[15:12], int'($signed(x[23:16])));
         OP_LAG_RACE: lag_race(int'(x[7:0]), int'(z) + 1, int'(y) - int'(z) - 1, x[11:8], x[15:12]);
+        OP_SET_EDGE: set_edge(int'(x[7:0]), int'($signed(x[15:8])), int'(z[31:16]), y[15:0], z[0]);
+        OP_RESET_IN_SET: reset_in_set(int'(x[3:0]), int'(x[7:4]), int'(x[11:8]), y[15:0], z[0]);
         default: fail($sformatf("unknown command %h at %0d", op, index));
       endcase
     end
     fail("command list has no end");
   endtask
 
+  // The cases lie in the tree that holds the bench, so that a patched copy of the sources reads its own cases.
+  function automatic string case_folder();
+    string bench;
+    string tail;
+    bench = `__FILE__;
+    tail = "tb/rls_top_tb.sv";
+    if (bench.len() < tail.len() || bench.substr(bench.len() - tail.len(), bench.len() - 1) != tail) begin
+      return "";
+    end
+    return {bench.substr(0, bench.len() - tail.len() - 1), "tests/cases/top/"};
+  endfunction
+
   // main sequence
   initial begin
     logic [95:0] header;
     string path;
+    string folder;
     errors = 0;
     cycle = 0;
     checking = 1'b0;
@@ -1345,6 +1617,10 @@ module rls_top_tb;
     sets_received = 0;
     ready_mode = 0;
     ready_low_percent = 0;
+    hold_index = 5'd31;
+    release_armed = 1'b0;
+    release_cycle = 0;
+    held_taken_cycle = -1;
     symbol_pointer = 0;
     offer_held = 1'b0;
     in_set = 1'b0;
@@ -1384,7 +1660,13 @@ module rls_top_tb;
     for (int n = 0; n < COMMAND_CAPACITY; n++) begin
       command_memory[n] = '0;
     end
-    path = {"tests/cases/top/", test_name, "_commands.hex"};
+    folder = case_folder();
+    if (folder == "") begin
+      $display("ERROR: the bench %s does not lie in tb/ of a source tree", `__FILE__);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    path = {folder, test_name, "_commands.hex"};
     $readmemh(path, command_memory);
     header = command_memory[0];
     command_count = int'(header[63:48]);
@@ -1396,14 +1678,14 @@ module rls_top_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tests/cases/top/", test_name, "_symbols.hex"};
+    path = {folder, test_name, "_symbols.hex"};
     $readmemh(path, symbol_memory);
     if (symbol_memory[symbol_count] !== '1) begin
       $display("ERROR: %s does not end after %0d symbols", path, symbol_count);
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tests/cases/top/", test_name, "_weights.hex"};
+    path = {folder, test_name, "_weights.hex"};
     $readmemh(path, weight_memory);
     if (weight_memory[weight_count] !== '1) begin
       $display("ERROR: %s does not end after %0d weights", path, weight_count);

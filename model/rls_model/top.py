@@ -15,6 +15,7 @@ FLUSH_UNIT = (1024, 0)
 
 HISTORY = 512
 COUNT_MAX = 65535
+SETS_MASK = 0xFFFF
 SEARCH_START = 512
 DWELLS = 128
 DWELLS_PER_ENTRY = 32
@@ -38,6 +39,7 @@ ADDR_DELAY = (0x020, 0x024, 0x028, 0x02C)
 ADDR_BEST_LAG = (0x030, 0x034, 0x038, 0x03C)
 ADDR_MOVES = 0x040
 ADDR_UPDATES = 0x044
+ADDR_WT_SETS = 0x048
 
 CONTROL_ADAPT = 1 << 0
 CONTROL_SEARCH = 1 << 1
@@ -48,6 +50,7 @@ STATUS_FLUSHING = 1 << 1
 STATUS_WT_PENDING = 1 << 2
 STATUS_LAG_RANGE = 1 << 3
 STATUS_LAST_ACCEPTED = 1 << 4
+STATUS_WT_DONE = 1 << 5
 STATUS_LAG_RANGE_ENTRY = 8
 
 
@@ -142,6 +145,8 @@ class Top:
         self.moves_started = 0
         self.moves_accepted = 0
         self.updates = 0
+        self.wt_done = False
+        self.wt_sets = 0
 
         self.chain = None
         self.history = {}
@@ -177,6 +182,8 @@ class Top:
         elif address == ADDR_STATUS:
             if data & STATUS_LAG_RANGE:
                 self.lag_range = [False] * ENTRIES
+            if data & STATUS_WT_DONE:
+                self.wt_done = False
         elif address == ADDR_LAMBDA_K:
             self.lambda_k = min(10, max(4, data & 0xF))
         elif address == ADDR_REF_SCALE:
@@ -203,6 +210,8 @@ class Top:
             value |= STATUS_LAG_RANGE
         if self.last_accepted:
             value |= STATUS_LAST_ACCEPTED
+        if self.wt_done:
+            value |= STATUS_WT_DONE
         for entry in range(ENTRIES):
             if self.lag_range[entry]:
                 value |= 1 << (STATUS_LAG_RANGE_ENTRY + entry)
@@ -234,6 +243,8 @@ class Top:
             return ((self.moves_accepted & 0xFFFF) << 16) | (self.moves_started & 0xFFFF)
         if address == ADDR_UPDATES:
             return self.updates & 0xFFFFFFFF
+        if address == ADDR_WT_SETS:
+            return self.wt_sets
         return 0
 
     # weight buffer, emptied by the receiver at the east edge
@@ -243,6 +254,8 @@ class Top:
         if self.flush_column is not None:
             raise ModelError("the weight set is still being flushed")
         self.buffer_empty = True
+        self.wt_done = True
+        self.wt_sets = (self.wt_sets + 1) & SETS_MASK
 
     # chain operations
     def initialize(self, reason):

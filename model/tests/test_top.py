@@ -5,8 +5,9 @@ import pytest
 from rls_model import Chain, weights
 from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS, ADDR_ID,
                            ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS, ADDR_UPDATES,
-                           CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, FREEZE, STATUS_LAG_RANGE,
-                           STATUS_LAST_ACCEPTED, STATUS_WT_PENDING, ModelError, Symbol, Top, duplicate_columns)
+                           ADDR_WT_SETS, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, FREEZE, SETS_MASK,
+                           STATUS_LAG_RANGE, STATUS_LAST_ACCEPTED, STATUS_WT_DONE, STATUS_WT_PENDING, ModelError,
+                           Symbol, Top, duplicate_columns)
 
 SLOT = Top().interval
 
@@ -75,7 +76,8 @@ def test_duplicates_partial_overlap():
 def test_register_reset_values():
     top = Top()
     expected = {ADDR_ID: 0x524C5301, ADDR_CONTROL: 0, ADDR_STATUS: 0, ADDR_LAMBDA_K: 8, ADDR_REF_SCALE: 32,
-                ADDR_INIT_DIAG: 256, ADDR_HYSTERESIS: 2, ADDR_DWELL_LEN: 512, ADDR_MOVES: 0, ADDR_UPDATES: 0}
+                ADDR_INIT_DIAG: 256, ADDR_HYSTERESIS: 2, ADDR_DWELL_LEN: 512, ADDR_MOVES: 0, ADDR_UPDATES: 0,
+                ADDR_WT_SETS: 0}
     for address, value in expected.items():
         assert top.read(address) == value
     for address in ADDR_DELAY + ADDR_BEST_LAG + (0x048, 0xFFC):
@@ -251,6 +253,48 @@ def test_weight_set_takes_sixteen_slots_and_waits_for_the_buffer():
     assert top.weight_sets[1]["delays"] == (4, 2, 9, 1)
     assert all(top.weight_sets[1]["weights"][j] == (0, 0) for j in range(32)
                if duplicate_columns([4, 2, 9, 1])[j % 16])
+
+
+def test_taken_sets_raise_done_and_count():
+    top = adapting((4, 2, 9, 1))
+    stream = Stream(13)
+    run(top, stream, 10 * SLOT)
+    for count in (1, 2, 3):
+        top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+        run(top, stream, 17 * SLOT)
+        done = STATUS_WT_DONE if count > 1 else 0
+        assert top.read(ADDR_STATUS) & (STATUS_WT_PENDING | STATUS_WT_DONE) == STATUS_WT_PENDING | done
+        assert top.read(ADDR_WT_SETS) == count - 1
+        top.take_weights()
+        assert top.read(ADDR_STATUS) & (STATUS_WT_PENDING | STATUS_WT_DONE) == STATUS_WT_DONE
+        assert top.read(ADDR_WT_SETS) == count
+    top.write(ADDR_STATUS, ~STATUS_WT_DONE)
+    top.write(ADDR_WT_SETS, 0)
+    assert top.read(ADDR_STATUS) & STATUS_WT_DONE and top.read(ADDR_WT_SETS) == 3
+    top.write(ADDR_STATUS, STATUS_WT_DONE)
+    assert not top.read(ADDR_STATUS) & STATUS_WT_DONE and top.read(ADDR_WT_SETS) == 3
+
+
+def test_set_count_wraps_and_a_core_reset_loses_the_held_set():
+    top = adapting((4, 2, 9, 1))
+    stream = Stream(14)
+    run(top, stream, 10 * SLOT)
+    top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+    run(top, stream, 17 * SLOT)
+    top.wt_sets = SETS_MASK
+    top.take_weights()
+    assert top.read(ADDR_WT_SETS) == 0 and top.read(ADDR_STATUS) & STATUS_WT_DONE
+    top.write(ADDR_STATUS, STATUS_WT_DONE)
+    top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+    run(top, stream, 17 * SLOT)
+    top.take_weights()
+    top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+    run(top, stream, 17 * SLOT)
+    assert top.read(ADDR_STATUS) & STATUS_WT_PENDING and top.read(ADDR_WT_SETS) == 1
+    top.core_reset()
+    assert top.read(ADDR_STATUS) == 0 and top.read(ADDR_WT_SETS) == 0
+    with pytest.raises(ModelError):
+        top.take_weights()
 
 
 def test_duplicate_weights_are_zero_and_the_rest_finite():

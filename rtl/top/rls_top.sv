@@ -151,6 +151,7 @@ module rls_top
   rls_register_file u_register_file (
     .clk              (clk),
     .rst_n            (register_file_rst_n),
+    .core_rst_n       (core_rst_n),
     .core_alive       (core_alive),
     .request          (request),
     .request_write    (request_write),
