@@ -3,6 +3,7 @@
   "files": [
     "rtl/rls_pkg.sv",
     "rtl/rls_clock_gate.sv",
+    "rtl/spare/rls_spare_cluster.sv",
     "rtl/tile/rls_tile_carry_save.sv",
     "rtl/tile/rls_tile_column_offset.sv",
     "rtl/tile/rls_tile_rotator.sv",

@@ -3,6 +3,9 @@
   "files": [
     "rtl/rls_pkg.sv",
     "rtl/rls_clock_gate.sv",
+    "rtl/spare/rls_spare_cluster.sv",
+    "rtl/spare/rls_spare_cluster_small.sv",
+    "rtl/spare/rls_revision.sv",
     "rtl/rls_clock_mux.sv",
     "rtl/rls_reset_sync.sv",
     "rtl/rls_sync_bit.sv",

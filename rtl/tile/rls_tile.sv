@@ -235,4 +235,23 @@ module rls_tile
     chain_out_data <= out_data;
   end
 
+  // spare cells for changes in the metal layers alone: 16 clusters, which the floorplan puts on a 4 by 4
+  // grid over the core
+  rls_spare_cluster u_spare_0 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_1 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_2 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_3 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_4 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_5 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_6 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_7 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_8 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_9 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_10 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_11 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_12 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_13 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_14 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_15 (.clk(clk), .scan_en(scan_en));
+
 endmodule

@@ -30,7 +30,8 @@ module rls_register_file (
   input  logic        st_move_started,
   input  logic        st_move_accepted,
   input  logic        st_update_sent,
-  input  logic        wt_buffer_empty
+  input  logic        wt_buffer_empty,
+  input  logic [7:0]  revision
 );
 
   // word addresses
@@ -50,7 +51,8 @@ module rls_register_file (
   localparam logic [9:0] ADDRESS_UPDATES = 10'h011;
   localparam logic [9:0] ADDRESS_WT_SETS = 10'h012;
 
-  localparam logic [31:0] ID_VALUE = 32'h524C_5301;
+  // ID[31:8] are fixed; ID[7:0] is the metal revision, which the revision field's tie cells give
+  localparam logic [23:0] ID_VALUE = 24'h524C53;
   localparam logic [8:0] DELAY_LIMIT = 9'd445;
 
   always_ff @(posedge clk) begin
@@ -283,7 +285,7 @@ module rls_register_file (
     read_value = '0;
     case (held_address)
       ADDRESS_ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_VALUE, revision};
       end
       ADDRESS_CONTROL: begin
         read_value[0] = cfg_adapt;

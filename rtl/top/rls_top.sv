@@ -148,6 +148,13 @@ module rls_top
     buffer_empty_status <= wt_buffer_empty;
   end
 
+  // metal revision, on tie cells beside the register file's read mux
+  logic [7:0] revision;
+
+  rls_revision u_revision (
+    .revision(revision)
+  );
+
   rls_register_file u_register_file (
     .clk              (clk),
     .rst_n            (register_file_rst_n),
@@ -180,7 +187,8 @@ module rls_top
     .st_move_started  (st_move_started),
     .st_move_accepted (st_move_accepted),
     .st_update_sent   (st_update_sent),
-    .wt_buffer_empty  (buffer_empty_status)
+    .wt_buffer_empty  (buffer_empty_status),
+    .revision         (revision)
   );
 
   // west zone
@@ -514,5 +522,37 @@ module rls_top
     .ret_tag        (return_tag[TILES]),
     .ret_data       (return_data[TILES])
   );
+
+  // spare cells for changes in the metal layers alone: 20 clusters, which the floorplan puts on a grid
+  // over the west and east zones
+  rls_spare_cluster u_spare_0 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_1 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_2 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_3 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_4 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_5 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_6 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_7 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_8 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_9 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_10 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_11 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_12 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_13 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_14 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_15 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_16 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_17 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_18 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_19 (.clk(clk), .scan_en(scan_en));
+
+  // and one small cluster in each of the seven channel windows between the tiles
+  rls_spare_cluster_small u_spare_window_0 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_1 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_2 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_3 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_4 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_5 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster_small u_spare_window_6 (.clk(clk), .scan_en(scan_en));
 
 endmodule

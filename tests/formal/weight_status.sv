@@ -68,7 +68,8 @@ module weight_status #(
     .st_move_started  (st_move_started),
     .st_move_accepted (st_move_accepted),
     .st_update_sent   (st_update_sent),
-    .wt_buffer_empty  (wt_buffer_empty)
+    .wt_buffer_empty  (wt_buffer_empty),
+    .revision         (8'h01)
   );
 
   // The reset is held for the first four edges, from any start state, and is free after them. Checking
