@@ -42,6 +42,16 @@ if {[file exists tools/hooks/${top}_synth.sdc]} {
   read_sdc tools/hooks/${top}_synth.sdc
 }
 
+# Spare cells and the metal revision's tie cells are instantiated in the RTL and drive nothing, or
+# nothing that synthesis may fold: they stay as placed, with their nets.
+set kept_cells [get_cells -quiet {u_spare_*/* u_revision/*}]
+puts "kept cells: [llength $kept_cells]"
+if {[llength $kept_cells] > 0} {
+  set_dont_touch $kept_cells
+  set_dont_touch [get_nets -quiet {revision[*]}]
+  puts "kept nets: [llength [get_nets -quiet {revision[*]}]]"
+}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
