@@ -84,7 +84,8 @@ EARLY_OUT ?= $(BUILD)/early
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
-# the placed DEF against the floorplan and scan targets
+# the placed DEF against the floorplan and scan targets, and the routed one (floorplan-check-final)
+.PHONY: floorplan-check-final
 floorplan-check: $(PLACED_DEF)
 	$(call run_floorplan_check,$(PLACED_DEF),$(BUILD)/floorplan_check)
 
@@ -116,26 +117,25 @@ level_make = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(MAKE
 
 # continuous integration
 # Every step runs, whatever the others gave, with its output in build/ci/STEP.log and its PASS or FAIL
-# line printed as it ends. Four lanes run side by side, one step of each at a time. The top's mutants
-# have a lane of their own, since they take the longest, and so do the bench and the mutants of the
-# ECO'd top, which read the patched copy of the sources. Steps take CI_THREADS threads, and those of the
-# light source lane CI_SOURCE_THREADS, so that the lanes together take the machine's 15 cores.
+# line printed as it ends. Three lanes run side by side, one step of each at a time. The top's mutants
+# have a lane of their own, since they take the longest. Steps take CI_THREADS threads, and those of
+# the light source lane CI_SOURCE_THREADS, so that the lanes together take at most the machine's 15
+# cores.
 CI_OUT := build/ci
-CI_THREADS := 4
-CI_SOURCE_THREADS := 3
+CI_THREADS := 5
+CI_SOURCE_THREADS := 4
 CI_MUTANTS_LANE := top-mutants
-CI_ECO_LANE := eco-bench eco-formal eco-mutants
 
 # The layout steps keep this order, because each one walks the tile's flow stages and rewrites their
 # input checksums (the top's stages read the tile's views), and the scan simulations share their cell
 # models and the tile's chain file.
 CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-floorplan top-scan \
-  tile-final top-final eco-final self-tests
+  tile-final top-final self-tests
 
 # these read only sources and write only their own folders
 CI_SOURCE_LANE := model tile-bench top-bench xprop formal
 
-CI_STEPS := $(CI_MUTANTS_LANE) $(CI_ECO_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
+CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
 CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
 .PHONY: ci $(CI_RUNS) $(addprefix ci-,$(CI_STEPS))
 
@@ -143,13 +143,12 @@ CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
 ci_lane = $(if $(word 2,$(1)),$(eval ci-run-$(word 2,$(1)): ci-run-$(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
 $(call ci_lane,$(CI_LAYOUT_LANE))
 $(call ci_lane,$(CI_SOURCE_LANE))
-$(call ci_lane,$(CI_ECO_LANE))
 
 # A step without a result, as when the scheduling make itself stops, counts as failed.
 ci:
 	@rm -rf $(CI_OUT)/status
 	@mkdir -p $(CI_OUT)/status
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target $(CI_RUNS); \
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_RUNS); \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  case "$$(cat $(CI_OUT)/status/$$step 2>/dev/null)" in \
@@ -186,18 +185,6 @@ ci-top-bench:
 
 ci-top-mutants:
 	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
-
-# the ECO'd top's bench and coverage, the proof that its patches add, then its mutants, on the patched
-# copy of the sources
-ci-eco-bench:
-	$(level_make) LEVEL=rls_top eco-source
-	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
-
-ci-eco-formal:
-	$(level_make) LEVEL=rls_top eco-formal
-
-ci-eco-mutants:
-	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) --only mutants --out $(CI_OUT)/eco_mutants
 
 ci-flow:
 	$(level_make) LEVEL=rls_tile check
@@ -242,22 +229,13 @@ ci-top-final:
 	$(level_make) LEVEL=rls_top measure
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
 
-# the ECO of release 1.2 on the routed top, with its scan, floorplan and four-state checks
-ci-eco-final:
-	$(level_make) LEVEL=rls_top eco-source eco-synth eco-gds
-	$(level_make) LEVEL=rls_top eco-scan-sim
-	$(level_make) LEVEL=rls_top eco-floorplan-check
-	$(level_make) LEVEL=rls_top eco-xprop
-
-# each own check of the final layouts fails once on a bad input, and so do the floorplan check and
-# the patch step of the ECO
+# each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
 	$(level_make) LEVEL=rls_top floorplan-selftest
 	$(level_make) measure-selftest
 	$(level_make) LEVEL=rls_tile check-views-selftest
 	$(level_make) LEVEL=rls_tile scan-sim-broken SCAN_STAGE=final
 	$(level_make) LEVEL=rls_top scan-sim-broken SCAN_STAGE=final
-	$(level_make) LEVEL=rls_top eco-source-selftest
 
 FORCE:
 include flow/common/route.mk
@@ -266,17 +244,24 @@ include flow/finish/finish.mk
 -include flow/checks/timing.mk
 -include flow/checks/measure.mk
 -include flow/handoff/handoff.mk
-include eco/weight_status/eco.mk
+
+# the floorplan check on the routed DEF
+floorplan-check-final: $(FINAL_DEF)
+	$(call run_floorplan_check,$(FINAL_DEF),$(BUILD)/floorplan_check_final)
+
+# the four-state simulation of the routed top, with the tile's routed netlist in every tile
+.PHONY: xprop-final
+xprop-final:
+	@$(MAKE) --no-print-directory xprop XPROP=build/rls_top/xprop_final XPROP_VT_TAGS='$(VT_TAGS)' XPROP_PLUSARGS=+scan_free \
+	  XPROP_FILES='$(SCAN_SRAM_MODELS) build/rls_tile/final/rls_tile_sim.v build/rls_top/final/rls_top_sim.v'
 
 # Sign-off of every level from a clean checkout: the tile is routed, streamed and written as views,
-# signed off and measured, then the release 1.1 top is routed with the tile as a hardened block, and
-# the ECO of release 1.2 is made on it, signed off and checked. Every step runs, whatever the ones
-# before it gave, and the target fails unless each sign-off run ends in SIGNOFF PASS and each own check
-# passes. The release 1.1 top's own sign-off and checks are the steps top-signoff, top-measure,
-# top-flat-timing and top-scan-final, which run only when named.
+# signed off and checked, then the top is routed with the tile as a hardened block, signed off and
+# checked. Every step runs, whatever the ones before it gave, and the target fails unless each sign-off
+# run ends in SIGNOFF PASS and each own check passes.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_STEPS := tile-layout tile-signoff tile-measure tile-views tile-scan-final \
-  top-layout eco-layout eco-signoff eco-measure eco-flat-timing eco-scan-final eco-xprop eco-floorplan
+SIGNOFF_STEPS := tile-layout tile-signoff tile-measure tile-views tile-scan-final tile-floorplan \
+  top-layout top-signoff top-measure top-flat-timing top-scan-final top-xprop top-floorplan
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -333,29 +318,15 @@ signoff-top-flat-timing:
 signoff-top-scan-final:
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
 
-# the ECO of release 1.2: the patched sources and their synthesis, the cell estimate and the layout
-signoff-eco-layout:
-	$(level_make) LEVEL=rls_top eco-source eco-synth eco-estimate eco-gds
+signoff-tile-floorplan:
+	$(level_make) LEVEL=rls_tile floorplan-check-final
 
-signoff-eco-signoff:
-	signoff run signoff/rls_top_weight_status.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top_weight_status \
-	  | tee $(SIGNOFF_OUT)/rls_top_weight_status.txt
-	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top_weight_status.txt)
+signoff-top-xprop:
+	$(level_make) LEVEL=rls_top xprop-final
+	$(level_make) xprop
 
-signoff-eco-measure:
-	$(level_make) LEVEL=rls_top eco-measure
-
-signoff-eco-flat-timing:
-	$(level_make) LEVEL=rls_top eco-flat-timing
-
-signoff-eco-scan-final:
-	$(level_make) LEVEL=rls_top eco-scan-sim
-
-signoff-eco-xprop:
-	$(level_make) LEVEL=rls_top eco-xprop eco-xprop-rtl
-
-signoff-eco-floorplan:
-	$(level_make) LEVEL=rls_top eco-floorplan-check
+signoff-top-floorplan:
+	$(level_make) LEVEL=rls_top floorplan-check-final
 
 # the committed pictures in runs/pictures, made from the pictures of the build's stages at the widths
 # that the records use
@@ -363,11 +334,12 @@ PICTURES := rls_tile:final:final:1000 rls_tile:global_route:global_route:500 rls
   rls_top:final:final:2400 rls_top:global_route:global_route:1400 rls_top:place:placed:1400
 .PHONY: pictures
 pictures:
-	$(level_make) LEVEL=rls_tile picture
-	$(level_make) LEVEL=rls_top picture
-	$(level_make) LEVEL=rls_top eco-picture
-	@cp build/eco/weight_status/final/rls_top_eco.png runs/pictures/rls_top_eco_cells.png
-	@echo "runs/pictures/rls_top_eco_cells.png from build/eco/weight_status/final/rls_top_eco.png"
+	$(level_make) LEVEL=rls_tile picture spare-picture
+	$(level_make) LEVEL=rls_top picture spare-picture
+	@for level in rls_tile rls_top; do \
+	  cp build/$$level/final/$${level}_spares.png runs/pictures/$${level}_spares.png || exit 1; \
+	  echo "runs/pictures/$${level}_spares.png from build/$$level/final/$${level}_spares.png"; \
+	done
 	@for entry in $(PICTURES); do \
 	  set -- $$(echo $$entry | tr : ' '); \
 	  test -f build/$$1/$$2/$$1.png || { echo "no picture build/$$1/$$2/$$1.png"; exit 1; }; \
@@ -380,3 +352,13 @@ pictures:
 picture: $(BUILD)/final/$(TOP).png
 $(BUILD)/final/$(TOP).png: $(FINAL_DEF) flow/common/image.tcl
 	$(call run_image,$(FINAL_DEF),$@)
+
+# picture of a level's spare and revision cells among its other cells, drawn from the final DEF
+SPARE_PICTURE_SCALE_rls_tile := 10
+SPARE_PICTURE_SCALE_rls_top := 3
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final/$(TOP)_spares.png
+$(BUILD)/final/$(TOP)_spares.png: $(FINAL_DEF) flow/finish/spare_picture.py
+	@python3 flow/finish/spare_picture.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --scale $(SPARE_PICTURE_SCALE_$(LEVEL)) --output $(BUILD)/final/$(TOP)_spares.mvg
+	@magick mvg:$(BUILD)/final/$(TOP)_spares.mvg -colors 64 PNG8:$@

@@ -2,10 +2,7 @@
 # The routed databases are read where the flow left them and are never rebuilt from here, so no view
 # names one of them as a prerequisite.
 HANDOFF_OUT ?= build/handoff
-# Release 1.2 delivers the top as its ECO changed it, on the release 1.1 tile. The release 1.1 top
-# stands beside it, and the ECO'd top's LEF must equal its LEF.
-HANDOFF_TOP_FINAL ?= build/eco/weight_status/final
-HANDOFF_RELEASE_TOP_FINAL ?= build/rls_top/final
+HANDOFF_TOP_FINAL ?= build/rls_top/final
 HANDOFF_TILE_FINAL := build/rls_tile/final
 HANDOFF_TILE_ABSTRACT := build/rls_tile/abstract
 HANDOFF_THREADS ?= 4
@@ -23,8 +20,7 @@ handoff_make = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(MA
 # databases and views read, by level
 HANDOFF_SOURCES_rls_tile := $(addprefix $(HANDOFF_TILE_FINAL)/rls_tile,.gds .def .v _sim.v .spef) \
   $(addprefix $(HANDOFF_TILE_ABSTRACT)/rls_tile,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_TILE_ABSTRACT)/views.sdc
-HANDOFF_SOURCES_rls_top := $(addprefix $(HANDOFF_TOP_FINAL)/rls_top,.odb .gds .def .v _sim.v .spef) \
-  $(HANDOFF_RELEASE_TOP_FINAL)/rls_top.odb
+HANDOFF_SOURCES_rls_top := $(addprefix $(HANDOFF_TOP_FINAL)/rls_top,.odb .gds .def .v _sim.v .spef)
 HANDOFF_SOURCES := $(HANDOFF_SOURCES_rls_tile) $(HANDOFF_SOURCES_rls_top)
 
 # level settings
@@ -41,7 +37,7 @@ HANDOFF_PAIRS_rls_top :=
 HANDOFF_FINAL = $(HANDOFF_FINAL_$(LEVEL))
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_CHECK_STEPS_rls_tile := lef netlist views pins sdc
-HANDOFF_CHECK_STEPS_rls_top := lef netlist views pins sdc release
+HANDOFF_CHECK_STEPS_rls_top := lef netlist views pins sdc
 HANDOFF_CHECK_STEPS = $(HANDOFF_CHECK_STEPS_$(LEVEL))
 
 .PHONY: handoff handoff-level handoff-views handoff-pin-maps handoff-selftest \
@@ -195,24 +191,6 @@ handoff-check-pins:
 	else \
 	  echo "ERROR $(HANDOFF_PINS)/$(TOP).csv differs from the map of the delivered LEF (make handoff-pin-maps copies it)"; \
 	  echo "pins: 0 passed, 1 failed"; exit 1; \
-	fi
-
-# The delivered top's LEF against one written in the same way from the release 1.1 top, which must be
-# equal but for the lines that name the writing session.
-HANDOFF_RELEASE_LEF := $(HANDOFF_CHECKS)/release/rls_top.lef
-$(HANDOFF_RELEASE_LEF): export HANDOFF_LEF = $@
-$(HANDOFF_RELEASE_LEF): export HANDOFF_SUPPLY_LAYERS := $(HANDOFF_SUPPLY_LAYERS_rls_top)
-$(HANDOFF_RELEASE_LEF): FORCE
-	@mkdir -p $(@D)
-	@rm -f $@
-	$(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_RELEASE_TOP_FINAL)/rls_top.odb,$(HANDOFF_CHECKS)/release/lef_session)
-
-handoff-check-release: $(HANDOFF_RELEASE_LEF)
-	@if diff -u -I '^#' $(HANDOFF_RELEASE_LEF) $(HANDOFF_VIEWS)/rls_top.lef; then \
-	  echo "release: 1 passed, 0 failed"; \
-	else \
-	  echo "ERROR the delivered LEF differs from the LEF of $(HANDOFF_RELEASE_TOP_FINAL)"; \
-	  echo "release: 0 passed, 1 failed"; exit 1; \
 	fi
 
 # Each corner's delivered constraints timed at that corner as the project's were, where every port and
