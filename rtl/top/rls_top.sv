@@ -523,8 +523,8 @@ module rls_top
     .ret_data       (return_data[TILES])
   );
 
-  // spare cells for changes in the metal layers alone: 20 clusters, which the floorplan puts on a grid
-  // over the west and east zones
+  // spare cells for changes in the metal layers alone: 24 clusters, which the floorplan puts on a grid
+  // of 4 by 4 over the west zone and 2 by 4 over the east zone
   rls_spare_cluster u_spare_0 (.clk(clk), .scan_en(scan_en));
   rls_spare_cluster u_spare_1 (.clk(clk), .scan_en(scan_en));
   rls_spare_cluster u_spare_2 (.clk(clk), .scan_en(scan_en));
@@ -545,6 +545,10 @@ module rls_top
   rls_spare_cluster u_spare_17 (.clk(clk), .scan_en(scan_en));
   rls_spare_cluster u_spare_18 (.clk(clk), .scan_en(scan_en));
   rls_spare_cluster u_spare_19 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_20 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_21 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_22 (.clk(clk), .scan_en(scan_en));
+  rls_spare_cluster u_spare_23 (.clk(clk), .scan_en(scan_en));
 
   // and one small cluster in each of the seven channel windows between the tiles
   rls_spare_cluster_small u_spare_window_0 (.clk(clk), .scan_en(scan_en));
