@@ -37,7 +37,7 @@ $(SCAN_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
 
 # The placed netlist is written by the chain session itself. The routed one is the route stage's own
 # simulation netlist, which leaves out fillers and taps. A level's routed layout can be read from
-# another folder (SCAN_FINAL_rls_top), as for an ECO.
+# another folder (SCAN_FINAL_rls_top).
 SCAN_FINAL_rls_tile ?= build/rls_tile/final
 SCAN_FINAL_rls_top ?= build/rls_top/final
 ifeq ($(SCAN_STAGE),final)
