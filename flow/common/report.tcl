@@ -3,6 +3,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
+set spare_cells 0
+set spare_area 0.0
 set slvt 0
 set scan_flops 0
 set clock_gates 0
@@ -18,6 +20,10 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE"} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(u_spare_|u_revision[./])} [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
@@ -42,6 +48,8 @@ set fast [sta::find_scene fast]
 set metrics [open $results/metrics.txt w]
 puts $metrics [format "cells %d" $cells]
 puts $metrics [format "cell_area_um2 %.1f" $cell_area]
+puts $metrics [format "spare_and_revision_cells %d" $spare_cells]
+puts $metrics [format "spare_and_revision_area_um2 %.1f" $spare_area]
 puts $metrics [format "placeable_core_um2 %.1f" $placeable]
 puts $metrics [format "utilization_pct %.1f" [expr {100 * $cell_area / $placeable}]]
 puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]

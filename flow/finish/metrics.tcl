@@ -18,11 +18,15 @@ proc drc_marker_count {file} {
 
 set block [ord::get_db_block]
 set cells 0
+set spare_cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
   incr cells
+  if {[regexp {^(u_spare_|u_revision[./])} [$inst getName]]} {
+    incr spare_cells
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
@@ -30,6 +34,8 @@ foreach inst [$block getInsts] {
 
 set metrics [open $results/metrics.txt w]
 puts $metrics [format "cells %d" $cells]
+puts $metrics [format "spare_and_revision_cells %d" $spare_cells]
+puts $metrics [format "cells_without_spares %d" [expr {$cells - $spare_cells}]]
 puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 
 # Each arrival is taken midway between the early and the late reading, which takes the derates out;

@@ -30,8 +30,9 @@ export ROUTE_HOLD_MARGIN := 5
 export FINAL_HOLD_MARGIN := 5
 
 # floorplan
-# 275 rows made 58% utilization at release 1.0 and are kept, so that the outline and pins stay.
-export CORE_ROWS := 275
+# 275 rows made 58% utilization at release 1.0. The 16 spare clusters of release 1.3 add about 28 um2,
+# which would take those rows to 59.2%, so the core has one row more and stays square.
+export CORE_ROWS := 276
 export CORE_MARGIN := 1.08
 export MIN_ROUTING_LAYER := M2
 export MIN_CLOCK_LAYER := M4

@@ -96,6 +96,26 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 source flow/rls_tile/pdn.tcl
 pdngen
 
+# spare cells
+# The clusters stand on a square grid, each in the middle of its own cell of the core, so that every
+# row site has one within half a pitch in x and in y.
+source flow/common/spares.tcl
+set clusters [lsort -dictionary [dict keys [spare_clusters]]]
+set side [expr {int(round(sqrt([llength $clusters])))}]
+if {$side * $side != [llength $clusters]} {
+  error "[llength $clusters] spare clusters do not make a square grid"
+}
+set spare_pitch_x [expr {$core_width / $side}]
+set spare_pitch_y [expr {$core_height / $side}]
+set index 0
+foreach cluster $clusters {
+  set x [expr {$margin + ($index % $side + 0.5) * $spare_pitch_x}]
+  set y [expr {$margin + ($index / $side + 0.5) * $spare_pitch_y}]
+  place_spare_cluster [dict get [spare_clusters] $cluster] $x $y
+  incr index
+}
+puts [format "spare clusters: %d on a %d by %d grid at %.2f x %.2f um" [llength $clusters] $side $side $spare_pitch_x $spare_pitch_y]
+
 # south pins
 # Clock, reset, index and scan enable sit at the middle of the south edge, and each chain's scan_in and
 # scan_out pair below the eighth of the tile that the chain covers. The pins share their layer with the

@@ -33,13 +33,6 @@ export SCAN_EXCLUDE :=
 # the tile's views come from the tile's own build
 include flow/finish/abstract.mk
 
-# clock tree figures
-# The tile's views hold its clock insertion in every arc and as its clock tree path, which the tree
-# builder balances. The top's figures add to the arrival at a tile's clk pin the mean of the routed
-# tile's shortest and longest clock tree path at 20 ps of clock slew, in ps.
-export TILE_CLOCK_LATENCY_SLOW := 150.1
-export TILE_CLOCK_LATENCY_FAST := 98.9
-
 # GDS
 # The SRAMs ship no layout, so their LEF outlines stand in the top's GDS.
 MACRO_GDS := build/rls_tile/final/rls_tile.gds

@@ -46,6 +46,8 @@ if {[file exists tools/hooks/cts.tcl]} {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$tree_options
 report_cts -out_file $results/cts.txt
+source flow/common/spares.tcl
+puts "spare and revision cells held: [hold_spares 1]"
 
 # srams on the register tree
 # Each SRAM's clock gates get a buffer of their own beside the leaf buffer of the core clock that is

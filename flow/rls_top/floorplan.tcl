@@ -378,10 +378,20 @@ foreach inst [$block getInsts] {
 if {[dict size $stages] != 8} {
   error "expected 8 return stages, found [dict size $stages]"
 }
+# Each channel window also takes a small spare cluster after its stage's cells.
+source flow/common/spares.tcl
+set window_spares [lsort -dictionary [lmap name [dict keys [spare_clusters]] {
+  if {![string match u_spare_window_* $name]} continue
+  set name
+}]]
+if {[llength $window_spares] != [llength $windows]} {
+  error "expected [llength $windows] window spare clusters, found [llength $window_spares]"
+}
 dict for {stage members} $stages {
   set gates [expr {[dict exists $stage_gates $stage] ? [dict get $stage_gates $stage] : {}}]
+  set spares [expr {$stage > 0 ? [dict get [spare_clusters] [lindex $window_spares [expr {$stage - 1}]]] : {}}]
   lassign [lindex $stage_windows $stage] left right
-  place_in_window [concat $members $gates] $left [expr {$core_bottom + $trunk_window_height}] $right $window_top
+  place_in_window [concat $members $gates $spares] $left [expr {$core_bottom + $trunk_window_height}] $right $window_top
   foreach inst $gates {
     $inst setDoNotTouch 1
   }
@@ -405,6 +415,37 @@ place_in_window [dict get $crossing east] $landing_x0 $core_bottom [expr {$landi
 place_in_window [dict get $crossing west] $stage_x0 $core_bottom [expr {$stage_x0 + $window_width}] \
   [expr {$core_bottom + $trunk_window_height}]
 puts "row-crossing registers: [llength [dict get $crossing east]] east of u_tile_7, [llength [dict get $crossing west]] west of u_tile_0"
+
+# spare cells in the zones
+# Each zone gets a grid of clusters at a pitch of at most spare_pitch in x and in y, each cluster in the
+# middle of its own cell of the grid. A grid point on an SRAM's keep-out takes the nearest free sites.
+set zone_spares [lsort -dictionary [lmap name [dict keys [spare_clusters]] {
+  if {[string match u_spare_window_* $name]} continue
+  set name
+}]]
+set zones [list \
+  west [list $core_left $core_bottom [expr {$tile_x - $tile_halo}] $core_top] \
+  east [list [expr {$east_edge + $tile_halo}] $core_bottom $core_right $core_top]]
+set grid_points {}
+foreach {zone box} $zones {
+  lassign $box x0 y0 x1 y1
+  set columns [expr {int(ceil(($x1 - $x0) / $spare_pitch - 1e-6))}]
+  set rows [expr {int(ceil(($y1 - $y0) / $spare_pitch - 1e-6))}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend grid_points [list [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}] \
+        [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]]
+    }
+  }
+  puts [format "spare grid %s: %d by %d at %.2f x %.2f um" $zone $columns $rows \
+    [expr {($x1 - $x0) / $columns}] [expr {($y1 - $y0) / $rows}]]
+}
+if {[llength $grid_points] != [llength $zone_spares]} {
+  error "the zones' grids take [llength $grid_points] spare clusters, the netlist has [llength $zone_spares]"
+}
+foreach cluster $zone_spares point $grid_points {
+  place_spare_cluster [dict get [spare_clusters] $cluster] {*}$point
+}
 
 # closed windows
 # Global placement would fill the free sites of the windows with logic from both zones, so they are

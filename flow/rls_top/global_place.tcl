@@ -75,8 +75,45 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan chain $chain: [llength $run] flops"
 }
 
+# spare cells are held from here on, their flops once the tree is built
+source flow/common/spares.tcl
+puts "spare and revision cells held: [hold_spares 0]"
+
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -timing_driven -routability_driven
+
+# revision field
+# Placement draws each bit's tie cell to the register file's read mux, which reads it. The bit's
+# other cell, whose net has no load, is put beside it, so that a metal change moves the bit over a short
+# wire.
+set revision {}
+foreach inst [revision_cells] {
+  regexp {u_rev_(hi|lo)_([0-9]+)$} [$inst getName] -> polarity bit
+  dict set revision $bit $polarity $inst
+}
+dict for {bit pair} $revision {
+  set driver ""
+  set other ""
+  foreach inst [dict values $pair] {
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set connected 1
+      }
+    }
+    if {$connected} {
+      set driver $inst
+    } else {
+      set other $inst
+    }
+  }
+  if {$driver eq "" || $other eq ""} {
+    error "revision bit $bit has no driving tie cell or no free one"
+  }
+  set box [$driver getBBox]
+  $other setLocation [$box xMax] [$box yMin]
+}
+puts "revision field: [dict size $revision] bits"
 
 source flow/common/report.tcl
 write_db $results/$::env(FLOW_TOP).odb

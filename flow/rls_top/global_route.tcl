@@ -93,8 +93,37 @@ puts $metrics [format "cells %d" $cells]
 puts $metrics [format "clock_buffers %d" $clock_buffers]
 puts $metrics [format "hold_buffers %d" $hold_buffers]
 puts $metrics [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+# The tile's own insertion is read from its timing view of each corner: the mean of its shortest and
+# longest clock tree path, rising, at 20 ps of clock slew.
+proc tile_clock_latency {libs} {
+  set lib [lsearch -inline $libs */rls_tile_*.lib]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set paths {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \x7b\s*values\("([^"]+)"\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "no $kind clock tree path in $lib"
+    }
+    set pattern [format {lu_table_template\(%s\) \x7b[^\x7d]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "no template $template in $lib"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    for {set point 1} {$point < [llength $slews] - 1 && [lindex $slews $point] < 20.0} {incr point} {}
+    set low [lindex $slews [expr {$point - 1}]]
+    set high [lindex $slews $point]
+    set share [expr {(20.0 - $low) / ($high - $low)}]
+    lappend paths [expr {[lindex $delays [expr {$point - 1}]] + $share * ([lindex $delays $point] - [lindex $delays [expr {$point - 1}]])}]
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
 foreach scene {slow fast} {
-  set latency $::env(TILE_CLOCK_LATENCY_[string toupper $scene])
+  set latency [tile_clock_latency $::env(MACRO_[string toupper $scene]_LIBS)]
+  puts $metrics [format "tile_clock_latency_%s_ps %.1f" $scene $latency]
   set block_arrivals {}
   foreach group {core_clk_registers axi_clk_registers sram_pins tile_pins} {
     set arrivals [lsort -real [lmap pin [dict get $groups $group] {lindex [arrival $pin $scene] 1}]]

@@ -73,6 +73,9 @@ set straps {
 }
 set sram_m7_strap {width 0.544 spacing 0.816 pitch 2.72 offset 0.68}
 
+# spare cells
+set spare_pitch 25.0
+
 # placement
 set place_density 0.62
 set tie_cells {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L}
