@@ -290,6 +290,7 @@ signoff-tile-layout:
 	$(level_make) -f Makefile -f flow/finish/abstract.mk LEVEL=rls_tile abstract
 
 signoff-tile-signoff:
+	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/rls_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_tile | tee $(SIGNOFF_OUT)/rls_tile.txt
 	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_tile.txt)
 
@@ -306,6 +307,7 @@ signoff-top-layout:
 	$(level_make) LEVEL=rls_top route gds
 
 signoff-top-signoff:
+	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/rls_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top | tee $(SIGNOFF_OUT)/rls_top.txt
 	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top.txt)
 
