@@ -6,8 +6,10 @@ The plan of Jatropha-RLS was reviewed against the requirements before design
 work began. Each fault was shown with a concrete failing case, worked through
 the plan or through its budgets, and the plan was then fixed. Rows R1 to R12
 and the check of the weight output port come from the first review, row R13
-from a review of the routed design, and rows R14 to R16 from the review of the
-weight-set status of release 1.2, which is made as an ECO. Rows S1 to S3 come from a second review of
+from a review of the routed design, rows R14 to R16 from the review of the
+weight-set status of release 1.2, which release 1.2 made as an ECO, and rows
+R17 to R20 from the review of release 1.3, the base for changes in the metal
+layers alone. Rows S1 to S3 come from a second review of
 the fixed plan, which found them by reading, and nothing was run for it.
 Figures that depend on the micro-rotation count are given at M = 18, the count
 now in use. The last column names the bench case or flow check that covers each
@@ -175,7 +177,7 @@ row. Its results are recorded with the runs, not here.
        9, with the last weight taken at the east zone's reset edge (lost) and
        one edge earlier (counted), each with a read answered OKAY before the
        register file's reset and reads of STATUS and WT_SETS first after it.
-       Proof ``weight_status`` (``make eco-formal``).
+       Proof ``weight_status`` (``make formal``).
    * - R15
      - The floorplan check reads utilization from the DEF it is given. The
        routed release 1.1 top holds 4,481.9 um² of cells against 4,212 um² at
@@ -185,8 +187,9 @@ row. Its results are recorded with the runs, not here.
      - On the ECO'd top the utilization item takes the release 1.1 placed
        area plus the area that the ECO adds. The other items read the ECO'd
        DEF.
-     - Floorplan check of the ECO'd top (``make eco-floorplan-check``), with
-       the added area from the ECO's final step.
+     - Floorplan check of the ECO'd top (``make eco-floorplan-check`` in
+       release 1.2, commit bfccb18), with the added area from the ECO's
+       final step.
    * - R16
      - ``wt_last`` is transferred at edge T and WT_PENDING reads 0 from the
        next served read, but a registered detector updates WT_DONE and
@@ -203,6 +206,55 @@ row. Its results are recorded with the runs, not here.
        before the ``wt_last`` transfer to three after, and clears that reach
        the register file from one cycle before the set to two after, over 12
        sets. Proof ``weight_status``.
+   * - R17
+     - The spare cluster ties every logic input low, the flip-flops' SE
+       included. The scan stitching collects only flip-flops whose SE is on
+       ``scan_en``, and the scan swap skips those that are already scan
+       flip-flops, so the 32 spare flip-flops of each tile and those of the
+       top stay off the chains. The floorplan check's scan coverage then
+       fails with 32 unchained in the tile.
+     - serious
+     - The cluster wrappers have ports ``clk`` and ``scan_en``, and SE is on
+       ``scan_en``. Only the gate inputs, D and SI are tied low, and the
+       stitching takes each flip-flop into a chain through SI and QN.
+     - Floorplan check item ``spare_chains`` (every spare flip-flop on a
+       chain and on ``clk``), and the scan shift simulation through every
+       chain of both routed levels (``make scan-sim SCAN_STAGE=final``).
+   * - R18
+     - The return-stage registers and the clock trunk buffers sit in the
+       channel windows. With a grid over the zones only, the window between
+       ``u_tile_3`` and ``u_tile_4`` is about 330 um from the nearest
+       cluster, so the distance item fails, or a metal fix in return stages
+       1 to 7 must route across tiles.
+     - serious
+     - Each channel window holds a small cluster (scan flip-flop, buffer,
+       inverter, NAND2, tie-low) after its return stage's cells. The window
+       check allows the spare kind, and the distance item covers the windows
+       as well as the zones.
+     - Floorplan check items ``spare_distance`` and ``window_cells`` on the
+       placed and the routed top (``make floorplan-check`` and ``make
+       floorplan-check-final``, ``LEVEL=rls_top``).
+   * - R19
+     - The tile pitch is the tile's width plus 6.912 um, rounded up to
+       0.432 um, so it grows by 0.432 um. Over seven pitches, with the
+       rounding of the east edge, the row grows by 3.456 um, not 2.2 um. With
+       the top's spares and the weight-set logic the die is about
+       68,830 um², which leaves about 170 um² under the die-area goal, not
+       300 um².
+     - moderate
+     - The specification derives the growth and the margin of about 1.9 um
+       of length, and the top's margins, halos and zone widths do not grow
+       beyond what the change needs.
+     - Goal ``die_area_um2`` of the top's sign-off run.
+   * - R20
+     - The weight-set status proof reads only the register file and its
+       checker. With ``rls_revision`` instantiated inside the register file,
+       the proof finds neither the wrapper nor a model of the tie cells and
+       stops elaborating.
+     - moderate
+     - ``rls_revision`` is instantiated in ``rls_top``, and the register file
+       takes the revision on its port ``revision[7:0]``.
+     - ``make formal`` with the proof ``weight_status``, in CI.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
        latency of 600 ps at the east end.
@@ -264,3 +316,17 @@ byte strobes and writes to 0x048, the wrap of the count (no sooner than about
 register by register, the placement space (about 15 um², 0.2 points of
 utilization), scan (one chain grows by the new flip-flops), and the shift and
 test modes.
+
+The review of release 1.3 found these parts of the change sound: the tile at
+276 rows (58.8% utilization and a die of 5,879.8 um² against the goal of 5,780
+to 5,900 um², where 277 rows would give 5,921 um²), a cluster of about 1.5 to
+1.7 um², the spare flip-flops' clock power of about 1.2 uW each against the
+tile's 0.32 mW of margin to its power goal, no unconstrained endpoint (the
+spare flip-flops are clocked, and tie-driven pins already pass at the top),
+nothing in the wrappers for the mutant draw, equivalence and gate simulation
+with ``scan_en`` held at 0, the tile's list of power sources, the channel
+width of 7.128 um, and tile pin offsets that follow the core height. Three
+points were fixed in the wording only: a change that needs a spare
+flip-flop's true output uses a spare inverter too, because QN is its only
+output, the tile's spare distance is given as x plus y, as wires run, and the
+tie-fanout repair leaves the spare and revision tie cells alone.

@@ -7,11 +7,12 @@ equalizer. The modem chip carries two copies of it, one per radio carrier. Each
 copy is the hard block ``rls_top`` on ASAP7 at 1.0 GHz, which contains eight
 instances of the hard macro ``rls_tile``, four history SRAMs
 (``fakeregfile_128x64``) and one checkpoint SRAM (``fakeram_256x64``). The
-block is a long rectangle with the tiles in one row. Its die is 87.21 um high
-(power document, section Supply entry points) and 68,191 um² in area (run
-record Top sign-off). Symbols and references enter on the west edge, weights
-leave on the east edge, and the AXI4-Lite slave, the clocks, the resets and
-the test pins are on the south edge.
+block is a long rectangle with the tiles in one row. In release 1.3 its die
+is 787.104 um long and 87.48 um high, 68,856 um² (layout of commit 8e2b52d). The die of release 1.1
+was 87.21 um high and 68,191 um² in area (run record Top sign-off). Symbols
+and references enter on the west edge, weights leave on the east edge, and the
+AXI4-Lite slave, the clocks, the resets and the test pins are on the south
+edge.
 
 The two copies share no signal, so their clocks, resets, scan chains and
 supply feeds are connected separately for each copy as given below. Both
@@ -81,16 +82,19 @@ Both pin maps are generated from the routed LEF by ``doc/pins/pin_map.py``
 and are committed beside it. They give each pin's direction, edge, layer and
 position along the edge.
 
-Release 1.2 changes the top by an ECO on its routed release 1.1 database
-(specification, section Weight-set status). ``make handoff`` then delivers the
-top from ``build/eco/weight_status/final/``, and the tile as before. Of the
-top's views, the GDS, the netlist, the SPEF and the Liberty views are new,
-because the ECO adds 107 cells to the register file and routes their nets
-(run record ECO of release 1.2). The SDC files are written again from the
-ECO'd top in the same way. The LEF and the pin map are those of release 1.1:
-the ECO moves no pin and changes neither the outline nor the supply straps,
-and the hand-off check ``release`` compares the delivered LEF with one written
-from the release 1.1 top. Every view of the tile is unchanged.
+Release 1.3 is a new base of both levels, laid out again from RTL with the
+spare cells and the metal revision field (`Spare cells and metal changes`_),
+so every view of both levels is new. ``make handoff`` delivers both levels
+from ``build/<level>/final/``. The tile's outline grows from 76.41 um to
+76.68 um square (276 rows). Its pins keep their edges, order and layers, and
+their offsets along each edge scale with the new side, so the tile's LEF and
+pin map change, and the top places the tiles at a pitch of 83.808 um. The
+GDS, netlist, SPEF and Liberty views of both levels are new, and the SDC files
+are written again from the new layouts. The top's die grows to 87.48 um by
+787.104 um, so the top's LEF, supply straps and pin map
+change as well, and the bump map of `Supplies`_ must be generated again for
+the new outline. Figures in this document that were measured on a layout are
+those of release 1.1 unless the text names release 1.3.
 
 Corners and modes
 -----------------
@@ -269,9 +273,9 @@ the west and east edges, and the other pins on M5 on the south edge.
 
 The east pins sit at the same offsets and on the same layers as the west pins,
 so a chain wire runs straight across the channel between two tiles, which is
-6.97 um wide (run record Top on the routed tile, to GDS). Each chain pin is
-registered inside the tile. The top reaches the south pins on M6 and M7 above
-the tiles.
+7.128 um wide in release 1.3 (6.97 um in release 1.1, run record Top on the
+routed tile, to GDS). Each chain pin is registered inside the tile. The top
+reaches the south pins on M6 and M7 above the tiles.
 
 Clocks
 ======
@@ -512,10 +516,11 @@ Scan
 The block has 8 scan chains of muxed-D scan flip-flops, from ``scan_in[7:0]``
 to ``scan_out[7:0]``. Chain i runs through the top's own flip-flops and then
 through chain i of ``u_tile_0`` to ``u_tile_7`` in that order. All flip-flops
-are on a chain except the four of the two reset synchronizers, which have an
-asynchronous clear. Scan flip-flops have no asynchronous reset. The layout
-flow swaps the scan flip-flops in and stitches the chains by location, so the
-chain lengths are known only from the stitched netlist.
+are on a chain, the spare flip-flops included, except the four of the two
+reset synchronizers, which have an asynchronous clear. Scan flip-flops have no
+asynchronous reset. The layout flow swaps the scan flip-flops in and stitches
+the chains by location, so the chain lengths are known only from the stitched
+netlist.
 
 .. list-table:: Scan control
    :header-rows: 1
@@ -533,15 +538,17 @@ chain lengths are known only from the stitched netlist.
      - shift clock, 100 MHz (10 ns)
 
 Each tile's chains hold 620 flip-flops (chains 0, 2, 4 and 6) or 621 (chains
-1, 3, 5 and 7) in the routed tile of release 1.1, which release 1.2 keeps. The
-top's share depends on the top's layout. On the release 1.1 top, built at
-commit b9d50bf, the chain trace of ``make scan-sim LEVEL=rls_top
-SCAN_STAGE=final``, whose shift of 45,948 bits found none wrong (run record
-Release 1.1), gives the lengths below. The ECO of release 1.2 puts its 21 new
-flip-flops into chain 5 and changes no other chain (run record ECO of release
-1.2).
+1, 3, 5 and 7) in the routed tile of release 1.1. The top's share depends on
+the top's layout. On the release 1.1 top, built at commit b9d50bf, the chain
+trace of ``make scan-sim LEVEL=rls_top SCAN_STAGE=final``, whose shift of
+45,948 bits found none wrong (run record Release 1.1), gives the lengths
+below. Release 1.3 adds the 32 spare flip-flops of each tile and the 55 of the
+top to the chains, which the stitching spreads by location. In the release
+1.3 layout (commit 8e2b52d) each tile's chains hold 624 flip-flops (chains 0,
+2, 4 and 6) or 625 (chains 1, 3, 5 and 7), the top's own share is 770 in every
+chain, and the whole chains are 5,762 or 5,770 long.
 
-.. list-table:: Scan chains of rls_top, layout of commit b9d50bf and release 1.2
+.. list-table:: Scan chains of rls_top, layout of commit b9d50bf
    :header-rows: 1
 
    * - Chain
@@ -569,9 +576,9 @@ flip-flops into chain 5 and changes no other chain (run record ECO of release
      - 620
      - 5,720
    * - 5
-     - 760 (1.2: 781)
+     - 760
      - 621
-     - 5,728 (1.2: 5,749)
+     - 5,728
    * - 6
      - 760
      - 620
@@ -582,16 +589,131 @@ flip-flops into chain 5 and changes no other chain (run record ECO of release
      - 5,730
 
 The trace writes each chain's length and whether it inverts to
-``build/scan_sim/final/rls_top/chains.txt`` for the layout at hand, and to
-``build/eco/weight_status/scan_sim/final/rls_top/chains.txt`` for the ECO'd
-top. On the release 1.1 top no chain inverts. On the release 1.2 top chain 5
-inverts, because the scan flip-flops have only an inverted output and the ECO
-adds an odd number of them, and the other chains do not.
+``build/scan_sim/final/<level>/chains.txt`` for the layout at hand. The scan
+flip-flops have only an inverted output, so a chain with an odd number of
+them inverts. On the release 1.1 top no chain inverts. In release 1.3 the
+tile's chains 1, 3, 5 and 7 invert within the tile, and no chain of the top
+inverts end to end.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of
 ``scan_en`` for ten core clock cycles from the pin, which is one scan clock
 period.
+
+Spare cells and metal changes
+=============================
+
+Release 1.3 is a base for changes in the metal layers alone. Both levels hold
+clusters of spare cells, and the top holds a metal revision field in ID[7:0]
+(specification, section Spare cells and metal revision). A change inside the
+tile changes all eight instances, since they share one layout.
+
+Spare cells
+-----------
+
+.. list-table:: Spare clusters by level
+   :header-rows: 1
+   :widths: 11 25 34 30
+
+   * - Level
+     - Instances
+     - Grid
+     - Content of each cluster
+   * - ``rls_tile``
+     - ``u_spare_0`` to ``u_spare_15``
+     - 4 by 4 over the core, at a pitch of 18.63 um in x and y
+     - ``u_flop_0`` and ``u_flop_1`` (``SDFHx1``), ``u_inv_0`` and
+       ``u_inv_1`` (``INVx1``), ``u_nand2_0`` and ``u_nand2_1``
+       (``NAND2x1``), ``u_nor2_0`` and ``u_nor2_1`` (``NOR2x1``), ``u_ao21``
+       (``AO21x1``), ``u_aoi22`` (``AOI22x1``), ``u_xor2`` (``XOR2x1``),
+       ``u_buf`` (``BUFx4``), ``u_tie_lo`` (``TIELOx1``)
+   * - ``rls_top``
+     - ``u_spare_0`` to ``u_spare_15``
+     - 4 by 4 over the west zone, at a pitch of at most 25 um (20.79 um in y)
+     - as in the tile
+   * - ``rls_top``
+     - ``u_spare_16`` to ``u_spare_23``
+     - 2 by 4 over the east zone, at a pitch of at most 25 um (20.79 um in y)
+     - as in the tile
+   * - ``rls_top``
+     - ``u_spare_window_0`` to ``u_spare_window_6``
+     - one in the open window of each channel, ``u_spare_window_k`` between
+       ``u_tile_k`` and ``u_tile_k+1`` beside return stage k + 1
+     - ``u_flop_0`` (``SDFHx1``), ``u_inv_0`` (``INVx1``), ``u_nand2_0``
+       (``NAND2x1``), ``u_buf`` (``BUFx4``), ``u_tie_lo`` (``TIELOx1``)
+
+Every cell is regular threshold (``_ASAP7_75t_R``). A cell's full name is the
+cluster's name and its own, for example ``u_spare_5.u_nor2_1``. The clusters of
+a grid are numbered from its south-west corner, west to east along a row and
+then row by row northward. The floorplan check holds the largest distance from
+any row site to the nearest cluster to 19 um in the tile and 25 um at the top,
+measured x plus y, channel windows included.
+
+In the base, every gate input and each flip-flop's D are on the cluster's
+tie-low net, and the gate outputs are open. Each flip-flop is clocked by the
+level's core clock tree, its SE is on ``scan_en``, its SI is on its scan chain
+and its QN drives the next SI of that chain.
+
+.. list-table:: Use of a spare cell in a metal change
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cell
+     - Connections that the change makes
+   * - Gate or buffer
+     - Each input that the function uses is cut from the tie net and joined
+       to its new driver. An unused input stays on the tie net where a low
+       level suits the function, and otherwise joins a used input. The
+       output, open in the base, is joined to its new loads.
+   * - Flip-flop
+     - D is cut from the tie net and joined to the new source. The function
+       reads QN, the flip-flop's only output, which also keeps driving the
+       next SI of its chain, and a spare inverter gives the true value where
+       it is needed. CLK and SE stay as they are. SI stays on its chain. A
+       change that takes a flip-flop out of a chain rejoins the chain from
+       the flip-flop before it to the one after it.
+   * - Tie-low
+     - Stays in place, driving every spare input left on the tie net.
+
+A change uses the cells of the clusters nearest the logic that it alters, and
+its new wires run on the routing layers, M2 to M5 in the tile and M2 to M7 at
+the top, with vias down to the cells' pins. Every change also raises the
+metal revision, and a change that moves a flip-flop in or out of a chain
+needs its chains traced again.
+
+Metal revision field
+--------------------
+
+Bit b of ID[7:0] is the net ``revision[b]`` at the register file's input. In
+``u_revision`` it is joined to the output of one of two tie cells that sit
+side by side on one row beside the bit's load in the register file's read mux:
+``u_revision.u_rev_hi_b`` (``TIEHIx1_ASAP7_75t_R``, output H) or
+``u_revision.u_rev_lo_b`` (``TIELOx1_ASAP7_75t_R``, output L). The other
+cell's output is open.
+
+.. list-table:: Moving a revision bit
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change of bit b
+     - The bit's net leaves
+     - and joins
+   * - 0 to 1 (set)
+     - ``u_revision.u_rev_lo_b/L``
+     - ``u_revision.u_rev_hi_b/H``
+   * - 1 to 0 (clear)
+     - ``u_revision.u_rev_hi_b/H``
+     - ``u_revision.u_rev_lo_b/L``
+
+Release 1.3 reads 0x01, with bit 0 on ``u_rev_hi_0/H`` and bits 1 to 7 on
+their ``u_rev_lo_b/L``. Raising it to 0x02, for example, clears bit 0 and sets
+bit 1. Both tie outputs are pins on M1, so the move changes only the bit
+net's wiring near the two cells. In the release 1.3 layout each pair stands
+within 0.8 um, and the bit nets run on M1 and M2 (bit 6 also on M3), so the
+move changes M1 to M3 and their vias. The
+field is in the top alone, so a revision change leaves the tile as it is. The
+floorplan check reads the revision from the layout against its target value,
+which must be raised with the change.
 
 Port budgets
 ============

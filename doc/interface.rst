@@ -433,7 +433,9 @@ response.
    * - 0x000
      - ID
      - RO
-     - 0x524C5301
+     - [31:8] 0x524C53, fixed. [7:0] metal revision, 0x01 in release 1.3,
+       so the register reads 0x524C5301. A change made in the metal layers
+       alone raises the revision.
    * - 0x004
      - CONTROL
      - RW

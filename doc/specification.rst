@@ -1156,9 +1156,17 @@ micro-rotation adds about 175 to 220 um² of core, so the estimate at M = 18 is
 a side of 75.4 to 76.0 um. Trial synthesis at M = 18 gave 15,693 cells and
 2,589 um² of cell area, about 35% under the estimate. Release 1.0 sized the
 core from the synthesized netlist at 58% utilization, which gave 275 rows
-(74.25 um square, a 76.41 um die), smaller than the estimate. From release 1.1
-the core keeps those 275 rows, so that the outline and the pins stay where the
-top's floorplan expects them.
+(74.25 um square, a 76.41 um die), smaller than the estimate. Releases 1.1 and
+1.2 kept those 275 rows, so that the outline and the pins stayed where the
+top's floorplan expected them.
+
+The 16 spare clusters of release 1.3 add 27.5 um² of cells (`Spare cells and
+metal revision`_), which would put the 275-row core at 59.2%, above the
+floorplan check's bound of 59%. The core therefore has 276 rows and is
+74.52 um square, and the die is 76.68 um square (5,879.8 um²). That is inside
+the die-area goal of 5,780 to 5,900 um², which a 277-row die (5,921 um²) would
+leave. The pins keep their edges, order and layers, and their offsets along
+each edge scale with the side.
 
 The data path is folded into a U so that the start and the end of the pipeline
 meet at the storage. The 35 entries and the read mux sit in the middle of the
@@ -1221,15 +1229,30 @@ Each channel keeps one open window at its south end, 12.96 um high: the sites
 of the clock trunk's buffers, and above them those of the return stage that
 sits west of the next tile. Only these cells stand in a window: taps, the tie
 cells of the next tile's ``cfg_tile_index``, clock buffers, the return stage's
-registers and gates with the buffers that repair adds between them, and
-repeaters of nets that run across a tile, which have no other sites on the
-row. The registers at which a signal arrives after crossing the row (the
-``u_east`` set registers, ``u_east.reset_n``, ``buffer_empty_status`` and
+registers and gates with the buffers that repair adds between them, the
+window's small spare cluster, and repeaters of nets that run across a tile,
+which have no other sites on the row. The registers at which a signal arrives
+after crossing the row (the ``u_east`` set registers, ``u_east.reset_n``, ``buffer_empty_status`` and
 ``u_west.buffer_empty_input``) sit beside the end tile where the signal
 arrives, east of ``u_tile_7`` or west of ``u_tile_0``. The scan outputs leave
 straight under the scan-out pins of ``u_tile_7``, across the blocked strip,
 and their port buffers sit in the east zone beside ``u_tile_7``. The floorplan check counts each window's cells by kind and fails
 on any other kind (run record Top channel windows).
+
+The core is the tile's height with a south strip of 4.32 um and a north strip
+of 2.16 um, rounded up to whole rows, and the die adds a margin of 2.16 um on
+each side. With the release 1.3 tile that is 308 rows (83.16 um) and a die
+87.48 um high, 0.27 um more than in release 1.2. The tile pitch is the tile's
+width plus 6.912 um, rounded up to 0.432 um, which gives 83.808 um instead of
+83.376 um and channels 7.128 um wide. The seven pitches and the wider tile,
+with the rounding of the east edge, make the row 3.456 um longer. The zones follow from the
+synthesized area, in which the top's spare and revision cells (46.5 um²) and
+the weight-set logic now stand, and they widen by about 1.4 um. The die is
+about 786.8 by 87.48 um by this estimate, or about 68,830 um², against the
+die-area goal of at most 69,000 um². That leaves about 170 um², or about
+1.9 um of length, so the top's margins, halos and zone widths must not grow
+beyond what these changes need. The release 1.3 layout (commit 8e2b52d) came
+out at 787.104 by 87.48 um, or 68,856 um².
 
 ``clk`` enters at the middle of the south edge, and a trunk on M7 runs along
 the row, with its buffers in the channels. Top signals to the tiles' south pins
@@ -1247,6 +1270,200 @@ free. M8 and M9 carry power only.
      - weight link
    * - South
      - AXI4-Lite, clocks, resets and test
+
+Spare cells and metal revision
+==============================
+
+From release 1.3 both levels hold spare cells, and the top holds a revision
+field that the metal layers set. A later fix can then be made in the metal
+layers alone, on the base layers of release 1.3, with no new cell.
+
+Spare clusters
+--------------
+
+Spare cells are kit cells instantiated in the RTL, so that simulation,
+synthesis, equivalence checking and the layout all hold the same cells. They
+are grouped in clusters, each an instance of ``rls_spare_cluster`` or of the
+smaller ``rls_spare_cluster_small``. Both wrappers contain cell instances and
+nets only, and every cell is regular threshold (suffix ``_ASAP7_75t_R``).
+
+.. list-table:: Content of a spare cluster
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Cell
+     - Instances
+     - ``rls_spare_cluster``
+     - ``rls_spare_cluster_small``
+   * - ``SDFHx1``
+     - ``u_flop_0``, ``u_flop_1``
+     - 2
+     - 1
+   * - ``INVx1``
+     - ``u_inv_0``, ``u_inv_1``
+     - 2
+     - 1
+   * - ``NAND2x1``
+     - ``u_nand2_0``, ``u_nand2_1``
+     - 2
+     - 1
+   * - ``NOR2x1``
+     - ``u_nor2_0``, ``u_nor2_1``
+     - 2
+     - 0
+   * - ``AO21x1``
+     - ``u_ao21``
+     - 1
+     - 0
+   * - ``AOI22x1``
+     - ``u_aoi22``
+     - 1
+     - 0
+   * - ``XOR2x1``
+     - ``u_xor2``
+     - 1
+     - 0
+   * - ``BUFx4``
+     - ``u_buf``
+     - 1
+     - 1
+   * - ``TIELOx1``
+     - ``u_tie_lo``
+     - 1
+     - 1
+   * - Cell area
+     -
+     - 1.72 um²
+     - 0.64 um²
+
+The small cluster holds the first instance of each of its kinds.
+
+.. list-table:: Spare clusters by level
+   :header-rows: 1
+   :widths: 11 24 22 25 18
+
+   * - Level
+     - Instances
+     - Wrapper
+     - Place
+     - Pitch (x, y)
+   * - ``rls_tile``
+     - ``u_spare_0`` to ``u_spare_15``
+     - ``rls_spare_cluster``
+     - 4 by 4 grid over the core
+     - 18.63 um, 18.63 um
+   * - ``rls_top``
+     - ``u_spare_0`` to ``u_spare_15``
+     - ``rls_spare_cluster``
+     - 4 by 4 grid over the west zone
+     - 21.90 um, 20.79 um
+   * - ``rls_top``
+     - ``u_spare_16`` to ``u_spare_23``
+     - ``rls_spare_cluster``
+     - 2 by 4 grid over the east zone
+     - 15.39 um, 20.79 um
+   * - ``rls_top``
+     - ``u_spare_window_0`` to ``u_spare_window_6``
+     - ``rls_spare_cluster_small``
+     - ``u_spare_window_k`` in the open window of the channel between
+       ``u_tile_k`` and ``u_tile_k+1``, after the cells of that window's
+       return stage
+     -
+
+.. list-table:: Spare and revision cells by level
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Spare cells
+     - Spare flip-flops
+     - Revision cells
+     - Cell area of both
+   * - ``rls_tile``
+     - 208
+     - 32
+     - 0
+     - 27.5 um²
+   * - ``rls_top``
+     - 347
+     - 55
+     - 16
+     - 46.5 um²
+
+The clusters of a grid are numbered from its south-west corner, west to east
+along a row and then row by row northward. Each grid point is the middle of
+its own cell of the grid, so in the tile every row site has a cluster within
+about 18.63 um, measured as wires run (x plus y). The floorplan packs a cluster's
+cells onto the free row sites nearest its point, widest first, with a gap of
+four sites (0.216 um) between cells so that the router can reach the many
+pins on the tie net. The cells are fixed before global placement, which
+places the rest around them. At the top a zone's grid is as many columns and
+rows as a pitch of at most 25 um needs, and a point that falls on an SRAM's
+keep-out takes the nearest free sites.
+
+The floorplan check holds each level to this plan. It checks the count and
+content of the clusters, each cluster within 2 um (x plus y) of its grid
+point, the pitch (at most 25 um, and 18.63 ± 2 um in the tile), and the
+largest distance, x plus y, from any row site to the nearest cluster, which
+must be at most 19 um in the tile and 25 um at the top, windows included. It
+also checks that every spare flip-flop is on a scan chain and is clocked
+from ``clk``.
+
+Each cluster has the ports ``clk`` and ``scan_en``, joined to the level's own
+``clk`` and ``scan_en``. Every gate input and each flip-flop's D and SI are
+tied to the cluster's ``u_tie_lo``, and the gate outputs and QN are open in
+the RTL. The flip-flops are clocked by the level's core clock tree, and their
+SE is ``scan_en``. The scan stitching moves SI onto the chain and takes QN to
+the next SI, as for every other flip-flop, so the base keeps full scan and
+has no unclocked endpoint. QN is the kit flip-flop's only output, so a change
+that needs the true value uses a spare inverter as well.
+
+The spare cells are kept from synthesis to the end of the flow. Synthesis
+keeps them by query, and from global placement no step may remove, size or
+buffer a spare cell or buffer a net inside a cluster. The flip-flops are held
+in the same way once the clock tree is built, because the tree builder must
+still connect them. The tie-fanout repair leaves the spare tie cells alone.
+Spare and revision cells count in each level's cell area and utilization.
+
+Metal revision field
+--------------------
+
+ID[7:0] is the metal revision (interface specification, section Register
+map). It comes from ``rls_revision``, instance ``u_revision`` in ``rls_top``,
+which holds two tie cells for each bit b: ``u_rev_hi_b``
+(``TIEHIx1_ASAP7_75t_R``, output H) and ``u_rev_lo_b``
+(``TIELOx1_ASAP7_75t_R``, output L). The bit's net ``revision[b]`` is joined
+to one of them, and the other cell's output is open. The eight nets reach the
+register file on its port ``revision[7:0]``, so that the register file and
+its proof hold no kit cell.
+
+.. list-table:: Revision bits in release 1.3
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Bit
+     - Value
+     - Cell driving the bit
+     - Cell with its output open
+   * - 0
+     - 1
+     - ``u_rev_hi_0``
+     - ``u_rev_lo_0``
+   * - 1 to 7
+     - 0
+     - ``u_rev_lo_b``
+     - ``u_rev_hi_b``
+
+Release 1.3 therefore reads 0x01, and ID reads 0x524C5301 as before. A change
+in the metal layers alone raises the revision by moving bit nets to the other
+cell of their pair, so no revision needs a new cell. Global placement draws
+each bit's driving cell to its load in the register file's read mux, and the
+other cell of the pair is put beside it on the same row, so that the move
+takes only a short wire. The revision cells and their nets are kept from
+synthesis to the end like the spare cells, and the tie-fanout repair leaves
+them alone. The floorplan check reads the revision from the cells'
+connections and fails unless it is the target value and every bit reaches
+the register file.
 
 Budgets
 =======
@@ -1401,7 +1618,15 @@ changing function, ports, latency or update interval, and both levels are
 rebuilt from synthesis. Each change answers a row of the power table of release
 1.0 (run record Power of release 1.0) and is described in `Power`_.
 
-Release 1.2 adds the weight-set status (`Weight-set status`_) as an ECO on the
-routed release 1.1 top. The release 1.1 RTL, bench and scripts stay in place,
-the change to the register file and the top, the model and the bench are
-patches in ``eco/weight_status/``, and the tile is not changed.
+Release 1.2 added the weight-set status (`Weight-set status`_) to the
+register file and the top, and did not change the tile. Release 1.2 is built
+from commit bfccb18.
+
+Release 1.3 is a new base of both levels, laid out again from RTL. The
+weight-set status is part of the RTL of the register file and the top, and
+synthesis builds it like any other logic. Both levels hold spare cells, and
+the top holds a metal revision field (`Spare cells and metal revision`_).
+Function, ports, latency, update interval and register map are those of
+release 1.2, except that ID[7:0] now gives the metal revision. A later change
+to this base is made in the metal layers alone, with the spare cells, and it
+raises the revision.
