@@ -85,7 +85,6 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 # the placed DEF against the floorplan and scan targets, and the routed one (floorplan-check-final)
-.PHONY: floorplan-check-final
 floorplan-check: $(PLACED_DEF)
 	$(call run_floorplan_check,$(PLACED_DEF),$(BUILD)/floorplan_check)
 
@@ -245,8 +244,16 @@ include flow/finish/finish.mk
 -include flow/checks/measure.mk
 -include flow/handoff/handoff.mk
 
-# the floorplan check on the routed DEF
-floorplan-check-final: $(FINAL_DEF)
+# the floorplan check on the routed DEF, whose utilization is judged on the placed design's cell area
+# from the check of the placed DEF
+.PHONY: floorplan-check-final
+floorplan-check-final: floorplan-check $(FINAL_DEF)
+	@area=$$(sed -n 's/^PASS utilization: .*(cells \([0-9.]*\) um2 over .*/\1/p' $(BUILD)/floorplan_check/check.log); \
+	  test -n "$$area" || { echo "no passed utilization in $(BUILD)/floorplan_check/check.log"; exit 1; }; \
+	  export FLOORPLAN_PLACED_AREA_UM2=$$area; \
+	  $(MAKE) --no-print-directory floorplan-check-routed
+.PHONY: floorplan-check-routed
+floorplan-check-routed:
 	$(call run_floorplan_check,$(FINAL_DEF),$(BUILD)/floorplan_check_final)
 
 # the four-state simulation of the routed top, with the tile's routed netlist in every tile

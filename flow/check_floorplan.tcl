@@ -7,12 +7,22 @@ set flow_dir [file join [file dirname [info script]] $level]
 set utilization_below 0.02
 set utilization_above 0.01
 set channel_limit 10.0
+# Spare clusters stand at most spare_pitch_limit apart, a set pitch within spare_pitch_tolerance, and
+# each within spare_offset (x plus y) of its grid point.
+set spare_pitch_limit 25.0
+set spare_pitch_tolerance 2.0
+set spare_offset 2.0
 set targets {
   rls_tile {
     utilization 0.58
     top_layer M5
     edges {west {chain_in_*} east {chain_out_*} south {clk rst_n cfg_tile_index* scan_en scan_in* scan_out*}}
     chains 8
+    spare_clusters 16
+    window_spares 0
+    spare_grid {core {4 4}}
+    spare_pitch 18.63
+    spare_distance 19.0
   }
   rls_top {
     utilization 0.53
@@ -22,6 +32,11 @@ set targets {
     tiles 8
     tile_master rls_tile
     tile_top_layer M5
+    spare_clusters 24
+    window_spares 7
+    spare_grid {west {4 4} east {2 4}}
+    spare_distance 25.0
+    revision 0x01
   }
 }
 if {![dict exists $targets $level]} {
@@ -227,19 +242,17 @@ foreach row [$block getRows] {
 if {$placeable <= 0} {
   result utilization 0 "no placeable rows"
 } else {
-  # On a routed layout that an ECO changed, the own cell area is the placed figure of the release that
-  # it started from plus the area of the cells that the ECO added (FLOORPLAN_PLACED_AREA_UM2,
-  # FLOORPLAN_ADDED_AREA_UM2), since the tree and the repairs after placement are not counted.
+  # The target holds for the placed design. On a routed layout, whose clock tree and repair cells
+  # are not counted, the cell area is the placed design's (FLOORPLAN_PLACED_AREA_UM2).
   set area_source "cells"
   if {[info exists ::env(FLOORPLAN_PLACED_AREA_UM2)]} {
     set placed_area $::env(FLOORPLAN_PLACED_AREA_UM2)
-    set added_area $::env(FLOORPLAN_ADDED_AREA_UM2)
-    if {![string is double -strict $placed_area] || ![string is double -strict $added_area]} {
-      result utilization 0 "placed area '$placed_area' or added area '$added_area' is no number"
+    if {![string is double -strict $placed_area]} {
+      result utilization 0 "placed area '$placed_area' is no number"
       finish
     }
-    set cell_area [expr {$placed_area + $added_area}]
-    set area_source [format "placed cells %.1f um2 and %.1f um2 added, that is" $placed_area $added_area]
+    set area_source [format "cells %.1f um2 in this layout, placed cells" $cell_area]
+    set cell_area $placed_area
   }
   set utilization [expr {$cell_area / $placeable}]
   set goal [dict get $target utilization]
@@ -742,9 +755,437 @@ if {$sync_pattern eq ""} {
   result scan_ends [expr {[llength $sync_ends] == 0}] "chains ending on a synchronizer's first stage: $sync_ends"
 }
 
+# spare clusters
+# A cluster is found by its cells' names: u_spare_<n> holds the full set, u_spare_window_<n> the small
+# set of a channel window.
+set spare_sets {
+  regular {
+    u_tie_lo TIELOx1_ASAP7_75t_R
+    u_flop_0 SDFHx1_ASAP7_75t_R
+    u_flop_1 SDFHx1_ASAP7_75t_R
+    u_inv_0 INVx1_ASAP7_75t_R
+    u_inv_1 INVx1_ASAP7_75t_R
+    u_nand2_0 NAND2x1_ASAP7_75t_R
+    u_nand2_1 NAND2x1_ASAP7_75t_R
+    u_nor2_0 NOR2x1_ASAP7_75t_R
+    u_nor2_1 NOR2x1_ASAP7_75t_R
+    u_ao21 AO21x1_ASAP7_75t_R
+    u_aoi22 AOI22x1_ASAP7_75t_R
+    u_xor2 XOR2x1_ASAP7_75t_R
+    u_buf BUFx4_ASAP7_75t_R
+  }
+  window {
+    u_tie_lo TIELOx1_ASAP7_75t_R
+    u_flop_0 SDFHx1_ASAP7_75t_R
+    u_inv_0 INVx1_ASAP7_75t_R
+    u_nand2_0 NAND2x1_ASAP7_75t_R
+    u_buf BUFx4_ASAP7_75t_R
+  }
+}
+set spare_counts [list regular [dict get $target spare_clusters] window [dict get $target window_spares]]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+set clusters {}
+set faults {}
+foreach inst $cells {
+  set name [plain_name $inst]
+  if {![string match u_spare_* $name]} {
+    continue
+  }
+  if {[regexp {^(u_spare_(?:window_)?[0-9]+)[./](.+)$} $name -> cluster cell]} {
+    dict set clusters $cluster $cell $inst
+  } else {
+    lappend faults "$name in no cluster"
+  }
+}
+
+set found {regular 0 window 0}
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+  regexp {^u_spare_(window_)?([0-9]+)$} $cluster -> window index
+  scan $index %d index
+  set kind [expr {$window ne "" ? "window" : "regular"}]
+  dict incr found $kind
+  if {$index >= [dict get $spare_counts $kind]} {
+    lappend faults "$cluster beyond the $kind count"
+  }
+  set members [dict get $clusters $cluster]
+  dict for {cell master} [dict get $spare_sets $kind] {
+    if {![dict exists $members $cell]} {
+      lappend faults "$cluster.$cell missing"
+    } elseif {[[[dict get $members $cell] getMaster] getName] ne $master} {
+      lappend faults "$cluster.$cell is [[[dict get $members $cell] getMaster] getName], not $master"
+    }
+  }
+  foreach cell [dict keys $members] {
+    if {![dict exists $spare_sets $kind $cell]} {
+      lappend faults "$cluster.$cell not in the $kind set"
+    }
+  }
+}
+dict for {kind count} $spare_counts {
+  for {set index 0} {$index < $count} {incr index} {
+    set cluster [expr {$kind eq "window" ? "u_spare_window_$index" : "u_spare_$index"}]
+    if {![dict exists $clusters $cluster]} {
+      lappend faults "$cluster missing"
+    }
+  }
+}
+result spare_count [expr {[llength $faults] == 0}] \
+  "[dict get $found regular] clusters and [dict get $found window] window clusters, [dict get $spare_counts regular] and [dict get $spare_counts window] expected; faults: [lrange $faults 0 9][expr {[llength $faults] > 10 ? " ..." : ""}]"
+
+# centre of each cluster's bounding box
+set centres {}
+dict for {cluster members} $clusters {
+  set boxes [lmap inst [dict values $members] {$inst getBBox}]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  dict set centres $cluster [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+}
+
+# grid
+# Each zone's grid point stands in the middle of its own cell of the zone. A point on a keep-out
+# moves to the nearest row site, as the floorplan does, and clusters are matched to points nearest
+# first.
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set rows_lx [tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]]
+set rows_ly [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
+set rows_ux [tcl::mathfunc::max {*}[lmap box $row_boxes {$box xMax}]]
+set rows_uy [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
+set zone_boxes [list core [list $rows_lx $rows_ly $rows_ux $rows_uy]]
+if {$level eq "rls_top" && [llength $tiles] > 0} {
+  set halo [expr {round([setting tile_halo 0] * $dbu)}]
+  set zone_boxes [list \
+    west [list $rows_lx $rows_ly [expr {[[[lindex $tiles 0] getBBox] xMin] - $halo}] $rows_uy] \
+    east [list [expr {[[[lindex $tiles end] getBBox] xMax] + $halo}] $rows_ly $rows_ux $rows_uy]]
+}
+
+proc nearest_site {x y x0 x1} {
+  set best ""
+  foreach box $::row_boxes {
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set site_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $site_x $site_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set points {}
+foreach {zone shape} [dict get $target spare_grid] {
+  lassign $shape columns rows
+  if {![dict exists $zone_boxes $zone]} {
+    continue
+  }
+  lassign [dict get $zone_boxes $zone] x0 y0 x1 y1
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
+      set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]
+      set aim [nearest_site $x $y $x0 $x1]
+      if {$aim eq ""} {
+        set aim [list $x $y]
+      }
+      dict set points [list $zone $column $row] $aim
+    }
+  }
+}
+
+set pairs {}
+dict for {cluster centre} $centres {
+  if {[string match u_spare_window_* $cluster]} {
+    continue
+  }
+  dict for {point aim} $points {
+    lappend pairs [list [expr {abs([lindex $centre 0] - [lindex $aim 0]) + abs([lindex $centre 1] - [lindex $aim 1])}] $cluster $point]
+  }
+}
+set at_point {}
+set matched {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance cluster point
+  if {![dict exists $at_point $point] && ![dict exists $matched $cluster]} {
+    dict set at_point $point $cluster
+    dict set matched $cluster $distance
+  }
+}
+
+set faults {}
+set worst_offset {-1 none}
+dict for {point aim} $points {
+  if {![dict exists $at_point $point]} {
+    lappend faults "no cluster at $point"
+    continue
+  }
+  set cluster [dict get $at_point $point]
+  set offset [um [dict get $matched $cluster]]
+  if {$offset > [lindex $worst_offset 0]} {
+    set worst_offset [list $offset $cluster]
+  }
+  if {$offset > $spare_offset} {
+    lappend faults [format "%s %.2f um from its point %s" $cluster $offset $point]
+  }
+}
+dict for {cluster centre} $centres {
+  if {![string match u_spare_window_* $cluster] && ![dict exists $matched $cluster]} {
+    lappend faults "$cluster on no grid point"
+  }
+}
+
+# pitch between neighbours on the grid, x in a row and y in a column
+set nominal [expr {[dict exists $target spare_pitch] ? [dict get $target spare_pitch] : ""}]
+set gaps {}
+dict for {point cluster} $at_point {
+  lassign $point zone column row
+  foreach {axis next} [list 0 [list $zone [expr {$column + 1}] $row] 1 [list $zone $column [expr {$row + 1}]]] {
+    if {![dict exists $at_point $next]} {
+      continue
+    }
+    set other [dict get $at_point $next]
+    set gap [um [expr {abs([lindex [dict get $centres $other] $axis] - [lindex [dict get $centres $cluster] $axis])}]]
+    lappend gaps $gap
+    if {$gap > $spare_pitch_limit || ($nominal ne "" && abs($gap - $nominal) > $spare_pitch_tolerance)} {
+      lappend faults [format "%s to %s %.2f um" $cluster $other $gap]
+    }
+  }
+}
+
+# a window cluster stands in the channel of its own number
+if {$level eq "rls_top"} {
+  dict for {cluster centre} $centres {
+    if {![regexp {^u_spare_window_([0-9]+)$} $cluster -> index]} {
+      continue
+    }
+    if {$index + 1 >= [llength $tiles] || [lindex $centre 0] <= [[[lindex $tiles $index] getBBox] xMax]
+        || [lindex $centre 0] >= [[[lindex $tiles [expr {$index + 1}]] getBBox] xMin]} {
+      lappend faults "$cluster outside channel $index"
+    }
+  }
+}
+set pitch_text [expr {[llength $gaps] > 0 ? [format "%.2f to %.2f um" [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]] : "none"}]
+set pitch_goal [expr {$nominal ne "" ? "$nominal +/- $spare_pitch_tolerance um" : "at most $spare_pitch_limit um"}]
+result spare_grid [expr {[llength $faults] == 0 && [llength $gaps] > 0}] \
+  [format "grid %s; pitch %s (%s); largest offset from a grid point %.2f um (%s, limit %.1f um); faults: %s%s" \
+    [dict get $target spare_grid] $pitch_text $pitch_goal {*}$worst_offset $spare_offset [lrange $faults 0 9] \
+    [expr {[llength $faults] > 10 ? " ..." : ""}]]
+
+# distance from every row site to the nearest cluster centre, x plus y
+# Between two neighbouring centres' x on a row, the distance through the centres to the west rises
+# and the distance through those to the east falls, so only the sites where the two meet and the row
+# ends need to be measured.
+set limit [dict get $target spare_distance]
+set worst {-1}
+set sites 0
+set spots [dict values $centres]
+set names [dict keys $centres]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set count [$row getSiteCount]
+  incr sites $count
+  if {[llength $spots] == 0} {
+    continue
+  }
+  set first [expr {[$box xMin] + $step / 2.0}]
+  set last [expr {$first + ($count - 1) * $step}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set marks [list $first $last]
+  foreach spot $spots {
+    if {[lindex $spot 0] > $first && [lindex $spot 0] < $last} {
+      lappend marks [lindex $spot 0]
+    }
+  }
+  set marks [lsort -real -unique $marks]
+  foreach low [lrange $marks 0 end-1] high [lrange $marks 1 end] {
+    set rise ""
+    set fall ""
+    foreach spot $spots {
+      lassign $spot spot_x spot_y
+      set height [expr {abs($spot_y - $y)}]
+      if {$spot_x <= $low && ($rise eq "" || $height - $spot_x < $rise)} {
+        set rise [expr {$height - $spot_x}]
+      }
+      if {$spot_x >= $high && ($fall eq "" || $height + $spot_x < $fall)} {
+        set fall [expr {$height + $spot_x}]
+      }
+    }
+    if {$rise eq ""} {
+      set meet $low
+    } elseif {$fall eq ""} {
+      set meet $high
+    } else {
+      set meet [expr {min(max(($fall - $rise) / 2.0, $low), $high)}]
+    }
+    set index [expr {int(floor(($meet - $first) / $step))}]
+    foreach site [list $index [expr {$index + 1}]] {
+      set x [expr {$first + $site * $step}]
+      if {$x < $low || $x > $high} {
+        continue
+      }
+      set distance [expr {min($rise eq "" ? inf : $x + $rise, $fall eq "" ? inf : $fall - $x)}]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $x $y]
+      }
+    }
+  }
+}
+if {[llength $worst] < 3} {
+  result spare_distance 0 "no spare clusters or no row sites"
+} else {
+  lassign $worst distance x y
+  set nearest ""
+  foreach name $names spot $spots {
+    set reach [expr {abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)}]
+    if {$nearest eq "" || $reach < [lindex $nearest 0]} {
+      set nearest [list $reach $name]
+    }
+  }
+  result spare_distance [expr {[um $distance] <= $limit}] \
+    [format "largest distance from a row site to the nearest cluster centre %.2f um, limit %.1f um, at site (%.3f %.3f) nearest %s; %d sites in %d rows" \
+      [um $distance] $limit [um $x] [um $y] [lindex $nearest 1] $sites [llength [$block getRows]]]
+}
+
+# spare flops on the chains and the core clock
+# The clock is traced from each flop's CLK pin back through buffers, inverters and clock gates.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[$master findMTerm GCLK] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_repeater $driver]} {
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      return "[$driver getName] ([$master getName])"
+    }
+  }
+  return ""
+}
+
+set spare_flops 0
+set unchained {}
+set unclocked {}
+dict for {cluster members} $clusters {
+  dict for {cell inst} $members {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    incr spare_flops
+    if {![dict exists $on_chain $inst]} {
+      lappend unchained [plain_name $inst]
+    }
+    set pin [$inst findITerm CLK]
+    set source [expr {$pin eq "NULL" ? "" : [clock_source [$pin getNet]]}]
+    if {$source ne "clk"} {
+      lappend unclocked "[plain_name $inst] from '$source'"
+    }
+  }
+}
+result spare_chains [expr {$spare_flops > 0 && [llength $unchained] == 0 && [llength $unclocked] == 0}] \
+  "$spare_flops spare flops; on no chain: [lrange $unchained 0 9]; not on clk: [lrange $unclocked 0 9]"
+
+# revision field
+# Each bit's net leaves the tie cell of the bit's value for the target revision and reaches the
+# register file, and the bit's other cell is in place with its output open.
+if {$level eq "rls_top"} {
+  set value [expr {[dict get $target revision]}]
+  set revision {}
+  foreach inst $cells {
+    if {[regexp {^u_revision[./]u_rev_(hi|lo)_([0-9]+)$} [plain_name $inst] -> polarity bit]} {
+      dict set revision $bit $polarity $inst
+    }
+  }
+
+  proc reaches_register_file {net} {
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match u_register_file* [plain_name $inst]]} {
+          return 1
+        }
+        if {[is_repeater $inst]} {
+          lappend queue [output_net $inst]
+        }
+      }
+    }
+    return 0
+  }
+
+  set faults {}
+  set read 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set want [expr {($value >> $bit) & 1 ? "hi" : "lo"}]
+    foreach polarity {hi lo} {
+      set cell u_revision.u_rev_${polarity}_$bit
+      set master [expr {$polarity eq "hi" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+      set pin [expr {$polarity eq "hi" ? "H" : "L"}]
+      if {![dict exists $revision $bit $polarity]} {
+        lappend faults "$cell missing"
+        continue
+      }
+      set inst [dict get $revision $bit $polarity]
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "$cell is [[$inst getMaster] getName], not $master"
+        continue
+      }
+      set net [[$inst findITerm $pin] getNet]
+      set driving [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)}]
+      if {$driving && $polarity eq "hi"} {
+        set read [expr {$read | (1 << $bit)}]
+      }
+      if {$polarity eq $want && !$driving} {
+        lappend faults "bit $bit not on $cell"
+      } elseif {$polarity ne $want && $driving} {
+        lappend faults "bit $bit on $cell"
+      } elseif {$polarity eq $want && ![reaches_register_file $net]} {
+        lappend faults "bit $bit from $cell reaches no u_register_file load"
+      }
+    }
+  }
+  result revision [expr {[llength $faults] == 0}] \
+    [format "tie cells read 0x%02X, target 0x%02X; faults: %s" $read $value [lrange $faults 0 9]]
+}
+
 # channel windows
 # Every cell in a channel is sorted by kind. Taps, the cfg_tile_index ties, clock buffers, the cells of
-# the return stage west of the next tile and repeaters of nets that run across a tile may sit there.
+# the return stage west of the next tile, the window spare clusters and repeaters of nets that run
+# across a tile may sit there.
 # Row-crossing registers belong beside the end tile where their signal arrives, and any other cell
 # fails.
 if {$level eq "rls_top"} {
@@ -824,8 +1265,8 @@ if {$level eq "rls_top"} {
   set east_pattern [setting east_pattern]
   set trunk_top [expr {$core_ly + round([setting trunk_window_height 0] * $dbu)}]
   set window_top [expr {$trunk_top + round([setting return_window_height 0] * $dbu)}]
-  set kinds {tap tie clock return repeater crossing other}
-  set allowed {tap tie clock return repeater}
+  set kinds {tap tie clock return spare repeater crossing other}
+  set allowed {tap tie clock return spare repeater}
 
   set faults {}
   set totals {}
@@ -847,6 +1288,8 @@ if {$level eq "rls_top"} {
       }
       if {[string match *WELLTAP* [$master getType]] || [string match ENDCAP* [$master getType]] || [string match -nocase *tapcell* [$master getName]]} {
         set kind tap
+      } elseif {[regexp {^u_spare_window_[0-9]+[./]} [plain_name $inst]]} {
+        set kind spare
       } elseif {[matches [$master getName] $tie_masters]} {
         set kind tie
       } elseif {$return_pattern ne "" && [regexp "^$return_pattern" $name -> stage]} {
@@ -857,10 +1300,14 @@ if {$level eq "rls_top"} {
         set kind clock
       } elseif {[is_repeater $inst]} {
         # A repeater between cells of the stage west of the next tile, such as a hold buffer, is part
-        # of that stage.
+        # of that stage. The window's spare flop is stitched into the stage's chain, so the hold buffer
+        # behind it counts there too.
         set slots [net_slots [output_net $inst]]
         set own_stage [expr {[llength $::net_ends] > 0}]
         foreach end $::net_ends {
+          if {[regexp "^u_spare_window_$index\[./\]" [string map {\\ {}} $end]]} {
+            continue
+          }
           if {![regexp "^$return_pattern" $end -> stage] || $stage != $index + 1} {
             set own_stage 0
           }

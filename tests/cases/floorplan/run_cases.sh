@@ -14,12 +14,14 @@ failed=0
 for expected in $here/*.expected; do
   case=$(basename "$expected" .expected)
   case $case in
-    bad_tile) level=rls_tile; macros="" ;;
-    bad_top|bad_windows) level=rls_top; macros="$lefs/fakeregfile_128x64.lef $lefs/fakeram_256x64.lef $here/rls_tile_stub.lef" ;;
+    bad_tile|bad_spares_tile) level=rls_tile; macros="" ;;
+    bad_top|bad_windows|bad_spares_top) level=rls_top; macros="$lefs/fakeregfile_128x64.lef $lefs/fakeram_256x64.lef $here/rls_tile_stub.lef" ;;
     *) echo "FAIL $case: no level known"; failed=$((failed + 1)); continue ;;
   esac
+  # the top's settings read its layers from the environment, which make sets for one level only
+  layers=$(sed -n 's/^export \([A-Z_]*_LAYER\) *:*= *\(.*\)$/\1=\2/p' flow/$level/config.mk)
   log=$(mktemp)
-  FLOW_LEVEL=$level FLOW_INPUT=$here/$case.def MACRO_LEFS="$macros" $CHECK_TOOL -exit flow/check_floorplan.tcl > "$log" 2>&1
+  env $layers FLOW_LEVEL=$level FLOW_INPUT=$here/$case.def MACRO_LEFS="$macros" $CHECK_TOOL -exit flow/check_floorplan.tcl > "$log" 2>&1
   status=$?
   seen=$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$log" | sort | tr '\n' ' ')
   want=$(grep -v '^#' "$expected" | sort | tr '\n' ' ')
