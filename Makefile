@@ -49,7 +49,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 	@rm -f $@
 	$(call run_synth,$(BUILD)/synth)
 
-$(BUILD)/floorplan/inputs.sha: $(NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) $(SETTINGS) FORCE
+$(BUILD)/floorplan/inputs.sha: $(NETLIST) $(FLOW_SDC) $(FLOW_SCRIPTS) $(SETTINGS) $(FLOORPLAN_INPUTS) FORCE
 	$(checksums)
 $(FLOORPLAN): $(BUILD)/floorplan/inputs.sha
 	@rm -f $@

@@ -11,6 +11,9 @@ export MIN_ROUTING_LAYER := M2
 export MIN_CLOCK_LAYER := M4
 export MAX_ROUTING_LAYER := M7
 
+# the committed pin map, which the floorplan places the pins from
+FLOORPLAN_INPUTS := doc/pins/rls_top.csv
+
 # synthesis and macros
 # The tile comes as the abstract of its routed database, which the tile's own flow writes; the SRAMs
 # come with the kit's views.
