@@ -44,6 +44,7 @@ OP_WRITE_STROBE = 0x17
 OP_LAG_RACE = 0x18
 OP_SET_EDGE = 0x19
 OP_RESET_IN_SET = 0x1A
+OP_CORE_PHASE = 0x1B
 
 RACE_CALIBRATE = 0
 RACE_ATTEMPT = 1
@@ -61,6 +62,8 @@ EDGE_CLEAR = 2
 RESET_HELD = 0
 RESET_LAST_EDGE_1 = 1
 RESET_LAST_EDGE_2 = 2
+RESET_IN_FLUSH = 3
+RESET_FILLING = 4
 
 RESET_CORE = 1
 RESET_AXI = 2
@@ -380,8 +383,17 @@ class Case:
     def reset_in_set(self, kind, role, window):
         """A core reset that meets the set in the buffer, held at its hold weight or with its last weight taken at
         clk edge 1 or 2 of the reset. Only a set taken at edge 1 is counted. A read of STATUS or WT_SETS at axi_clk
-        edge window of the reset returns the status of before, and both read 0 after it."""
-        started = self.whole_set()
+        edge window of the reset returns the status of before, and both read 0 after it.
+
+        With kind RESET_IN_FLUSH the reset comes while the set is still being flushed, and the model loses the set
+        before it is complete. With RESET_FILLING it comes after the last flush slot, while the weights are being
+        written into the buffer, and the bench passes over the lost set's weights. Neither set offers a weight."""
+        if kind == RESET_IN_FLUSH:
+            if self.model.flush_column is None or len(self.model.weight_sets) != self.sets_taken:
+                raise ModelError(f"{self.name}: no weight set is being flushed")
+            started = self.sets_taken
+        else:
+            started = self.whole_set()
         if kind == RESET_LAST_EDGE_1:
             self.model.take_weights()
         self.command(OP_RESET_IN_SET, kind | role << 4 | window << 8, self.model.wt_sets, int(self.model.wt_done))
@@ -537,6 +549,7 @@ def case_weights():
     case.ready(READY_ALWAYS)
     case.read_all()
     case.read(ADDR_WT_SETS)
+    case.command(OP_CORE_PHASE, 0)
     check(len(case.model.weight_sets) == 12 and case.model.wt_sets == 12, "weights: twelve sets")
     return case
 
@@ -980,6 +993,56 @@ def case_reset_traffic():
         case.ready(READY_ALWAYS)
         case.read(ADDR_STATUS)
         case.read(ADDR_WT_SETS)
+
+    # The last reset rose at the other parity of axi_clk than the first reset of a run, so the core domain now
+    # runs at phase 1, and the set ends of the weights run are taken again there.
+    configure(case, lags, lambda_k=8)
+    case.control(adapt=True)
+    case.symbols(200)
+    case.command(OP_CORE_PHASE, 1)
+    for percent, edge in ((100, (EDGE_STATUS, -2)), (60, (EDGE_STATUS, -1)), (100, (EDGE_STATUS, 0)),
+                          (85, (EDGE_STATUS, 1)), (100, (EDGE_STATUS, 2)), (70, (EDGE_STATUS, 3)),
+                          (100, (EDGE_CLEAR, -1)), (50, (EDGE_CLEAR, 0)), (100, (EDGE_CLEAR, 1)),
+                          (90, (EDGE_CLEAR, 2))):
+        case.ready(READY_HOLD, percent)
+        case.weight_set(edge=edge)
+    case.ready(READY_ALWAYS)
+    case.read(ADDR_WT_SETS)
+    check(case.model.wt_sets == 10, "reset_traffic: ten sets at the other phase")
+
+    # Core resets that meet a set before its first weight is taken: offered and held at weight 0, 300 cycles
+    # after the last flush slot while the buffer is being filled, and six slots into the flush. No weight of
+    # the last two is offered, and none of the three sets is counted.
+    case.ready(READY_HOLD, 100, 0)
+    case.request_weights()
+    case.symbols_until("set_done", 2000)
+    case.reset_in_set(RESET_HELD, EDGE_SETS, 2)
+    case.ready(READY_ALWAYS)
+    configure(case, lags, lambda_k=8)
+    case.control(adapt=True)
+    case.symbols(200)
+    case.request_weights()
+    case.symbols_until("set_done", 2000)
+    case.idle(300)
+    case.reset_in_set(RESET_FILLING, EDGE_STATUS, 2)
+    configure(case, lags, lambda_k=8)
+    case.control(adapt=True)
+    case.symbols(200)
+    case.request_weights()
+    case.symbols_until("set_start", 2000)
+    case.symbols(5 * case.model.interval)
+    case.read(ADDR_STATUS, STATUS_FLUSHING | STATUS_WT_PENDING)
+    case.reset_in_set(RESET_IN_FLUSH, EDGE_SETS, 2)
+    case.read(ADDR_STATUS)
+    case.read(ADDR_WT_SETS)
+
+    # the buffer takes the next set as usual
+    configure(case, lags, lambda_k=8)
+    case.control(adapt=True)
+    case.symbols(200)
+    case.weight_set()
+    case.read(ADDR_WT_SETS)
+    check(case.model.wt_sets == 1, "reset_traffic: one set after the reset in the flush")
     return case
 
 

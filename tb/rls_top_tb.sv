@@ -49,6 +49,7 @@ module rls_top_tb;
   localparam logic [7:0] OP_LAG_RACE = 8'h18;
   localparam logic [7:0] OP_SET_EDGE = 8'h19;
   localparam logic [7:0] OP_RESET_IN_SET = 8'h1A;
+  localparam logic [7:0] OP_CORE_PHASE = 8'h1B;
 
   localparam int RACE_CALIBRATE = 0;
   localparam int RACE_ATTEMPT = 1;
@@ -66,6 +67,8 @@ module rls_top_tb;
   localparam int RESET_HELD = 0;
   localparam int RESET_LAST_EDGE_1 = 1;
   localparam int RESET_LAST_EDGE_2 = 2;
+  localparam int RESET_IN_FLUSH = 3;
+  localparam int RESET_FILLING = 4;
 
   // clocks
   logic clk;
@@ -575,6 +578,14 @@ module rls_top_tb;
       fail($sformatf("AXI output high in the AXI reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
                      s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
+  end
+
+  // axi_clk just after the last rise of rst_n: low when the first clk edge that takes the release is an axi_clk
+  // edge (phase 0), high when that edge falls between two (phase 1)
+  logic core_release_axi_clk;
+
+  always @(posedge rst_n) begin
+    core_release_axi_clk = axi_clk;
   end
 
   // READYs closed from the edge after the last permitted one until rst_n rises
@@ -1428,6 +1439,8 @@ module rls_top_tb;
     bit first_done;
     bit second_done;
     bit found;
+    bit before_offer;
+    bit filling;
     longint accepted;
     longint first_accepted;
     longint second_accepted;
@@ -1441,7 +1454,23 @@ module rls_top_tb;
     second_address = address;
     mask = (role == EDGE_SETS) ? 32'hFFFF_FFFF : STATUS_WT_DONE;
     expected = (role == EDGE_SETS) ? 32'(sets_expected) : (done_expected ? STATUS_WT_DONE : 32'h0);
-    wait_held(hold_index, found);
+
+    // a reset in the flush of a set, or while its weights fill the buffer, comes before any weight is offered
+    filling = kind == RESET_FILLING;
+    before_offer = kind == RESET_IN_FLUSH || filling;
+    if (before_offer) begin
+      // from here on as a held set, of which no weight is taken
+      kind = RESET_HELD;
+      found = wt_valid === 1'b0 && !in_set;
+      if (!found) begin
+        fail("weight offered before a core reset aimed ahead of the first weight");
+      end else begin
+        $display("core reset %0s, with no weight offered",
+                 filling ? "while the buffer is filled" : "in the flush of a set");
+      end
+    end else begin
+      wait_held(hold_index, found);
+    end
     if (!found) begin
       return;
     end
@@ -1475,6 +1504,12 @@ module rls_top_tb;
       end
     join
     release_armed = 1'b0;
+
+    // the weights of a set lost while they filled the buffer stand in the file
+    if (filling) begin
+      weight_pointer = (weight_pointer / 32 + 1) * 32;
+      sets_received++;
+    end
 
     if (kind != RESET_HELD && held_taken_cycle != fall + kind - 1) begin
       fail($sformatf("last weight not taken at clk edge %0d of the core reset", kind));
@@ -1568,6 +1603,12 @@ module rls_top_tb;
         OP_LAG_RACE: lag_race(int'(x[7:0]), int'(z) + 1, int'(y) - int'(z) - 1, x[11:8], x[15:12]);
         OP_SET_EDGE: set_edge(int'(x[7:0]), int'($signed(x[15:8])), int'(z[31:16]), y[15:0], z[0]);
         OP_RESET_IN_SET: reset_in_set(int'(x[3:0]), int'(x[7:4]), int'(x[11:8]), y[15:0], z[0]);
+        OP_CORE_PHASE: begin
+          $display("core domain at phase %0d against axi_clk", core_release_axi_clk);
+          if (core_release_axi_clk !== x[0]) begin
+            fail($sformatf("core domain at phase %b against axi_clk, expected %0d", core_release_axi_clk, x[0]));
+          end
+        end
         default: fail($sformatf("unknown command %h at %0d", op, index));
       endcase
     end

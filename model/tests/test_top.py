@@ -6,8 +6,8 @@ from rls_model import Chain, weights
 from rls_model.top import (ADDR_BEST_LAG, ADDR_CONTROL, ADDR_DELAY, ADDR_DWELL_LEN, ADDR_HYSTERESIS, ADDR_ID,
                            ADDR_INIT_DIAG, ADDR_LAMBDA_K, ADDR_MOVES, ADDR_REF_SCALE, ADDR_STATUS, ADDR_UPDATES,
                            ADDR_WT_SETS, CONTROL_ADAPT, CONTROL_FLUSH, CONTROL_SEARCH, FREEZE, SETS_MASK,
-                           STATUS_LAG_RANGE, STATUS_LAST_ACCEPTED, STATUS_WT_DONE, STATUS_WT_PENDING, ModelError,
-                           Symbol, Top, duplicate_columns)
+                           STATUS_FLUSHING, STATUS_LAG_RANGE, STATUS_LAST_ACCEPTED, STATUS_WT_DONE, STATUS_WT_PENDING,
+                           ModelError, Symbol, Top, duplicate_columns)
 
 SLOT = Top().interval
 
@@ -295,6 +295,26 @@ def test_set_count_wraps_and_a_core_reset_loses_the_held_set():
     assert top.read(ADDR_STATUS) == 0 and top.read(ADDR_WT_SETS) == 0
     with pytest.raises(ModelError):
         top.take_weights()
+
+
+def test_a_core_reset_in_the_flush_loses_the_set_before_its_first_weight():
+    top = adapting((4, 2, 9, 1))
+    stream = Stream(15)
+    run(top, stream, 10 * SLOT)
+    top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+    run(top, stream, 7 * SLOT)
+    assert top.read(ADDR_STATUS) & (STATUS_FLUSHING | STATUS_WT_PENDING) == STATUS_FLUSHING | STATUS_WT_PENDING
+    top.core_reset()
+    run(top, stream, 12 * SLOT)
+    assert not top.weight_sets and top.read(ADDR_STATUS) == 0 and top.read(ADDR_WT_SETS) == 0
+    with pytest.raises(ModelError):
+        top.take_weights()
+    for entry, delay in enumerate((4, 2, 9, 1)):
+        top.write(ADDR_DELAY[entry], delay)
+    top.write(ADDR_CONTROL, CONTROL_ADAPT | CONTROL_FLUSH)
+    run(top, stream, 17 * SLOT)
+    top.take_weights()
+    assert len(top.weight_sets) == 1 and top.read(ADDR_WT_SETS) == 1 and top.read(ADDR_STATUS) & STATUS_WT_DONE
 
 
 def test_duplicate_weights_are_zero_and_the_rest_finite():
