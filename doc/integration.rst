@@ -91,9 +91,11 @@ their offsets along each edge scale with the new side, so the tile's LEF and
 pin map change, and the top places the tiles at a pitch of 83.808 um. The
 GDS, netlist, SPEF and Liberty views of both levels are new, and the SDC files
 are written again from the new layouts. The top's die grows to 87.48 um by
-787.104 um, so the top's LEF, supply straps and pin map
-change as well, and the bump map of `Supplies`_ must be generated again for
-the new outline. Figures in this document that were measured on a layout are
+787.104 um, so the top's LEF and supply straps change as well. The tile row
+starts 4.32 um further east, and the top's ``scan_out`` pins move 4.32 um east
+with ``u_tile_7`` so that they stay under the tile's scan outputs; every other
+pin of the top keeps its place. The supply entry points of `Supplies`_ were
+generated again for the new outline. Figures in this document that were measured on a layout are
 those of release 1.1 unless the text names release 1.3.
 
 Corners and modes

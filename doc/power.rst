@@ -128,11 +128,11 @@ The block is assumed to be mounted face down on micro-bumps. The assumed bump
 map is:
 
 - a square pitch of 43.2 um, equal to the pitch of the M9 strap pairs,
-- two rows, at y = 22.005 and 65.205 um (the core's centre line, 43.605 um,
+- two rows, at y = 22.14 and 65.34 um (the core's centre line, 43.74 um,
   plus and minus half a pitch),
 - 18 columns, centred on the core and each over the middle of the nearest M9
-  strap pair, at x = 26.46 + 43.2 k, k = 0 to 17 (on the present outline,
-  782.352 um by 87.21 um),
+  strap pair, at x = 26.46 + 43.2 k, k = 0 to 17 (on the outline of release
+  1.3, 787.104 um by 87.48 um; the table was generated again for it),
 - VDD and VSS alternating along each row and each column, with VDD in the
   south row of the west column, which gives 18 bumps per net,
 - pads of 16 um, each connected only to the M9 straps of its own net.
