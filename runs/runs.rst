@@ -484,3 +484,63 @@ verdict.
      - not read
      - not read
      - not read
+   * - first tile layout of release 1.3, spare clusters packed without gaps (spare_cells.rst)
+     - tile
+     - flow of 8e2b52d without the gaps
+     - detailed route stopped after 16 minutes, 4 to 15 markers left
+     - +11.9 (global route)
+     - 0
+     - +7.4 (global route)
+     - not read
+     - 4 to 15
+     - 18,931 at global route
+   * - tile layout of release 1.3, four sites between spare cells (spare_cells.rst)
+     - tile
+     - 8e2b52d
+     - GDS, 0 router markers
+     - +28.2 (route stage)
+     - 0
+     - +5.9 (route stage)
+     - not read
+     - 0
+     - 18,977 routed, 192 spare
+   * - tile sign-off with --record, release 1.3 (spare_cells.rst)
+     - tile
+     - 8e2b52d
+     - GDS, SIGNOFF PASS (27 passed), figures written to runs/signoff.csv
+     - +32.6
+     - 0
+     - +8.6
+     - not read
+     - 0
+     - 17,037 synthesized, 3,443 um2
+   * - first top layout of release 1.3 (spare_cells.rst)
+     - top
+     - 8e2b52d
+     - GDS, 0 router markers; the window check failed on four slew buffers of scan_out in a channel window
+     - +91.6 (route stage)
+     - 0
+     - +11.0 (route stage)
+     - 6 (M6)
+     - 0
+     - 31,181 routed
+   * - top layout with the scan_out pins under u_tile_7 (spare_cells.rst)
+     - top
+     - 5dff136
+     - GDS, 0 router markers, floorplan check 27 of 27
+     - +58.4 (route stage)
+     - 0
+     - +13.0 (route stage)
+     - not read
+     - 0
+     - 28,947 routed, 316 spare
+   * - top sign-off with --record, release 1.3 (spare_cells.rst)
+     - top
+     - 5dff136
+     - GDS, SIGNOFF PASS (29 passed), figures written to runs/signoff.csv
+     - +72.1
+     - 0
+     - +4.2
+     - not read
+     - 0
+     - 24,118 synthesized, 4,586 um2
