@@ -222,11 +222,14 @@ ci-tile-final:
 	$(level_make) LEVEL=rls_tile measure
 	$(level_make) LEVEL=rls_tile check-views
 	$(level_make) LEVEL=rls_tile scan-sim SCAN_STAGE=final
+	$(level_make) LEVEL=rls_tile floorplan-check-final
 
 ci-top-final:
 	$(level_make) LEVEL=rls_top route gds
 	$(level_make) LEVEL=rls_top measure
 	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
+	$(level_make) LEVEL=rls_top floorplan-check-final
+	$(level_make) LEVEL=rls_top xprop-final
 
 # each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
