@@ -210,6 +210,38 @@ and eco-formal 6 s), and the self-tests step took 17 s:
    PASS the patch step refused a patch that needs offset
    21 passed, 0 failed
 
+Run at commit ec18719, release 1.3
+----------------------------------
+
+Release 1.3 takes the ECO's lane out of ``make ci``, since the weight-set
+status is in the RTL: its proof runs in the ``formal`` step and its bench in
+``top-bench``. Three lanes remain, at 5, 5 and 4 threads (14 in all), and the
+final-layout steps also run the floorplan check of both routed levels and the
+four-state simulation of the routed top. ``.ci/run`` on a fresh clone of
+ec18719, alone on the machine, passed 17 of 17 steps in 12 minutes (737 s).
+The mutants' lane ended last.
+
+.. code-block:: text
+
+   PASS flow (20 s)
+   PASS equiv (12 s)
+   PASS model (37 s)
+   PASS tile-early (121 s)
+   PASS tile-floorplan (1 s)
+   PASS tile-scan (2 s)
+   PASS tile-bench (148 s)
+   PASS top-bench (104 s)
+   PASS xprop (4 s)
+   PASS formal (10 s)
+   PASS top-early (384 s)
+   PASS top-floorplan (3 s)
+   PASS top-scan (5 s)
+   PASS tile-final (30 s)
+   PASS top-final (115 s)
+   PASS self-tests (13 s)
+   PASS top-mutants (734 s)
+   17 passed, 0 failed
+
 Self-tests
 ----------
 

@@ -544,3 +544,33 @@ verdict.
      - not read
      - 0
      - 24,118 synthesized, 4,586 um2
+   * - release 1.3, first make signoff RELEASE=1 on a fresh clone (release_1_3.rst)
+     - both
+     - a995b8f
+     - GDS, 12 of 13 steps; the top's sign-off failed only its record check on release 1.2's rows
+     - tile +32.6, top +72.1
+     - 0
+     - tile +8.6, top +4.2
+     - not read
+     - 0
+     - 18,977 and 28,947
+   * - release 1.3, make signoff RELEASE=1 on a fresh clone (release_1_3.rst)
+     - both
+     - ec18719
+     - GDS, SIGNOFF PASS at both levels under the release bars, 13 of 13 steps in 67 minutes; make handoff 10 checks
+     - tile +32.6, top +72.1
+     - 0
+     - tile +8.6, top +4.2
+     - not read
+     - 0
+     - 18,977 and 28,947
+   * - make ci on a fresh clone, release 1.3 (ci_time.rst)
+     - both
+     - ec18719
+     - make ci, 17 of 17 passed in 737 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
