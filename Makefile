@@ -246,6 +246,7 @@ include flow/finish/finish.mk
 -include flow/checks/timing.mk
 -include flow/checks/measure.mk
 -include flow/handoff/handoff.mk
+include eco/move_rejected/eco.mk
 
 # the floorplan check on the routed DEF, whose utilization is judged on the placed design's cell area
 # from the check of the placed DEF

@@ -44,6 +44,10 @@ if {![dict exists $targets $level]} {
   exit 1
 }
 set target [dict get $targets $level]
+# A metal change that raises the revision names its value (FLOORPLAN_REVISION, as 0x02).
+if {[info exists ::env(FLOORPLAN_REVISION)] && $::env(FLOORPLAN_REVISION) ne ""} {
+  dict set target revision $::env(FLOORPLAN_REVISION)
+}
 
 set passed 0
 set failed 0

@@ -17,8 +17,14 @@ module xprop_tb;
   // +scan_free leaves the scan outputs out there.
   bit scan_free;
 
+  // ID[7:0] is the metal revision, 0x01 unless +revision=NN (hexadecimal) names another
+  logic [7:0] revision;
+
   initial begin
     scan_free = $test$plusargs("scan_free");
+    if (!$value$plusargs("revision=%h", revision)) begin
+      revision = 8'h01;
+    end
   end
 
   logic clk;
@@ -314,7 +320,7 @@ module xprop_tb;
 
     // register traffic: the identity, then adaptation with search, then a weight set
     axi_read(ADDRESS_ID, data);
-    if (data !== 32'h524c5301) begin
+    if (data !== {24'h524c53, revision}) begin
       failed++;
       $display("ID read as %h", data);
     end
