@@ -142,3 +142,39 @@ xprop: $(XPROP_CELLS)
 	@$(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify --top xprop_tb \
 	  $(XPROP_CELLS) $(XPROP_FILES) tests/xprop/xprop_tb.sv $(XPROP_PLUSARGS) > $(XPROP)/sim.log 2>&1; \
 	  $(call sim_result,four-state,$(XPROP)/sim.log)
+
+# The top bench in Verilator, as sign-off runs it, built through the simulator's Verilator front end.
+# run_bench FOLDER,FILES,TOP,RUNS builds the bench of FILES (sources, then the bench) with top TOP in
+# FOLDER and runs it once for each line of the file RUNS, which holds a run's plusargs, from the
+# project's root and up to SIM_THREADS at a time. A run passes when it exits 0 and prints BENCH PASS, no
+# BENCH FAIL and no error. The bench finds its cases beside its own source, so each tree runs its own.
+BENCH_SIM ?= build/bench_sim
+BENCH_CELLS := $(BENCH_SIM)/cells/primitives.v $(BENCH_SIM)/cells/cells_R.v
+BENCH_TIMEOUT_S ?= 300
+
+$(BENCH_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
+	$(call sim_cells,$(BENCH_SIM)/cells,R)
+
+define run_bench
+	@rm -rf $(1)/obj $(1)/runs
+	@mkdir -p $(1)/runs
+	@$(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(3) -o bench --Mdir $(1)/obj -j $(SIM_THREADS) \
+	  $(BENCH_CELLS) $(2) > $(1)/build.log 2>&1 && test -x $(1)/obj/bench \
+	  || { tail -20 $(1)/build.log; echo "bench: not built, see $(1)/build.log"; exit 1; }
+	@xargs -a $(4) -d '\n' -P $(SIM_THREADS) -I {} sh -c \
+	  'log=$(1)/runs/$$(echo "{}" | sed "s/^+//; s/ +/,/g").log; \
+	   timeout $(BENCH_TIMEOUT_S) $(1)/obj/bench {} > $$log 2>&1; echo $$? > $$log.status'
+	@passed=0; failed=0; \
+	while read -r run; do \
+	  log=$(1)/runs/$$(echo "$$run" | sed 's/^+//; s/ +/,/g').log; \
+	  if [ "$$(cat $$log.status 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS' $$log \
+	    && ! grep -qE 'BENCH FAIL|^%Error|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m1 -E 'ERROR|%Error|Assertion' $$log | cut -c1-160)"; \
+	  fi; \
+	done < $(4); \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+endef
