@@ -39,7 +39,7 @@ $(ECO_DESIGN): $(ECO_APPLIED)
 	@python3 $(ECO_DIR)/design.py --tree $(ECO_TREE) --design $(ECO_TREE)/designs/rls_top.json --output $@
 
 # the proofs that the patches add, on the patched copy
-ECO_FORMAL_PROOFS ?= move_rejected
+ECO_FORMAL_PROOFS ?= weight_status move_rejected
 eco-formal: $(ECO_APPLIED)
 	@$(MAKE) --no-print-directory formal FORMAL_DIR=$(ECO_TREE)/tests/formal FORMAL_OUT=$(ECO_BUILD)/formal \
 	  FORMAL_PROOFS='$(ECO_FORMAL_PROOFS)'
@@ -56,3 +56,96 @@ $(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_SYNTH): $(ECO_BUILD)/synth/inputs.sha $(ECO_DESIGN)
 	@rm -f $@
 	$(call run_synth,$(ECO_BUILD)/synth)
+
+# The change on the layout: one script a step, each reading the database of the step before and writing
+# its own. The start is the routed and filled release 1.3 top, which is also the start of the sign-off's
+# [frozen] comparison.
+ECO_START_INPUT := build/rls_top/final/rls_top.odb
+ECO_STEPS := start logic route final
+ECO_FINAL := $(ECO_BUILD)/final/rls_top.odb
+ECO_FINAL_DEF := $(ECO_BUILD)/final/rls_top.def
+ECO_FINAL_GDS := $(ECO_BUILD)/final/rls_top.gds
+ECO_FINAL_NETLIST := $(ECO_BUILD)/final/rls_top_sim.v
+ECO_FINAL_SPEF := $(ECO_BUILD)/final/rls_top.spef
+ECO_SCRIPTS := $(ECO_DIR)/common.tcl $(ECO_DIR)/change.tcl
+ECO_SETTINGS := $(SETTINGS) flow/common/route.mk flow/finish/finish.mk flow/common/open.tcl flow/rls_top/timing.tcl \
+  $(FLOW_SDC)
+
+
+.PHONY: eco-layout eco-gds eco-spares
+eco-layout: $(ECO_FINAL)
+eco-gds: $(ECO_FINAL_GDS)
+
+ECO_INPUT_start := $(ECO_START_INPUT)
+ECO_INPUT_logic := $(ECO_BUILD)/start/rls_top.odb
+ECO_INPUT_route := $(ECO_BUILD)/logic/rls_top.odb
+ECO_INPUT_final := $(ECO_BUILD)/route/rls_top.odb
+
+define eco_step
+$(ECO_BUILD)/$(1)/inputs.sha: $(ECO_INPUT_$(1)) $(ECO_DIR)/$(1).tcl $(ECO_SCRIPTS) $(ECO_SETTINGS) FORCE
+	$$(checksums)
+$(ECO_BUILD)/$(1)/rls_top.odb: $(ECO_BUILD)/$(1)/inputs.sha
+	@rm -f $$@
+	$$(call run_pnr,$(ECO_DIR)/$(1).tcl,$(ECO_INPUT_$(1)),$(ECO_BUILD)/$(1))
+endef
+$(foreach step,$(ECO_STEPS),$(eval $(call eco_step,$(step))))
+
+# The start step's table of free spares and touched nets is kept in the repository beside the change.
+eco-spares: $(ECO_BUILD)/start/rls_top.odb
+	@{ echo "# written by $(ECO_DIR)/start.tcl from the routed release 1.3 top (make eco-spares LEVEL=rls_top)"; \
+	  cat $(ECO_BUILD)/start/start.txt; } > $(ECO_DIR)/spares.txt
+	@echo "$(ECO_DIR)/spares.txt from $(ECO_BUILD)/start/start.txt"
+
+# GDS of the changed top, streamed as the release 1.3 top's is
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_FINAL)
+$(ECO_FINAL_GDS): $(ECO_FINAL) $(ECO_FINAL_DEF) flow/finish/gds.py $(MACRO_GDS)
+	@echo GDS of the change of $(TOP)
+	@rm -f $@
+	@GDS_DEF='$(ECO_FINAL_DEF)' GDS_OUTPUT='$@' GDS_TECH='$(GDS_TECH)' \
+	  GDS_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' GDS_CELLS='$(CELL_GDS) $(MACRO_GDS)' \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON_EXE) flow/finish/gds.py > $(ECO_BUILD)/final/gds.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/final/gds.log; exit 1)
+	@tail -1 $(ECO_BUILD)/final/gds.log
+
+# own checks of the changed top, with the release 1.3 tile
+.PHONY: eco-flat-timing eco-measure eco-scan-sim eco-scan-sim-broken eco-xprop eco-xprop-rtl eco-floorplan-check
+ECO_REVISION := 02
+
+eco-flat-timing: $(ECO_FINAL)
+	$(level_make) LEVEL=rls_top flat-timing FLAT_TOP_NETLIST=$(ECO_FINAL_NETLIST) FLAT_TOP_SPEF=$(ECO_FINAL_SPEF) \
+	  FLAT_OUT=$(ECO_BUILD)/flat_timing
+
+eco-measure: $(ECO_FINAL)
+	$(level_make) LEVEL=rls_top measure MEASURE_DATABASE=$(ECO_FINAL) MEASURE_SPEF=$(ECO_FINAL_SPEF) \
+	  MEASURE_OUT=$(ECO_BUILD)/measure
+
+ECO_SCAN = SCAN_STAGE=final SCAN_SIM=$(ECO_BUILD)/scan_sim SCAN_FINAL_rls_top=$(ECO_BUILD)/final
+eco-scan-sim: $(ECO_FINAL)
+	$(level_make) LEVEL=rls_top scan-sim $(ECO_SCAN)
+
+eco-scan-sim-broken: $(ECO_FINAL)
+	$(level_make) LEVEL=rls_top scan-sim-broken $(ECO_SCAN)
+
+# the four-state simulation on the changed routed netlist, with the routed tile, and on the patched RTL
+eco-xprop: $(ECO_FINAL)
+	@$(MAKE) --no-print-directory xprop XPROP=$(ECO_BUILD)/xprop XPROP_VT_TAGS='$(VT_TAGS)' \
+	  XPROP_PLUSARGS='+scan_free +revision=$(ECO_REVISION)' \
+	  XPROP_FILES='$(SCAN_SRAM_MODELS) build/rls_tile/final/rls_tile_sim.v $(ECO_FINAL_NETLIST)'
+
+eco-xprop-rtl: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory xprop XPROP=$(ECO_BUILD)/xprop_rtl XPROP_PLUSARGS='+revision=$(ECO_REVISION)' \
+	  XPROP_FILES='$(ECO_RTL_FILES)'
+
+# The floorplan check of the changed DEF takes revision 0x02, and the placed area of release 1.3 from the
+# check of its placed DEF.
+eco-floorplan-check: floorplan-check $(ECO_FINAL_DEF)
+	@area=$$(sed -n 's/^PASS utilization: .*(cells \([0-9.]*\) um2 over .*/\1/p' $(BUILD)/floorplan_check/check.log); \
+	  test -n "$$area" || { echo "no passed utilization in $(BUILD)/floorplan_check/check.log"; exit 1; }; \
+	  FLOORPLAN_PLACED_AREA_UM2="$$area" FLOORPLAN_REVISION=0x$(ECO_REVISION) \
+	  $(MAKE) --no-print-directory eco-floorplan-run
+
+.PHONY: eco-floorplan-run
+eco-floorplan-run:
+	$(call run_floorplan_check,$(ECO_FINAL_DEF),$(ECO_BUILD)/floorplan_check)
+# hand mutants of the status logic
+include $(ECO_DIR)/mutants.mk

@@ -1,0 +1,12 @@
+diff -ruN a/rtl/top/rls_register_file.sv b/rtl/top/rls_register_file.sv
+--- a/rtl/top/rls_register_file.sv
++++ b/rtl/top/rls_register_file.sv
+@@ -337,7 +337,7 @@
+         read_value[2] = !wt_buffer_empty;
+         read_value[3] = |lag_range;
+         read_value[4] = st_last_accepted;
+-        read_value[5] = wt_done_seen;
++        read_value[5] = wt_done;
+         read_value[6] = rejected_read;                                                // u_spare_3.u_ao21
+         read_value[11:8] = lag_range;
+       end
