@@ -11,7 +11,7 @@ gds = "build/eco/move_rejected/final/rls_top.gds"
 # The change may alter M1 to M4 and V1 to V3 alone. Every layer from V4 up that the layout holds must
 # stay exactly as in release 1.3, so that those masks are reused.
 [frozen]
-start = "build/rls_top/final/rls_top.odb"
+start = "build/rls_top/final/rls_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.4 is a metal-only change on the base layers of the release 1.3 top"
