@@ -131,8 +131,9 @@ CI_MUTANTS_LANE := top-mutants
 CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-floorplan top-scan \
   tile-final top-final self-tests
 
-# these read only sources and write only their own folders
-CI_SOURCE_LANE := model tile-bench top-bench xprop formal
+# these read only sources and write only their own folders; the last four are those of the patched copy
+# of release 1.4
+CI_SOURCE_LANE := model tile-bench top-bench xprop formal eco-bench eco-model eco-formal eco-mutants
 
 CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
 CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
@@ -215,6 +216,20 @@ ci-xprop:
 ci-formal:
 	$(level_make) formal
 
+# release 1.4: the patched copy's bench and coverage, model tests, proofs and hand mutants
+ci-eco-bench:
+	$(level_make) LEVEL=rls_top eco-source
+	signoff run signoff/rls_top_move_rejected.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
+
+ci-eco-model:
+	cd build/eco/move_rejected/src && python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-eco-formal:
+	$(level_make) LEVEL=rls_top eco-formal
+
+ci-eco-mutants:
+	$(level_make) LEVEL=rls_top eco-mutants SIM_THREADS=$(THREADS)
+
 # both levels routed and streamed, with the own checks of their final layouts
 ci-tile-final:
 	$(level_make) LEVEL=rls_tile route gds
@@ -224,12 +239,15 @@ ci-tile-final:
 	$(level_make) LEVEL=rls_tile scan-sim SCAN_STAGE=final
 	$(level_make) LEVEL=rls_tile floorplan-check-final
 
+# The release 1.3 top is routed and streamed, and the change of release 1.4 is made on it; the own checks
+# run on the changed top, which is the one delivered.
 ci-top-final:
 	$(level_make) LEVEL=rls_top route gds
-	$(level_make) LEVEL=rls_top measure
-	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
-	$(level_make) LEVEL=rls_top floorplan-check-final
-	$(level_make) LEVEL=rls_top xprop-final
+	$(level_make) LEVEL=rls_top eco-gds
+	$(level_make) LEVEL=rls_top eco-measure
+	$(level_make) LEVEL=rls_top eco-scan-sim
+	$(level_make) LEVEL=rls_top eco-floorplan-check
+	$(level_make) LEVEL=rls_top eco-xprop
 
 # each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
@@ -238,6 +256,9 @@ ci-self-tests:
 	$(level_make) LEVEL=rls_tile check-views-selftest
 	$(level_make) LEVEL=rls_tile scan-sim-broken SCAN_STAGE=final
 	$(level_make) LEVEL=rls_top scan-sim-broken SCAN_STAGE=final
+	$(level_make) LEVEL=rls_top eco-scan-sim-broken
+	$(level_make) LEVEL=rls_top eco-source-selftest
+	$(level_make) LEVEL=rls_top masks-selftest HANDOFF_OUT=build/ci/handoff
 
 FORCE:
 include flow/common/route.mk
@@ -267,12 +288,12 @@ xprop-final:
 	  XPROP_FILES='$(SCAN_SRAM_MODELS) build/rls_tile/final/rls_tile_sim.v build/rls_top/final/rls_top_sim.v'
 
 # Sign-off of every level from a clean checkout: the tile is routed, streamed and written as views,
-# signed off and checked, then the top is routed with the tile as a hardened block, signed off and
-# checked. Every step runs, whatever the ones before it gave, and the target fails unless each sign-off
+# signed off and checked, then the release 1.3 top is routed with the tile as a hardened block, and the
+# metal-only change of release 1.4 is made on it, signed off and checked. Every step runs, whatever the ones before it gave, and the target fails unless each sign-off
 # run ends in SIGNOFF PASS and each own check passes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := tile-layout tile-signoff tile-measure tile-views tile-scan-final tile-floorplan \
-  top-layout top-signoff top-measure top-flat-timing top-scan-final top-xprop top-floorplan
+  top-layout eco-layout eco-signoff eco-measure eco-flat-timing eco-scan-final eco-xprop eco-floorplan
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -340,6 +361,31 @@ signoff-top-xprop:
 
 signoff-top-floorplan:
 	$(level_make) LEVEL=rls_top floorplan-check-final
+
+# release 1.4: the patched sources and their synthesis, and the change on the routed release 1.3 top
+signoff-eco-layout:
+	$(level_make) LEVEL=rls_top eco-source eco-synth eco-gds
+
+signoff-eco-signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/rls_top_move_rejected.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top_move_rejected \
+	  | tee $(SIGNOFF_OUT)/rls_top_move_rejected.txt
+	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top_move_rejected.txt)
+
+signoff-eco-measure:
+	$(level_make) LEVEL=rls_top eco-measure
+
+signoff-eco-flat-timing:
+	$(level_make) LEVEL=rls_top eco-flat-timing
+
+signoff-eco-scan-final:
+	$(level_make) LEVEL=rls_top eco-scan-sim
+
+signoff-eco-xprop:
+	$(level_make) LEVEL=rls_top eco-xprop eco-xprop-rtl
+
+signoff-eco-floorplan:
+	$(level_make) LEVEL=rls_top eco-floorplan-check
 
 # the committed pictures in runs/pictures, made from the pictures of the build's stages at the widths
 # that the records use

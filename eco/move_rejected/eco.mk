@@ -147,5 +147,38 @@ eco-floorplan-check: floorplan-check $(ECO_FINAL_DEF)
 .PHONY: eco-floorplan-run
 eco-floorplan-run:
 	$(call run_floorplan_check,$(ECO_FINAL_DEF),$(ECO_BUILD)/floorplan_check)
+
+# The patch step fails once on each bad input: a copy of the RTL patch with one context line changed,
+# which would need fuzz, and one whose first hunk is moved three lines down, which would need an offset.
+ECO_SELFTEST := $(ECO_BUILD)/selftest
+.PHONY: eco-source-selftest
+eco-source-selftest:
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST)/fuzz $(ECO_SELFTEST)/offset
+	@sed '0,/^ module rls_revision (/s//  module rls_revision (/' $(ECO_DIR)/rtl.patch > $(ECO_SELFTEST)/fuzz/rtl.patch
+	@sed '0,/^@@ -1,15 +1,16 @@/s//@@ -4,15 +4,16 @@/' $(ECO_DIR)/rtl.patch > $(ECO_SELFTEST)/offset/rtl.patch
+	@status=0; for case in fuzz offset; do \
+	  if cmp -s $(ECO_DIR)/rtl.patch $(ECO_SELFTEST)/$$case/rtl.patch; then \
+	    echo "FAIL the $$case copy of the patch was not changed"; status=1; continue; fi; \
+	  if $(MAKE) --no-print-directory eco-source ECO_PATCHES=$(ECO_SELFTEST)/$$case/rtl.patch \
+	    ECO_BUILD=$(ECO_SELFTEST)/$$case/build > $(ECO_SELFTEST)/$$case.log 2>&1; then \
+	    echo "FAIL the patch step took a patch that needs $$case"; status=1; \
+	  elif grep -q 'does not apply cleanly' $(ECO_SELFTEST)/$$case.log; then \
+	    echo "PASS the patch step refused a patch that needs $$case"; \
+	  else \
+	    echo "FAIL the patch step stopped for another cause, see $(ECO_SELFTEST)/$$case.log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+
+# picture of the spares that the change uses, with the touched nets' wiring, in the corner that holds them
+ECO_PICTURE := $(ECO_BUILD)/final/rls_top_move_rejected.png
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(ECO_DIR)/picture.py $(ECO_DIR)/change.tcl
+	@python3 $(ECO_DIR)/picture.py --def $(ECO_FINAL_DEF) --lef $(CELL_LEFS) --change $(ECO_DIR)/change.tcl \
+	  --touched $(ECO_BUILD)/final/touched.txt --window 60 2 92 38 --output $(ECO_BUILD)/final/rls_top_move_rejected.mvg
+	@magick mvg:$(ECO_BUILD)/final/rls_top_move_rejected.mvg -colors 64 PNG8:$@
+
 # hand mutants of the status logic
 include $(ECO_DIR)/mutants.mk
