@@ -44,14 +44,21 @@ foreach {sink pin driver driver_pin} $connections {
   incr moved
 }
 
-# metal revision 0x02
+# Metal revision 0x02: each moved bit's net and the open net of its other tie cell change places, so
+# that every tie cell keeps a net on its output.
 foreach {bit from from_pin to to_pin} $revision_moves {
-  set net [[find_iterm $from $from_pin] getNet]
-  edit_iterm [find_iterm $from $from_pin]
-  edit_iterm [find_iterm $to $to_pin]
-  [find_iterm $from $from_pin] disconnect
-  [find_iterm $to $to_pin] connect $net
-  mark $net
+  set from_iterm [find_iterm $from $from_pin]
+  set to_iterm [find_iterm $to $to_pin]
+  set bit_net [$from_iterm getNet]
+  set open_net [$to_iterm getNet]
+  edit_iterm $from_iterm
+  edit_iterm $to_iterm
+  $from_iterm disconnect
+  $to_iterm disconnect
+  $to_iterm connect $bit_net
+  $from_iterm connect $open_net
+  mark $bit_net
+  mark $open_net
   puts "revision\[$bit\]: from $from to $to"
 }
 

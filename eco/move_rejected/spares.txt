@@ -47,6 +47,8 @@ u_register_file._0158_                       M1 M2 M3 V1 V2
 u_register_file._0315_                       M1 M2 M3 M4 V1 V2 V3
 u_register_file._0680_                       M1 M2 M3 M4 V1 V2 V3
 u_register_file._0821_                       M1 M2 M3 M4 V1 V2 V3
+u_revision._01_                              no wiring
+u_revision._06_                              no wiring
 u_spare_3._01_                               M1 M2 M3 M4 V1 V2 V3
 u_spare_3._03_                               M1 M2 M3 V1 V2
 u_spare_3._04_                               no wiring
@@ -63,7 +65,7 @@ u_spare_7._07_                               no wiring
 u_spare_7._08_                               no wiring
 u_spare_7._13_                               no wiring
 u_west.u_sequencer._0860_                    M1 M2 M3 V1 V2
-27 nets touched, 0 with wiring above M4
+29 nets touched, 0 with wiring above M4
 tap net4013                                      register file reset, inverted (hold buffer on its chain)
 tap _0793_                                       STATUS.REBUILDING, inverted
 tap u_west.u_sequencer._0860_                    STATUS.LAST_ACCEPTED

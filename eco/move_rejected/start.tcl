@@ -148,7 +148,9 @@ foreach {sink pin driver driver_pin} $connections {
   }
 }
 foreach {bit from from_pin to to_pin} $revision_moves {
-  dict set touched [[[find_iterm $from $from_pin] getNet] getName] [[find_iterm $from $from_pin] getNet]
+  foreach iterm [list [find_iterm $from $from_pin] [find_iterm $to $to_pin]] {
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
 }
 say ""
 say "nets touched, with the layers of their release 1.3 wiring"
