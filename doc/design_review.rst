@@ -9,7 +9,8 @@ and the check of the weight output port come from the first review, row R13
 from a review of the routed design, rows R14 to R16 from the review of the
 weight-set status of release 1.2, which release 1.2 made as an ECO, and rows
 R17 to R20 from the review of release 1.3, the base for changes in the metal
-layers alone. Rows S1 to S3 come from a second review of
+layers alone, and rows R21 to R25 from the review of release 1.4, the first
+change in the metal layers alone on that base. Rows S1 to S3 come from a second review of
 the fixed plan, which found them by reading, and nothing was run for it.
 Figures that depend on the micro-rotation count are given at M = 18, the count
 now in use. The last column names the bench case or flow check that covers each
@@ -255,6 +256,98 @@ row. Its results are recorded with the runs, not here.
      - ``rls_revision`` is instantiated in ``rls_top``, and the register file
        takes the revision on its port ``revision[7:0]``.
      - ``make formal`` with the proof ``weight_status``, in CI.
+   * - R21
+     - The frozen-layer list of the release 1.4 sign-off configuration named
+       M1 to M4 and V1 to V3. Each listed layer passes only when no net has a
+       shape on it that the other layout lacks, and moving ID bit 0 from its
+       tie-high to its tie-low cell changes M1, M2 and V1, so those items
+       fail on any correct change. V4 to M9, whose masks are to be reused,
+       went unchecked until the GDS comparison of the hand-off.
+     - serious
+     - The ``[frozen]`` layer list names the layers that must not change,
+       which are every routing layer and via from V4 to M9. The base layers
+       cover everything below M1, and M1 to V3 are free to change.
+     - The ``[frozen]`` layer items from V4 up of the changed top's sign-off
+       run (``signoff/rls_top_move_rejected.toml``), and the list of changed
+       masks that ``make handoff`` writes from a layer-by-layer comparison of
+       the release 1.3 and 1.4 GDS, which must show no layer below M1 and
+       none from V4 up.
+   * - R22
+     - A core reset in mid-move. The sequencer takes it at ``clk`` edge 1
+       and drops REBUILDING with LAST_ACCEPTED at 0, while the register file
+       takes its own reset only at edges 8 to 11 and answers reads
+       meanwhile. With no mask, or with WT_DONE's mask ``east_reset_n[2]``,
+       which is still high then, MOVE_REJECTED sets at edge 2, and a STATUS
+       read at ``axi_clk`` edge 1 or 2 is answered OKAY with a rejection that
+       never happened. A check made only after the reset sees the flag
+       cleared by the register file's reset and passes with any mask.
+     - serious
+     - The set is masked by ``east_reset_n[0]``, ``core_rst_n`` registered
+       once, which is the copy that the sequencer's reset edge saw. The
+       bench aims STATUS reads at ``axi_clk`` edges 1 and 2 of the reset.
+     - The patched top bench's core resets in each phase of a move (drain,
+       replay, wait for the empty chain, restore, hold), with the flag at 0
+       and at 1, in runs ``duplicates``, ``lambda`` and ``search``. The hand
+       mutants ``rejected_no_mask`` and ``rejected_weight_mask``, each of
+       which fails those runs (``make eco-mutants``, in CI's lane of the
+       change). The proof ``move_rejected``, whose reference delays
+       ``core_rst_n`` by one edge (``make eco-formal``).
+   * - R23
+     - The change adds loads to existing nets (REBUILDING, LAST_ACCEPTED,
+       the reset mask, the register file's reset, the address and strobe
+       registers' outputs, and the D net of ``acknowledge_data[6]``). An ECO
+       route that removes each touched net's wiring and routes the whole net
+       again would lose any of its release 1.3 wiring on M5 to M7 and change
+       those masks, and a register output on a scan chain would be rerouted
+       to its next SI as well.
+     - serious
+     - The start step lists every touched net with the layers of its release
+       1.3 wiring. The change taps only nets whose release 1.3 wiring lies
+       wholly on M1 to M4, and the route step routes those again on M1 to M4
+       with every other net fixed and V4 blocked around them. It never rips
+       up a net with wiring above M4, and it refuses the change, naming the
+       nets, if a touched net has any. All 29 nets that release 1.4 touches
+       are wired within M1 to M4.
+     - The start step's list of touched nets with their layers
+       (``eco/move_rejected/spares.txt``), the route step's refusal of any
+       touched net with wiring above M4 and its V4 blockage around the
+       touched nets, the ``[frozen]`` layer items from V4 up, and the list of
+       changed masks of ``make handoff``.
+   * - R24
+     - The four-state testbench fails unless ID reads 0x524C5301, and the
+       floorplan check's revision target is 0x01, so both fail on the changed
+       top. Lowering the floorplan check's spare counts by the used cells
+       would fail as well, because it counts whole clusters by name and
+       master, and used spares keep both.
+     - moderate
+     - Both checks take the revision as a setting: ``+revision`` in the
+       four-state testbench and ``FLOORPLAN_REVISION`` in the floorplan
+       check, 0x02 for the changed top. The cluster counts stay at 24 and 7.
+     - The four-state simulation of the changed top with ``+revision=02``
+       (``make eco-xprop`` and ``make eco-xprop-rtl``) and its floorplan
+       check with ``FLOORPLAN_REVISION=0x02`` (``make
+       eco-floorplan-check``), with the cluster counts unchanged.
+   * - R25
+     - With the flag's registers written in the register file, the patched
+       RTL still holds ``u_spare_k.u_flop_0`` with D tied low, while the
+       changed netlist holds that name with D on the flag logic and no flag
+       register in the register file. The equivalence checker pairs
+       registers by name first, so it pairs the two spare flip-flops, whose
+       next states differ, and leaves the RTL's flag unpaired, and the check
+       can then pass only through a match by behaviour, where an undecided
+       point fails.
+     - moderate
+     - The spares are chosen first, by a query on the release 1.3 database,
+       and listed. In the patched RTL each chosen cluster is an instance of
+       ``rls_spare_cluster_flop_0``, which brings out its flip-flop's D and
+       QN, so the flip-flop holds the new register under its own name. The
+       register file drives D and reads QN, and the proof puts a plain
+       register between those ports.
+     - The list of chosen spares and their connections
+       (``eco/move_rejected/change.tcl``, ``eco/move_rejected/spares.txt``),
+       the cluster's D and QN ports in the patched RTL
+       (``rls_spare_cluster_flop_0``), the equivalence and RTL checks of the
+       changed top's sign-off run, and the proof ``move_rejected``.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
        latency of 600 ps at the east end.
@@ -330,3 +423,11 @@ points were fixed in the wording only: a change that needs a spare
 flip-flop's true output uses a spare inverter too, because QN is its only
 output, the tile's spare distance is given as x plus y, as wires run, and the
 tie-fanout repair leaves the spare and revision tie cells alone.
+
+The review of release 1.4 found these parts of the change sound: in normal
+operation REBUILDING falls with LAST_ACCEPTED at 0 only at the end of a
+rejected move, STATUS bit 6 is free, including the cycle's set in the read
+keeps one STATUS read consistent, the nearest cluster lies within 22.11 um of
+any site of the top, and CI stays near its release 1.2 time with a lane for
+the change. Timing and hold were not estimated, because the gate count and
+the wire lengths depend on nets that only the release 1.3 netlist shows.

@@ -7,8 +7,9 @@ equalizer. The modem chip carries two copies of it, one per radio carrier. Each
 copy is the hard block ``rls_top`` on ASAP7 at 1.0 GHz, which contains eight
 instances of the hard macro ``rls_tile``, four history SRAMs
 (``fakeregfile_128x64``) and one checkpoint SRAM (``fakeram_256x64``). The
-block is a long rectangle with the tiles in one row. In release 1.3 its die
-is 787.104 um long and 87.48 um high, 68,856 um² (layout of commit 8e2b52d). The die of release 1.1
+block is a long rectangle with the tiles in one row. In releases 1.3 and 1.4
+its die is 787.104 um long and 87.48 um high, 68,856 um² (layout of commit
+8e2b52d). The die of release 1.1
 was 87.21 um high and 68,191 um² in area (run record Top sign-off). Symbols
 and references enter on the west edge, weights leave on the east edge, and the
 AXI4-Lite slave, the clocks, the resets and the test pins are on the south
@@ -95,8 +96,25 @@ are written again from the new layouts. The top's die grows to 87.48 um by
 starts 4.32 um further east, and the top's ``scan_out`` pins move 4.32 um east
 with ``u_tile_7`` so that they stay under the tile's scan outputs; every other
 pin of the top keeps its place. The supply entry points of `Supplies`_ were
-generated again for the new outline. Figures in this document that were measured on a layout are
-those of release 1.1 unless the text names release 1.3.
+generated again for the new outline.
+
+Release 1.4 is a change in the metal layers alone on the routed and filled
+release 1.3 top. It adds STATUS.MOVE_REJECTED and raises the metal revision to
+0x02, so ID reads 0x524C5302 (interface specification, section Register map).
+``make handoff`` delivers the changed top from
+``build/eco/move_rejected/final/``. The tile is not touched, so its GDS, LEF,
+netlists, SPEF, Liberty views, delivered SDC files and pin map are those of
+release 1.3. The top's LEF, pins and pin map, outline, clock tree and base
+layers are those of release 1.3 as well, and so are its masks from V4 up. Its
+GDS, DEF, both netlists, SPEF and timing views (Liberty and the delivered SDC
+files) are new. ``make handoff`` also writes the list of masks that the
+changed top alters, from a layer-by-layer comparison of the release 1.3 and
+1.4 GDS. It names M1, V1, M2, V2, M3, V3 and M4, and no layer below M1 or from
+V4 up.
+
+Figures in this document that were measured on a layout are those of the
+release 1.4 top and of the tile that releases 1.3 and 1.4 share, unless the
+text names another release.
 
 Corners and modes
 -----------------
@@ -132,9 +150,11 @@ scan ports keep their arcs. The views carry the level's clock insertion in
 each arc timed from ``clk`` and as its clock tree path. The tile's views
 were compared with the routed tile on its extraction at SS, TT and FF, and
 720 figures agree within 10 ps, the largest difference being 0.6 ps on the
-layout of release 1.1. With the tile's views in place, the top agrees with flat
-timing of both levels within 10 ps at all 1,922 figures, the largest
-difference being 2.6 ps (run record Release 1.1).
+tile of releases 1.3 and 1.4 (``make handoff``), as on that of release 1.1.
+With the tile's views in place, the changed top of release 1.4 agrees with
+flat timing of both levels within 10 ps at all 1,922 figures, the largest
+difference being 1.6 ps (``make eco-flat-timing LEVEL=rls_top``). Release 1.1
+read 2.6 ps (run record Release 1.1).
 
 The top's views model mode ``func``, where ``test_mode`` is 0 and the AXI
 registers run on ``axi_clk``. In mode ``shift`` the AXI registers run on
@@ -160,7 +180,7 @@ with each delivered file and with the committed constraints at that file's
 corner, one corner a session, and its ``sdc`` check fails where the setup or
 hold slack of a port or a path group differs by more than 1 ps.
 
-.. list-table:: Reference registers of the delivered SDC (``make handoff`` on the layouts of release 1.1, commit b92fe79)
+.. list-table:: Reference registers of the delivered SDC (``make handoff`` on the layouts of release 1.4)
    :header-rows: 1
    :widths: 10 8 10 36 36
 
@@ -172,34 +192,37 @@ hold slack of a port or a path group differs by more than 1 ps.
    * - ``rls_tile``
      - ``func``
      - ``core_clk``
-     - ``u_engine.result_tag[6]$_DFF_P_/CLK``
-     - ``u_engine.u_scale.forgotten_entry[20]$_DFF_P_/CLK``
+     - ``u_engine.g_phase[4].u_stage.x_out[11]$_DFF_P_/CLK``
+     - ``u_engine.g_phase[2].u_stage.x_out[4]$_DFF_P_/CLK``
    * - ``rls_tile``
      - ``shift``
      - ``scan_clk``
-     - ``chain_out_tag[7]$_DFF_P_/CLK``
-     - ``in_valid$_SDFF_PP0_/CLK``
+     - ``u_spare_4.u_flop_0/CLK``
+     - ``u_engine.stage_valid[29]$_DFF_P_/CLK``
    * - ``rls_top``
      - ``func``
      - ``core_clk``
-     - ``u_west.u_correlator_bank.spare[5][15]$_DFF_P_/CLK``
-     - ``u_east.u_weight_unit.u_buffer.chain_0[8][22]$_DFF_P_/CLK``
+     - ``u_west.u_regressor.vector_position[5]$_DFFE_PP_/CLK``
+     - ``u_west.u_correlator_bank.g_lag[3].u_correlator.metric[16]$_DFF_P_/CLK``
    * - ``rls_top``
      - ``func``
      - ``axi_clk``
-     - ``u_axi_slave.request_strobe[1]$_DFFE_PP_/CLK``
-     - ``u_axi_slave.state[1]$_SDFFE_PP0P_/CLK``
+     - ``u_axi_slave.request_address[5]$_DFFE_PP_/CLK``
+     - ``u_axi_slave.request_address[5]$_DFFE_PP_/CLK``
    * - ``rls_top``
      - ``shift``
      - ``scan_clk``
-     - ``u_east.u_weight_unit.u_scaler.final_sum[30]$_DFFE_PP_/CLK``
-     - ``u_west.u_history.freeze_count[1]$_SDFFE_PP0P_/CLK``
+     - ``u_east.u_weight_unit.u_scaler.operand[1][30]$_DFFE_PP_/CLK``
+     - ``u_west.u_history.write_position[5]$_SDFFE_PP0P_/CLK``
 
-Every clock takes a different register at SS than at FF. In that run each
-delivered file gave the same slack as the committed constraints at every
-port and path group, to the 0.001 ps that the check reads: 960 figures of the
-tile and 2,236 of the top, in both modes at SS and FF. A file is not timed
-at the other corner.
+The layouts are the release 1.3 tile (commit 8e2b52d) and the changed top of
+release 1.4 (layout of commit ba7c1b8). Every clock but ``axi_clk``
+takes a different register at SS than at FF, and on the release 1.1 layouts
+(commit b92fe79) ``axi_clk`` did as well. In the release 1.4 run each
+delivered file gave the same slack as the committed constraints at every port
+and path group, to the 0.001 ps that the check reads: 960 figures of the tile
+and 2,236 of the top, in both modes at SS and FF. A file is not timed at the
+other corner.
 
 Pins
 ====
@@ -314,14 +337,17 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are from the layouts of release 1.1, both of the design of
-commit b9d50bf, measured by ``make measure`` (run record Release 1.1). Insertion
+figures below are measured on the layouts of release 1.4: the changed top by
+``make eco-measure LEVEL=rls_top`` (layout of commit ba7c1b8, on the
+release 1.3 top), and the tile, which release 1.4 keeps, by ``make measure
+LEVEL=rls_tile`` (layout of commit 8e2b52d). The change touches no clock net,
+and the top's figures equal those of the release 1.3 top. Insertion
 counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
 clock pins of the registers, midway between the early and the late reading, and
 the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
 registers. The earliest register is the latest less the skew.
 
-.. list-table:: Insertion delay of rls_top, layout of commit b9d50bf (ps)
+.. list-table:: Insertion delay of rls_top, release 1.4 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -330,49 +356,57 @@ registers. The earliest register is the latest less the skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 330.5
-     - 256.7
-     - 217.8
+     - 333.1
+     - 259.0
+     - 219.8
    * - ``core_clk``, earliest register
-     - 274.4
-     - 210.0
-     - 176.3
+     - 263.9
+     - 200.5
+     - 168.1
    * - ``core_clk``, latest register with the late derate
-     - 354.1
-     - 274.5
-     - 234.2
+     - 356.4
+     - 276.9
+     - 234.8
    * - ``core_clk`` skew
-     - 56.1
-     - 46.7
-     - 41.5
+     - 69.2
+     - 58.5
+     - 51.7
    * - ``axi_clk``, latest register
-     - 355.8
-     - 272.3
-     - 225.8
+     - 360.4
+     - 275.4
+     - 228.1
    * - ``axi_clk``, earliest register
-     - 354.5
-     - 271.1
-     - 224.5
+     - 357.9
+     - 273.4
+     - 226.1
    * - ``axi_clk`` skew
-     - 1.3
-     - 1.2
-     - 1.3
+     - 2.5
+     - 2.0
+     - 2.0
+
+On the release 1.1 top (commit b9d50bf, run record Release 1.1) the latest
+``core_clk`` register read 330.5, 256.7 and 217.8 ps, with a skew of 56.1,
+46.7 and 41.5 ps.
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the layout of commit b9d50bf the top's own timing took
-the mean of ``core_clk`` from ``u_west.u_sequencer.ws_delays[4]`` at
-325.05 ps at SS and from ``u_east.u_weight_unit.u_buffer.chain_0[10][3]`` at
-211.67 ps at FF (view side of ``make flat-timing``). The mean of all registers,
-the tiles' among them, lies 6.1 ps and 4.8 ps earlier, so flat timing counts
-both sides from the view side's register, and the port figures agree within
-2.6 ps. These arrivals include the modelled driver of the ``clk`` pin and the
+from the clock pin. On the changed top of release 1.4 the top's own timing
+takes the mean of ``core_clk`` from ``u_west.u_regressor.vector_position[5]``
+at 335.35 ps at SS and from
+``u_west.u_correlator_bank.g_lag[3].u_correlator.metric[16]`` at 216.11 ps at
+FF, and the mean of ``axi_clk`` from ``u_axi_slave.request_address[5]`` at
+370.32 ps and 233.00 ps (view side of ``make eco-flat-timing LEVEL=rls_top``).
+The mean of all registers, the tiles' among them, lies 20.5 ps and 12.3 ps
+earlier, so flat timing counts both sides from the view side's register, and
+the figures agree within 1.6 ps. On the layout of release 1.1 (commit b9d50bf)
+the references were ``u_west.u_sequencer.ws_delays[4]`` at 325.05 ps and
+``u_east.u_weight_unit.u_buffer.chain_0[10][3]`` at 211.67 ps. These arrivals include the modelled driver of the ``clk`` pin and the
 derates of the timing session, which the insertion figures leave out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
 is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
-b9d50bf.
+8e2b52d, which releases 1.3 and 1.4 share.
 
-.. list-table:: Insertion delay of rls_tile, layout of commit b9d50bf (ps)
+.. list-table:: Insertion delay of rls_tile, releases 1.3 and 1.4 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -381,17 +415,17 @@ b9d50bf.
      - TT
      - FF
    * - latest register
-     - 178.1
-     - 138.7
-     - 118.1
+     - 182.1
+     - 143.1
+     - 123.7
    * - latest register with the late derate
-     - 195.8
-     - 152.0
-     - 129.2
+     - 200.0
+     - 156.9
+     - 135.4
    * - skew
-     - 40.4
-     - 34.2
-     - 31.1
+     - 46.0
+     - 40.6
+     - 38.4
 
 Resets
 ======
@@ -483,7 +517,7 @@ points at least as dense and at least as strong as these. The columns follow
 the M9 strap pairs and their number follows the block's length, so the map
 must be generated again whenever the block's outline changes.
 
-.. list-table:: Power and static IR drop at TT
+.. list-table:: Power and static IR drop at TT, release 1.4
    :header-rows: 1
    :widths: 14 24 22 20 20
 
@@ -496,21 +530,27 @@ must be generated again whenever the block's outline changes.
      - the 450 VDD and 450 VSS vias where the top's M6 straps cross the
        tile's M5 straps
      - 11.35 mW
-     - 0.28%, 0.23%
-     - Release 1.1, and power document, section Results
+     - 0.28%, 0.38%
+     - sign-off run of the release 1.3 tile, which release 1.4 keeps (run
+       record Release 1.3)
    * - ``rls_top``
      - the bump map above
-     - 118.10 mW
-     - 0.97%, 0.93%
-     - Release 1.1
+     - 118.12 mW
+     - 1.00%, 0.93%
+     - sign-off run of the changed top (``signoff/rls_top_move_rejected.toml``),
+       power document, section Results
 
-The block's power of 118.10 mW, about 169 mA at 0.7 V, comes from the top
+The block's power of 118.12 mW, about 169 mA at 0.7 V, comes from the top
 testbench's sustained workload with adaptation and search on. It counts each
-tile at the 11.35 mW of the tile's sign-off run and the top's own cells and
-SRAMs at 27.3 mW with the specification's 1.5 mW for each SRAM (sign-off run on
-the layout of commit b9d50bf). The SRAMs' clocks pass a clock gate on each port's enable, so
-an SRAM draws its clock energy only on an access, 14.1 mW for the five where
-the specification assumes 7.5 mW. The worst drop lies in u_tile_6.
+tile at the 11.35 mW of the tile's sign-off run, the top's own cells at
+12.60 mW and the five SRAMs at 14.71 mW, which is 7.21 mW from their Liberty
+views and the specification's 1.5 mW for each. The SRAMs' clocks pass a clock
+gate on each port's enable, so an SRAM draws its clock energy only on an
+access. The change of release 1.4 adds less than 0.001 mW to the release 1.3
+top. The worst VDD drop lies at a buffer in the west zone, and the worst VSS
+drop in ``u_tile_3``. Release
+1.1 read 118.10 mW, 0.97% and 0.93% at the top (layout of commit b9d50bf) and
+0.28% and 0.23% in the tile.
 
 Scan
 ====
@@ -539,18 +579,18 @@ netlist.
    * - ``clk``
      - shift clock, 100 MHz (10 ns)
 
-Each tile's chains hold 620 flip-flops (chains 0, 2, 4 and 6) or 621 (chains
-1, 3, 5 and 7) in the routed tile of release 1.1. The top's share depends on
-the top's layout. On the release 1.1 top, built at commit b9d50bf, the chain
-trace of ``make scan-sim LEVEL=rls_top SCAN_STAGE=final``, whose shift of
-45,948 bits found none wrong (run record Release 1.1), gives the lengths
-below. Release 1.3 adds the 32 spare flip-flops of each tile and the 55 of the
-top to the chains, which the stitching spreads by location. In the release
-1.3 layout (commit 8e2b52d) each tile's chains hold 624 flip-flops (chains 0,
-2, 4 and 6) or 625 (chains 1, 3, 5 and 7), the top's own share is 770 in every
-chain, and the whole chains are 5,762 or 5,770 long.
+The table gives the chain lengths for the changed top of release 1.4 with the release 1.3 tile, from the
+chain trace of ``make eco-scan-sim LEVEL=rls_top``, whose shift of 46,256 bits
+found none wrong (layout of commit ba7c1b8). Release 1.4 uses two
+spare flip-flops of the top where they stand on their chains, so the chains
+are those of release 1.3. Each tile's chains hold 624 flip-flops (chains 0, 2,
+4 and 6) or 625 (chains 1, 3, 5 and 7), the 32 spare flip-flops of the tile
+included, and the top's own share includes its 55 spare flip-flops. On the
+release 1.1 top (commit b9d50bf, run record Release 1.1), before any spare
+cells, the top's own share was 760 or 762, the tiles' 620 or 621, and the
+chains 5,720 to 5,730 long.
 
-.. list-table:: Scan chains of rls_top, layout of commit b9d50bf
+.. list-table:: Scan chains of rls_top, release 1.4
    :header-rows: 1
 
    * - Chain
@@ -558,44 +598,44 @@ chain, and the whole chains are 5,762 or 5,770 long.
      - Flip-flops in each tile
      - Length
    * - 0
-     - 760
-     - 620
-     - 5,720
+     - 770
+     - 624
+     - 5,762
    * - 1
-     - 760
-     - 621
-     - 5,728
+     - 770
+     - 625
+     - 5,770
    * - 2
-     - 760
-     - 620
-     - 5,720
+     - 770
+     - 624
+     - 5,762
    * - 3
-     - 762
-     - 621
-     - 5,730
+     - 770
+     - 625
+     - 5,770
    * - 4
-     - 760
-     - 620
-     - 5,720
+     - 770
+     - 624
+     - 5,762
    * - 5
-     - 760
-     - 621
-     - 5,728
+     - 770
+     - 625
+     - 5,770
    * - 6
-     - 760
-     - 620
-     - 5,720
+     - 770
+     - 624
+     - 5,762
    * - 7
-     - 762
-     - 621
-     - 5,730
+     - 770
+     - 625
+     - 5,770
 
 The trace writes each chain's length and whether it inverts to
-``build/scan_sim/final/<level>/chains.txt`` for the layout at hand. The scan
-flip-flops have only an inverted output, so a chain with an odd number of
-them inverts. On the release 1.1 top no chain inverts. In release 1.3 the
-tile's chains 1, 3, 5 and 7 invert within the tile, and no chain of the top
-inverts end to end.
+``chains.txt`` in the scan simulation's folder for the level and layout at
+hand (``build/scan_sim/final/<level>/`` for ``make scan-sim``). The scan
+flip-flops have only an inverted output, so a chain with an odd number of them
+inverts. The tile's chains 1, 3, 5 and 7 invert within the tile, and no chain
+of the top inverts end to end, which was also so on the release 1.1 top.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of
@@ -683,6 +723,16 @@ the top, with vias down to the cells' pins. Every change also raises the
 metal revision, and a change that moves a flip-flop in or out of a chain
 needs its chains traced again.
 
+Release 1.4 uses 13 cells of two west-zone clusters of the top, all on M1 to
+M4 and V1 to V3: ``u_flop_0``, ``u_ao21``, ``u_nand2_0``, ``u_nor2_0`` and
+``u_nand2_1`` of ``u_spare_7``, and ``u_flop_0``, ``u_inv_0``, ``u_aoi22``,
+``u_nand2_0``, ``u_nand2_1``, ``u_nor2_0``, ``u_nor2_1`` and ``u_ao21`` of
+``u_spare_3``. Both flip-flops keep their places on their chains, so the
+chains are those of release 1.3. The other 22 full clusters, the 7 window
+clusters and every spare of the tile stay free. The function of each used
+cell and the free cells left are listed in the specification, section Spare
+cells used in release 1.4.
+
 Metal revision field
 --------------------
 
@@ -708,14 +758,14 @@ cell's output is open.
      - ``u_revision.u_rev_lo_b/L``
 
 Release 1.3 reads 0x01, with bit 0 on ``u_rev_hi_0/H`` and bits 1 to 7 on
-their ``u_rev_lo_b/L``. Raising it to 0x02, for example, clears bit 0 and sets
-bit 1. Both tie outputs are pins on M1, so the move changes only the bit
+their ``u_rev_lo_b/L``. Release 1.4 raises it to 0x02, which clears bit 0
+(onto ``u_rev_lo_0/L``) and sets bit 1 (onto ``u_rev_hi_1/H``), so ID reads
+0x524C5302. Both tie outputs are pins on M1, so the move changes only the bit
 net's wiring near the two cells. In the release 1.3 layout each pair stands
-within 0.8 um, and the bit nets run on M1 and M2 (bit 6 also on M3), so the
-move changes M1 to M3 and their vias. The
-field is in the top alone, so a revision change leaves the tile as it is. The
-floorplan check reads the revision from the layout against its target value,
-which must be raised with the change.
+within 0.8 um, and the nets of bits 0 and 1 run on M1 to M3, so their move
+changes M1 to M3 and their vias. The field is in the top alone, so a revision change leaves the
+tile as it is. The floorplan check reads the revision from the layout against
+its target value, which is 0x02 for the release 1.4 top.
 
 Port budgets
 ============
@@ -798,15 +848,15 @@ Limits of the analysis
   cells, and DRC and LVS of the block saw only their LEF pins, so the chip's
   merge must bring in their layouts and check them.
 * DRC ran on windows that the sign-off command samples: 36 of the tile's 64
-  windows and 143 of the top's 711 (run records Tile sign-off and Top
-  sign-off). It did not judge the markers of rules that stock blocks of the
-  kit break too.
+  windows (sign-off run of the release 1.3 tile) and 143 of the top's 711
+  (sign-off run of the changed top of release 1.4). It did not judge the
+  markers of rules that stock blocks of the kit break too.
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins and extracted no device, and sign-off's antenna
   check had no rules to apply.
-* The static drop is read at an assumed bump map. The top's 0.97% (sign-off run
-  on the layout of commit b9d50bf) lies 0.53 points inside its 1.5%, and the chip's feed is
-  not known.
+* The static drop is read at an assumed bump map. The top's 1.00% on VDD
+  (sign-off run of the changed top of release 1.4) lies 0.50 points inside its
+  1.5%, and the chip's feed is not known.
 * In mode ``shift`` an OpenSTA session of the tile, of the delivered SDC or
   of the committed constraints alike, gives the registers behind a clock gate
   no rising clock edge, so their paths are not timed. With ``scan_en`` held at

@@ -433,9 +433,9 @@ response.
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x524C53, fixed. [7:0] metal revision, 0x01 in release 1.3,
-       so the register reads 0x524C5301. A change made in the metal layers
-       alone raises the revision.
+     - [31:8] 0x524C53, fixed. [7:0] metal revision, 0x02 in release 1.4,
+       so the register reads 0x524C5302 (release 1.3 read 0x01). A change
+       made in the metal layers alone raises the revision.
    * - 0x004
      - CONTROL
      - RW
@@ -445,7 +445,8 @@ response.
      - RO, W1C
      - [0] REBUILDING (0), [1] FLUSHING (0), [2] WT_PENDING (0),
        [3] LAG_RANGE (0), [4] LAST_ACCEPTED (0), [5] WT_DONE (0, from
-       release 1.2), [11:8] LAG_RANGE of entries 3 to 0 (0)
+       release 1.2), [6] MOVE_REJECTED (0, from release 1.4), [11:8]
+       LAG_RANGE of entries 3 to 0 (0)
    * - 0x00C
      - LAMBDA_K
      - RW
@@ -527,6 +528,19 @@ response.
        edge with ``wt_valid``, ``wt_ready`` and ``wt_last`` high. Sticky. A
        write of 1 to bit 5 with the strobe of byte 0 high clears it. Added in
        release 1.2.
+   * - STATUS.MOVE_REJECTED
+     - Set at the end of a window move whose rebuild was rejected, which is
+       the ``clk`` cycle in which REBUILDING falls while LAST_ACCEPTED is 0.
+       Sticky, so it shows that some move since the last clear restored the
+       checkpoint, where LAST_ACCEPTED gives only the last move's outcome. A
+       write of 1 to bit 6 with the strobe of byte 0 high clears it, and a
+       set in the same cycle outweighs the clear. A read returns the flag
+       with the set of its own cycle included, so a read that returns
+       REBUILDING 0 at the end of a rejected move also returns
+       MOVE_REJECTED 1, unless a clear has reached the flag since. A core
+       reset clears the flag, and the fall of
+       REBUILDING that a core reset causes in mid-move never sets it. An AXI
+       reset alone leaves it. Added in release 1.4.
    * - LAMBDA_K
      - A write below 4 stores 4, and a write above 10 stores 10.
    * - DWELL_LEN
@@ -631,7 +645,9 @@ Requests that meet
        one response.
    * - An AXI read of a status, lag or counter register in the cycle in which
        the core changes it
-     - The order is free. The read returns the old or the new value.
+     - The order is free. The read returns the old or the new value. WT_DONE,
+       WT_SETS (section `Weight link`_) and MOVE_REJECTED (below) are the
+       exceptions.
    * - A write of 1 to STATUS bit 3 in the cycle in which a sweep sets a
        LAG_RANGE flag
      - The new flag is kept, so bit 3 and the entry's bit of 11:8 end set.
@@ -651,6 +667,34 @@ Requests that meet
        handshake lies at the transfer's edge or before leaves WT_DONE set, and
        one whose handshake lies after it clears the flag of that set. WT_SETS
        counts the set in every case.
+   * - A write of 1 to STATUS bit 6, with the strobe of byte 0 high, that
+       reaches the register file in the cycle in which a rejected move sets
+       MOVE_REJECTED (release 1.4)
+     - The flag is kept. A write one cycle earlier ends the same way, and a
+       write one or more cycles later clears it. A write is in the set's
+       cycle when its handshake lies as many ``clk`` cycles after the
+       freeze's last symbol as that of the first read that returns
+       REBUILDING 0, because reads and writes reach the register file
+       through the same handshake.
+   * - An AXI read of STATUS that the register file serves in the cycle in
+       which a rejected move sets MOVE_REJECTED (release 1.4)
+     - The order is fixed for this field. The read returns REBUILDING 0,
+       LAST_ACCEPTED 0 and MOVE_REJECTED 1, because the read includes the
+       set of its own cycle. A read served one cycle earlier returns
+       REBUILDING 1 and MOVE_REJECTED as it was. No read therefore returns
+       REBUILDING 0 and LAST_ACCEPTED 0 with MOVE_REJECTED 0 after a
+       rejected move, unless the flag has been cleared since.
+   * - A core reset during a window move, in any of its phases (release 1.4)
+     - The move is abandoned. The sequencer takes the reset at the first
+       ``clk`` edge and drops REBUILDING with LAST_ACCEPTED at 0, and this
+       does not set MOVE_REJECTED. A STATUS read whose handshake lies at
+       ``axi_clk`` edge 1 or 2 after the fall of ``rst_n`` is answered OKAY
+       and returns MOVE_REJECTED as it was before the reset, 0 or 1. The
+       register file's own reset then clears the flag, and the first read
+       that the slave takes after the reset returns it as 0.
+   * - An AXI reset alone while MOVE_REJECTED is set (release 1.4)
+     - The flag keeps its value, because the AXI reset does not reach the
+       register file.
    * - A core reset while a set is held in the buffer or is being transferred
        (release 1.2)
      - The set is lost and not counted, as given above for a ``wt_last`` at
@@ -667,10 +711,10 @@ Requests that meet
        not written keep the value that a read returns, which for DELAYe is
        the delay in use.
    * - A write with the strobe of byte 0 low to STATUS or CONTROL
-     - The write clears no LAG_RANGE flag and requests no weight set, and
-       CONTROL.ADAPT and SEARCH keep their values, because all these fields
-       lie in byte 0. A write with no strobe high changes no register and
-       gets OKAY.
+     - The write clears no LAG_RANGE, WT_DONE or MOVE_REJECTED flag and
+       requests no weight set, and CONTROL.ADAPT and SEARCH keep their
+       values, because all these fields lie in byte 0. A write with no strobe
+       high changes no register and gets OKAY.
    * - A write of 1 to CONTROL.FLUSH while a request is pending, or while
        CONTROL.ADAPT is 0
      - The FLUSH bit of the write is ignored, the other CONTROL fields are

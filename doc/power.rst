@@ -237,6 +237,28 @@ Results
      - 6.80 mV (0.97%)
      - 6.49 mV (0.93%)
      - 1.5%
+   * - ``rls_tile``
+     - release 1.3, which release 1.4 keeps: whole sign-off run with
+       ``--record`` on the layout of commit 8e2b52d (run record Release 1.3)
+     - 11.35 mW
+     - 1.96 mV (0.28%)
+     - 2.66 mV (0.38%)
+     - 0.5%
+   * - ``rls_top``
+     - release 1.3: whole sign-off run with ``--record`` at commit ec18719
+       (run record Release 1.3)
+     - 118.12 mW
+     - 7.00 mV (1.00%)
+     - 6.50 mV (0.93%)
+     - 1.5%
+   * - ``rls_top``
+     - release 1.4: whole sign-off run of the changed top
+       (``signoff/rls_top_move_rejected.toml``) with ``--record`` on the
+       layout of commit ba7c1b8
+     - 118.12 mW
+     - 7.00 mV (1.00%)
+     - 6.50 mV (0.93%)
+     - 1.5%
 
 The tile's grid check passed in the same run. The tile's worst VDD drop is at a
 clock leaf buffer of the rotation engine, at about (67.4, 19.2) um in the east
@@ -264,6 +286,16 @@ each strap pair's middle. The worst node is now in ``u_tile_6``, at 0.97% and
 0.93% (0.98% and 0.93% on the first layout of release 1.1, commit ca0361c),
 and the drop near the history SRAMs is below it, so the grid was left as
 it is.
+
+Release 1.3 laid both levels out again, and release 1.4 keeps its tile and the
+top's grid. The tile's worst VDD drop is now at ``_3112_``, at
+(58.5, 19.2) um, and its worst VSS drop at the clock leaf buffer
+``clkbuf_leaf_7_clk``, at (19.2, 17.8) um. At the top of releases 1.3 and 1.4
+the worst VDD node is the west-zone buffer ``rebuffer565``, at
+(33.3, 71.0) um, and the worst VSS node lies in ``u_tile_3``. The change of
+release 1.4 leaves both drops as they were and adds less than 0.001 mW. The
+release 1.4 run passed its power, IR and grid items and ended in SIGNOFF
+PASS.
 
 Grid changes were judged by an estimate. OpenROAD's static analysis was run on
 the top's global-route layout, with each grid drawn again by the top's own

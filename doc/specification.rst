@@ -902,6 +902,43 @@ present cycle included, so that a read served in the cycle in which WT_PENDING
 first reads 0 already returns WT_DONE = 1 and the new count. A write of 1 to
 STATUS bit 5 in the cycle of a rise leaves WT_DONE set.
 
+Rejected-move status
+--------------------
+
+Release 1.4 adds the sticky flag STATUS.MOVE_REJECTED (interface
+specification, sections Register map and Requests that meet). LAST_ACCEPTED
+gives only the outcome of the last move, and MOVES counts the moves started and
+accepted, so neither shows that some earlier move restored the checkpoint. The
+flag takes the core reset, and an AXI reset alone leaves it, as for WT_DONE.
+
+A rejected move ends in the ``clk`` cycle in which REBUILDING falls while
+LAST_ACCEPTED is 0 (`Window move`_). The register file keeps REBUILDING of the
+previous cycle in a register and sets the flag when that register is 1,
+REBUILDING is 0 and LAST_ACCEPTED is 0. A core reset during a move also drops
+REBUILDING with LAST_ACCEPTED at 0, at ``clk`` edge 1, while the register file
+takes its own reset only at edge 8 to 11 and answers reads until then (see
+`Resets`_). The set is therefore masked by ``east_reset_n[0]``, the copy of
+``core_rst_n`` registered once, which is the copy that the sequencer's reset
+edge saw. WT_DONE's mask, ``east_reset_n[2]``, is aligned to the buffer's empty
+flag and would still be high in that cycle.
+
+The read mux returns the flag with the set of the present cycle included, so
+that a read served in the first cycle in which REBUILDING reads 0 already
+returns MOVE_REJECTED = 1. A write of 1 to STATUS bit 6 with the strobe of
+byte 0 high clears the flag, and a set in the same cycle outweighs it.
+
+Both registers are spare flip-flops of the release 1.3 layout:
+``u_spare_7.u_flop_0`` holds the previous REBUILDING and
+``u_spare_3.u_flop_0`` the flag. The gates are spare gates, one for each line
+of the logic (`Spare cells used in release 1.4`_). A spare flip-flop has no
+reset pin and only the output QN, so each holds the complement of its register,
+and the logic at its D gives the reset synchronously from the register file's
+reset. In the RTL the two clusters are instances of
+``rls_spare_cluster_flop_0``, which brings out the D and QN of its
+``u_flop_0``, so that each register keeps the flip-flop's instance name. The
+register file drives D (``rebuilding_before_d``, ``move_rejected_d``) and
+reads QN (``rebuilding_before_qn``, ``move_rejected_qn``).
+
 Weight extraction
 -----------------
 
@@ -1075,13 +1112,13 @@ A request answered before ``axi_clk`` edge 5 (6) gets OKAY. A write answered
 OKAY has been carried out and is then cleared by the reset. A read answered
 OKAY returns the register file's own fields (CONTROL.ADAPT and SEARCH,
 LAMBDA_K, REF_SCALE, INIT_DIAG, HYSTERESIS, DWELL_LEN, the LAG_RANGE flags,
-MOVES and UPDATES, and from release 1.2 WT_DONE and WT_SETS) as they were
-before the reset, with any set whose ``wt_last`` was transferred before the
-east zone's reset edge, ``clk`` edge 2. The fields held in the rest
-of the core (CONTROL.FLUSH, the other STATUS bits, DELAY0 to DELAY3 and
-BEST_LAG0 to BEST_LAG3) can already show their reset values, because the rest
-of the core takes reset at ``clk`` edge 1. A VALID that is already high stays
-high until its handshake.
+MOVES and UPDATES, from release 1.2 WT_DONE and WT_SETS, and from release 1.4
+MOVE_REJECTED) as they were before the reset, with any set whose ``wt_last``
+was transferred before the east zone's reset edge, ``clk`` edge 2. The fields
+held in the rest of the core (CONTROL.FLUSH, the other STATUS bits, DELAY0 to
+DELAY3 and BEST_LAG0 to BEST_LAG3) can already show their reset values, because
+the rest of the core takes reset at ``clk`` edge 1. A VALID that is already
+high stays high until its handshake.
 
 After ``rst_n`` rises, ``core_rst_n`` rises at the second ``clk`` edge, the
 slave's synchronizer passes it, ``register_file_rst_n`` rises two ``axi_clk``
@@ -1454,16 +1491,123 @@ its proof hold no kit cell.
      - ``u_rev_lo_b``
      - ``u_rev_hi_b``
 
-Release 1.3 therefore reads 0x01, and ID reads 0x524C5301 as before. A change
-in the metal layers alone raises the revision by moving bit nets to the other
-cell of their pair, so no revision needs a new cell. Global placement draws
-each bit's driving cell to its load in the register file's read mux, and the
-other cell of the pair is put beside it on the same row, so that the move
-takes only a short wire. The revision cells and their nets are kept from
-synthesis to the end like the spare cells, and the tie-fanout repair leaves
-them alone. The floorplan check reads the revision from the cells'
-connections and fails unless it is the target value and every bit reaches
-the register file.
+Release 1.3 therefore reads 0x01, and ID reads 0x524C5301 as before. Release
+1.4 moves bit 0 to ``u_rev_lo_0`` and bit 1 to ``u_rev_hi_1``, so it reads 0x02
+and ID reads 0x524C5302. A change in the metal layers alone raises the revision
+by moving bit nets to the other cell of their pair, so no revision needs a new
+cell. Global placement draws each bit's driving cell to its load in the
+register file's read mux, and the other cell of the pair is put beside it on
+the same row, so that the move takes only a short wire. The revision cells and
+their nets are kept from synthesis to the end like the spare cells, and the
+tie-fanout repair leaves them alone. The floorplan check reads the revision
+from the cells' connections and fails unless it is the target value and every
+bit reaches the register file.
+
+Spare cells used in release 1.4
+-------------------------------
+
+Release 1.4 is a change in the metal layers alone on the routed and filled
+release 1.3 top. It uses 13 spare cells in two clusters of the west zone,
+chosen before the RTL change by a query on the release 1.3 database as the
+free clusters nearest the nets that the logic joins. No cell is added, removed,
+moved or resized, and the tile is not changed. Each used flip-flop keeps its
+place on its scan chain and its clock leaf.
+
+.. list-table:: Spare cells used in release 1.4
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Cell
+     - Master
+     - Function
+   * - ``u_spare_7.u_ao21``
+     - ``AO21x1``
+     - D of ``u_spare_7.u_flop_0``: the register file's reset, or REBUILDING
+       low
+   * - ``u_spare_7.u_flop_0``
+     - ``SDFHx1``
+     - REBUILDING of the previous cycle (``rebuilding_before``) on QN, held
+       as its complement
+   * - ``u_spare_7.u_nand2_0``
+     - ``NAND2x1``
+     - no fall of REBUILDING in this cycle
+   * - ``u_spare_7.u_nor2_0``
+     - ``NOR2x1``
+     - a fall of REBUILDING with LAST_ACCEPTED at 0
+   * - ``u_spare_7.u_nand2_1``
+     - ``NAND2x1``
+     - the set, inverted and masked by ``east_reset_n[0]``
+   * - ``u_spare_3.u_inv_0``
+     - ``INVx1``
+     - the set
+   * - ``u_spare_3.u_aoi22``
+     - ``AOI22x1``
+     - the flag kept, inverted, unless a STATUS write with byte 0's strobe
+       has bit 6 set
+   * - ``u_spare_3.u_nand2_0``
+     - ``NAND2x1``
+     - the next flag, kept or set
+   * - ``u_spare_3.u_nand2_1``
+     - ``NAND2x1``
+     - D of ``u_spare_3.u_flop_0``, with the register file's reset
+   * - ``u_spare_3.u_flop_0``
+     - ``SDFHx1``
+     - MOVE_REJECTED on QN, held as its complement
+   * - ``u_spare_3.u_nor2_0``
+     - ``NOR2x1``
+     - neither the flag nor this cycle's set
+   * - ``u_spare_3.u_nor2_1``
+     - ``NOR2x1``
+     - the flag with this cycle's set, where address bits 1:0 are 2
+   * - ``u_spare_3.u_ao21``
+     - ``AO21x1``
+     - bit 6 of the read value: the flag at the STATUS address, or the
+       release 1.3 value of that bit. Its output replaces the release 1.3
+       value at the AO32 that drives the D of ``acknowledge_data[6]``.
+
+The revision bits 0 and 1 move to ``u_revision.u_rev_lo_0`` and
+``u_revision.u_rev_hi_1`` (`Metal revision field`_). The nets that the change
+taps and the pins that each spare input joins are listed with the change in
+``eco/move_rejected/``, together with the free spares and the layers of the
+release 1.3 wiring of every touched net. All 29 touched nets are wired within
+M1 to M4.
+
+A spare cell is free while every input of it is on its cluster's tie net. The
+counts below leave out the tie-low cells, which stay in use.
+
+.. list-table:: Free spare cells of the top
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Clusters
+     - Release 1.3
+     - Release 1.4
+     - Cells left in each cluster
+   * - ``u_spare_3``
+     - 12
+     - 4
+     - ``u_flop_1``, ``u_inv_1``, ``u_xor2``, ``u_buf``
+   * - ``u_spare_7``
+     - 12
+     - 7
+     - ``u_flop_1``, ``u_inv_0``, ``u_inv_1``, ``u_nor2_1``, ``u_aoi22``,
+       ``u_xor2``, ``u_buf``
+   * - the other 22 of ``u_spare_0`` to ``u_spare_23``
+     - 264
+     - 264
+     - all 12
+   * - ``u_spare_window_0`` to ``u_spare_window_6``
+     - 28
+     - 28
+     - all 4
+   * - Total, 24 clusters and 7 small window clusters
+     - 316
+     - 303
+     - 53 of the 55 spare flip-flops
+
+The tile's 16 clusters are all free in release 1.4, 192 cells with 32
+flip-flops. The floorplan check counts the clusters by name and master, so its
+counts stay at 24 and 7 at the top, since the used cells keep both.
 
 Budgets
 =======
@@ -1630,3 +1774,14 @@ Function, ports, latency, update interval and register map are those of
 release 1.2, except that ID[7:0] now gives the metal revision. A later change
 to this base is made in the metal layers alone, with the spare cells, and it
 raises the revision.
+
+Release 1.4 is the first such change. It adds STATUS.MOVE_REJECTED
+(`Rejected-move status`_) and raises the metal revision to 0x02, on the routed
+and filled release 1.3 top, with the spare cells of `Spare cells used in
+release 1.4`_. The release 1.3 RTL, bench, cases, model and scripts stay as
+they are, so that make rebuilds the release 1.3 top. The changes to the RTL,
+the model, the bench, the cases and the proofs are patches in
+``eco/move_rejected/``, which make applies to a copy under ``build/``, and the
+change is one script a step on the release 1.3 database. Only M1 to M4 and V1
+to V3 change, and every layer from V4 up and every base layer are those of
+release 1.3. The tile is not changed.

@@ -62,9 +62,10 @@ Touched nets
 ------------
 
 The change taps ten nets of release 1.3 and uses eleven spare output nets,
-and it changes the two revision nets, the read value's net
+and it changes the two revision nets and the two open nets of their other tie
+cells, the read value's net
 (``u_register_file._0315_``, which now enters the spare AO21) and the two tie
-nets that the used inputs leave. All 27 were wired within M1 to M4 in release
+nets that the used inputs leave. All 29 were wired within M1 to M4 in release
 1.3 (``spares.txt``), so each is routed again whole within M1 to M4, and no
 net with wiring above M4 is touched (design review R23).
 
@@ -82,6 +83,7 @@ u_register_file._0134_             address bits 1 and 0 other than 2            
 u_register_file._0158_             address 0x001, 0x002, 0x010 or 0x011              M1 to M3
 u_register_file._0315_             read value bit 6 of release 1.3                   M1 to M4
 revision[0], revision[1]           ID bits 0 and 1                                   M1 to M3
+u_revision._01_, u_revision._06_   the other tie cells' open outputs                 none
 u_spare_3._01_, u_spare_7._01_     the used flops' QN (also their scan links)        M1 to M4, M1 to M3
 u_spare_3._03_, u_spare_7._03_     the clusters' tie nets                            M1 to M3
 eleven spare outputs               the new logic                                     none
@@ -132,9 +134,9 @@ The route step now fixes the wiring of every other net (wire type FIXED, with
 dont_touch) for the route and blocks V4 over the touched nets' pins and 10 um
 around them, leaving out each shape of release 1.3 on M4 and M5 and 0.05 um
 round each V4 cut, so that no existing wire meets the blockage and no new cut
-fits beside one. The router then routed the 27 nets within M1 to M4 with 0
+fits beside one. The router then routed the touched nets within M1 to M4 with 0
 violations in 1.7 s, and a comparison of the DEF before and after found
-exactly the 27 touched nets changed. The blockage and the fixed marks are
+exactly the touched nets changed. The blockage and the fixed marks are
 removed before the database is written.
 
 Timing
@@ -143,9 +145,43 @@ Timing
 The sign-off figures before (release 1.3 top, record run at ec18719) and
 after the change:
 
-TIMING_TABLE
+=========================  ====================  ====================
+Figure (sign-off)          Release 1.3           Release 1.4
+=========================  ====================  ====================
+setup, func, SS            +72.1 ps              +72.1 ps
+setup, func, FF            +319.3 ps             +319.3 ps
+setup, shift, SS           +1,775.4 ps           +1,775.4 ps
+setup, shift, FF           +1,891.5 ps           +1,891.5 ps
+hold, func, SS             +37.3 ps              +37.3 ps
+hold, func, FF             +7.0 ps               +7.0 ps
+hold, shift, SS            +37.3 ps              +37.3 ps
+hold, shift, FF            +4.2 ps               +4.2 ps
+power (TT, workload)       118.121 mW            118.121 mW
+static drop, VDD           1.00%                 1.00%
+wire length                239,333 um            239,481 um
+synthesized cells          24,118                24,089 (patched RTL)
+=========================  ====================  ====================
 
-NETS_REROUTED
+Release 1.3's column is its record run at ec18719, and release 1.4's the
+whole sign-off run of ``signoff/rls_top_move_rejected.toml`` with ``--record``
+at commit ba7c1b8, which ended in SIGNOFF PASS with 30 checks passed, the
+``[frozen]`` items and the goals of no cell added, removed, moved or resized
+among them, and wrote its figures to ``runs/signoff.csv``. The worst paths are
+those of release 1.3, so the new logic's paths lie inside the margins. The
+top's hold at FF in shift mode stays at +4.2 ps, on the same input path
+(``s_axi_wdata[11]``). Flat timing with the tile's views on the changed top
+(``make eco-flat-timing``) passed 1,922 of 1,922
+pins and paths, with a largest difference of 1.6 ps, as in release 1.3.
+
+The sign-off's ``[frozen]`` figures read 0 cells added, removed, moved or
+resized and 27 nets rerouted: the 29 touched nets less the two open revision
+nets, which have no wiring.
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 140 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS rls_top_move_rejected: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 What failed on the way
 ----------------------
@@ -158,6 +194,11 @@ What failed on the way
 * The sign-off command could not read the release 1.3 database for its
   ``[frozen]`` start (a newer database schema than its own), so the start is
   the release 1.3 top's final DEF, written from that database.
+* The first layout of the change left the two tie cells that the revision
+  bits leave without a net on their outputs. Sign-off's ``[frozen]`` check
+  passed, but its figures counted them as 2 removed cells, and the goal of
+  none removed failed. The logic step now swaps each moved bit's net with the
+  open net of its other tie cell, as release 1.3 had them.
 * The first mask list flattened both tops and took 26 minutes. It now
   compares cell by cell, with the routing vias as placed cells, in under a
   minute.

@@ -574,3 +574,23 @@ verdict.
      - not read
      - not read
      - not read
+   * - first layout of the change of release 1.4, route with every other net fixed and V4 blocked (move_rejected.rst)
+     - top
+     - 2cdb5a6
+     - GDS, 0 router markers, only the 27 touched nets changed; sign-off failed the goal cells_removed (2, the open revision tie cells)
+     - +72.1
+     - 0
+     - +4.2
+     - not read
+     - 0
+     - 28,947 routed, 0 added
+   * - top sign-off with --record, release 1.4 change (move_rejected.rst)
+     - top
+     - ba7c1b8
+     - GDS, SIGNOFF PASS (30 passed), frozen 16 of 16, figures written to runs/signoff.csv
+     - +72.1
+     - 0
+     - +4.2
+     - not read
+     - 0
+     - 24,089 synthesized, 28,947 routed, 0 added, removed, moved or resized

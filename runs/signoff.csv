@@ -26,3 +26,17 @@ rls_top,setup_slack_ns,0.072132
 rls_top,synth_cells,24118
 rls_top,timed_endpoints,27126
 rls_top,wire_length_um,239333
+rls_top_move_rejected,bench_update_cycles,44
+rls_top_move_rejected,cell_area_um2,4586.2
+rls_top_move_rejected,core_area_um2,65096.3
+rls_top_move_rejected,die_area_um2,68855.9
+rls_top_move_rejected,excepted_endpoints,767
+rls_top_move_rejected,exceptions,13
+rls_top_move_rejected,hold_slack_ns,0.004178
+rls_top_move_rejected,max_delays_ns,13
+rls_top_move_rejected,period_ns,1
+rls_top_move_rejected,power_mw,118.121
+rls_top_move_rejected,setup_slack_ns,0.072132
+rls_top_move_rejected,synth_cells,24089
+rls_top_move_rejected,timed_endpoints,27130
+rls_top_move_rejected,wire_length_um,239481

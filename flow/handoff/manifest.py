@@ -9,8 +9,8 @@ import sys
 from pathlib import Path
 
 KINDS = [
-    ("_pins.csv", "pin map"), ("_slow.lib", "Liberty SS"), ("_typical.lib", "Liberty TT"),
-    ("_fast.lib", "Liberty FF"), ("_func_slow.sdc", "SDC func SS"), ("_func_fast.sdc", "SDC func FF"),
+    ("_pins.csv", "pin map"), ("_masks.txt", "masks changed against release 1.3"), ("_slow.lib", "Liberty SS"),
+    ("_typical.lib", "Liberty TT"), ("_fast.lib", "Liberty FF"), ("_func_slow.sdc", "SDC func SS"), ("_func_fast.sdc", "SDC func FF"),
     ("_shift_slow.sdc", "SDC shift SS"), ("_shift_fast.sdc", "SDC shift FF"), (".gds", "GDS"),
     (".lef", "LEF abstract"), (".v", "Verilog netlist"), (".spef", "SPEF"),
 ]
