@@ -17,6 +17,46 @@ their order, and the other source-only steps. Each step runs at 4 threads, so
 CI takes 12 threads. A step runs whatever the others gave, and its line is
 printed as it ends.
 
+Run at commit 0f286e4
+---------------------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`` on a fresh clone
+of the release 1.4 commit, 0f286e4, passed 21 of 21 steps in 707 s (11.8
+minutes), on a quiet machine. The source lane now also runs the patched
+copy's bench, model tests, proofs and hand mutants, and the top's final step
+makes the change of release 1.4 and checks the changed top. The mutants' lane
+still bounds the run.
+
+.. code-block:: text
+
+   PASS flow (26 s)
+   PASS model (38 s)
+   PASS equiv (12 s)
+   PASS tile-early (112 s)
+   PASS tile-floorplan (2 s)
+   PASS tile-scan (2 s)
+   PASS tile-bench (134 s)
+   PASS top-bench (97 s)
+   PASS xprop (3 s)
+   PASS formal (7 s)
+   PASS eco-bench (97 s)
+   PASS eco-model (42 s)
+   PASS eco-formal (8 s)
+   PASS top-early (308 s)
+   PASS top-floorplan (3 s)
+   PASS top-scan (4 s)
+   PASS tile-final (25 s)
+   PASS eco-mutants (173 s)
+   PASS top-final (137 s)
+   PASS self-tests (21 s)
+   PASS top-mutants (704 s)
+   21 passed, 0 failed
+
+The top's sign-off mutants in CI are drawn on the release 1.3 RTL and bench;
+the changed top's own draw, on the patched RTL and bench, runs in ``make
+signoff`` (29 of 30 and 19 of 20 killed in the record run, the two survivors
+of release 1.1).
+
 Run at commit 3729e4d
 ---------------------
 

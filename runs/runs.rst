@@ -594,3 +594,23 @@ verdict.
      - not read
      - 0
      - 24,089 synthesized, 28,947 routed, 0 added, removed, moved or resized
+   * - release 1.4, make signoff RELEASE=1 on a fresh clone (release_1_4.rst)
+     - both
+     - 0f286e4
+     - GDS, SIGNOFF PASS for the tile and the changed top under the release bars, 14 of 14 steps in 73 minutes; make handoff 11 checks, masks M1 to V3
+     - tile +32.6, top +72.1
+     - 0
+     - tile +8.6, top +4.2
+     - not read
+     - 0
+     - 18,977 and 28,947
+   * - make ci on a fresh clone, release 1.4 (ci_time.rst)
+     - both
+     - 0f286e4
+     - make ci, 21 of 21 passed in 707 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
