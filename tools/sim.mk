@@ -143,6 +143,25 @@ xprop: $(XPROP_CELLS)
 	  $(XPROP_CELLS) $(XPROP_FILES) tests/xprop/xprop_tb.sv $(XPROP_PLUSARGS) > $(XPROP)/sim.log 2>&1; \
 	  $(call sim_result,four-state,$(XPROP)/sim.log)
 
+# The reset synchronizers, the AXI slave and the register file, with the other sinks of the core reset
+# as models, each behind its own wire delay. RESET_SKEW_FILES can name other sources of the units.
+RESET_SKEW ?= build/reset_skew
+RESET_SKEW_CELLS := $(RESET_SKEW)/cells/primitives.v $(RESET_SKEW)/cells/cells_R.v
+RESET_SKEW_FILES ?= rtl/rls_reset_sync.sv rtl/rls_sync_bit.sv rtl/top/rls_axi_slave.sv rtl/top/rls_register_file.sv \
+  rtl/spare/rls_spare_cluster.sv
+
+$(RESET_SKEW_CELLS) &: $(SIM_CELL_DIR)/empty.v tools/sim.mk
+	$(call sim_cells,$(RESET_SKEW)/cells,R)
+
+.PHONY: reset-skew
+reset-skew: $(RESET_SKEW_CELLS)
+	@echo reset skew simulation
+	@mkdir -p $(RESET_SKEW)
+	@$(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify --top reset_skew_tb \
+	  $(RESET_SKEW_CELLS) $(RESET_SKEW_FILES) tests/reset_skew/reset_skew_slave.sv tests/reset_skew/reset_skew_tb.sv \
+	  > $(RESET_SKEW)/sim.log 2>&1; \
+	  $(call sim_result,reset skew,$(RESET_SKEW)/sim.log)
+
 # The top bench in Verilator, as sign-off runs it, built through the simulator's Verilator front end.
 # run_bench FOLDER,FILES,TOP,RUNS builds the bench of FILES (sources, then the bench) with top TOP in
 # FOLDER and runs it once for each line of the file RUNS, which holds a run's plusargs, from the

@@ -22,7 +22,9 @@ set_keep_registers
 
 # Modules are kept only to name the cells: logic is optimised across their borders, and the flat netlist
 # names each gate by its module's path, which the floorplan's placement guides query.
-set_keep_hierarchy -all -across
+# Modules that a level names (WHOLE_MODULES) keep their borders, so that no logic from outside is grouped
+# into them.
+set_keep_hierarchy -all -across {*}$::env(SYNTH_WHOLE_MODULES)
 
 # layout estimate
 # The leakiest twin of each cell counts as this much larger, which holds the SLVT share down. A level

@@ -13,7 +13,7 @@ define run_synth
 	@SYNTH_TOP='$(TOP)' SYNTH_OUT='$(1)' SYNTH_THREADS='$(THREADS)' \
 	SYNTH_FILES='$(RTL_FILES)' SYNTH_SDC='$(SYNTH_SDC)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_SLOW_LIBS)' SYNTH_BLACKBOXES='$(MACROS)' \
-	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_LEAK_PRICE='$(LEAK_PRICE)' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_LEAK_PRICE='$(LEAK_PRICE)' SYNTH_WHOLE_MODULES='$(WHOLE_MODULES)' \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	@test -f $@ || { echo "$@ was not written, see $(1)/synth.log"; exit 1; }
 endef
