@@ -7,9 +7,19 @@ include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 
 BUILD := build/$(LEVEL)
+include eco/release_1_5/source.mk
+
+# The top is built from the patched copy of release 1.5. Make writes the copy before it reads the rest
+# of the makefiles, and the top never falls back to the release 1.3 sources.
+ifeq ($(LEVEL),rls_top)
+DESIGN_JSON := $(RELEASE_DESIGN)
+include $(RELEASE_BUILD)/design.mk
+export FLOORPLAN_REVISION := 0x$(RELEASE_REVISION)
+else
 DESIGN_JSON := designs/$(LEVEL).json
-RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(RTL_FALLBACK))
-CLOCK_PORTS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
+endif
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(if $(filter rls_top,$(LEVEL)),,$(RTL_FALLBACK)))
+CLOCK_PORTS := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON)))
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN := $(BUILD)/floorplan/$(TOP).odb
@@ -131,9 +141,8 @@ CI_MUTANTS_LANE := top-mutants
 CI_LAYOUT_LANE := flow equiv tile-early tile-floorplan tile-scan top-early top-floorplan top-scan \
   tile-final top-final self-tests
 
-# these read only sources and write only their own folders; the last four are those of the patched copy
-# of release 1.4
-CI_SOURCE_LANE := model tile-bench top-bench xprop formal eco-bench eco-model eco-formal eco-mutants
+# these read only sources and the patched copy, and write only their own folders
+CI_SOURCE_LANE := model release-model tile-bench top-bench xprop formal reset-skew
 
 CI_STEPS := $(CI_MUTANTS_LANE) $(CI_LAYOUT_LANE) $(CI_SOURCE_LANE)
 CI_RUNS := $(addprefix ci-run-,$(CI_STEPS))
@@ -177,13 +186,18 @@ $(CI_RUNS): ci-run-%:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
+ci-release-model:
+	$(level_make) release-model
+
 ci-tile-bench:
 	signoff run signoff/rls_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_bench
 
 ci-top-bench:
+	$(level_make) release-source
 	signoff run signoff/rls_top.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/top_bench
 
 ci-top-mutants:
+	$(level_make) release-source
 	signoff run signoff/rls_top.toml -j $(THREADS) --only mutants --out $(CI_OUT)/top_mutants
 
 ci-flow:
@@ -211,24 +225,13 @@ ci-top-scan:
 	$(level_make) LEVEL=rls_top scan-sim
 
 ci-xprop:
-	$(level_make) xprop
+	$(level_make) xprop-release
 
 ci-formal:
-	$(level_make) formal
+	$(level_make) release-formal
 
-# release 1.4: the patched copy's bench and coverage, model tests, proofs and hand mutants
-ci-eco-bench:
-	$(level_make) LEVEL=rls_top eco-source
-	signoff run signoff/rls_top_move_rejected.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
-
-ci-eco-model:
-	cd build/eco/move_rejected/src && python3 -m pytest -q -p no:cacheprovider model/tests
-
-ci-eco-formal:
-	$(level_make) LEVEL=rls_top eco-formal
-
-ci-eco-mutants:
-	$(level_make) LEVEL=rls_top eco-mutants SIM_THREADS=$(THREADS)
+ci-reset-skew:
+	$(level_make) reset-skew
 
 # both levels routed and streamed, with the own checks of their final layouts
 ci-tile-final:
@@ -239,26 +242,22 @@ ci-tile-final:
 	$(level_make) LEVEL=rls_tile scan-sim SCAN_STAGE=final
 	$(level_make) LEVEL=rls_tile floorplan-check-final
 
-# The release 1.3 top is routed and streamed, and the change of release 1.4 is made on it; the own checks
-# run on the changed top, which is the one delivered.
 ci-top-final:
 	$(level_make) LEVEL=rls_top route gds
-	$(level_make) LEVEL=rls_top eco-gds
-	$(level_make) LEVEL=rls_top eco-measure
-	$(level_make) LEVEL=rls_top eco-scan-sim
-	$(level_make) LEVEL=rls_top eco-floorplan-check
-	$(level_make) LEVEL=rls_top eco-xprop
+	$(level_make) LEVEL=rls_top measure
+	$(level_make) LEVEL=rls_top scan-sim SCAN_STAGE=final
+	$(level_make) LEVEL=rls_top floorplan-check-final
+	$(level_make) LEVEL=rls_top xprop-final
 
 # each own check of the final layouts fails once on a bad input, and so does the floorplan check
 ci-self-tests:
 	$(level_make) LEVEL=rls_top floorplan-selftest
+	$(level_make) release-source-selftest
+	$(level_make) reset-skew-before
 	$(level_make) measure-selftest
 	$(level_make) LEVEL=rls_tile check-views-selftest
 	$(level_make) LEVEL=rls_tile scan-sim-broken SCAN_STAGE=final
 	$(level_make) LEVEL=rls_top scan-sim-broken SCAN_STAGE=final
-	$(level_make) LEVEL=rls_top eco-scan-sim-broken
-	$(level_make) LEVEL=rls_top eco-source-selftest
-	$(level_make) LEVEL=rls_top masks-selftest HANDOFF_OUT=build/ci/handoff
 
 FORCE:
 include flow/common/route.mk
@@ -267,7 +266,6 @@ include flow/finish/finish.mk
 -include flow/checks/timing.mk
 -include flow/checks/measure.mk
 -include flow/handoff/handoff.mk
-include eco/move_rejected/eco.mk
 
 # the floorplan check on the routed DEF, whose utilization is judged on the placed design's cell area
 # from the check of the placed DEF
@@ -284,16 +282,23 @@ floorplan-check-routed:
 # the four-state simulation of the routed top, with the tile's routed netlist in every tile
 .PHONY: xprop-final
 xprop-final:
-	@$(MAKE) --no-print-directory xprop XPROP=build/rls_top/xprop_final XPROP_VT_TAGS='$(VT_TAGS)' XPROP_PLUSARGS=+scan_free \
+	@$(MAKE) --no-print-directory xprop XPROP=build/rls_top/xprop_final XPROP_VT_TAGS='$(VT_TAGS)' \
+	  XPROP_PLUSARGS='+scan_free +revision=$(RELEASE_REVISION)' \
 	  XPROP_FILES='$(SCAN_SRAM_MODELS) build/rls_tile/final/rls_tile_sim.v build/rls_top/final/rls_top_sim.v'
 
+# the four-state simulation of the patched copy's RTL
+.PHONY: xprop-release
+xprop-release: $(RELEASE_DESIGN)
+	@$(MAKE) --no-print-directory xprop XPROP=$(RELEASE_BUILD)/xprop XPROP_PLUSARGS=+revision=$(RELEASE_REVISION) \
+	  XPROP_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE_DESIGN))"
+
 # Sign-off of every level from a clean checkout: the tile is routed, streamed and written as views,
-# signed off and checked, then the release 1.3 top is routed with the tile as a hardened block, and the
-# metal-only change of release 1.4 is made on it, signed off and checked. Every step runs, whatever the ones before it gave, and the target fails unless each sign-off
+# signed off and checked, then the top is routed with the tile as a hardened block, signed off and
+# checked. Every step runs, whatever the ones before it gave, and the target fails unless each sign-off
 # run ends in SIGNOFF PASS and each own check passes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := tile-layout tile-signoff tile-measure tile-views tile-scan-final tile-floorplan \
-  top-layout eco-layout eco-signoff eco-measure eco-flat-timing eco-scan-final eco-xprop eco-floorplan
+  top-layout top-signoff top-measure top-flat-timing top-scan-final top-xprop top-floorplan
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff:
@@ -336,6 +341,7 @@ signoff-tile-scan-final:
 	$(level_make) LEVEL=rls_tile scan-sim SCAN_STAGE=final
 
 signoff-top-layout:
+	$(level_make) release-source
 	$(level_make) LEVEL=rls_top route gds
 
 signoff-top-signoff:
@@ -357,35 +363,10 @@ signoff-tile-floorplan:
 
 signoff-top-xprop:
 	$(level_make) LEVEL=rls_top xprop-final
-	$(level_make) xprop
+	$(level_make) xprop-release
 
 signoff-top-floorplan:
 	$(level_make) LEVEL=rls_top floorplan-check-final
-
-# release 1.4: the patched sources and their synthesis, and the change on the routed release 1.3 top
-signoff-eco-layout:
-	$(level_make) LEVEL=rls_top eco-source eco-synth eco-gds
-
-signoff-eco-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/rls_top_move_rejected.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rls_top_move_rejected \
-	  | tee $(SIGNOFF_OUT)/rls_top_move_rejected.txt
-	$(call signoff_verdict,$(SIGNOFF_OUT)/rls_top_move_rejected.txt)
-
-signoff-eco-measure:
-	$(level_make) LEVEL=rls_top eco-measure
-
-signoff-eco-flat-timing:
-	$(level_make) LEVEL=rls_top eco-flat-timing
-
-signoff-eco-scan-final:
-	$(level_make) LEVEL=rls_top eco-scan-sim
-
-signoff-eco-xprop:
-	$(level_make) LEVEL=rls_top eco-xprop eco-xprop-rtl
-
-signoff-eco-floorplan:
-	$(level_make) LEVEL=rls_top eco-floorplan-check
 
 # the committed pictures in runs/pictures, made from the pictures of the build's stages at the widths
 # that the records use

@@ -29,13 +29,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # asynchronous resets
-# Each reset clears its synchronizer at once and is released through it, so its path is bounded by one
-# period of its own clock and has no hold or removal check. axi_rst_n also drops the AXI ready and valid
-# outputs at once, through their AND with its synchronizer's output, and that path to the ports takes the
-# same bound. rst_n reaches the AXI side only through a two-flop synchronizer on axi_clk, so a core reset
-# closes the READYs at a clock edge.
+# Each reset enters only the first flip-flop of its two-flop synchronizer, so its path is bounded by one
+# period of its own clock and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# axi_rst_n also drops the AXI valid outputs at once, through their AND gates, and that path to the
+# ports takes the same bound as the one into the synchronizer.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 

@@ -1,5 +1,5 @@
 include = ["signoff/rls_top.limits.toml", "signoff/rls_top.common.toml"]
-design = "designs/rls_top.json"
+design = "build/release_1_5/rls_top.json"
 
 [files]
 synth = "build/rls_top/synth/rls_top.v"

@@ -2,10 +2,7 @@
 # The routed databases are read where the flow left them and are never rebuilt from here, so no view
 # names one of them as a prerequisite.
 HANDOFF_OUT ?= build/handoff
-HANDOFF_TOP_FINAL ?= build/eco/move_rejected/final
-# the top of release 1.3, whose base layers and masks from V4 up the delivered top keeps
-HANDOFF_BASE_GDS ?= build/rls_top/final/rls_top.gds
-HANDOFF_FREE_MASKS := M1 V1 M2 V2 M3 V3 M4
+HANDOFF_TOP_FINAL ?= build/rls_top/final
 HANDOFF_TILE_FINAL := build/rls_tile/final
 HANDOFF_TILE_ABSTRACT := build/rls_tile/abstract
 HANDOFF_THREADS ?= 4
@@ -23,7 +20,7 @@ handoff_make = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" $(MA
 # databases and views read, by level
 HANDOFF_SOURCES_rls_tile := $(addprefix $(HANDOFF_TILE_FINAL)/rls_tile,.gds .def .v _sim.v .spef) \
   $(addprefix $(HANDOFF_TILE_ABSTRACT)/rls_tile,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF_TILE_ABSTRACT)/views.sdc
-HANDOFF_SOURCES_rls_top := $(addprefix $(HANDOFF_TOP_FINAL)/rls_top,.odb .gds .def .v _sim.v .spef) $(HANDOFF_BASE_GDS)
+HANDOFF_SOURCES_rls_top := $(addprefix $(HANDOFF_TOP_FINAL)/rls_top,.odb .gds .def .v _sim.v .spef)
 HANDOFF_SOURCES := $(HANDOFF_SOURCES_rls_tile) $(HANDOFF_SOURCES_rls_top)
 
 # level settings
@@ -40,7 +37,7 @@ HANDOFF_PAIRS_rls_top :=
 HANDOFF_FINAL = $(HANDOFF_FINAL_$(LEVEL))
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_CHECK_STEPS_rls_tile := lef netlist views pins sdc
-HANDOFF_CHECK_STEPS_rls_top := lef netlist views pins sdc masks
+HANDOFF_CHECK_STEPS_rls_top := lef netlist views pins sdc
 HANDOFF_CHECK_STEPS = $(HANDOFF_CHECK_STEPS_$(LEVEL))
 
 .PHONY: handoff handoff-level handoff-views handoff-pin-maps handoff-selftest \
@@ -207,40 +204,6 @@ handoff-check-sdc:
 	  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/delivered_$(mode)_$(corner)/figures.txt)); \
 	python3 flow/handoff/check_sdc.py --results $(HANDOFF_SDC_OUT) --modes $(HANDOFF_SDC_MODES) \
 	  --corners $(HANDOFF_SDC_CORNERS) --limit $(HANDOFF_SDC_LIMIT_PS)
-
-# the masks that the delivered top changes against release 1.3, from a layer-by-layer XOR of the two GDS
-# files, which must lie within M1 to M4
-HANDOFF_MASK_ARGS = --before $(HANDOFF_BASE_GDS) --technology $(GDS_TECH) --allowed $(HANDOFF_FREE_MASKS)
-
-handoff-check-masks:
-	$(PYTHON_EXE) flow/handoff/masks.py $(HANDOFF_MASK_ARGS) --after $(HANDOFF_TOP_FINAL)/rls_top.gds \
-	  --output $(HANDOFF_VIEWS)/rls_top_masks.txt
-
-# The mask list on small cases: it must fail M5 alone where a box is added on M5, fail the placements
-# where a cell is moved, and pass where a box is added on M3, with M3 listed as changed.
-MASKS_SELFTEST := $(HANDOFF_OUT)/selftest/masks
-MASKS_CASE_ARGS = --before $(MASKS_SELFTEST)/base.gds --technology $(GDS_TECH) --allowed $(HANDOFF_FREE_MASKS)
-.PHONY: masks-selftest
-masks-selftest:
-	@rm -rf $(MASKS_SELFTEST)
-	@$(PYTHON_EXE) flow/handoff/masks_cases.py $(MASKS_SELFTEST)
-	@status=0; \
-	for case in bad_m5 bad_placement good_m3; do \
-	  $(PYTHON_EXE) flow/handoff/masks.py $(MASKS_CASE_ARGS) --after $(MASKS_SELFTEST)/$$case.gds \
-	    --output $(MASKS_SELFTEST)/$$case.txt > $(MASKS_SELFTEST)/$$case.log 2>&1; \
-	  echo $$? > $(MASKS_SELFTEST)/$$case.status; \
-	done; \
-	if [ "$$(cat $(MASKS_SELFTEST)/bad_m5.status)" = 1 ] && grep -q '^FAIL 50/0 M5: changed outside' $(MASKS_SELFTEST)/bad_m5.log \
-	  && [ "$$(grep -c '^FAIL' $(MASKS_SELFTEST)/bad_m5.log)" = 1 ]; then \
-	  echo "PASS the mask list failed M5 alone where a box was added on M5"; \
-	else echo "FAIL the mask list on a box added on M5, see $(MASKS_SELFTEST)/bad_m5.log"; status=1; fi; \
-	if [ "$$(cat $(MASKS_SELFTEST)/bad_placement.status)" = 1 ] && grep -q '^FAIL placements: ' $(MASKS_SELFTEST)/bad_placement.log; then \
-	  echo "PASS the mask list failed a moved placement"; \
-	else echo "FAIL the mask list on a moved placement, see $(MASKS_SELFTEST)/bad_placement.log"; status=1; fi; \
-	if [ "$$(cat $(MASKS_SELFTEST)/good_m3.status)" = 0 ] && grep -q '^changed: M3$$' $(MASKS_SELFTEST)/good_m3.log; then \
-	  echo "PASS the mask list passed a box added on M3 and listed M3"; \
-	else echo "FAIL the mask list on a box added on M3, see $(MASKS_SELFTEST)/good_m3.log"; status=1; fi; \
-	exit $$status
 
 # the committed maps taken from the last make handoff
 handoff-pin-maps:

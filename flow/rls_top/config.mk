@@ -26,6 +26,10 @@ export MACRO_SLOW_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_2
 export MACRO_FAST_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib \
   $(TILE_VIEWS_DIR)/rls_tile_fast.lib
 LEAK_PRICE := 0.04
+# The two spare clusters whose flop holds a register of the register file keep their borders in
+# synthesis, so that the logic at the flop's D stays outside the cluster's name and the cluster holds
+# only its spare cells.
+WHOLE_MODULES := rls_spare_cluster_flop_0
 
 # scan
 export SCAN_ENABLE := scan_en

@@ -303,6 +303,18 @@ module xprop_tb;
     // both resets from time 0 at their minimum lengths, released on falling edges of clk
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+
+    // The reset synchronizers start unknown and pass the reset at the second clk edge, so the tiles'
+    // assertions, which their rst_n pin turns off, are held off until it has arrived.
+    $assertoff(0, dut);
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        $asserton(0, dut);
+      end
+    join_none
+
     fork
       begin
         repeat (AXI_RESET_CYCLES) @(posedge axi_clk);
