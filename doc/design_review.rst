@@ -10,7 +10,8 @@ from a review of the routed design, rows R14 to R16 from the review of the
 weight-set status of release 1.2, which release 1.2 made as an ECO, and rows
 R17 to R20 from the review of release 1.3, the base for changes in the metal
 layers alone, and rows R21 to R25 from the review of release 1.4, the first
-change in the metal layers alone on that base. Rows S1 to S3 come from a second review of
+change in the metal layers alone on that base. Rows R26 and R27 are faults
+found in the delivered release 1.4 top, which release 1.5 mends. Rows S1 to S3 come from a second review of
 the fixed plan, which found them by reading, and nothing was run for it.
 Figures that depend on the micro-rotation count are given at M = 18, the count
 now in use. The last column names the bench case or flow check that covers each
@@ -348,6 +349,42 @@ row. Its results are recorded with the runs, not here.
        the cluster's D and QN ports in the patched RTL
        (``rls_spare_cluster_flop_0``), the equivalence and RTL checks of the
        changed top's sign-off run, and the proof ``move_rejected``.
+   * - R26
+     - Full-scale symbols of random sign at LAMBDA_K 10 with ``sym >>> 1``
+       as the regressor. The truncating √λ terms and micro-rotations settle
+       the diagonals at 48,334, 4.3% above 2\ :sup:`k/2` \|x\| = 46,341,
+       so the angle section's pair reaches 131,082 and wraps after 1,095 to
+       4,798 updates, and every later weight set comes from a corrupt factor.
+       The headroom table's margin of 4% did not count that bias.
+     - serious
+     - The regressor element is 7/16 of the symbol, (``sym >>> 1``) less its
+       own ``>>> 3``. Diagonals settle at 43,027, and the engine at 116,689,
+       11% below the word limit, with the bias counted (specification,
+       section Bit formats and headroom).
+     - Model test ``test_full_scale_corners_past_settling``: 8,000 updates of
+       random full-scale corners from INIT_DIAG 256 and 48,000, which fails
+       with ``sym >>> 1``. The top bench's cases are regenerated from the
+       model.
+   * - R27
+     - A reset's synchronizer cleared its output flip-flop asynchronously, so
+       the synchronized reset fell at any point of a period, and two sinks on
+       either side of a clock edge took it at different edges. A core reset
+       in mid-move then set MOVE_REJECTED (the sequencer drops REBUILDING an
+       edge before the register file's mask), a ``wt_last`` at the east
+       zone's last running edge could be lost or the buffer's reset counted,
+       and an AXI reset could raise the slave's request for one cycle and
+       carry out a write whose handshake the master never saw.
+     - minor
+     - Both synchronizers are plain two-flop synchronizers, so every
+       flip-flop of a domain takes a reset from the second stage over a timed
+       path, at one edge. The AXI slave closes its READYs with the
+       synchronized reset, drops its VALIDs at once from the pin and
+       completes a handshake only with the VALIDs high (specification,
+       section Resets).
+     - ``make reset-skew``, which gives each sink its own delay and sweeps
+       the phase of the fall, fails on the release 1.4 RTL and passes on
+       release 1.5's. The top bench checks the new reset edges. Sign-off's
+       timing of every path from the synchronizers.
    * - W
      - The weight output port was estimated at -150 ps of slack with a clock
        latency of 600 ps at the east end.

@@ -331,6 +331,9 @@ back-pressure.
        symbol arrives and is not kept in the history.
 
 While the core is in reset the inputs are ignored and no symbol is counted.
+The first symbol counted after a core reset is the one at ``clk`` edge 3 after
+the rise of ``rst_n`` (edge 4 when the first flip-flop of the reset's
+synchronizer misses edge 1).
 When a sweep that ends at symbol n\ :sub:`f` starts a window move, the symbols
 n\ :sub:`f` + 1 to n\ :sub:`f` + 8192 are counted towards the end of the
 freeze and not written into the history. Symbol n\ :sub:`f` + 8193 is the
@@ -384,12 +387,19 @@ flush column 15 leaves ``u_tile_7``. The divider takes 32 cycles for every
 flush, whatever the value of g, so when symbols arrive in every cycle the time
 from the first flush slot of a set to its first ``wt_valid`` is the same for
 every set whose first slot has the same clock parity. A set whose first slot
-falls on the other parity waits one more cycle for the chain's parity.
+falls on the other parity waits one more cycle for the chain's parity. The
+parity counts ``clk`` edges from the release of the core reset, since a core
+reset restarts the chain's parity.
 
 ``wt_ready`` may stay low for any time. The set then waits in the output
 buffer and no weight is lost. The buffer counts as not empty from the start of
 a set, its first flush slot, until ``wt_last`` has been transferred, and only
-then can the next set start. ``wt_valid`` is low while the core is in reset,
+then can the next set start. STATUS.WT_PENDING follows the buffer with a lag,
+because it comes from the east zone across the tile row. FLUSHING rises and
+CONTROL.FLUSH falls for a read whose handshake lies 4 ``clk`` cycles after the
+edge that takes the first slot's symbol, and WT_PENDING rises for a read 7
+cycles after it, so a read whose handshake lies 4 to 6 cycles after that edge
+returns FLUSHING 1 with WT_PENDING 0. ``wt_valid`` is low while the core is in reset,
 and a set that was in the buffer at a core reset is lost.
 
 From release 1.2, STATUS.WT_DONE and WT_SETS record each set whose ``wt_last``
@@ -408,7 +418,9 @@ the set is taken into WT_DONE and WT_SETS two ``clk`` cycles after the
 
 A set is counted only when its ``wt_last`` is transferred while the east zone
 is out of reset. The east zone takes a core reset one ``clk`` edge after the
-rest of the core (specification, section Resets). A ``wt_last`` that is
+rest of the core, at ``clk`` edge 4 after the fall of ``rst_n`` (5 when the
+first flip-flop of the reset's synchronizer misses edge 1, specification,
+section Resets). A ``wt_last`` that is
 offered at that edge, which is the east zone's reset edge, is taken by a
 receiver with ``wt_ready`` high, because ``wt_valid`` falls only after it, but
 the set counts as lost: WT_DONE and WT_SETS keep their values until the
@@ -433,9 +445,10 @@ response.
    * - 0x000
      - ID
      - RO
-     - [31:8] 0x524C53, fixed. [7:0] metal revision, 0x02 in release 1.4,
-       so the register reads 0x524C5302 (release 1.3 read 0x01). A change
-       made in the metal layers alone raises the revision.
+     - [31:8] 0x524C53, fixed. [7:0] revision, 0x03 in release 1.5, so
+       the register reads 0x524C5303 (release 1.3 read 0x01 and release 1.4
+       0x02). A new layout, or a change made in the metal layers alone,
+       raises the revision.
    * - 0x004
      - CONTROL
      - RW
@@ -499,30 +512,43 @@ response.
        before the first update. The INIT waits for an empty chain, which is
        TILES x (4M + 8) = 640 cycles after the last element sent, and for the
        end of any weight set or window move in progress. Update slots before
-       it are skipped.
+       it are skipped. A clear of ADAPT while that INIT waits does not cancel
+       it, so a set requested before the clear is taken from the INIT's
+       factor.
    * - CONTROL.SEARCH
      - Enables the correlator search. A sweep starts on the first valid symbol
        with SEARCH set and a valid-symbol count of at least 512. Clearing
        SEARCH abandons the sweep in progress, which leaves BEST_LAG0 to
        BEST_LAG3 and the flags unchanged, and the next sweep starts again at
-       its first dwell.
+       its first dwell. SEARCH is sampled at valid symbols, so a clear and a
+       new set with no valid symbol between them leave the sweep running.
    * - CONTROL.FLUSH
      - A write of 1 requests a weight set, and a write of 0 has no effect. The
-       bit reads 1 from the request until the set starts. A write of 1 is
-       ignored while a request is pending and while CONTROL.ADAPT is 0.
+       bit reads 1 from the request until the set starts, and a read whose
+       handshake lies 4 ``clk`` cycles or more after the edge that takes the
+       set's first slot symbol returns 0. A write of 1 is ignored while a
+       request is pending and while CONTROL.ADAPT is 0.
    * - STATUS.REBUILDING
      - 1 from the sweep end that starts a window move until the freeze ends.
    * - STATUS.FLUSHING
-     - A weight set is in progress.
+     - A weight set is in progress, which is from its first flush slot
+       through its 16th. FLUSHING rises and falls for reads whose handshake
+       lies 4 ``clk`` cycles after the edges that take those two slots'
+       symbols.
    * - STATUS.WT_PENDING
      - The weight output buffer is not empty, which is from the start of a set
-       until its ``wt_last`` has been transferred.
+       until its ``wt_last`` has been transferred. WT_PENDING lags the start
+       of a set: it reads 1 from a handshake 7 ``clk`` cycles after the edge
+       that takes the first slot's symbol, so a read 4 to 6 cycles after that
+       edge returns FLUSHING 1 with WT_PENDING 0.
    * - STATUS.LAG_RANGE, STATUS[11:8]
      - Set at the end of a sweep in which the best lag of an entry is above
        445, bit 8 + e for entry e. Sticky. A write of 1 to bit 3 clears bit 3
        and bits 11:8.
    * - STATUS.LAST_ACCEPTED
-     - The last completed window move was accepted.
+     - The outcome of the last window move, 1 when it was accepted. A move's
+       outcome is taken when its rebuild is judged, while REBUILDING is still
+       1, and it stands from then on.
    * - STATUS.WT_DONE
      - Set when the last weight of a set is transferred, which is a ``clk``
        edge with ``wt_valid``, ``wt_ready`` and ``wt_last`` high. Sticky. A
@@ -572,11 +598,14 @@ response on B or R follows about three ``axi_clk`` cycles after the handshake,
 and the next request is taken only after the response's handshake.
 
 * Every request that is taken gets exactly one response, except one that is
-  outstanding when ``axi_rst_n`` is asserted, which gets none.
+  outstanding when ``axi_rst_n`` is asserted or taken in its first edges,
+  which gets none (`Reset behaviour`_).
 * The response is OKAY, or SLVERR with RDATA 0 for a request that is still
   unanswered when the register file's reset asserts after a core reset.
 * WSTRB is honoured per byte. The written bytes are merged into the register's
   value first, and the clamps of the field rules apply to the merged value.
+  Bits above a field are dropped before the clamp, so a write of 0x10 to
+  LAMBDA_K stores 4, not 10.
 * Address bits 1:0 and AWPROT and ARPROT are ignored. Bits outside the listed
   fields read 0.
 * The READY outputs are registered. ``s_axi_bvalid`` and ``s_axi_rvalid``,
@@ -597,23 +626,30 @@ Resets.
    * - Reset
      - Slave behaviour
    * - ``axi_rst_n`` alone
-     - All five READY and VALID outputs go low as soon as ``axi_rst_n`` is
-       asserted, without waiting for an ``axi_clk`` edge, and stay low until
-       the slave has left reset. A request outstanding at the assertion gets
-       no response. A write that had already reached the register file takes
-       effect. The register file and the adaptation go on. The READYs can be
-       sampled high again from ``axi_clk`` edge 4 (5) after the rise of
-       ``axi_rst_n``.
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` go low as soon as ``axi_rst_n``
+       is asserted, without waiting for an ``axi_clk`` edge. Counting
+       ``axi_clk`` edges from the assertion, a READY can still be sampled high
+       up to edge 2 (edge 3 when the first flip-flop of the slave's reset
+       synchronizer misses edge 1), and every READY is low after it. This
+       holds from power-up too, so a READY can be high in the first edges of
+       the first reset. A handshake needs the VALIDs high at its edge, as
+       always. A write whose handshake lies at edge 2 (3) or earlier takes
+       effect, as does one that had already reached the register file. A
+       request outstanding at the assertion, or taken at one of those edges,
+       gets no response. All five outputs stay low until the slave has left
+       reset. The register file and the adaptation go on. The READYs can be
+       sampled high again from edge 4 (5) after the rise of ``axi_rst_n``.
    * - ``rst_n`` alone
      - No output changes at the assertion. Counting ``axi_clk`` edges from
-       the fall of ``rst_n``, a READY can still be sampled high up to edge 3
-       (edge 4 when the first flip-flop of the slave's synchronizer misses
-       edge 1), and every READY is low after it. A request taken before then
-       gets one response. It is OKAY when the register file answered before
-       its reset asserted at edge 4 (5), and otherwise SLVERR with RDATA 0 at
-       edge 5 (6). A request whose handshake lies at edge 3 (4) reaches the
-       register file as its reset asserts and gets SLVERR, and one at an
-       earlier edge gets OKAY. A write answered OKAY has been carried out and is then
+       the fall of ``rst_n``, a READY can still be sampled high up to edge 4
+       (edge 5 when the first flip-flop of the core reset's synchronizer
+       misses ``clk`` edge 1 and that edge is also an ``axi_clk`` edge), and
+       every READY is low after it. A request taken before then gets one
+       response. It is OKAY when the register file answered before its reset
+       asserted at edge 5 (6), and otherwise SLVERR with RDATA 0 at edge 6
+       (7). A request whose handshake lies at edge 4 (5) reaches the register
+       file as its reset asserts and gets SLVERR, and one at an earlier edge
+       gets OKAY. A write answered OKAY has been carried out and is then
        cleared by the reset. A read answered OKAY returns the register file's
        own fields as before the reset, while the fields held in the rest of
        the core can already read their reset values (specification, section
@@ -621,9 +657,8 @@ Resets.
        The READYs can be sampled high again from edge 9 (10) after the rise
        of ``rst_n``.
    * - Both
-     - All READY and VALID outputs go low at the assertion of ``axi_rst_n``,
-       as for the AXI reset alone. After both releases the READYs reopen at
-       the later of the two edges given above.
+     - The outputs close as for the AXI reset alone. After both releases the
+       READYs reopen at the later of the two edges given above.
 
 A request that the master presents in the first cycle after a reset ends waits
 for its READY, which rises once the slave is out of reset and, after a core
@@ -685,11 +720,12 @@ Requests that meet
        REBUILDING 0 and LAST_ACCEPTED 0 with MOVE_REJECTED 0 after a
        rejected move, unless the flag has been cleared since.
    * - A core reset during a window move, in any of its phases (release 1.4)
-     - The move is abandoned. The sequencer takes the reset at the first
-       ``clk`` edge and drops REBUILDING with LAST_ACCEPTED at 0, and this
-       does not set MOVE_REJECTED. A STATUS read whose handshake lies at
-       ``axi_clk`` edge 1 or 2 after the fall of ``rst_n`` is answered OKAY
-       and returns MOVE_REJECTED as it was before the reset, 0 or 1. The
+     - The move is abandoned. The sequencer takes the reset at ``clk`` edge 3
+       (4) and drops REBUILDING with LAST_ACCEPTED at 0, and this does not set
+       MOVE_REJECTED. A STATUS read whose handshake lies at ``axi_clk`` edge 1
+       to 3 after the fall of ``rst_n`` (1 to 4 in the case given in `Reset
+       behaviour`_) is answered OKAY and returns MOVE_REJECTED as it was before
+       the reset, 0 or 1. The
        register file's own reset then clears the flag, and the first read
        that the slave takes after the reset returns it as 0.
    * - An AXI reset alone while MOVE_REJECTED is set (release 1.4)
@@ -700,7 +736,8 @@ Requests that meet
      - The set is lost and not counted, as given above for a ``wt_last`` at
        the east zone's reset edge. A read answered OKAY before the register
        file's own reset returns WT_DONE and WT_SETS with every set whose
-       ``wt_last`` was transferred before that edge and without the lost one.
+       ``wt_last`` was transferred before that edge and no later than the
+       read's handshake, and without the lost one.
        Its WT_PENDING can already read 0, because the buffer is cleared at
        that edge, so firmware takes a core reset as the loss of any set in the
        buffer. The first read that the slave takes after the reset returns 0
@@ -724,7 +761,11 @@ Requests that meet
    * - A write of 1 to CONTROL.FLUSH that reaches the sequencer in the cycle
        in which the pending request's set starts
      - The set starts, and the write is kept as a new request, so a second
-       set follows once the buffer is empty.
+       set follows once the buffer is empty. At the ports, a write of 1 whose
+       handshake lies 2 or more ``clk`` cycles after the edge that takes the
+       set's first slot symbol is kept as a new request, while a read returns
+       FLUSH 0 only from a handshake 4 cycles after that edge, so a write at
+       2 or 3 cycles is kept while a read there still returns 1.
    * - One write that sets CONTROL.ADAPT from 0 to 1 and writes 1 to
        CONTROL.FLUSH
      - ADAPT takes effect first, and then the request is taken. CONTROL.FLUSH
@@ -779,5 +820,7 @@ Requests that meet
    * - A weight-set request while ``wt_ready`` holds a set in the buffer
      - The request waits until ``wt_last`` of the held set has been
        transferred, and CONTROL.FLUSH reads 1 meanwhile. Live updates go on at
-       their slots. A move accepted in that time does not change
+       their slots. The pending set starts at a slot when ``wt_last`` of the
+       held set is transferred no later than 3 ``clk`` cycles after the edge
+       that takes that slot's symbol. A move accepted in that time does not change
        ``wt_delay`` of the held set.

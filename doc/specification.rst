@@ -473,9 +473,10 @@ Bit formats and headroom
      - two words, real part in bits 35:18
      -
    * - Regressor element from a symbol
-     - re = ``sym_i >>> 1``, im = ``sym_q >>> 1`` (12-bit input,
-       sign-extended)
-     - -1024 to 1023 per part
+     - h - (h >>> 3) per part, with h = ``sym_i >>> 1`` for re and
+       ``sym_q >>> 1`` for im (12-bit input, sign-extended), which is 7/16
+       of the symbol
+     - -896 to 896 per part
    * - Reference level
      - level = 2 code + 1 from the 4-bit signed code of each axis
      - odd, -15 to +15
@@ -499,47 +500,65 @@ Bit formats and headroom
      - saturated
 
 Nothing in the chain saturates. The alignment below keeps a full-scale input
-at k = 10 inside the word.
+at k = 10 inside the word for as long as the input lasts.
 
 In steady state a diagonal entry is the square root of the weighted sum of the
 squared magnitudes of its column, so a constant input of magnitude \|x\| gives
 a diagonal of \|x\| / √(1 - λ) = 2\ :sup:`k/2` \|x\|, which is 32 \|x\| at
-k = 10. Inside the angle section a pair reaches K² (2.712) times the
-magnitude of the new entry, before the gain correction brings it back.
+k = 10. The arithmetic settles a diagonal above that figure, because the
+truncating √λ terms remove up to one LSB less than r 2\ :sup:`-(k+1)` in each
+update and the truncated micro-rotations add to the magnitude. At k = 10 a
+diagonal loses only about 21 LSB an update to forgetting, so this bias is
+several percent, and k = 10 is the worst case. Inside the angle section a pair
+reaches K² (2.712) times the magnitude of the new entry, before the gain
+correction brings it back, so a settled diagonal must stay below
+131,071 / 2.712 = 48,330.
 
-.. list-table:: Headroom at k = 10 (word limit 131,071)
+.. list-table:: Headroom at k = 10 (word limit 131,071, diagonal limit 48,330)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 18 18 16
 
    * - Input
      - Magnitude
-     - In R or z
+     - 2\ :sup:`k/2` \|x\|
+     - Settled in R
      - In the engine
-   * - Symbol at full scale, shifted by one (-1024, -1024)
+   * - Symbol at full scale, 7/16 (-896, -896)
+     - 1,267
+     - 40,548
+     - 43,027
+     - 116,689
+   * - Symbol at full scale, shifted by one alone (-1024, -1024)
      - 1,448
      - 46,341
-     - 125,668
-   * - Symbol at full scale, not shifted
-     - 2,896
-     - 92,682
-     - 251,337
+     - 48,334
+     - 131,082
    * - Desired value at level 15, REF_SCALE 63
      - 1,336
      - 42,766
-     - 115,973
+     -
+     - 115,981
    * - g
      - 32,768
      -
+     -
      - 88,861
 
-Without the shift the engine would need 19 bits, so the regressor takes ``sym
->>> 1``, which leaves a margin of 4% at k = 10. The truncating √λ terms forget
-slightly less than 1 - 2\ :sup:`-k`, so a factor settles a little above the
-figure in the table and takes part of that margin. The 6-bit REF_SCALE keeps
-the desired values below the regressor bound. The initial diagonal must satisfy
+The settled values are the largest diagonals that the bit-exact model
+reaches, read every 50 updates, over 8,000 updates of random full-scale QPSK
+corners from INIT_DIAG 256 (model test ``test_full_scale_corners_past_settling``
+for 7/16, two sequences, and the same sequences with ``sym >>> 1``), where the
+diagonals settle after about 2\ :sup:`k` updates. They lie 6.1% and 4.3%
+above 2\ :sup:`k/2` \|x\|. With ``sym >>> 1`` alone a full-scale input
+settles above the diagonal limit, and the angle section wraps after 1,000 to
+5,000 updates, so the regressor takes 7/16 of the symbol, which leaves a margin
+of 11% in the engine with the bias counted. The 6-bit REF_SCALE keeps the
+desired values below the regressor bound. The initial diagonal must satisfy
 K² delta < 2\ :sup:`17`, so INIT_DIAG must be at most 48,000 for the same
-guarantee. The register accepts larger values, and the arithmetic then wraps as
-in the model.
+guarantee. From 48,000 a full-scale input lowers the diagonals toward their
+settled value (largest read 47,816, 45,049 in the second half of the same
+model test), and no word leaves the range. The
+register accepts larger values, and the arithmetic then wraps as in the model.
 
 Top
 ===
@@ -722,14 +741,18 @@ at the default).
 Clearing CONTROL.SEARCH abandons the sweep in progress at the next valid
 symbol. An abandoned sweep changes neither the best lags nor the flags. Once
 SEARCH is set again, a new sweep starts at dwell 0 on the first valid symbol
-at which the start conditions above hold.
+at which the start conditions above hold. SEARCH is sampled only at valid
+symbols, so a clear followed by a new set with no valid symbol between them
+leaves the sweep running.
 
 Window move
 -----------
 
 A window move starts at the end of a sweep in which at least one entry moves,
 when CONTROL.ADAPT is set, at least 32 live updates have run since the last
-INIT or move, and no weight set is in progress. A sweep that ends during a
+INIT or move, and no weight set is in progress. A set is in progress from its
+first flush slot through its 16th, so a sweep that ends after the 16th slot
+can start a move. A sweep that ends during a
 weight set, including the slot at which a set begins, takes no move, and
 neither does one that ends with fewer than 32 live updates, because
 S\ :sub:`live` needs them. The move is then taken at the next sweep end that
@@ -886,13 +909,15 @@ The register file already holds the registered empty flag of the output
 buffer, whose inverse is STATUS.WT_PENDING. The flag rises in the cycle after
 ``wt_last`` is transferred, so the register file needs no signal from the east
 zone. A rise of the flag marks the end of a
-set. The flag also rises when a core reset clears the buffer, at ``clk`` edge 3
-after the fall of ``rst_n``, several cycles before the register file takes its
-own reset at edge 8 to 11 (see `Resets`_). A rise is therefore counted only if
-the east zone was out of reset when the flag's value was made. The register
+set. The flag also rises when a core reset clears the buffer, at ``clk`` edge 5
+(6) after the fall of ``rst_n``, several cycles before the register file takes
+its own reset at edge 10 to 12 (see `Resets`_). A rise is therefore counted only
+if the east zone was out of reset when the flag's value was made. The register
 file keeps a copy of ``core_rst_n`` through three registers, the first in step
 with the east zone's own reset register and the last in step with the flag,
-and counts a rise only while the last one is high. The register that holds the
+and counts a rise only while the last one is high. The first register and the
+east zone's reset register take ``core_rst_n`` over timed paths from the
+synchronizer, so they take its fall at the same edge. The register that holds the
 flag's previous value resets to empty, so that the first cycle after a reset
 sees no rise.
 
@@ -915,11 +940,13 @@ A rejected move ends in the ``clk`` cycle in which REBUILDING falls while
 LAST_ACCEPTED is 0 (`Window move`_). The register file keeps REBUILDING of the
 previous cycle in a register and sets the flag when that register is 1,
 REBUILDING is 0 and LAST_ACCEPTED is 0. A core reset during a move also drops
-REBUILDING with LAST_ACCEPTED at 0, at ``clk`` edge 1, while the register file
-takes its own reset only at edge 8 to 11 and answers reads until then (see
+REBUILDING with LAST_ACCEPTED at 0, at ``clk`` edge 3 (4), while the register
+file takes its own reset only at edge 10 to 12 and answers reads until then (see
 `Resets`_). The set is therefore masked by ``east_reset_n[0]``, the copy of
-``core_rst_n`` registered once, which is the copy that the sequencer's reset
-edge saw. WT_DONE's mask, ``east_reset_n[2]``, is aligned to the buffer's empty
+``core_rst_n`` registered once. The sequencer and this register take
+``core_rst_n`` over timed paths from the synchronizer, so the register falls at
+the edge at which REBUILDING falls, and the mask is low in the cycle that
+follows. WT_DONE's mask, ``east_reset_n[2]``, is aligned to the buffer's empty
 flag and would still be high in that cycle.
 
 The read mux returns the flag with the set of the present cycle included, so
@@ -927,13 +954,12 @@ that a read served in the first cycle in which REBUILDING reads 0 already
 returns MOVE_REJECTED = 1. A write of 1 to STATUS bit 6 with the strobe of
 byte 0 high clears the flag, and a set in the same cycle outweighs it.
 
-Both registers are spare flip-flops of the release 1.3 layout:
-``u_spare_7.u_flop_0`` holds the previous REBUILDING and
-``u_spare_3.u_flop_0`` the flag. The gates are spare gates, one for each line
-of the logic (`Spare cells used in release 1.4`_). A spare flip-flop has no
-reset pin and only the output QN, so each holds the complement of its register,
-and the logic at its D gives the reset synchronously from the register file's
-reset. In the RTL the two clusters are instances of
+Both registers are spare flip-flops: ``u_spare_7.u_flop_0`` holds the
+previous REBUILDING and ``u_spare_3.u_flop_0`` the flag (`Spare cells in
+use`_). Synthesis maps the gates around them like any other logic. A spare
+flip-flop has no reset pin and only the output QN, so each holds the
+complement of its register, and the logic at its D gives the reset
+synchronously from the register file's reset. In the RTL the two clusters are instances of
 ``rls_spare_cluster_flop_0``, which brings out the D and QN of its
 ``u_flop_0``, so that each register keeps the flip-flop's instance name. The
 register file drives D (``rebuilding_before_d``, ``move_rejected_d``) and
@@ -1056,34 +1082,60 @@ Resets
 ======
 
 ``rst_n`` is the core reset and ``axi_rst_n`` the AXI reset. Both are active
-low, assert asynchronously and are released synchronously in their own domain
-by the wrapper ``rls_reset_sync``. All other flip-flops have a synchronous
-reset from the synchronized resets, since scan flip-flops have no asynchronous
-reset. Both clocks keep running through either reset. The tiles receive the
-synchronized core reset on their ``rst_n`` pin and register it again before
-use.
+low and asynchronous at the pins. Each enters a two-flop synchronizer in its
+own domain, the wrapper ``rls_reset_sync``, which the assertion and the release
+both pass. Every other flip-flop has a synchronous reset from the synchronized
+reset, since scan flip-flops have no asynchronous reset, and takes it over a
+timed path from the synchronizer's second flip-flop. Every flip-flop of a domain
+therefore takes an assertion at the same clock edge, wherever it lies. Both
+clocks keep running through either reset. The tiles receive the synchronized
+core reset on their ``rst_n`` pin and register it again before use, and so
+does the east zone.
 
-An AXI reset acts on the slave at once. Each AXI output (``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``)
-is an ``axi_clk`` flip-flop ANDed with the AXI side's reset release, which
-``axi_rst_n`` clears asynchronously through non-scan flip-flops inside
-``rls_reset_sync``. All five outputs therefore fall together when
-``axi_rst_n`` is asserted, as AXI requires, because the master shares that
-reset. A request outstanding at that moment gets no response. A write that
-has already reached the register file takes effect, because the register file
-is not reset.
+An AXI reset closes the slave in two steps. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are ``axi_clk`` flip-flops ANDed with ``axi_rst_n`` itself,
+so they fall as soon as it is asserted, as AXI requires, because the master
+shares that reset. No flip-flop reads these ANDs. The READYs
+(``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``) are flip-flops
+ANDed with the synchronized AXI reset, so they close at the edge from which
+every register of the slave takes the reset. The slave and the master thus
+agree on every handshake. A master in reset drops its VALIDs, and the slave
+completes a handshake only when the VALIDs are high at that edge. A request
+outstanding at the assertion gets no response. A write whose handshake is
+complete, or that has already reached the register file, takes effect, because
+the register file is not reset.
+
+.. list-table:: AXI reset at the slave
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Event
+   * - Assertion
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` go low.
+   * - ``axi_clk`` edge 2 (3)
+     - The synchronizer passes the reset. This is the last edge at which a
+       READY can be sampled high and a handshake can be completed. Every READY
+       is low after it.
+   * - ``axi_clk`` edge 3 (4)
+     - Every register of the slave takes reset.
+
+Edges are counted from the assertion, edge 1 being the first rising edge of
+the clock after it, and a figure in parentheses applies when the first
+flip-flop of the synchronizer misses edge 1.
 
 A core reset must not make a READY fall asynchronously, because the master is
 not in reset, and no request may be taken while the register file is in reset.
 The register file therefore has a reset of its own, ``register_file_rst_n``,
-which the slave asserts only after its READYs have closed. ``rst_n`` reaches
-the slave through the synchronizer of ``core_rst_n``, and
+which the slave asserts only after its READYs have closed. The synchronized
+core reset reaches the slave through a two-flop synchronizer on ``axi_clk``, and
 ``register_file_rst_n`` follows through two further ``axi_clk`` flip-flops,
 which ``axi_rst_n`` does not reset.
 
-In the table below, edges are counted from the fall of ``rst_n``, edge 1 of
-each clock being its first rising edge after the fall. A figure in parentheses
-applies when the first flip-flop of the slave's synchronizer misses edge 1.
+In the table below, edges are counted from the fall of ``rst_n``. A figure in
+parentheses applies when the first flip-flop of the core reset's synchronizer
+misses ``clk`` edge 1. On the ``axi_clk`` side this costs an edge only when
+``clk`` edge 1 is also an ``axi_clk`` edge.
 
 .. list-table:: Core reset at the AXI side
    :header-rows: 1
@@ -1091,38 +1143,41 @@ applies when the first flip-flop of the slave's synchronizer misses edge 1.
 
    * - Edge
      - Event
-   * - ``clk`` edge 1
+   * - ``clk`` edge 2 (3)
+     - The synchronizer passes the core reset.
+   * - ``clk`` edge 3 (4)
      - The west zone takes reset. The tiles and the east zone take it one edge
        later, because they register it again where it arrives.
-   * - ``axi_clk`` edge 2 (3)
+   * - ``axi_clk`` edge 3 (4)
      - The slave's synchronizer passes the core reset. A READY can still rise
        at this edge, and none rises after it.
-   * - ``axi_clk`` edge 3 (4)
+   * - ``axi_clk`` edge 4 (5)
      - Last edge at which the master can sample a READY high. Every READY is
        low after it.
-   * - ``axi_clk`` edge 4 (5)
-     - ``register_file_rst_n`` falls.
    * - ``axi_clk`` edge 5 (6)
+     - ``register_file_rst_n`` falls.
+   * - ``axi_clk`` edge 6 (7)
      - A request that is still unanswered gets its response, SLVERR with
        RDATA 0.
-   * - ``clk`` edge 8 or 9 (10 or 11)
+   * - ``clk`` edge 10 or 11 (12)
      - The register file's flip-flops take reset.
 
-A request answered before ``axi_clk`` edge 5 (6) gets OKAY. A write answered
+A request answered before ``axi_clk`` edge 6 (7) gets OKAY. A write answered
 OKAY has been carried out and is then cleared by the reset. A read answered
 OKAY returns the register file's own fields (CONTROL.ADAPT and SEARCH,
 LAMBDA_K, REF_SCALE, INIT_DIAG, HYSTERESIS, DWELL_LEN, the LAG_RANGE flags,
-MOVES and UPDATES, from release 1.2 WT_DONE and WT_SETS, and from release 1.4
-MOVE_REJECTED) as they were before the reset, with any set whose ``wt_last``
-was transferred before the east zone's reset edge, ``clk`` edge 2. The fields
-held in the rest of the core (CONTROL.FLUSH, the other STATUS bits, DELAY0 to
-DELAY3 and BEST_LAG0 to BEST_LAG3) can already show their reset values, because
-the rest of the core takes reset at ``clk`` edge 1. A VALID that is already
-high stays high until its handshake.
+MOVES and UPDATES, WT_DONE and WT_SETS, and MOVE_REJECTED) as they were before
+the reset, with any set whose ``wt_last`` was transferred before the east
+zone's reset edge, ``clk`` edge 4 (5), and no later than the read's handshake. The fields held in the rest of the core
+(CONTROL.FLUSH, the other STATUS bits, DELAY0 to DELAY3 and BEST_LAG0 to
+BEST_LAG3) can already show their reset values, because the rest of the core
+takes reset at ``clk`` edge 3 (4). A VALID that is already high stays high
+until its handshake.
 
-After ``rst_n`` rises, ``core_rst_n`` rises at the second ``clk`` edge, the
-slave's synchronizer passes it, ``register_file_rst_n`` rises two ``axi_clk``
-edges later, the register file raises its alive flag, and the flag reaches the
+After ``rst_n`` rises, ``core_rst_n`` rises at the second ``clk`` edge (the
+third when the synchronizer's first flip-flop misses the first), the slave's
+synchronizer passes it, ``register_file_rst_n`` rises two ``axi_clk`` edges
+later, the register file raises its alive flag, and the flag reaches the
 slave through its own synchronizer. The master can sample a READY high again
 from ``axi_clk`` edge 9 (10) after the rise of ``rst_n``, and from edge 4 (5)
 after the rise of ``axi_rst_n``. After both resets, the later of the two
@@ -1139,27 +1194,27 @@ applies.
        the weight unit and the tiles' control return to their reset values.
        CONTROL.ADAPT resets to 0, so INIT sets the factor before the first
        update after the reset. The AXI slave stays up, closes its READYs by
-       ``axi_clk`` edge 3 (4) and answers every request that it has taken,
+       ``axi_clk`` edge 4 (5) and answers every request that it has taken,
        with SLVERR for those still unanswered when the register file's reset
        asserts.
    * - ``axi_rst_n`` alone
-     - Only the AXI slave is cleared, and its READY and VALID outputs are low
-       from the assertion until the slave has left reset. The register file
-       and the adaptation go on.
+     - Only the AXI slave is cleared. Its VALID outputs are low from the
+       assertion and its READYs from ``axi_clk`` edge 2 (3) until the slave
+       has left reset. The register file and the adaptation go on.
    * - Both
-     - The whole block is reset. The AXI outputs are low from the assertion,
-       and the READYs reopen once both resets have ended and the register file
-       is out of reset.
+     - The whole block is reset. The AXI outputs close as for the AXI reset
+       alone, and the READYs reopen once both resets have ended and the
+       register file is out of reset.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles. The register file
-takes reset at ``clk`` edge 8 or 9 after the fall of ``rst_n`` (10 or 11),
-and the rest of the core must still be in reset then, so that the core never
-runs on register values from before the reset. Seven cycles are enough for
-that in simulation, nine when the synchronizer's first flip-flop misses its
-edge, and 16 leave a margin. ``axi_rst_n`` must stay low for at least 4
-``axi_clk`` cycles. One cycle is enough for the slave, whose outputs fall at
-once and whose synchronizer is cleared asynchronously, and 4 are required
-because the master shares the reset.
+takes reset at ``clk`` edge 10 or 11 after the fall of ``rst_n`` (12), and the
+rest of the core must still be in reset then, so that the core never runs on
+register values from before the reset. Nine cycles are enough for that in
+simulation, ten when the synchronizer's first flip-flop misses its edge, and 16
+leave a margin. ``axi_rst_n`` must stay low for at least 4 ``axi_clk`` cycles.
+The slave needs three, four when its synchronizer's first flip-flop misses its
+edge, so that its registers take the reset before the VALIDs' AND gates open
+again, and 4 are required because the master shares the reset.
 
 Test
 ====
@@ -1198,7 +1253,7 @@ core from the synthesized netlist at 58% utilization, which gave 275 rows
 top's floorplan expected them.
 
 The 16 spare clusters of release 1.3 add 27.5 um² of cells (`Spare cells and
-metal revision`_), which would put the 275-row core at 59.2%, above the
+revision field`_), which would put the 275-row core at 59.2%, above the
 floorplan check's bound of 59%. The core therefore has 276 rows and is
 74.52 um square, and the die is 76.68 um square (5,879.8 um²). That is inside
 the die-area goal of 5,780 to 5,900 um², which a 277-row die (5,921 um²) would
@@ -1308,12 +1363,12 @@ free. M8 and M9 carry power only.
    * - South
      - AXI4-Lite, clocks, resets and test
 
-Spare cells and metal revision
+Spare cells and revision field
 ==============================
 
-From release 1.3 both levels hold spare cells, and the top holds a revision
-field that the metal layers set. A later fix can then be made in the metal
-layers alone, on the base layers of release 1.3, with no new cell.
+Both levels hold spare cells, and the top holds a revision field that the metal
+layers set. A later fix can then be made in the metal layers alone, on the base
+layers of the layout that it changes, with no new cell.
 
 Spare clusters
 --------------
@@ -1462,10 +1517,10 @@ in the same way once the clock tree is built, because the tree builder must
 still connect them. The tie-fanout repair leaves the spare tie cells alone.
 Spare and revision cells count in each level's cell area and utilization.
 
-Metal revision field
---------------------
+Revision field
+--------------
 
-ID[7:0] is the metal revision (interface specification, section Register
+ID[7:0] is the revision (interface specification, section Register
 map). It comes from ``rls_revision``, instance ``u_revision`` in ``rls_top``,
 which holds two tie cells for each bit b: ``u_rev_hi_b``
 (``TIEHIx1_ASAP7_75t_R``, output H) and ``u_rev_lo_b``
@@ -1474,7 +1529,7 @@ to one of them, and the other cell's output is open. The eight nets reach the
 register file on its port ``revision[7:0]``, so that the register file and
 its proof hold no kit cell.
 
-.. list-table:: Revision bits in release 1.3
+.. list-table:: Revision bits
    :header-rows: 1
    :widths: 16 16 34 34
 
@@ -1482,20 +1537,19 @@ its proof hold no kit cell.
      - Value
      - Cell driving the bit
      - Cell with its output open
-   * - 0
+   * - 0 and 1
      - 1
-     - ``u_rev_hi_0``
-     - ``u_rev_lo_0``
-   * - 1 to 7
+     - ``u_rev_hi_b``
+     - ``u_rev_lo_b``
+   * - 2 to 7
      - 0
      - ``u_rev_lo_b``
      - ``u_rev_hi_b``
 
-Release 1.3 therefore reads 0x01, and ID reads 0x524C5301 as before. Release
-1.4 moves bit 0 to ``u_rev_lo_0`` and bit 1 to ``u_rev_hi_1``, so it reads 0x02
-and ID reads 0x524C5302. A change in the metal layers alone raises the revision
-by moving bit nets to the other cell of their pair, so no revision needs a new
-cell. Global placement draws each bit's driving cell to its load in the
+The field therefore reads 0x03, and ID reads 0x524C5303. A change in the metal
+layers alone raises the revision by moving bit nets to the other cell of their
+pair, so no revision needs a new cell, and a new layout raises it as well.
+Global placement draws each bit's driving cell to its load in the
 register file's read mux, and the other cell of the pair is put beside it on
 the same row, so that the move takes only a short wire. The revision cells and
 their nets are kept from synthesis to the end like the spare cells, and the
@@ -1503,109 +1557,38 @@ tie-fanout repair leaves them alone. The floorplan check reads the revision
 from the cells' connections and fails unless it is the target value and every
 bit reaches the register file.
 
-Spare cells used in release 1.4
--------------------------------
+Spare cells in use
+------------------
 
-Release 1.4 is a change in the metal layers alone on the routed and filled
-release 1.3 top. It uses 13 spare cells in two clusters of the west zone,
-chosen before the RTL change by a query on the release 1.3 database as the
-free clusters nearest the nets that the logic joins. No cell is added, removed,
-moved or resized, and the tile is not changed. Each used flip-flop keeps its
-place on its scan chain and its clock leaf.
-
-.. list-table:: Spare cells used in release 1.4
-   :header-rows: 1
-   :widths: 26 12 62
-
-   * - Cell
-     - Master
-     - Function
-   * - ``u_spare_7.u_ao21``
-     - ``AO21x1``
-     - D of ``u_spare_7.u_flop_0``: the register file's reset, or REBUILDING
-       low
-   * - ``u_spare_7.u_flop_0``
-     - ``SDFHx1``
-     - REBUILDING of the previous cycle (``rebuilding_before``) on QN, held
-       as its complement
-   * - ``u_spare_7.u_nand2_0``
-     - ``NAND2x1``
-     - no fall of REBUILDING in this cycle
-   * - ``u_spare_7.u_nor2_0``
-     - ``NOR2x1``
-     - a fall of REBUILDING with LAST_ACCEPTED at 0
-   * - ``u_spare_7.u_nand2_1``
-     - ``NAND2x1``
-     - the set, inverted and masked by ``east_reset_n[0]``
-   * - ``u_spare_3.u_inv_0``
-     - ``INVx1``
-     - the set
-   * - ``u_spare_3.u_aoi22``
-     - ``AOI22x1``
-     - the flag kept, inverted, unless a STATUS write with byte 0's strobe
-       has bit 6 set
-   * - ``u_spare_3.u_nand2_0``
-     - ``NAND2x1``
-     - the next flag, kept or set
-   * - ``u_spare_3.u_nand2_1``
-     - ``NAND2x1``
-     - D of ``u_spare_3.u_flop_0``, with the register file's reset
-   * - ``u_spare_3.u_flop_0``
-     - ``SDFHx1``
-     - MOVE_REJECTED on QN, held as its complement
-   * - ``u_spare_3.u_nor2_0``
-     - ``NOR2x1``
-     - neither the flag nor this cycle's set
-   * - ``u_spare_3.u_nor2_1``
-     - ``NOR2x1``
-     - the flag with this cycle's set, where address bits 1:0 are 2
-   * - ``u_spare_3.u_ao21``
-     - ``AO21x1``
-     - bit 6 of the read value: the flag at the STATUS address, or the
-       release 1.3 value of that bit. Its output replaces the release 1.3
-       value at the AO32 that drives the D of ``acknowledge_data[6]``.
-
-The revision bits 0 and 1 move to ``u_revision.u_rev_lo_0`` and
-``u_revision.u_rev_hi_1`` (`Metal revision field`_). The nets that the change
-taps and the pins that each spare input joins are listed with the change in
-``eco/move_rejected/``, together with the free spares and the layers of the
-release 1.3 wiring of every touched net. All 29 touched nets are wired within
-M1 to M4.
-
+Two spare flip-flops of the west zone hold registers of the register file
+(`Rejected-move status`_): ``u_spare_7.u_flop_0`` holds REBUILDING of the
+previous cycle and ``u_spare_3.u_flop_0`` holds MOVE_REJECTED, each on QN as
+its complement. Their D comes from the register file's logic, and each keeps
+its place on its scan chain and its clock leaf. Every other spare cell is free.
 A spare cell is free while every input of it is on its cluster's tie net. The
 counts below leave out the tie-low cells, which stay in use.
 
 .. list-table:: Free spare cells of the top
    :header-rows: 1
-   :widths: 24 14 14 48
+   :widths: 40 14 46
 
    * - Clusters
-     - Release 1.3
-     - Release 1.4
-     - Cells left in each cluster
-   * - ``u_spare_3``
-     - 12
-     - 4
-     - ``u_flop_1``, ``u_inv_1``, ``u_xor2``, ``u_buf``
-   * - ``u_spare_7``
-     - 12
-     - 7
-     - ``u_flop_1``, ``u_inv_0``, ``u_inv_1``, ``u_nor2_1``, ``u_aoi22``,
-       ``u_xor2``, ``u_buf``
+     - Free
+     - Cells in use
+   * - ``u_spare_3`` and ``u_spare_7``
+     - 22
+     - ``u_flop_0`` of each
    * - the other 22 of ``u_spare_0`` to ``u_spare_23``
      - 264
-     - 264
-     - all 12
+     -
    * - ``u_spare_window_0`` to ``u_spare_window_6``
      - 28
-     - 28
-     - all 4
+     -
    * - Total, 24 clusters and 7 small window clusters
-     - 316
-     - 303
-     - 53 of the 55 spare flip-flops
+     - 314
+     - 2 of the 55 spare flip-flops
 
-The tile's 16 clusters are all free in release 1.4, 192 cells with 32
+The tile's 16 clusters are all free, 192 cells with 32
 flip-flops. The floorplan check counts the clusters by name and master, so its
 counts stay at 24 and 7 at the top, since the used cells keep both.
 
@@ -1769,19 +1752,27 @@ from commit bfccb18.
 Release 1.3 is a new base of both levels, laid out again from RTL. The
 weight-set status is part of the RTL of the register file and the top, and
 synthesis builds it like any other logic. Both levels hold spare cells, and
-the top holds a metal revision field (`Spare cells and metal revision`_).
+the top holds a metal revision field (`Spare cells and revision field`_).
 Function, ports, latency, update interval and register map are those of
 release 1.2, except that ID[7:0] now gives the metal revision. A later change
 to this base is made in the metal layers alone, with the spare cells, and it
 raises the revision.
 
-Release 1.4 is the first such change. It adds STATUS.MOVE_REJECTED
-(`Rejected-move status`_) and raises the metal revision to 0x02, on the routed
-and filled release 1.3 top, with the spare cells of `Spare cells used in
-release 1.4`_. The release 1.3 RTL, bench, cases, model and scripts stay as
-they are, so that make rebuilds the release 1.3 top. The changes to the RTL,
-the model, the bench, the cases and the proofs are patches in
-``eco/move_rejected/``, which make applies to a copy under ``build/``, and the
-change is one script a step on the release 1.3 database. Only M1 to M4 and V1
-to V3 change, and every layer from V4 up and every base layer are those of
-release 1.3. The tile is not changed.
+Release 1.4 was the first such change. It added STATUS.MOVE_REJECTED
+(`Rejected-move status`_) and raised the revision to 0x02, in M1 to M4 and V1
+to V3 alone on the routed and filled release 1.3 top, with 13 spare cells. Its
+patches and scripts are in ``eco/move_rejected/``, and it is built from commit
+0f286e4.
+
+Release 1.5 lays the top out again. The regressor takes 7/16 of the symbol,
+so that a full-scale input keeps its headroom with the arithmetic's bias
+counted (`Bit formats and headroom`_), and both reset synchronizers pass the
+assertion as well as the release, so that every flip-flop of a domain takes a
+reset at one edge (`Resets`_). The revision reads 0x03. The release 1.3 RTL,
+bench and cases stay as they are. Make applies the RTL, model, case, bench and
+proof patches of release 1.4 (``eco/move_rejected/``) and then those of
+release 1.5 (``eco/release_1_5/``) to a copy under ``build/``, and the top is
+synthesized and laid out from that copy. The tile is built from the sources as
+they are and is the release 1.3 tile. The metal-only change of release 1.4 is
+not needed for this layout, and its scripts stay in ``eco/move_rejected/``
+unused.
