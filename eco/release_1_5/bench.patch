@@ -482,11 +482,22 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-@@ -2002,9 +2151,11 @@
+@@ -2002,9 +2151,22 @@
      s_axi_araddr = 12'h0;
      s_axi_arprot = 3'b000;
      drive_idle_symbol();
 -    repeat (2) @(posedge clk);
++
++    // The reset synchronizers start in any state and pass the first reset at clk edge 2, so the tiles'
++    // assertions, which the reset at their own rst_n pin turns off, are held off until it has arrived.
++    $assertoff;
++    fork
++      begin
++        repeat (3) @(posedge clk);
++        @(negedge clk);
++        $asserton;
++      end
++    join_none
 +
 +    // as after any assertion of axi_rst_n, a READY can be high up to axi_clk edge 2 of the reset
 +    @(posedge clk);
