@@ -380,7 +380,8 @@ row. Its results are recorded with the runs, not here.
        path, at one edge. The AXI slave closes its READYs with the
        synchronized reset, drops its VALIDs at once from the pin and
        completes a handshake only with the VALIDs high (specification,
-       section Resets).
+       section Resets). The READYs of R8 no longer fall at once, and the
+       edges of S1 move one ``axi_clk`` edge later.
      - ``make reset-skew``, which gives each sink its own delay and sweeps
        the phase of the fall, fails on the release 1.4 RTL and passes on
        release 1.5's. The top bench checks the new reset edges. Sign-off's

@@ -7,13 +7,13 @@ equalizer. The modem chip carries two copies of it, one per radio carrier. Each
 copy is the hard block ``rls_top`` on ASAP7 at 1.0 GHz, which contains eight
 instances of the hard macro ``rls_tile``, four history SRAMs
 (``fakeregfile_128x64``) and one checkpoint SRAM (``fakeram_256x64``). The
-block is a long rectangle with the tiles in one row. In releases 1.3 and 1.4
-its die is 787.104 um long and 87.48 um high, 68,856 um² (layout of commit
-8e2b52d). The die of release 1.1
-was 87.21 um high and 68,191 um² in area (run record Top sign-off). Symbols
-and references enter on the west edge, weights leave on the east edge, and the
-AXI4-Lite slave, the clocks, the resets and the test pins are on the south
-edge.
+block is a long rectangle with the tiles in one row. In release 1.5 its die
+is 786.672 um long and 87.48 um high, 68,818 um² (layout of commit 4bb7ffe).
+The die of releases 1.3 and 1.4 was 787.104 um long, 68,856 um² (layout of
+commit 8e2b52d), and that of release 1.1 was 87.21 um high and 68,191 um² in
+area (run record Top sign-off). Symbols and references enter on the west edge,
+weights leave on the east edge, and the AXI4-Lite slave, the clocks, the
+resets and the test pins are on the south edge.
 
 The two copies share no signal, so their clocks, resets, scan chains and
 supply feeds are connected separately for each copy as given below. Both
@@ -83,37 +83,36 @@ Both pin maps are generated from the routed LEF by ``doc/pins/pin_map.py``
 and are committed beside it. They give each pin's direction, edge, layer and
 position along the edge.
 
-Release 1.3 is a new base of both levels, laid out again from RTL with the
-spare cells and the metal revision field (`Spare cells and metal changes`_),
-so every view of both levels is new. ``make handoff`` delivers both levels
-from ``build/<level>/final/``. The tile's outline grows from 76.41 um to
-76.68 um square (276 rows). Its pins keep their edges, order and layers, and
-their offsets along each edge scale with the new side, so the tile's LEF and
-pin map change, and the top places the tiles at a pitch of 83.808 um. The
-GDS, netlist, SPEF and Liberty views of both levels are new, and the SDC files
-are written again from the new layouts. The top's die grows to 87.48 um by
-787.104 um, so the top's LEF and supply straps change as well. The tile row
-starts 4.32 um further east, and the top's ``scan_out`` pins move 4.32 um east
-with ``u_tile_7`` so that they stay under the tile's scan outputs; every other
-pin of the top keeps its place. The supply entry points of `Supplies`_ were
-generated again for the new outline.
+Release 1.5 lays the top out again from the release 1.3 sources with the
+patches of releases 1.4 and 1.5 applied (specification, section RTL freeze),
+and ``make handoff`` delivers it from ``build/rls_top/final/``. The top's GDS,
+DEF, both netlists, SPEF, Liberty views and delivered SDC files are new. Its
+die is 0.432 um shorter than in release 1.3, because the zones are sized from
+the synthesized cell area and the east zone comes out narrower, while the tile
+row keeps its place. The top's LEF therefore changes in its outline, in its M8
+supply straps, which end with the core 0.432 um further west, and in the
+``clk`` pin, which moves 0.24 um west to
+393.324 um so that it stays at the middle of the south edge. Every other pin
+keeps its edge, layer and offset, so the pin map changes in the ``clk`` row
+alone. The M9 straps, which are the block's supply pins, keep their places,
+and the supply entry points of `Supplies`_ are unchanged. The tile is byte for
+byte the release 1.3 tile, so its GDS, LEF, netlists, SPEF, Liberty views,
+delivered SDC files and pin map are those of release 1.3.
 
-Release 1.4 is a change in the metal layers alone on the routed and filled
-release 1.3 top. It adds STATUS.MOVE_REJECTED and raises the metal revision to
-0x02, so ID reads 0x524C5302 (interface specification, section Register map).
-``make handoff`` delivers the changed top from
-``build/eco/move_rejected/final/``. The tile is not touched, so its GDS, LEF,
-netlists, SPEF, Liberty views, delivered SDC files and pin map are those of
-release 1.3. The top's LEF, pins and pin map, outline, clock tree and base
-layers are those of release 1.3 as well, and so are its masks from V4 up. Its
-GDS, DEF, both netlists, SPEF and timing views (Liberty and the delivered SDC
-files) are new. ``make handoff`` also writes the list of masks that the
-changed top alters, from a layer-by-layer comparison of the release 1.3 and
-1.4 GDS. It names M1, V1, M2, V2, M3, V3 and M4, and no layer below M1 or from
-V4 up.
+Release 1.3 was a new base of both levels, laid out again from RTL with the
+spare cells and the revision field (`Spare cells and metal changes`_), so
+every view of both levels was new. The tile grew to 76.68 um square (276
+rows), the top placed the tiles at a pitch of 83.808 um, and the top's die
+grew to 87.48 um by 787.104 um.
+
+Release 1.4 was a change in the metal layers alone (M1 to M4 and V1 to V3) on
+the routed and filled release 1.3 top, which added STATUS.MOVE_REJECTED and
+raised the revision to 0x02. It is built from commit 0f286e4, and its scripts
+stay in ``eco/move_rejected/``, unused by release 1.5. Its tile, and the top's
+LEF, pin map, outline and clock tree, were those of release 1.3.
 
 Figures in this document that were measured on a layout are those of the
-release 1.4 top and of the tile that releases 1.3 and 1.4 share, unless the
+release 1.5 top and of the tile that releases 1.3 to 1.5 share, unless the
 text names another release.
 
 Corners and modes
@@ -150,10 +149,11 @@ scan ports keep their arcs. The views carry the level's clock insertion in
 each arc timed from ``clk`` and as its clock tree path. The tile's views
 were compared with the routed tile on its extraction at SS, TT and FF, and
 720 figures agree within 10 ps, the largest difference being 0.6 ps on the
-tile of releases 1.3 and 1.4 (``make handoff``), as on that of release 1.1.
-With the tile's views in place, the changed top of release 1.4 agrees with
+tile of releases 1.3 to 1.5 (``make handoff`` of release 1.5), as on that of
+release 1.1. With the tile's views in place, the release 1.5 top agrees with
 flat timing of both levels within 10 ps at all 1,922 figures, the largest
-difference being 1.6 ps (``make eco-flat-timing LEVEL=rls_top``). Release 1.1
+difference being 1.5 ps (``make flat-timing LEVEL=rls_top`` on the layout of
+commit 4bb7ffe). The changed top of release 1.4 read 1.6 ps, and release 1.1
 read 2.6 ps (run record Release 1.1).
 
 The top's views model mode ``func``, where ``test_mode`` is 0 and the AXI
@@ -180,7 +180,7 @@ with each delivered file and with the committed constraints at that file's
 corner, one corner a session, and its ``sdc`` check fails where the setup or
 hold slack of a port or a path group differs by more than 1 ps.
 
-.. list-table:: Reference registers of the delivered SDC (``make handoff`` on the layouts of release 1.4)
+.. list-table:: Reference registers of the delivered SDC (``make handoff`` on the layouts of release 1.5)
    :header-rows: 1
    :widths: 10 8 10 36 36
 
@@ -202,27 +202,27 @@ hold slack of a port or a path group differs by more than 1 ps.
    * - ``rls_top``
      - ``func``
      - ``core_clk``
-     - ``u_west.u_regressor.vector_position[5]$_DFFE_PP_/CLK``
-     - ``u_west.u_correlator_bank.g_lag[3].u_correlator.metric[16]$_DFF_P_/CLK``
+     - ``u_east.u_weight_unit.u_scaler.partial[2]$_DFFE_PP_/CLK``
+     - ``u_west.u_regressor.tick$_SDFFE_PP0P_/CLK``
    * - ``rls_top``
      - ``func``
      - ``axi_clk``
-     - ``u_axi_slave.request_address[5]$_DFFE_PP_/CLK``
-     - ``u_axi_slave.request_address[5]$_DFFE_PP_/CLK``
+     - ``u_axi_slave.s_axi_rdata[27]$_DFFE_PP_/CLK``
+     - ``u_axi_slave.request_data[12]$_DFFE_PP_/CLK``
    * - ``rls_top``
      - ``shift``
      - ``scan_clk``
-     - ``u_east.u_weight_unit.u_scaler.operand[1][30]$_DFFE_PP_/CLK``
-     - ``u_west.u_history.write_position[5]$_SDFFE_PP0P_/CLK``
+     - ``u_register_file.acknowledge_data[9]$_DFFE_PP_/CLK``
+     - ``u_west.u_sequencer.chain_data[10]$_DFFE_PP_/CLK``
 
-The layouts are the release 1.3 tile (commit 8e2b52d) and the changed top of
-release 1.4 (layout of commit ba7c1b8). Every clock but ``axi_clk``
-takes a different register at SS than at FF, and on the release 1.1 layouts
-(commit b92fe79) ``axi_clk`` did as well. In the release 1.4 run each
-delivered file gave the same slack as the committed constraints at every port
-and path group, to the 0.001 ps that the check reads: 960 figures of the tile
-and 2,236 of the top, in both modes at SS and FF. A file is not timed at the
-other corner.
+The layouts are the release 1.3 tile (commit 8e2b52d) and the release 1.5 top
+(commit 4bb7ffe). Every clock takes a different register at SS than at
+FF. On the changed top of release 1.4 ``axi_clk`` took
+``u_axi_slave.request_address[5]`` at both corners. In the release 1.5 run
+each delivered file gave the same slack as the committed constraints at every
+port and path group, to the 0.001 ps that the check reads: 960 figures of the
+tile and 2,236 of the top, in both modes at SS and FF. A file is not timed at
+the other corner.
 
 Pins
 ====
@@ -298,7 +298,8 @@ the west and east edges, and the other pins on M5 on the south edge.
 
 The east pins sit at the same offsets and on the same layers as the west pins,
 so a chain wire runs straight across the channel between two tiles, which is
-7.128 um wide in release 1.3 (6.97 um in release 1.1, run record Top on the
+7.128 um wide in releases 1.3 to 1.5 (``make measure LEVEL=rls_top`` on the
+release 1.5 layout) and was 6.97 um in release 1.1 (run record Top on the
 routed tile, to GDS). Each chain pin is registered inside the tile. The top
 reaches the south pins on M6 and M7 above the tiles.
 
@@ -337,17 +338,15 @@ Insertion delay
 ---------------
 
 The chip balances its clock tree against the block's insertion delay. The
-figures below are measured on the layouts of release 1.4: the changed top by
-``make eco-measure LEVEL=rls_top`` (layout of commit ba7c1b8, on the
-release 1.3 top), and the tile, which release 1.4 keeps, by ``make measure
-LEVEL=rls_tile`` (layout of commit 8e2b52d). The change touches no clock net,
-and the top's figures equal those of the release 1.3 top. Insertion
-counts from the ``clk`` or ``axi_clk`` pin, after its modelled driver, to the
-clock pins of the registers, midway between the early and the late reading, and
-the ``core_clk`` figures include the SRAMs' clock pins and the tiles'
-registers. The earliest register is the latest less the skew.
+figures below are measured by ``make measure LEVEL=rls_top`` on the release 1.5
+layout (commit 4bb7ffe). Insertion counts from the ``clk`` or ``axi_clk`` pin,
+after its modelled driver, to the clock pins of the registers, midway between
+the early and the late reading, and the ``core_clk`` figures include the
+SRAMs' clock pins and the tiles' registers, with the tile's own insertion from
+``make measure LEVEL=rls_tile``. The earliest register is the latest less the
+skew.
 
-.. list-table:: Insertion delay of rls_top, release 1.4 (ps)
+.. list-table:: Insertion delay of rls_top, release 1.5 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -356,57 +355,59 @@ registers. The earliest register is the latest less the skew.
      - TT
      - FF
    * - ``core_clk``, latest register
-     - 333.1
-     - 259.0
-     - 219.8
+     - 340.7
+     - 263.8
+     - 222.9
    * - ``core_clk``, earliest register
-     - 263.9
-     - 200.5
-     - 168.1
+     - 268.3
+     - 204.9
+     - 171.9
    * - ``core_clk``, latest register with the late derate
-     - 356.4
-     - 276.9
-     - 234.8
+     - 364.2
+     - 281.7
+     - 237.8
    * - ``core_clk`` skew
-     - 69.2
-     - 58.5
-     - 51.7
+     - 72.4
+     - 58.9
+     - 51.0
    * - ``axi_clk``, latest register
-     - 360.4
-     - 275.4
-     - 228.1
+     - 373.9
+     - 286.4
+     - 237.6
    * - ``axi_clk``, earliest register
-     - 357.9
-     - 273.4
-     - 226.1
+     - 369.5
+     - 283.4
+     - 235.3
    * - ``axi_clk`` skew
-     - 2.5
-     - 2.0
-     - 2.0
+     - 4.3
+     - 3.0
+     - 2.3
 
-On the release 1.1 top (commit b9d50bf, run record Release 1.1) the latest
-``core_clk`` register read 330.5, 256.7 and 217.8 ps, with a skew of 56.1,
-46.7 and 41.5 ps.
+On the top of releases 1.3 and 1.4 (``make eco-measure LEVEL=rls_top`` on the
+layout of commit ba7c1b8) the latest ``core_clk`` register read 333.1, 259.0
+and 219.8 ps, with a skew of 69.2, 58.5 and 51.7 ps, and the latest ``axi_clk``
+register 360.4, 275.4 and 228.1 ps.
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock pin. On the changed top of release 1.4 the top's own timing
-takes the mean of ``core_clk`` from ``u_west.u_regressor.vector_position[5]``
-at 335.35 ps at SS and from
-``u_west.u_correlator_bank.g_lag[3].u_correlator.metric[16]`` at 216.11 ps at
-FF, and the mean of ``axi_clk`` from ``u_axi_slave.request_address[5]`` at
-370.32 ps and 233.00 ps (view side of ``make eco-flat-timing LEVEL=rls_top``).
-The mean of all registers, the tiles' among them, lies 20.5 ps and 12.3 ps
-earlier, so flat timing counts both sides from the view side's register, and
-the figures agree within 1.6 ps. On the layout of release 1.1 (commit b9d50bf)
-the references were ``u_west.u_sequencer.ws_delays[4]`` at 325.05 ps and
-``u_east.u_weight_unit.u_buffer.chain_0[10][3]`` at 211.67 ps. These arrivals include the modelled driver of the ``clk`` pin and the
-derates of the timing session, which the insertion figures leave out.
+from the clock pin. On the release 1.5 top the top's own timing takes the mean
+of ``core_clk`` from ``u_east.u_weight_unit.u_scaler.partial[2]`` at
+338.73 ps at SS and from ``u_west.u_regressor.tick`` at 219.41 ps at FF, and
+the mean of ``axi_clk`` from ``u_axi_slave.s_axi_rdata[27]`` at 382.44 ps at
+SS and from ``u_axi_slave.request_data[12]`` at 242.44 ps at FF (view side of
+``make flat-timing LEVEL=rls_top``). The mean of all registers, the tiles'
+among them, lies 20.4 ps and 14.2 ps earlier for ``core_clk``, so flat timing
+counts both sides from the view side's register, and the figures agree within
+1.5 ps. On the changed top of release 1.4 the references of ``core_clk`` were
+``u_west.u_regressor.vector_position[5]`` at 335.35 ps and
+``u_west.u_correlator_bank.g_lag[3].u_correlator.metric[16]`` at 216.11 ps.
+These arrivals include the modelled driver of the ``clk`` pin and the derates
+of the timing session, which the insertion figures leave out.
 
 Inside the block the tile's insertion, from its ``clk`` pin to its registers,
 is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
-8e2b52d, which releases 1.3 and 1.4 share.
+8e2b52d, which releases 1.3 to 1.5 share.
 
-.. list-table:: Insertion delay of rls_tile, releases 1.3 and 1.4 (ps)
+.. list-table:: Insertion delay of rls_tile, releases 1.3 to 1.5 (ps)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -430,13 +431,23 @@ is measured by ``make measure LEVEL=rls_tile`` on the tile's layout of commit
 Resets
 ======
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. Each asserts
-asynchronously and is released through a two-flop synchronizer in the domain
-of its clock, so the chip may assert and release either at any time with
-respect to the clocks. Either can be asserted alone. Both clocks keep running
-through either reset. The mechanism and the edge-by-edge sequence of a core
-reset are given in the specification, section Resets, and the AXI slave's
-behaviour in the interface specification, section Reset behaviour.
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at
+the pins. Each enters a two-flop synchronizer in the domain of its clock, which
+both the assertion and the release pass, so the chip may assert and release
+either at any time with respect to the clocks. Every other flip-flop takes the
+synchronized reset as a synchronous reset over a timed path, so the flip-flops
+that it reaches take it at one clock edge wherever they lie, and those of the
+tiles and the east zone, which register it again, one edge later. Either reset can be asserted alone, and both clocks must
+keep running through either reset. The mechanism and the edge-by-edge
+sequence of a core reset are given in the specification, section Resets, and
+the AXI slave's behaviour in the interface specification, section Reset
+behaviour.
+
+Edges below are counted from the fall or the rise of the pin, edge 1 being the
+first rising edge of the clock after it. A figure in parentheses applies when
+the synchronizer's first flip-flop misses edge 1. On the ``axi_clk`` side of a
+core reset this costs an edge only when ``clk`` edge 1 is also an ``axi_clk``
+edge.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -449,43 +460,49 @@ behaviour in the interface specification, section Reset behaviour.
      - 16 ``clk`` cycles
      - The register file, the sequencer, the valid-symbol count, the search,
        the weight unit and the tiles' control return to their reset values,
-       and CONTROL.ADAPT reads 0 afterwards. Symbols are ignored and not
-       counted during the reset. The AXI slave stays up and changes no output
-       at the assertion. It closes its READYs by ``axi_clk`` edge 3 after the
-       fall of ``rst_n`` (edge 4 when the synchronizer misses an edge) and
-       answers every request that it has taken, with SLVERR and RDATA 0 for a
-       request still unanswered when the register file takes reset. The
-       READYs can be sampled high again from ``axi_clk`` edge 9 after the
-       rise of ``rst_n`` (edge 10 when the synchronizer misses an edge).
+       and CONTROL.ADAPT reads 0 afterwards. The west zone takes the reset at
+       ``clk`` edge 3 (4), and the tiles and the east zone at edge 4 (5),
+       because they register it again. Symbols are ignored and not counted
+       during the reset. The AXI slave stays up and changes no output at the
+       assertion. Its READYs can be sampled high up to ``axi_clk`` edge 4 (5)
+       and are low after it. It answers every request that it has taken, with
+       SLVERR and RDATA 0 at edge 6 (7) for a request still unanswered when
+       the register file takes reset at edge 5 (6). The READYs can be sampled
+       high again from ``axi_clk`` edge 9 (10) after the rise of ``rst_n``.
        ``wt_valid`` is low during the reset, and a weight set held in the
        output buffer is lost.
    * - ``axi_rst_n`` alone
      - 4 ``axi_clk`` cycles
-     - Only the AXI slave is cleared. Its five READY and VALID outputs fall at
-       the assertion, without waiting for a clock edge, and a request
-       outstanding then gets no response. A write that has already reached
-       the register file takes effect. The register file and the adaptation
-       go on. The READYs can be sampled high again from ``axi_clk`` edge 4
-       after the rise of ``axi_rst_n`` (edge 5 when the synchronizer misses
-       an edge).
+     - Only the AXI slave is cleared. ``s_axi_bvalid`` and ``s_axi_rvalid``
+       fall at the assertion, without waiting for a clock edge. The READYs can
+       be sampled high up to ``axi_clk`` edge 2 (3) and are low after it, and
+       every register of the slave takes the reset at edge 3 (4). A request
+       outstanding at the assertion, or taken at one of those edges, gets no
+       response. A write whose handshake lies at edge 2 (3) or earlier takes
+       effect, as does one that has already reached the register file. The
+       register file and the adaptation go on. The READYs can be sampled high
+       again from ``axi_clk`` edge 4 (5) after the rise of ``axi_rst_n``.
    * - both
      - both of the above
-     - The whole block is reset. The READYs reopen at the later of the two
-       edges above.
+     - The whole block is reset. The outputs close as for ``axi_rst_n`` alone,
+       and the READYs reopen at the later of the two edges above.
 
 The AXI master is expected to share ``axi_rst_n``, because the slave drops its
-outputs at once. Each of those outputs is a flip-flop ANDed with the AXI reset
-release, so the path from the ``axi_rst_n`` pin to ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-is combinational. The master must accept SLVERR from the block after a core
-reset.
+VALIDs at once. ``s_axi_bvalid`` and ``s_axi_rvalid`` are flip-flops ANDed
+with the ``axi_rst_n`` pin, so their path from the pin is combinational. The
+READYs are flip-flops ANDed with the synchronized AXI reset and have no
+combinational path from the pin in ``func``. The master must accept SLVERR
+from the block after a core reset.
 
-The constraints bound the path from ``rst_n`` to its synchronizer by 1.0 ns,
-and the paths from ``axi_rst_n`` to its synchronizer and to the five outputs
-by 2.0 ns, with no hold or removal check. With ``test_mode`` at 1 the
-synchronizers are bypassed, and each reset pin reaches the flip-flops'
-synchronous resets directly. The resets must then be held steady while the
-chains shift.
+In ``func`` each reset pin reaches only the first flip-flop of its
+synchronizer, and ``axi_rst_n`` also reaches ``s_axi_bvalid`` and
+``s_axi_rvalid`` through their AND gates. The constraints bound the paths from
+``rst_n`` by 1.0 ns and those from ``axi_rst_n`` by 2.0 ns, with no hold
+check. With ``test_mode`` at 1 the synchronizers are bypassed, so each reset
+pin reaches the flip-flops' synchronous resets directly and ``axi_rst_n``
+reaches all five READY and VALID outputs, with the bounds of
+``constraints/rls_top_shift.sdc`` (see `Port budgets`_). The resets must then
+be held steady while the chains shift.
 
 Supplies
 ========
@@ -505,9 +522,9 @@ The top's 1.5% assumes that the block is mounted face down on micro-bumps
 (power document, section Supply entry points):
 
 * a square pitch of 43.2 um, equal to the pitch of the M9 strap pairs,
-* two rows, at y = 22.005 um and 65.205 um in the block's coordinates,
-* one column over the middle of each M9 strap pair, at x = 14.56 + 43.2 k um
-  (18 columns on the outline of that analysis),
+* two rows, at y = 22.14 um and 65.34 um in the block's coordinates,
+* 18 columns, each over the middle of an M9 strap pair, at
+  x = 26.46 + 43.2 k um, k = 0 to 17 (on the release 1.5 outline),
 * VDD and VSS alternating along each row and each column, with VDD in the
   south row of the west column, which gives 18 bumps per net,
 * pads of 16 um, each connected only to the M9 straps of its own net.
@@ -517,7 +534,7 @@ points at least as dense and at least as strong as these. The columns follow
 the M9 strap pairs and their number follows the block's length, so the map
 must be generated again whenever the block's outline changes.
 
-.. list-table:: Power and static IR drop at TT, release 1.4
+.. list-table:: Power and static IR drop at TT, release 1.5
    :header-rows: 1
    :widths: 14 24 22 20 20
 
@@ -531,38 +548,37 @@ must be generated again whenever the block's outline changes.
        tile's M5 straps
      - 11.35 mW
      - 0.28%, 0.38%
-     - sign-off run of the release 1.3 tile, which release 1.4 keeps (run
-       record Release 1.3)
+     - sign-off run of the release 1.3 tile, which releases 1.4 and 1.5 keep
+       (run record Release 1.3)
    * - ``rls_top``
      - the bump map above
-     - 118.12 mW
-     - 1.00%, 0.93%
-     - sign-off run of the changed top (``signoff/rls_top_move_rejected.toml``),
-       power document, section Results
+     - 118.15 mW
+     - 0.97%, 0.92%
+     - whole sign-off run with ``--record`` at commit 9c9e523, power
+       document, section Results
 
-The block's power of 118.12 mW, about 169 mA at 0.7 V, comes from the top
+The block's power of 118.15 mW, about 169 mA at 0.7 V, comes from the top
 testbench's sustained workload with adaptation and search on. It counts each
 tile at the 11.35 mW of the tile's sign-off run, the top's own cells at
-12.60 mW and the five SRAMs at 14.71 mW, which is 7.21 mW from their Liberty
+12.63 mW and the five SRAMs at 14.71 mW, which is 7.21 mW from their Liberty
 views and the specification's 1.5 mW for each. The SRAMs' clocks pass a clock
 gate on each port's enable, so an SRAM draws its clock energy only on an
-access. The change of release 1.4 adds less than 0.001 mW to the release 1.3
-top. The worst VDD drop lies at a buffer in the west zone, and the worst VSS
-drop in ``u_tile_3``. Release
-1.1 read 118.10 mW, 0.97% and 0.93% at the top (layout of commit b9d50bf) and
-0.28% and 0.23% in the tile.
+access. The worst VDD and VSS drops both lie in ``u_tile_3``, at
+(379.75, 44.82) and (379.56, 44.82) um in the block's coordinates. The changed top of release 1.4
+read 118.12 mW, 1.00% and 0.93%, with its worst VDD drop at a buffer in the
+west zone, and release 1.1 read 118.10 mW, 0.97% and 0.93% at the top (layout
+of commit b9d50bf) and 0.28% and 0.23% in the tile.
 
 Scan
 ====
 
 The block has 8 scan chains of muxed-D scan flip-flops, from ``scan_in[7:0]``
 to ``scan_out[7:0]``. Chain i runs through the top's own flip-flops and then
-through chain i of ``u_tile_0`` to ``u_tile_7`` in that order. All flip-flops
-are on a chain, the spare flip-flops included, except the four of the two
-reset synchronizers, which have an asynchronous clear. Scan flip-flops have no
-asynchronous reset. The layout flow swaps the scan flip-flops in and stitches
-the chains by location, so the chain lengths are known only from the stitched
-netlist.
+through chain i of ``u_tile_0`` to ``u_tile_7`` in that order. Every
+flip-flop is on a chain, the spare flip-flops and the four of the two reset
+synchronizers included, and no flip-flop has an asynchronous clear. The layout
+flow swaps the scan flip-flops in and stitches the chains by location, so the
+chain lengths are known only from the stitched netlist.
 
 .. list-table:: Scan control
    :header-rows: 1
@@ -579,18 +595,17 @@ netlist.
    * - ``clk``
      - shift clock, 100 MHz (10 ns)
 
-The table gives the chain lengths for the changed top of release 1.4 with the release 1.3 tile, from the
-chain trace of ``make eco-scan-sim LEVEL=rls_top``, whose shift of 46,256 bits
-found none wrong (layout of commit ba7c1b8). Release 1.4 uses two
-spare flip-flops of the top where they stand on their chains, so the chains
-are those of release 1.3. Each tile's chains hold 624 flip-flops (chains 0, 2,
-4 and 6) or 625 (chains 1, 3, 5 and 7), the 32 spare flip-flops of the tile
-included, and the top's own share includes its 55 spare flip-flops. On the
-release 1.1 top (commit b9d50bf, run record Release 1.1), before any spare
-cells, the top's own share was 760 or 762, the tiles' 620 or 621, and the
-chains 5,720 to 5,730 long.
+The table gives the chain lengths of the release 1.5 top with the release 1.3
+tile, from the chain trace of ``make scan-sim LEVEL=rls_top SCAN_STAGE=final``
+on the layout of commit 4bb7ffe, whose shift of 46,268 bits found none wrong.
+Each tile's chains hold 624 flip-flops (chains 0, 2, 4 and 6) or 625 (chains
+1, 3, 5 and 7), the 32 spare flip-flops of the tile included. The top's own
+share includes its 55 spare flip-flops and the four synchronizer flip-flops,
+which lengthen chains 1, 3, 5 and 7 by one each against release 1.4, where
+every chain held 770 of the top's own flip-flops and the chains were 5,762 or
+5,770 long (``make eco-scan-sim LEVEL=rls_top``, 46,256 bits).
 
-.. list-table:: Scan chains of rls_top, release 1.4
+.. list-table:: Scan chains of rls_top, release 1.5
    :header-rows: 1
 
    * - Chain
@@ -602,40 +617,42 @@ chains 5,720 to 5,730 long.
      - 624
      - 5,762
    * - 1
-     - 770
+     - 771
      - 625
-     - 5,770
+     - 5,771
    * - 2
      - 770
      - 624
      - 5,762
    * - 3
-     - 770
+     - 771
      - 625
-     - 5,770
+     - 5,771
    * - 4
      - 770
      - 624
      - 5,762
    * - 5
-     - 770
+     - 771
      - 625
-     - 5,770
+     - 5,771
    * - 6
      - 770
      - 624
      - 5,762
    * - 7
-     - 770
+     - 771
      - 625
-     - 5,770
+     - 5,771
 
 The trace writes each chain's length and whether it inverts to
 ``chains.txt`` in the scan simulation's folder for the level and layout at
 hand (``build/scan_sim/final/<level>/`` for ``make scan-sim``). The scan
 flip-flops have only an inverted output, so a chain with an odd number of them
-inverts. The tile's chains 1, 3, 5 and 7 invert within the tile, and no chain
-of the top inverts end to end, which was also so on the release 1.1 top.
+inverts. The tile's chains 1, 3, 5 and 7 invert within the tile. In release
+1.5 the top's chains 1, 3, 5 and 7 hold an odd number of flip-flops and invert
+end to end, and chains 0, 2, 4 and 6 do not. On the tops of releases 1.1, 1.3
+and 1.4 no chain inverted end to end.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in each timed mode,
 so sign-off does not time their paths. The layout built the buffer tree of
@@ -645,10 +662,11 @@ period.
 Spare cells and metal changes
 =============================
 
-Release 1.3 is a base for changes in the metal layers alone. Both levels hold
-clusters of spare cells, and the top holds a metal revision field in ID[7:0]
-(specification, section Spare cells and metal revision). A change inside the
-tile changes all eight instances, since they share one layout.
+Both levels hold clusters of spare cells, and the top holds a revision field
+in ID[7:0] that the metal layers set (specification, section Spare cells and
+revision field), so that a later fix can be made in the metal layers alone. A
+change inside the tile changes all eight instances, since they share one
+layout.
 
 Spare cells
 -----------
@@ -720,25 +738,26 @@ and its QN drives the next SI of that chain.
 A change uses the cells of the clusters nearest the logic that it alters, and
 its new wires run on the routing layers, M2 to M5 in the tile and M2 to M7 at
 the top, with vias down to the cells' pins. Every change also raises the
-metal revision, and a change that moves a flip-flop in or out of a chain
+revision, and a change that moves a flip-flop in or out of a chain
 needs its chains traced again.
 
-Release 1.4 uses 13 cells of two west-zone clusters of the top, all on M1 to
-M4 and V1 to V3: ``u_flop_0``, ``u_ao21``, ``u_nand2_0``, ``u_nor2_0`` and
-``u_nand2_1`` of ``u_spare_7``, and ``u_flop_0``, ``u_inv_0``, ``u_aoi22``,
-``u_nand2_0``, ``u_nand2_1``, ``u_nor2_0``, ``u_nor2_1`` and ``u_ao21`` of
-``u_spare_3``. Both flip-flops keep their places on their chains, so the
-chains are those of release 1.3. The other 22 full clusters, the 7 window
-clusters and every spare of the tile stay free. The function of each used
-cell and the free cells left are listed in the specification, section Spare
-cells used in release 1.4.
+Release 1.5 uses two spare flip-flops of the west zone, which its RTL names.
+``u_spare_7.u_flop_0`` holds REBUILDING of the previous cycle and
+``u_spare_3.u_flop_0`` holds MOVE_REJECTED, each on QN, with D from the
+register file's logic. Both keep their places on their chains and their clock
+leaves. In the routed DEF of release 1.5 every other spare cell of the top has
+all its inputs on its cluster's tie net, so 314 of the top's 316 spare cells
+(tie-low cells not counted) are free, and every spare of the tile is free. The specification, section Spare cells in use, gives the function of
+both flip-flops. Release 1.4 had used 13 cells of the same two clusters in its
+metal change.
 
-Metal revision field
---------------------
+Revision field
+--------------
 
-Bit b of ID[7:0] is the net ``revision[b]`` at the register file's input. In
-``u_revision`` it is joined to the output of one of two tie cells that sit
-side by side on one row beside the bit's load in the register file's read mux:
+Bit b of ID[7:0], the revision field, is the net ``revision[b]`` at the
+register file's input. In ``u_revision`` it is joined to the output of one of
+two tie cells that sit side by side beside the bit's load in the register
+file's read mux:
 ``u_revision.u_rev_hi_b`` (``TIEHIx1_ASAP7_75t_R``, output H) or
 ``u_revision.u_rev_lo_b`` (``TIELOx1_ASAP7_75t_R``, output L). The other
 cell's output is open.
@@ -757,15 +776,17 @@ cell's output is open.
      - ``u_revision.u_rev_hi_b/H``
      - ``u_revision.u_rev_lo_b/L``
 
-Release 1.3 reads 0x01, with bit 0 on ``u_rev_hi_0/H`` and bits 1 to 7 on
-their ``u_rev_lo_b/L``. Release 1.4 raises it to 0x02, which clears bit 0
-(onto ``u_rev_lo_0/L``) and sets bit 1 (onto ``u_rev_hi_1/H``), so ID reads
-0x524C5302. Both tie outputs are pins on M1, so the move changes only the bit
-net's wiring near the two cells. In the release 1.3 layout each pair stands
-within 0.8 um, and the nets of bits 0 and 1 run on M1 to M3, so their move
-changes M1 to M3 and their vias. The field is in the top alone, so a revision change leaves the
-tile as it is. The floorplan check reads the revision from the layout against
-its target value, which is 0x02 for the release 1.4 top.
+The field reads 0x03 in release 1.5, with bits 0 and 1 on ``u_rev_hi_0/H``
+and ``u_rev_hi_1/H`` and bits 2 to 7 on their ``u_rev_lo_b/L``, so ID reads
+0x524C5303. Release 1.3 read 0x01 and the metal change of release 1.4 0x02.
+Both tie outputs are pins on M1, so a move changes only the bit net's wiring
+near the two cells. In the routed DEF of release 1.5 the two cells of each
+pair stand within 0.6 um of each other, on one row for six bits and on
+adjacent rows for bits 5 and 6, and every bit net runs on M1 to M3 at most, so
+a move changes M1 to M3 and their vias. The field is in the top alone, so a
+revision change leaves the tile as it is. The floorplan check reads the
+revision from the layout against its target value, which is 0x03 for the
+release 1.5 top.
 
 Port budgets
 ============
@@ -849,14 +870,14 @@ Limits of the analysis
   merge must bring in their layouts and check them.
 * DRC ran on windows that the sign-off command samples: 36 of the tile's 64
   windows (sign-off run of the release 1.3 tile) and 143 of the top's 711
-  (sign-off run of the changed top of release 1.4). It did not judge the
-  markers of rules that stock blocks of the kit break too.
+  (release 1.5 sign-off run with ``--record`` at commit 9c9e523). It did not
+  judge the markers of rules that stock blocks of the kit break too.
 * The kit has no LVS deck and no antenna rules. LVS traced the layout's metal
   and vias to the cells' pins and extracted no device, and sign-off's antenna
   check had no rules to apply.
-* The static drop is read at an assumed bump map. The top's 1.00% on VDD
-  (sign-off run of the changed top of release 1.4) lies 0.50 points inside its
-  1.5%, and the chip's feed is not known.
+* The static drop is read at an assumed bump map. The top's 0.97% on VDD
+  (release 1.5 sign-off run with ``--record`` at commit 9c9e523) lies 0.53
+  points inside its 1.5%, and the chip's feed is not known.
 * In mode ``shift`` an OpenSTA session of the tile, of the delivered SDC or
   of the committed constraints alike, gives the registers behind a clock gate
   no rising clock edge, so their paths are not timed. With ``scan_en`` held at

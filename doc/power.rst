@@ -132,21 +132,24 @@ map is:
   plus and minus half a pitch),
 - 18 columns, centred on the core and each over the middle of the nearest M9
   strap pair, at x = 26.46 + 43.2 k, k = 0 to 17 (on the outline of release
-  1.3, 787.104 um by 87.48 um; the table was generated again for it),
+  1.3, 787.104 um by 87.48 um, for which the table was generated again, and
+  on the release 1.5 outline, 786.672 um by 87.48 um, whose routed DEF gives
+  the same table),
 - VDD and VSS alternating along each row and each column, with VDD in the
   south row of the west column, which gives 18 bumps per net,
 - pads of 16 um, each connected only to the M9 straps of its own net.
 
 A bump's pad covers both straps of its pair, but it reaches down only to the
 strap of its own net. It feeds that strap at five points 3.5 um apart, from
-7 um below to 7 um above the bump's centre, which gives 90 points per net.
+7 um below to 7 um above the bump's centre.
 M9 has about 0.4 ohm per square in sign-off, so a single point per bump would
 crowd the current into the strap and overstate the drop. The columns follow
 the M9 straps, and the number of columns follows the top's length, so the
 table must be generated again whenever the top's outline changes. The routed
 top gives the same points as its global route. On
 an M9 grid whose pairs are narrower than a pad, each pad feeds every strap of
-its net that it covers, five points on each.
+its net that it covers, five points on each. The top's pads cover three straps
+of their net, which gives 270 points per net.
 
 Workloads
 =========
@@ -238,7 +241,7 @@ Results
      - 6.49 mV (0.93%)
      - 1.5%
    * - ``rls_tile``
-     - release 1.3, which release 1.4 keeps: whole sign-off run with
+     - release 1.3, which releases 1.4 and 1.5 keep: whole sign-off run with
        ``--record`` on the layout of commit 8e2b52d (run record Release 1.3)
      - 11.35 mW
      - 1.96 mV (0.28%)
@@ -258,6 +261,13 @@ Results
      - 118.12 mW
      - 7.00 mV (1.00%)
      - 6.50 mV (0.93%)
+     - 1.5%
+   * - ``rls_top``
+     - release 1.5: whole sign-off run with ``--record`` at commit 9c9e523
+       (run record Release 1.5)
+     - 118.15 mW
+     - 6.82 mV (0.97%)
+     - 6.47 mV (0.92%)
      - 1.5%
 
 The tile's grid check passed in the same run. The tile's worst VDD drop is at a
@@ -296,6 +306,11 @@ the worst VDD node is the west-zone buffer ``rebuffer565``, at
 release 1.4 leaves both drops as they were and adds less than 0.001 mW. The
 release 1.4 run passed its power, IR and grid items and ended in SIGNOFF
 PASS.
+
+Release 1.5 lays the top out again on the same grid, with the release 1.3
+tile. Its worst VDD node lies in ``u_tile_3``, at (379.75, 44.82) um, and its
+worst VSS node beside it, at (379.56, 44.82) um. The release 1.5 run passed
+its power, IR and grid items and ended in SIGNOFF PASS.
 
 Grid changes were judged by an estimate. OpenROAD's static analysis was run on
 the top's global-route layout, with each grid drawn again by the top's own

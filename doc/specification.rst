@@ -1064,9 +1064,10 @@ path, so no data passes through a synchronizer.
 
 Three reset bits cross besides the handshake. The synchronized core reset
 (``core_rst_n``) and the register file's alive flag reach ``axi_clk`` through
-two-flop ``rls_sync_bit`` synchronizers, because both change with ``rst_n``,
-whose assertion is asynchronous. These synchronizers have no reset, so they go
-on sampling through an AXI reset. The register file's reset
+two-flop ``rls_sync_bit`` synchronizers. Both now change only at ``clk``
+edges, so these synchronizers are not needed for metastability, and they are
+kept so that the edges of the tables in `Resets`_ stay as given. They have no
+reset, so they go on sampling through an AXI reset. The register file's reset
 (``register_file_rst_n``) goes from ``axi_clk`` to ``clk`` as a timed
 single-cycle path, like the request.
 
@@ -1344,7 +1345,9 @@ about 786.8 by 87.48 um by this estimate, or about 68,830 um², against the
 die-area goal of at most 69,000 um². That leaves about 170 um², or about
 1.9 um of length, so the top's margins, halos and zone widths must not grow
 beyond what these changes need. The release 1.3 layout (commit 8e2b52d) came
-out at 787.104 by 87.48 um, or 68,856 um².
+out at 787.104 by 87.48 um, or 68,856 um², and the release 1.5 layout (commit
+9c9e523), whose east zone is one grid step narrower, at 786.672 by 87.48 um,
+or 68,818 um².
 
 ``clk`` enters at the middle of the south edge, and a trunk on M7 runs along
 the row, with its buffers in the channels. Top signals to the tiles' south pins
@@ -1550,8 +1553,9 @@ The field therefore reads 0x03, and ID reads 0x524C5303. A change in the metal
 layers alone raises the revision by moving bit nets to the other cell of their
 pair, so no revision needs a new cell, and a new layout raises it as well.
 Global placement draws each bit's driving cell to its load in the
-register file's read mux, and the other cell of the pair is put beside it on
-the same row, so that the move takes only a short wire. The revision cells and
+register file's read mux, and the other cell of the pair is put beside it, on
+the same row or the next (bits 5 and 6 of the release 1.5 layout), so that the
+move takes only a short wire. The revision cells and
 their nets are kept from synthesis to the end like the spare cells, and the
 tie-fanout repair leaves them alone. The floorplan check reads the revision
 from the cells' connections and fails unless it is the target value and every

@@ -614,3 +614,53 @@ verdict.
      - not read
      - not read
      - not read
+   * - first layout of release 1.5, top from the patched copy (release_1_5.rst)
+     - top
+     - working tree before 99f68fe
+     - GDS; floorplan check 26 of 27, three register-file gates named inside two spare clusters
+     - +44.8 (route stage)
+     - 0
+     - +11.5 (route stage)
+     - not read
+     - 0 router markers
+     - 28,907 routed
+   * - top sign-off, release 1.5, every check but the bench, power and decks (release_1_5.rst)
+     - top
+     - working tree before 99f68fe
+     - GDS; crossings and exceptions failed (reset crossings on stage 2, one reset exception without a reason)
+     - +53.9
+     - 0
+     - +6.7
+     - not read
+     - not run
+     - 23,960 synthesized, 28,978 placed
+   * - second layout of release 1.5, spare clusters kept whole in synthesis (release_1_5.rst)
+     - top
+     - 99f68fe
+     - GDS; floorplan check 27 of 27
+     - +60.8 (route stage)
+     - 0
+     - +12.3 (route stage)
+     - not read
+     - 0 router markers
+     - 28,952 routed
+   * - top sign-off with --record, release 1.5 (release_1_5.rst)
+     - top
+     - 4bb7ffe
+     - SIGNOFF FAIL, 28 passed, gatesim 12 of 24 (the tiles' assertion at power-up from random start 3)
+     - +66.2
+     - 0
+     - +11.3
+     - not read
+     - pass
+     - 23,841 synthesized, 29,023 placed
+   * - top sign-off with --record, release 1.5 (release_1_5.rst)
+     - top
+     - 9c9e523
+     - SIGNOFF PASS, 29 passed, figures written to runs/signoff.csv
+     - +66.2
+     - 0
+     - +11.3
+     - not read
+     - pass
+     - 23,841 synthesized, 29,023 placed
