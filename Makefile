@@ -98,10 +98,11 @@ early: $(EARLY_INPUT)
 floorplan-check: $(PLACED_DEF)
 	$(call run_floorplan_check,$(PLACED_DEF),$(BUILD)/floorplan_check)
 
-# the floorplan check on the bad cases in tests/cases/floorplan, each of which must fail it
+# The floorplan check on the bad cases in tests/cases/floorplan, each of which must fail it. The cases
+# hold revision 0x01, the check's target when no revision is named, so the top's revision is not passed.
 .PHONY: floorplan-selftest
 floorplan-selftest:
-	CHECK_TOOL=$(PNR_TOOL) tests/cases/floorplan/run_cases.sh
+	FLOORPLAN_REVISION= CHECK_TOOL=$(PNR_TOOL) tests/cases/floorplan/run_cases.sh
 
 # proofs on the RTL (tests/formal): each task of a proof runs in a folder of its own; a self-test task,
 # which narrows what the proof allows, has to fail, and the proof tool then exits 0
