@@ -538,7 +538,7 @@ response.
    * - STATUS.WT_PENDING
      - The weight output buffer is not empty, which is from the start of a set
        until its ``wt_last`` has been transferred. WT_PENDING lags the start
-       of a set: it reads 1 from a handshake 7 ``clk`` cycles after the edge
+       of a set and reads 1 from a handshake 7 ``clk`` cycles after the edge
        that takes the first slot's symbol, so a read 4 to 6 cycles after that
        edge returns FLUSHING 1 with WT_PENDING 0.
    * - STATUS.LAG_RANGE, STATUS[11:8]

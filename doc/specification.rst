@@ -1087,11 +1087,12 @@ low and asynchronous at the pins. Each enters a two-flop synchronizer in its
 own domain, the wrapper ``rls_reset_sync``, which the assertion and the release
 both pass. Every other flip-flop has a synchronous reset from the synchronized
 reset, since scan flip-flops have no asynchronous reset, and takes it over a
-timed path from the synchronizer's second flip-flop. Every flip-flop of a domain
-therefore takes an assertion at the same clock edge, wherever it lies. Both
-clocks keep running through either reset. The tiles receive the synchronized
-core reset on their ``rst_n`` pin and register it again before use, and so
-does the east zone.
+timed path from the synchronizer's second flip-flop. Every flip-flop that
+takes the synchronized reset therefore takes an assertion at the same clock
+edge, wherever it lies. The tiles receive the synchronized core reset on their
+``rst_n`` pin and register it again before use, and so does the east zone, so
+they all take it one edge later, again at one edge. Both clocks keep running
+through either reset.
 
 An AXI reset closes the slave in two steps. ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are ``axi_clk`` flip-flops ANDed with ``axi_rst_n`` itself,

@@ -282,6 +282,40 @@ The mutants' lane ended last.
    PASS top-mutants (734 s)
    17 passed, 0 failed
 
+Run at commit fe5c89c
+---------------------
+
+Release 1.5 drops the steps of release 1.4's change and adds the patched
+copy's model tests (``release-model``) and the reset skew simulation
+(``reset-skew``) to the source lane, whose ``xprop`` and ``formal`` steps now
+run on the copy. The self-tests add the patch step's refusals and the reset
+skew simulation of the release 1.4 synchronizers and slave. ``.ci/run`` on a
+fresh clone of fe5c89c, alone on the machine, passed 19 of 19 steps in 574 s.
+The mutants' lane ended last.
+
+.. code-block:: text
+
+   PASS flow (12 s)
+   PASS equiv (5 s)
+   PASS model (18 s)
+   PASS tile-early (62 s)
+   PASS tile-floorplan (0 s)
+   PASS tile-scan (2 s)
+   PASS release-model (150 s)
+   PASS tile-bench (82 s)
+   PASS top-early (196 s)
+   PASS top-floorplan (3 s)
+   PASS top-scan (3 s)
+   PASS tile-final (16 s)
+   PASS top-bench (61 s)
+   PASS xprop (2 s)
+   PASS formal (5 s)
+   PASS reset-skew (1 s)
+   PASS top-final (61 s)
+   PASS self-tests (10 s)
+   PASS top-mutants (572 s)
+   19 passed, 0 failed
+
 Self-tests
 ----------
 

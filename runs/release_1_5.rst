@@ -175,3 +175,67 @@ The own checks on the same layout: clock measurement 14 of 14, flat timing
 1,922 of 1,922 within 10 ps (largest difference 1.46 ps), scan shift 46,268
 bits with none wrong, floorplan check 27 of 27 at revision 0x03, the
 four-state simulation 55,790 checks on the patched RTL with none failed.
+
+Release run
+-----------
+
+``env -i HOME=$(mktemp -d) PATH=$PATH make signoff RELEASE=1 THREADS=8`` on a
+fresh clone of the release commit, fe5c89c, with an empty build folder, passed
+13 of 13 steps in 39 minutes (2,335 s). It built the tile from the sources and
+the top from the patched copy, signed both off under the release bars and ran
+every own check.
+
+.. code-block:: text
+
+   PASS tile-layout (110 s)
+   PASS tile-signoff (311 s)
+   PASS tile-measure (5 s)
+   PASS tile-views (6 s)
+   PASS tile-scan-final (1 s)
+   PASS tile-floorplan (1 s)
+   PASS top-layout (64 s)
+   PASS top-signoff (1153 s)
+   PASS top-measure (7 s)
+   PASS top-flat-timing (667 s)
+   PASS top-scan-final (3 s)
+   PASS top-xprop (4 s)
+   PASS top-floorplan (3 s)
+   signoff: 13 passed, 0 failed
+
+   SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rls_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run passed its record check (16 of 16) against the rows of the
+record run at 9c9e523. The clone's tile DEF, GDS and LEF and the top's DEF
+and GDS are byte for byte those of the record runs' layouts. The own checks in
+the clone: clock measurement 7 of 7 (tile) and 14 of 14 (top), the tile's
+views 720 of 720 within 10 ps, scan shift 5,068 bits through the tile and
+46,268 through the top with none wrong, flat timing 1,922 of 1,922 within
+10 ps, the four-state simulation 51,805 checks on the routed netlists and
+55,790 on the patched RTL with none failed, both at revision 0x03, and the
+floorplan check 15 of 15 on the routed tile and 27 of 27 on the top.
+
+``make handoff`` in the same clone then passed its 10 checks:
+
+.. code-block:: text
+
+   PASS rls_tile lef: lef: 10 passed, 0 failed
+   PASS rls_tile netlist: netlist: 2 passed, 0 failed
+   PASS rls_tile views: views: 720 passed, 0 failed
+   PASS rls_tile pins: pins: 1 passed, 0 failed
+   PASS rls_tile sdc: sdc: 960 passed, 0 failed
+   PASS rls_top lef: lef: 14 passed, 0 failed
+   PASS rls_top netlist: netlist: 5 passed, 0 failed
+   PASS rls_top views: views: 1680 passed, 0 failed
+   PASS rls_top pins: pins: 1 passed, 0 failed
+   PASS rls_top sdc: sdc: 2236 passed, 0 failed
+   manifest build/handoff/MANIFEST: 10 checks passed, 0 failed
+
+The first release candidate, 0f2ef4b, passed the same 13 steps and ``make
+handoff``, but ``make ci`` on a fresh clone of it failed its ``self-tests``
+step: the floorplan check's cases hold revision 0x01, and the top's make
+passed them its own 0x03, so two cases failed the revision check as well as
+the checks that they are built to fail. Commit fe5c89c runs the cases without
+the top's revision and moves the least-squares figure into the model README,
+and the release was run again on it. ``make ci`` on a fresh clone of fe5c89c
+passed 19 of 19 steps in 574 s (run record CI time).

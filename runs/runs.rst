@@ -664,3 +664,33 @@ verdict.
      - not read
      - pass
      - 23,841 synthesized, 29,023 placed
+   * - release 1.5 candidate, make signoff RELEASE=1 on a fresh clone (release_1_5.rst)
+     - both
+     - 0f2ef4b
+     - GDS, SIGNOFF PASS for the tile (28) and the top (30) under the release bars, 13 of 13 steps; make handoff 10 checks; make ci failed its self-tests step (floorplan cases given revision 0x03)
+     - tile +32.6, top +66.2
+     - 0
+     - tile +8.6, top +11.3
+     - not read
+     - pass
+     - 18,977 and 29,023
+   * - release 1.5, make signoff RELEASE=1 on a fresh clone (release_1_5.rst)
+     - both
+     - fe5c89c
+     - GDS, SIGNOFF PASS for the tile (28) and the top (30) under the release bars, 13 of 13 steps in 39 minutes, layouts byte for byte the record runs'; make handoff 10 checks
+     - tile +32.6, top +66.2
+     - 0
+     - tile +8.6, top +11.3
+     - not read
+     - pass
+     - 18,977 and 29,023
+   * - make ci on a fresh clone, release 1.5 (ci_time.rst)
+     - both
+     - fe5c89c
+     - make ci, 19 of 19 passed in 574 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
